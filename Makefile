@@ -1,0 +1,5 @@
+PYTHON ?= python3
+
+.PHONY: ci
+ci:
+	$(PYTHON) tests/ci_checks.py
