@@ -10,9 +10,8 @@ merges the four word streams, compresses them against the last 16 KB of merged
 history and drives a 128-bit AXI4-Stream to the trace sink. The process kit is
 ASAP7.
 
-Ports and registers are listed in the interface manual. This document gives
-the formats, the pipelines, the clocking and reset behaviour, and the physical
-plan.
+The ports and the configuration registers of both levels are specified in the
+interface manual.
 
 Clocks and modes
 ----------------
@@ -187,6 +186,46 @@ the byte queue. The byte packer holds its own write for that cycle. The order
 of configuration words against packet data is therefore free, and only the
 order of configuration words among themselves is kept.
 
+Source partition
+----------------
+
+The partition runs on ``clk_src`` except for the read side of its FIFO, which
+runs on ``clk_core``. Its units, in the order in which a record passes them,
+are listed below. Every record is taken in the cycle in which it arrives, and
+no unit can stall the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``record_decoder``
+     - input register at the north edge, type decode, admission by credit and
+       byte-queue room, drop count, last-context register
+   * - ``source_config``
+     - the source registers, written by configuration records with
+       destination 0
+   * - ``branch_encoder``
+     - the open atom packet, flushed as described under the packet format
+   * - ``address_encoder``
+     - previous address, byte count N, target and waypoint packets
+   * - ``packet_formatter``
+     - context, timestamp and overflow packets, recovery order, merge of the
+       packets of one cycle into at most 16 bytes with their count
+   * - ``byte_packer``
+     - 32-byte queue, one 64-bit word a cycle, flush after ``flush_idle``,
+       configuration and pad words
+   * - ``async_fifo``
+     - FIFO_DEPTH entries of 66 bits, Gray pointers, registered flags, the
+       head register on ``clk_core`` that drives ``fifo_*``
+
+A record is registered at the north edge in the cycle in which
+``trace_valid`` is 1. In the next cycle ``record_decoder`` decides whether it
+is admitted, and the encoders then form its packets. The byte packer appends
+them to its queue and writes a word into the FIFO whenever the queue holds 8
+bytes or more, or a configuration, pad, restart or flushed word is due. The
+FIFO entry and the write pointer are updated at the same ``clk_src`` edge.
+
 Record admission
 ----------------
 
@@ -210,6 +249,17 @@ source need no room and are never dropped. Configuration records addressed to
 the top use the held-back word and are dropped and counted like data records
 when it is taken.
 
+The byte-queue test is what limits a burst of long packets. The packer takes
+in up to 12 bytes a cycle from one record and its flushed atom packet, and
+writes 8, so a burst into an empty FIFO grows the queue by 4 bytes a cycle
+while FIFO credit remains. A queue deep enough for the FIFO credit alone to
+limit such a burst would have to hold the whole credit in bytes (104 bytes at
+the planned depth of 16, before the encoders' share), and the queue is kept at
+32 bytes instead.
+
+At the planned depth of 16 the full threshold is 15 entries, so the credit of
+an empty FIFO is 13 words.
+
 Drop and recovery
 -----------------
 
@@ -225,21 +275,10 @@ target or waypoint address and the next timestamp are then sent in full.
 The last context seen is kept in a register that only ``rst_src_n`` clears. It
 is written by every context record, dropped or not, and by nothing else.
 
-Restart
--------
-
-A reset of either FIFO side (``rst_src_n``, or ``rst_core_n`` passed to the
-write side by the reset handshake below) clears the encoders' state: the open
-atom packet, the previous address and timestamp, the byte queue, the drop
-count and the episode. Once the FIFO is out of reset on both sides, the first
-word written is a restart word, and the first bytes after it are a context
-packet with the last context seen, followed by the next record. Records that
-arrive while the write side is in reset are ignored and not counted.
-
-The top turns a restart word into a restart token for that source. After a
-core reset, the first token is a restart token for all four sources. A decoder
-drops any packet that was cut by the reset, and starts the source's byte stream
-afresh after the restart token.
+The low-water mark gives the hysteresis. A source that stays overloaded sends
+one overflow packet per episode, followed by a run of admitted records that
+lasts until the credit is spent again, rather than an overflow packet, a full
+address and a full timestamp ahead of every single record.
 
 Asynchronous FIFO
 -----------------
@@ -268,37 +307,87 @@ are 1, and the head register then loads the next entry or clears its valid bit.
 Pointer round trip and least depth
 ----------------------------------
 
-This section gives the round trip and the least FIFO_DEPTH that carries the
-stated rate. It is completed from the chosen design.
+A word counts against the write side's credit from the edge at which it is
+written until the write side sees its entry free again. At the stated rate of
+one word per core cycle, all of it from one source, the credit must cover
+every word written during that round trip, or the source drops records while
+the top has spare cycles. The round trip below takes each step at its worst.
+A synchronizer output follows its input at most two destination periods after
+the input settles (one period of phase, one flop), and the crossing wires are
+taken at their bound of 600 ps.
 
-Reset handshake
----------------
+.. list-table::
+   :header-rows: 1
 
-Each FIFO side is cleared asynchronously only by its own domain's reset. The
-other domain's reset reaches it through a two-flop synchronizer, so it is
-cleared on its own clock edge and no running register samples an asynchronous
-clear.
+   * - Step
+     - Clock
+     - Worst (ns)
+   * - write pointer register to the first synchronizer flop
+     - wire
+     - 0.600
+   * - two-flop synchronizer
+     - ``clk_core``, 2 periods
+     - 1.876
+   * - read-side occupancy register
+     - ``clk_core``, 1 period
+     - 0.938
+   * - head register load and read pointer register
+     - ``clk_core``, 1 period
+     - 0.938
+   * - read pointer register to the first synchronizer flop
+     - wire
+     - 0.600
+   * - two-flop synchronizer
+     - ``clk_src``, 2 periods
+     - 1.667
+   * - write-side credit register
+     - ``clk_src``, 1 period
+     - 0.833
+   * - round trip
+     -
+     - 7.452
 
-* While ``rst_core_n`` is low, the read side is held empty and its request
-  crosses to the write side. The write side clears its pointer and the encoder
-  state on ``clk_src``, and returns an acknowledgement.
-* While ``rst_src_n`` is low, the write side is held empty and its request
-  crosses to the read side. The read side clears its pointer and the head's
-  valid bit on ``clk_core``, and returns an acknowledgement.
-* Each side leaves reset only after its own reset is released and the other
-  side has acknowledged. The Gray pointer that the other side cleared has then
-  passed its synchronizer.
+The read pointer advances when an entry is loaded into the head register, so
+the entry is free from that edge on, whatever the top does with the head.
+7.452 ns is 7.94 core periods, so 8 words are written and not yet seen as
+free at the full core rate. With the crossing wires at a more usual 100 ps the
+round trip is 6.45 ns, or 7 words, and the bound is kept because the
+synchronizer inputs are only held to it.
 
-If ``clk_src`` is stopped while ``rst_core_n`` pulses, the read side stays empty
-until the clock runs again and the write side has cleared, so the read side
-never sees stale entries or a pointer that jumps by several bits. A source
-reset alone leaves the top and the other sources running, and a core reset
-alone leaves the source clocks running.
+The least depth adds to these 8 words every entry that the write side cannot
+use for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Words
+   * - round trip at 1,066 MHz
+     - 8
+   * - empty margin (one word left behind the read threshold)
+     - 1
+   * - words committed ahead of the FIFO (the byte-queue test bounds the
+       bytes admitted and not yet written to 22, or 3 words)
+     - 3
+   * - full margin (the credit register)
+     - 1
+   * - held back for recovery and configuration
+     - 2
+   * - least depth
+     - 15
+
+The depth must be even, so the least FIFO_DEPTH that carries the stated rate
+with no drop is 16. FIFO_DEPTH is chosen among the even values from 16 to 24
+as the one whose partition comes nearest 22,000 cells, counted at synthesis.
+A depth of 14 is not enough for a single source at the full core rate, but
+carries four sources at a quarter of it each, where every source has about 2
+words in its round trip.
 
 Top pipeline
 ------------
 
-Cycle 0 is the ``clk_core`` cycle in which a word is transferred from its FIFO.
+Cycle 0 is the ``clk_core`` cycle in which a word is transferred from its
+FIFO. A word occupies the unit below in the cycle given.
 
 .. list-table::
    :header-rows: 1
@@ -311,31 +400,40 @@ Cycle 0 is the ``clk_core`` cycle in which a word is transferred from its FIFO.
      - the word enters a two-entry queue; pad words are discarded
    * - 1
      - ``merge_arbiter``
-     - one queue head is chosen and registered
+     - one queue head is chosen; its bucket index (``word_hash`` at each head)
+       and its position are registered with it
    * - 2
-     - ``word_hash``
-     - bucket index, tag and position; bucket row read
+     - ``bucket_table``
+     - bucket row read from the four bucket RAMs; configuration words written
+       to ``top_config``
    * - 3
      - ``bucket_table``
      - bucket read data registered
    * - 4
      - ``candidate_select``
-     - candidate checks, forwarding, bank choice; bucket written back
+     - tag and distance checks, forwarding, bank choice, open or continue;
+       bucket written back; bank requests registered
    * - 5
      - ``history_banks``
-     - the word is written to its bank; lanes read their banks
+     - the word is written to its bank; the lanes read their banks
    * - 6
      - ``history_banks``
-     - crossbar to four 64-bit lanes, registered
+     - read data registered beside each bank
    * - 7
+     - ``history_banks``
+     - crossbar to four 64-bit lanes, registered
+   * - 8
      - ``match_lanes``
      - compares, length accumulate, continue-or-end; tokens registered
-   * - 8
+   * - 9
      - ``token_packer``
      - beat formed from up to two tokens
-   * - 9 to 10
+   * - 10 and later
      - ``output_buffer``
      - beat queue and AXI4-Stream register
+
+A literal word must be on ``axis_tdata`` within 13 cycles of leaving its FIFO
+with no other traffic. The literal latency run measures it.
 
 Merge
 ~~~~~
@@ -351,8 +449,14 @@ up into the FIFOs and never stalls an SRAM stage.
 Configuration words from source 0 are taken by the merge and written to the
 top registers in cycle 2. They take no history position and produce no token.
 Configuration words from sources 1 to 3 are discarded. A new value applies to
-every word merged after the configuration word. Pad words are discarded at the
-source queue.
+every word merged after the configuration word. The merge grants nothing in
+the cycle after it grants a configuration word, so that the next grant is
+made with the new priority, age and burst values. Pad words are discarded at
+the source queue.
+
+Each source queue registers its ``fifo_pop``. It asks for a word while it will
+have a free entry after the current cycle, so the queue never overflows and a
+word can be taken in every cycle in which the head of the queue is granted.
 
 Hash, buckets and positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,9 +496,10 @@ and from the other lanes for the whole match.
 Closing a match
 ~~~~~~~~~~~~~~~
 
-In cycle 7 each word is compared with the data of each live lane. A match is
-open while at least one lane has matched every word since the opening word.
-The match closes on the first of:
+In cycle 8 each word is compared with the data of each live lane. A match is
+open while at least one lane has matched every word since the opening word,
+and the opening word is the first word of the match. The match closes on the
+first of:
 
 * a word on which every live lane mismatches; the match token precedes that
   word's literal;
@@ -402,12 +507,12 @@ The match closes on the first of:
   disabled; the match token precedes its literal;
 * a restart word; the match token precedes the restart token, and the restart
   is never compared and takes no position;
-* ``idle_close`` consecutive cycles in which no word reaches cycle 7; the match
+* ``idle_close`` consecutive cycles in which no word reaches cycle 8; the match
   token is sent alone;
 * a length of ``max_match`` words; the match token is sent at once.
 
 The token carries the distance and length of the lowest live lane. When the
-lanes close in cycle 7, the words then in cycles 4 to 6 are sent as literals.
+lanes close in cycle 8, the words then in cycles 4 to 7 are sent as literals.
 A word that opens lanes but matches on none is a literal.
 
 Tokens and beats
@@ -446,15 +551,104 @@ token of distance ``d`` and length ``L`` copies ``L`` words, the first from ``d`
 words back, one at a time, so a copy may overlap the words that it writes. A
 restart token with all four mask bits set also empties the decoder's history.
 
-Resets, clocks and test
------------------------
+Restart
+-------
+
+A reset of either FIFO side (``rst_src_n``, or ``rst_core_n`` passed to the
+write side by the reset handshake below) clears the encoders' state: the open
+atom packet, the previous address and timestamp, the byte queue, the drop
+count and the episode. Once the FIFO is out of reset on both sides, the first
+word written is a restart word, and the first bytes after it are a context
+packet with the last context seen, followed by the next record. Records that
+arrive while the write side is in reset are ignored and not counted.
+
+The top turns a restart word into a restart token for that source. After a
+core reset, the first token is a restart token for all four sources. A decoder
+drops any packet that was cut by the reset, and starts the source's byte stream
+afresh after the restart token.
+
+The restart word carries no data and takes no history position. It is a
+closing event for an open match of its source, as listed under closing a
+match, so its restart token is never absorbed into a match and never
+overtakes a word merged before it. Restart words that follow the restart of
+all four sources after a core reset give restart tokens of their own, which
+a decoder handles like any other restart.
+
+Resets
+------
 
 Each domain has a reset synchronizer (``tce_reset_sync``, asynchronous assert,
 synchronous release). Functional registers use the synchronized reset
 synchronously, and every clock gate's enable includes its domain's
-synchronized reset. The FIFO pointers, their synchronizers, the flags and the
-head's valid bit are cleared asynchronously as described above. In test mode
-each reset synchronizer passes its reset port through.
+synchronized reset, so gated state is reset too. The FIFO pointers, their
+synchronizers, the flags and the head's valid bit are cleared asynchronously,
+each by its own side's reset only, as described under the reset handshake. In
+test mode each reset synchronizer passes its reset port through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Cleared
+     - Kept running
+     - After release
+   * - ``rst_src<i>_n``
+     - partition i's write side: input register, encoders, byte queue, drop
+       count, episode, last-context register, source registers (reset values)
+       and the FIFO write pointer; the read side of FIFO i is held empty by
+       the handshake
+     - the top, the other three partitions, ``clk_core`` in partition i
+     - restart word, context packet, next record; the top sends a restart
+       token for source i
+   * - ``rst_core_n``
+     - the top (queues, merge, position counter, registers to reset values,
+       lanes, token packer, output buffer), the read side of all four FIFOs,
+       and through the handshake each write side's encoders and write pointer
+     - the source clocks, the source registers and the last-context registers
+     - bucket clear of 128 cycles, restart token for all four sources, then
+       each source's restart word, context packet and records
+
+A word already in a source queue when its source is reset is still merged,
+and the decoder drops the packet that the reset cut. A core reset loses every
+word in the FIFOs and in the top. No record is counted as dropped for either
+reset. ``axis_tvalid`` is 0 from the cycle in which the synchronized core
+reset is asserted until the first beat after the bucket clear.
+
+Reset handshake
+---------------
+
+Each FIFO side is cleared asynchronously only by its own domain's reset. The
+other domain's reset reaches it through a two-flop synchronizer, so it is
+cleared on its own clock edge and no running register samples an asynchronous
+clear.
+
+* While ``rst_core_n`` is low, the read side is held empty and its request
+  crosses to the write side. The write side clears its pointer and the encoder
+  state on ``clk_src``, and returns an acknowledgement.
+* While ``rst_src_n`` is low, the write side is held empty and its request
+  crosses to the read side. The read side clears its pointer and the head's
+  valid bit on ``clk_core``, and returns an acknowledgement.
+* Each side leaves reset only after its own reset is released and the other
+  side has acknowledged. The Gray pointer that the other side cleared has then
+  passed its synchronizer.
+
+If ``clk_src`` is stopped while ``rst_core_n`` pulses, the read side stays empty
+until the clock runs again and the write side has cleared, so the read side
+never sees stale entries or a pointer that jumps by several bits. A source
+reset alone leaves the top and the other sources running, and a core reset
+alone leaves the source clocks running.
+
+A source clock that starts only after its reset has been released is the same
+case. The write side stays in reset until its synchronizer has seen two edges
+of ``clk_src``, and the read side stays empty until then.
+
+The handshake replaces an asynchronous clear of both sides by either raw
+reset. That clear reached registers of the other side while their clock was
+running: a source reset changed ``fifo_valid`` inside the setup window of the
+running source queue, and a core reset did the same to the write side's flags.
+
+Clocking and test
+-----------------
 
 ``tce_clock_mux`` at each clock root selects ``clk_scan`` when ``test_mode`` is 1.
 The source muxes sit inside each partition at its north clock pins, and the
@@ -462,8 +656,269 @@ core mux at the top's south centre beside the ``clk_core`` pin. The top drives
 each partition's ``clk_core`` pin from the core tree, and its ``clk_scan`` pin
 from ``clk_scan`` delayed by about the core tree's insertion.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+     - Insertion
+     - Skew
+   * - source i
+     - mux in partition i at its north clock pins
+     - partition i's write side, encoders and input register
+     - 350 ps from the top pin
+     - 80 ps
+   * - core
+     - mux at the top's south centre
+     - the top's flops, the 12 RAM clock pins, the four partitions'
+       ``clk_core`` pins
+     - 595 ps from the top pin to any flop
+     - 100 ps over the top and the partitions
+
+The core tree balances each partition's ``clk_core`` pin against the latency
+from that pin to the partition's flops, as the partition's timing views give
+it, so the partitions' read sides are clocked with the top's flops. The delay
+on the scan clock to the partitions is chosen so that, in scan capture, the
+source flops and the core flops are clocked at about the same time, because
+every crossing is a timed path in that mode.
+
 Clock gates (``tce_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) gate the FIFO entries, the queue and buffer entries, the encoder
-state and the RAM clocks. All flops are scanned. Chains stay within one
-functional domain: four source chains and one core chain per partition, and
-four core chains in the top, each on its own top-level port.
+state and the RAM clocks. A RAM clock runs only in a cycle in which its RAM is
+read or written. All flops are scanned, synchronizer flops too. Chains stay
+within one functional domain: four source chains and one core chain per
+partition, and four core chains in the top, each on its own top-level port.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a square whose core area holds its synthesized cell area at
+62% utilization, so its side is the square root of the synthesized cell area
+divided by 0.62, rounded up to a multiple of 2.16 um (eight rows of 0.27 um,
+and whole tracks of M2 to M5). The outline is set from the first synthesis at
+the chosen FIFO_DEPTH and locked at RTL freeze. Taps, the clock tree and
+repair buffers are placed inside the same outline.
+
+Data flows north to south. The input register lies along the north edge under
+the trace pins, the encoders and the byte packer fill the middle, the FIFO
+storage lies above the south edge, and the ``clk_core`` read side (read
+pointer, synchronizers, head register) is placed in a strip along the south
+edge beside the ``fifo_*`` pins. Signals route on M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``trace_data[127:0]`` in bit order, ``trace_valid``, ``clk_src``,
+       ``rst_src_n``, ``clk_scan``, ``scan_in_src``, ``scan_out_src``
+       (141 pins)
+   * - south
+     - ``fifo_data[63:0]``, ``fifo_kind``, ``fifo_valid``, ``fifo_pop``,
+       ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``,
+       ``scan_in_core``, ``scan_out_core`` (74 pins)
+
+Signal pins are on M5, at least four tracks (0.192 um) apart, spread over the
+middle of their edge, with the clock pins at the centre of the group. The
+supply pins are the partition's M6 straps.
+
+Top
+~~~~
+
+The top is a rectangle about twice as wide as it is high. The four partitions
+sit in a row along its north edge, partition 0 at the west, with channels of
+8.64 um between them. The width is therefore four partition widths, three
+channels and a margin of 8.64 um at the west and east edges for the scan
+pins, and the height is half the width, rounded up to 2.16 um. A strip of
+2.16 um between the top's north edge and the partitions holds the top's
+buffers for the trace, source clock and reset ports. The channels carry no
+cells and are routed above M6.
+
+The area south of the partitions is one partition side plus 19.44 um high,
+and holds, from north to south:
+
+* the four source queues, each under its partition's ``fifo_*`` pins, and the
+  merge with its hash at the centre, in a strip of 10.8 um;
+* a central column 60 um wide, with the four bucket RAMs
+  (``fakeregfile_128x64``, 8.36 x 33.6 um) side by side at its north end,
+  4 um apart, and the bucket and candidate logic beside them, and below them
+  the bank registers, the crossbar, the match lanes and the token packer;
+* the eight history banks (``fakeram_256x64``, 16.72 x 42.0 um) as two rows
+  of four, west and east of the central column and level with the bucket
+  RAMs;
+* the output buffer at the south centre, beside the AXI pins and the
+  ``clk_core`` pin, in a strip of 10.8 um.
+
+Every RAM has its signal and clock pins on M4 along its left edge, and is
+obstructed on M1 to M4 only. The east row of banks is placed in the north
+orientation and the west row mirrored, so that all bank pins face the central
+column. Within a row the banks stand 4 um apart, so each bank's pins are
+reached from the gap beside them and its wires continue over the neighbouring
+bank on M5 to M7. Every RAM keeps a halo of 2 um in which no cell is placed.
+
+The plan fits when the south area is high enough for the two strips and a
+bank row (10.8 + 42.0 + 10.8 = 63.6 um) and the width holds both bank rows
+(4 x 16.72 + 3 x 4 = 78.9 um each) and the column, 217.8 um in all. Both hold
+for a partition side of 44.2 um or more, that is for 22,000 cells of more than
+0.06 um2 each on average.
+
+The top routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north, over partition i
+     - ``trace<i>_data``, ``trace<i>_valid``, ``clk_src<i>``,
+       ``rst_src<i>_n`` at the x positions of the partition's pins;
+       ``scan_in_src<i>``, ``scan_out_src<i>`` beside them
+     - M5
+   * - north, channel between partitions 1 and 2
+     - ``clk_scan``
+     - M5
+   * - south centre
+     - ``clk_core`` and ``rst_core_n`` at the centre, ``axis_tdata``,
+       ``axis_tvalid`` and ``axis_tready`` on either side
+     - M5
+   * - west
+     - ``test_mode``, ``scan_en``, ``scan_in_core[3:0]``,
+       ``scan_out_core[3:0]``
+     - M4
+   * - east
+     - ``scan_in_core[7:4]``, ``scan_out_core[7:4]``
+     - M4
+
+Each trace pin sits directly above the matching partition pin, so the wire
+between them is a straight M5 drop through the north strip and its buffer.
+
+Power
+-----
+
+The supply is one rail pair (``VDD``, ``VSS``). The static IR-drop limit of 3%
+per rail is shared between the levels because their drops add: 2.25% at the
+top and 0.75% in each partition. At the typical corner's 0.7 V that is
+15.75 mV at the top and 5.25 mV inside a partition, for each rail.
+
+The partition's grid is the kit's usual one: M1 and M2 rails along the rows,
+M5 straps of 0.12 um and M6 straps of 0.288 um, both at a pitch of 5.4 um. The
+M6 straps are the partition's supply pins, so the top feeds every strap along
+its length.
+
+The top's grid uses the same rails and M5 and M6 straps in its own logic
+area. M7 straps of 0.544 um at a pitch of 10.8 um join the partitions' M6
+pins and the lower straps to an M8 mesh of 1.0 um straps at 10.8 um and an
+M9 mesh of 2.0 um straps at 21.6 um. Over every RAM an extra macro grid of M5
+straps of 0.12 um at 1.08 um crosses the RAM's M4 supply pins, and M6 straps
+join it to M7. The grid is fed at points on the M9 straps, one VDD and one
+VSS point every 43.2 um in each direction, staggered by half a pitch, which
+stand in for the SoC's bumps. The grid is aligned so that a feed point of
+each rail falls over the bucket RAMs.
+
+The RAMs are the densest load. Their sign-off power is the locked assumed
+power plus what their Liberty states, both taken at 1,066 MHz with the RAM
+clocked every cycle, which is the worst case for the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Count
+     - Assumed (mW)
+     - Liberty (mW)
+     - Sum, all (mW)
+   * - ``fakeram_256x64``
+     - 8
+     - 4
+     - 2.87 clock, 0.13 leakage
+     - 56.0
+   * - ``fakeregfile_128x64``
+     - 4
+     - 3
+     - 5.74 for two clock pins, about 0.2 for data pins
+     - 35.7
+
+The Liberty figure of a clock pin is 1.345 pJ for each edge. The four bucket
+RAMs draw about 51 mA from each rail in 1,124 um2, so the resistance from the
+nearest feed points to their pins must stay below about 0.3 ohm for each rail
+if they alone used the top's 15.75 mV. The drop is measured by the sign-off
+IR run at the top with the locked macro powers. The RAM models are typical
+only and abstract, so every power and IR figure that includes the RAMs is an
+estimate.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers that launch
+or capture at the port, as is usual inside a SoC whose clock tree is
+balanced across blocks. The clock's insertion delay is therefore not charged
+against a budget. The integration notes give the mean arrival of
+``clk_core`` at the AXI port registers, measured on the routed top, so that
+the SoC balances the trace sink's clock to it. The port registers of a
+budget must be clustered near their pins, so that their arrivals stay close
+to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Outside
+     - Inside (from the registers' clock, period less uncertainty less outside)
+   * - top
+     - ``axis_tdata``, ``axis_tvalid``
+     - output 470 ps
+     - 938.086 - 470 - 28 = 440 ps from the output register to the pin
+   * - top
+     - ``axis_tready``
+     - input 470 ps
+     - 440 ps from the pin to the capturing registers
+   * - top
+     - ``trace<i>_*``
+     - input 375 ps
+     - 833.333 - 375 - 25 = 433 ps, of which the top takes 60 ps for its
+       buffer and the drop to the partition pin
+   * - partition
+     - ``trace_valid``, ``trace_data``
+     - input 435 ps
+     - 373 ps from the pin to the input register
+   * - partition
+     - ``fifo_valid``, ``fifo_kind``, ``fifo_data``
+     - output 610 ps
+     - 300 ps from the head register's clock to the pin
+   * - partition
+     - ``fifo_pop``
+     - input 510 ps
+     - 400 ps from the pin to the read side's registers
+
+The partition's ``fifo_*`` budgets are taken from the core period. Of the
+910 ps left after the setup uncertainty, the partition takes 300 ps for the
+head register's clock-to-output and the output buffers, and 400 ps for
+``fifo_pop``, whose fanout reaches the head register's 67 bits and the read
+pointer. The top keeps the rest: 610 ps for the wire to the source queue and
+its arrival logic, and 510 ps for the ``fifo_pop`` register and its wire to
+the partition pin. Up to 100 ps of each is the ``clk_core`` skew allowed
+between a partition and the top.
+
+Charged with the insertion, the 440 ps of the AXI outputs would leave about
+300 ps for the core tree once the register and the output wire are taken off,
+against an insertion of up to 595 ps. The budget counts from the registers'
+mean clock arrival, so this is not a fault.
+
+Sizes
+-----
+
+The estimate is about 22,000 cells for each partition and 16,000 for the
+top's own logic, 104,000 in all, with 12 SRAMs at the top. The locked cell
+ceilings are twice these estimates. Cells are counted at the first synthesis,
+FIFO_DEPTH is then set as described under the least depth, and the partition
+outline follows from the synthesized cell area at that depth.
