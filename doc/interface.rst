@@ -1,6 +1,11 @@
 Batuque-TCE interface
 =====================
 
+This manual gives what is seen at the ports and registers of the top
+(``tce_top``) and of the source partition (``tce_source``). Record, packet, FIFO
+word and beat formats are given in the specification. Every clocked port is
+sampled or launched at the rising edge of its clock.
+
 Top ports
 ---------
 
@@ -92,6 +97,41 @@ Top ports
      - 8
      - ``clk_scan``
      - as ``scan_in_core``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``clk_src<i>``
+     - trace clock of cluster i, 1,200 MHz; may be stopped at any time,
+       including across a reset of either domain
+   * - ``rst_src<i>_n``
+     - reset of partition i's source domain; takes effect at once and is
+       released on ``clk_src<i>`` after two edges and the reset handshake
+   * - ``trace<i>_valid``
+     - 1 when ``trace<i>_data`` holds a record; there is no ready
+   * - ``trace<i>_data``
+     - one record
+   * - ``clk_core``
+     - core clock, 1,066 MHz
+   * - ``rst_core_n``
+     - reset of the top and of the read sides of the four FIFOs; takes
+       effect at once and is released on ``clk_core`` after two edges
+   * - ``axis_tdata``
+     - one beat of up to two tokens
+   * - ``axis_tvalid``
+     - 1 when ``axis_tdata`` holds a beat
+   * - ``axis_tready``
+     - the sink takes the beat at an edge at which ``axis_tvalid`` is also 1
+   * - ``test_mode``
+     - 1 selects ``clk_scan`` at every clock root and passes each reset port
+       through its synchronizer; held at 0 in functional mode
+   * - ``scan_en``
+     - 1 shifts every chain and opens every clock gate; 0 in functional mode
+   * - ``scan_in_*``, ``scan_out_*``
+     - chain inputs and outputs, one chain a bit; the scan outputs are
+       driven low until scan insertion connects the chains
 
 Partition ports
 ---------------
@@ -194,6 +234,64 @@ The partition has one parameter, ``FIFO_DEPTH``. The top instantiates it four
 times without overriding it. Scan outputs are driven low in the RTL and are
 connected to the chains when scan is inserted.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``clk_src``, ``rst_src_n``, ``trace_valid``, ``trace_data``
+     - as ``clk_src<i>``, ``rst_src<i>_n``, ``trace<i>_valid`` and
+       ``trace<i>_data`` of the top
+   * - ``clk_scan``
+     - scan clock for the source muxes, from the top's ``clk_scan``
+   * - ``fifo_valid``
+     - 1 when the head register holds a word; driven by a register
+   * - ``fifo_kind``
+     - kind of the head word (0 data, 1 top configuration, 2 pad, 3 restart)
+   * - ``fifo_data``
+     - the head word
+   * - ``fifo_pop``
+     - registered ready from the top; may be 1 while ``fifo_valid`` is 0
+   * - ``clk_core``
+     - the core clock as the top's tree delivers it
+   * - ``rst_core_n``
+     - the top's raw core reset; it clears the read side at once, and the
+       write side through the reset handshake
+   * - ``test_mode``, ``scan_en``, ``scan_in_*``, ``scan_out_*``
+     - as at the top; ``scan_in_src`` and ``scan_out_src`` carry the four
+       source chains, ``scan_in_core`` and ``scan_out_core`` the core chain
+
+Transfers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - A transfer takes place
+     - Rules
+   * - trace input
+     - at every ``clk_src`` edge at which ``trace_valid`` is 1
+     - a record is never refused or stalled; one that does not fit is dropped
+       and counted by an overflow packet
+   * - partition to top
+     - at every ``clk_core`` edge at which ``fifo_valid`` and ``fifo_pop`` are
+       both 1
+     - ``fifo_kind`` and ``fifo_data`` do not change while ``fifo_valid`` is 1
+       and the word has not been transferred; ``fifo_valid`` falls only by a
+       transfer or a reset
+   * - AXI4-Stream output
+     - at every ``clk_core`` edge at which ``axis_tvalid`` and
+       ``axis_tready`` are both 1
+     - once ``axis_tvalid`` is 1, it and ``axis_tdata`` hold until the
+       transfer, except in a core reset; ``axis_tready`` may stay 0 for any
+       time, and the sources then drop records
+
+The top asks for a word from a partition while its source queue will have a
+free entry after the current cycle, and never before the bucket clear that
+follows a core reset has ended. A word transferred is never lost by the top
+except in a core reset.
+
 Source registers
 ----------------
 
@@ -221,7 +319,10 @@ next record.
      - ``clk_src`` cycles without a new byte after which a partial word is
        padded and written; 0 acts as 1
 
-Writes to other addresses are ignored.
+Writes to other addresses are ignored. Value bits above those listed are
+ignored. The source registers are reset by ``rst_src_n`` only. A
+configuration record with destination 0 is never dropped and is taken even
+while a drop episode lasts or ``trace_enable`` is 0. It produces no packet.
 
 Top registers
 -------------
@@ -269,4 +370,87 @@ discarded.
      - 32
      - cycles without a word that close an open match; 0 acts as 1
 
-Writes to other addresses are ignored.
+Writes to other addresses are ignored. Value bits above those listed are
+ignored. The top registers are reset by ``rst_core_n`` only, so after a core
+reset they hold their reset values until source 0 writes them again. There is
+no read path. A configuration record addressed to the top reaches these
+registers as a configuration word through source 0's FIFO, and is dropped and
+counted at the source when the FIFO has no room held back for it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - heads of the four source queues at the merge
+     - the source granted last keeps the grant while its queue has a word
+       and fewer than ``burst_limit`` consecutive grants have been made,
+       unless another head has waited ``age_limit`` cycles or more; otherwise
+       the highest priority class wins, then the head that has waited
+       longest, then the lowest source number
+   * - two lanes on one history bank
+     - the candidate of the lower way is kept and the other is dropped when
+       the lanes open; the distance between lanes is then fixed for the
+       match, so they never meet again
+   * - a lane and the history write on one bank
+     - the write has the bank; a candidate in the write bank is dropped when
+       the lanes open, and an open lane keeps its distance from the write
+       bank, so they never meet again
+   * - a bucket read and a bucket write on one row in one cycle
+     - the RAM returns the old row; the top replaces it with the newer of
+       the rows written in the two cycles before the read data is used when
+       their bucket index matches, so every word sees the updates of all
+       words merged before it
+   * - a configuration word and data words at the source
+     - the configuration word is written ahead of packet bytes still in the
+       byte queue; its order against data is free, and configuration words
+       keep their order among themselves
+   * - a configuration word and data words at the top
+     - the new value applies to every word merged after the configuration
+       word; the merge grants nothing in the next cycle so that arbitration
+       already uses the new value
+   * - a configuration word during an open match
+     - a new ``max_match``, ``idle_close`` or ``compress_enable`` applies to
+       the words merged after it; a word merged with ``compress_enable`` at
+       0 closes the match and is sent as a literal
+   * - a restart word during an open match of its source
+     - the match closes and its match token precedes the restart token in
+       the same beat; the restart takes no history position
+   * - trace input while the write side is in reset
+     - records are ignored and not counted; the first record taken after the
+       reset follows the restart word and its context packet
+   * - ``fifo_valid`` and ``fifo_pop`` when the core resets
+     - ``fifo_valid`` falls at once with ``rst_core_n`` and the top's
+       ``fifo_pop`` falls at the next ``clk_core`` edge; no word is transferred
+       while the core is in reset, and every word in the FIFO is lost
+   * - ``fifo_valid`` and ``fifo_pop`` when a source resets
+     - the read side clears on ``clk_core`` once the reset has crossed to it;
+       until then a word already in the head register can still be
+       transferred whole; ``fifo_valid`` then stays 0 until the restart word
+       is written after the handshake
+   * - ``axis_tvalid`` and ``axis_tready`` during a core reset
+     - ``axis_tvalid`` is 0 from the first ``clk_core`` edge of the reset,
+       and a beat not yet taken is lost; ``axis_tready`` is ignored until the
+       first beat after the reset, which holds the restart token for all four
+       sources
+   * - a source clock stopped across a core reset
+     - the read side of that FIFO stays empty until the clock runs again and
+       the write side has cleared; the source then writes a restart word
+   * - a source clock that starts after its reset is released
+     - the write side stays in reset until it has seen two ``clk_src`` edges,
+       and the read side stays empty until then
+
+The first cycle after a reset
+-----------------------------
+
+A record presented in the first ``clk_src`` cycle after the write side leaves
+reset is taken. The write side leaves reset at the second ``clk_src`` edge
+after ``rst_src_n`` rises, or later if the other side has not yet
+acknowledged. A word can be transferred to the top in the first ``clk_core``
+cycle in which ``fifo_valid`` is 1 after a reset. After a core reset the top
+pops no FIFO for the 128 cycles of the bucket clear. ``axis_tready`` may be
+1 in the first ``clk_core`` cycle after a core reset, and the first beat is
+held until it is taken.

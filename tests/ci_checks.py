@@ -29,7 +29,7 @@ for config in sorted((root / "signoff").glob("tce_*.toml")):
         ["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench", "--out", out])
 
 # reference model
-if (root / "model" / "tests").is_dir():
+if list((root / "model" / "tests").glob("test_*.py")):
     run("model tests", [sys.executable, "-m", "pytest", "-q", "model/tests"])
 
 failed = sum(1 for _, passed in results if not passed)

@@ -1,0 +1,77 @@
+yosys -import
+
+set top $::env(TOP)
+set build $::env(BUILD)
+set period $::env(SYNTH_PERIOD_PS)
+set lib_dir $::env(LIB_DIR)
+
+set logic_libs {}
+foreach vt $::env(SYNTH_VT) {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend logic_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib]
+  }
+}
+set seq_lib [glob $lib_dir/asap7sc7p5t_SEQ_[lindex $::env(SYNTH_VT) 0]_SS_*.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DLL* DHL*}
+
+# cells and black boxes
+foreach lib [concat $logic_libs [list $seq_lib]] {
+  read_liberty -lib -overwrite $lib
+}
+foreach lib $::env(BLACKBOX_LIBS) {
+  read_liberty -lib $lib
+}
+foreach file $::env(BLACKBOX_RTL) {
+  read_verilog -sv -lib $file
+}
+
+# rtl
+read_slang --top $top --best-effort-hierarchy {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# wrappers
+techmap -map flow/clock_gate_map.v
+foreach kept {tce_sync tce_reset_sync tce_clock_mux} {
+  setattr -mod -set keep_hierarchy 1 ${kept}*
+}
+
+# generic synthesis, one module at a time
+synth -top $top -noabc
+
+# flop names survive for equivalence
+dfflegalize -cell $_DFF_P_ 01 -cell $_DFF_PN0_ 01 -cell $_DFF_PN1_ 01
+splitnets -ports
+yosys rename -wire t:*DFF*
+
+# flops
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt -purge
+
+# logic, mapped for delay
+set liberty_args {}
+foreach lib $logic_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D $period {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# ties and cleanup
+set primary [string range [lindex $::env(SYNTH_VT) 0] 0 end-2]
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+setundef -zero
+splitnets
+insbuf -buf BUFx2_ASAP7_75t_$primary A Y
+opt_clean -purge
+
+# one flat netlist with the wrappers' cells under their instance names
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+autoname
+check -assert -mapped
+tee -o $build/synth_stat.txt stat {*}[concat {*}[lmap lib [concat $logic_libs [list $seq_lib]] {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

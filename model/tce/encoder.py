@@ -1,0 +1,349 @@
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import packets
+from .records import (
+    ATOMS, TARGET, WAYPOINT, CONTEXT, TIMESTAMP, CONFIG, DATA_TYPES, TO_SOURCE,
+    SOURCE_CONTROL, SOURCE_FLUSH_IDLE, Reset,
+    EV_ATOM, EV_TARGET, EV_WAYPOINT, EV_CONTEXT, EV_TIMESTAMP, EV_OVERFLOW, EV_RESTART,
+)
+
+KIND_DATA = 0
+KIND_CONFIG = 1
+KIND_PAD = 2
+KIND_RESTART = 3
+
+QUEUE_BYTES = 32
+RECOVERY_BYTES = 10
+CYCLE_BYTES = 16
+PAD_WORD_IDLE = 16
+
+LARGEST = {ATOMS: 3, TARGET: 9, WAYPOINT: 9, CONTEXT: 7, TIMESTAMP: 9}
+
+
+@dataclass
+class FifoWord:
+    cycle: int
+    kind: int
+    data: int = 0
+
+
+@dataclass
+class Packet:
+    data: bytes
+    events: list
+    remaining: int = 0
+    lost: bool = False
+
+
+class AdmitAll:
+    """Admission that never fails: the FIFO is taken to be popped fast enough."""
+
+    def tick(self, encoder, cycle, written):
+        pass
+
+    def admit(self, encoder, record, largest):
+        return True
+
+    def resume(self, encoder, cycle):
+        return True
+
+
+class ScheduledDrops:
+    """Drop episodes given as (first cycle, resume cycle) pairs of clk_src cycles.
+
+    Records in [first, resume) fail admission. The episode ends in the resume
+    cycle, or in the first cycle after it when the episode only starts later.
+    """
+
+    def __init__(self, windows):
+        self.windows = sorted(windows)
+
+    def tick(self, encoder, cycle, written):
+        pass
+
+    def admit(self, encoder, record, largest):
+        cycle = encoder.cycle
+        return not any(first <= cycle < resume for first, resume in self.windows)
+
+    def resume(self, encoder, cycle):
+        return not any(first <= cycle < resume for first, resume in self.windows)
+
+
+class CreditModel:
+    """FIFO credit seen by the write side, with a fixed pop rate on the read side.
+
+    The read side pops at most one word per clk_src cycle at the given average
+    rate, and the pointers take sync_cycles to cross each way. This stands in
+    for the real clock crossing, so the drop points it gives are approximate.
+    """
+
+    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=2):
+        self.depth = depth
+        self.pop_rate = pop_rate
+        self.sync_cycles = sync_cycles
+        self.full_threshold = depth - margin
+        self.entries = deque()
+        self.written = 0
+        self.popped = 0
+        self.popped_history = deque([0] * sync_cycles)
+        self.pop_credit = 0.0
+
+    def occupancy_seen(self):
+        return self.written - self.popped_history[0]
+
+    def tick(self, encoder, cycle, written):
+        if written is not None:
+            self.entries.append(cycle)
+            self.written += 1
+        self.pop_credit = min(1.0, self.pop_credit + self.pop_rate)
+        if self.entries and cycle - self.entries[0] >= self.sync_cycles and self.pop_credit >= 1.0:
+            self.entries.popleft()
+            self.popped += 1
+            self.pop_credit -= 1.0
+        self.popped_history.append(self.popped)
+        self.popped_history.popleft()
+
+    def credit(self, encoder):
+        committed = -(-encoder.committed_bytes() // 8) + len(encoder.config_pending)
+        return self.full_threshold - self.occupancy_seen() - committed
+
+    def admit(self, encoder, record, largest):
+        held_back = 2
+        if record.kind == CONFIG:
+            return self.credit(encoder) >= held_back
+        committed = encoder.committed_bytes()
+        words = -(-(committed + largest) // 8) + len(encoder.config_pending)
+        fits_fifo = self.full_threshold - self.occupancy_seen() - held_back >= words
+        fits_queue = committed + largest + RECOVERY_BYTES <= QUEUE_BYTES
+        return fits_fifo and fits_queue
+
+    def resume(self, encoder, cycle):
+        return self.credit(encoder) >= self.depth // 2 and len(encoder.queue) <= 8
+
+
+class SourceEncoder:
+    """Record decoder, encoders and byte packer of one source partition, per clk_src cycle."""
+
+    def __init__(self, policy=None, flush_idle=8, pad_words=True):
+        self.policy = policy or AdmitAll()
+        self.pad_words = pad_words
+        self.flush_idle = flush_idle
+        self.trace_enable = 1
+        self.cycle = 0
+        self.words = []
+        self.packets = []
+        self.stream = []
+        self.log = []
+        self.last_context = 0
+        self._clear()
+
+    def _clear(self):
+        self.open_atoms = []
+        self.open_atom_events = []
+        self.previous_address = 0
+        self.previous_time = 0
+        self.full_address = True
+        self.full_time = True
+        self.restart_context = True
+        self.queue = deque()
+        self.config_pending = []
+        self.idle = 0
+        self.write_idle = 0
+        self.last_pad = True
+        self.drop_count = 0
+        self.episode = False
+        self.episode_start = None
+        self.cycle_bytes = 0
+
+    def committed_bytes(self):
+        open_bytes = len(packets.atom_packet(self.open_atoms)) if self.open_atoms else 0
+        return len(self.queue) + open_bytes
+
+    # packets into the byte queue
+
+    def _emit(self, data, events):
+        packet = Packet(bytes(data), list(events), remaining=len(data))
+        self.packets.append(packet)
+        self.stream.append(packet)
+        for byte in data:
+            self.queue.append((byte, packet))
+        self.cycle_bytes += len(data)
+        assert self.cycle_bytes <= CYCLE_BYTES, "more than 16 bytes in one cycle"
+
+    def _flush_atoms(self):
+        if self.open_atoms:
+            self._emit(packets.atom_packet(self.open_atoms), self.open_atom_events)
+            self.open_atoms = []
+            self.open_atom_events = []
+
+    def _send_context(self):
+        self._emit(packets.context_packet(self.last_context), [(EV_CONTEXT, self.last_context)])
+        self.restart_context = False
+
+    def _encode(self, record):
+        kind = record.kind
+        if self.restart_context:
+            self._send_context()
+        if kind == ATOMS:
+            taken = [(record.atom_bits >> i) & 1 for i in range(record.atom_count)]
+            if len(self.open_atoms) + len(taken) > 16:
+                self._flush_atoms()
+            self.open_atoms += taken
+            self.open_atom_events += [(EV_ATOM, bit) for bit in taken]
+            if len(self.open_atoms) == 16:
+                self._flush_atoms()
+            return
+        self._flush_atoms()
+        if kind in (TARGET, WAYPOINT):
+            header = packets.TARGET_HEADER if kind == TARGET else packets.WAYPOINT_HEADER
+            event = EV_TARGET if kind == TARGET else EV_WAYPOINT
+            self._emit(packets.address_packet(header, record.address, self.previous_address, self.full_address),
+                       [(event, record.address)])
+            self.previous_address = record.address
+            self.full_address = False
+        elif kind == CONTEXT:
+            self.last_context = record.context
+            self._emit(packets.context_packet(record.context), [(EV_CONTEXT, record.context)])
+        elif kind == TIMESTAMP:
+            self._emit(packets.timestamp_packet(record.address, self.previous_time, self.full_time),
+                       [(EV_TIMESTAMP, record.address)])
+            self.previous_time = record.address
+            self.full_time = False
+
+    def _largest(self, record):
+        if record.kind == CONFIG:
+            return 0
+        largest = LARGEST[record.kind]
+        if self.restart_context:
+            largest += 7
+        return largest
+
+    def _count_drop(self, index, record):
+        self.drop_count += 1
+        if record.kind == CONTEXT:
+            self.last_context = record.context
+        self.log.append(("dropped", index))
+
+    def _recover(self):
+        self._emit(packets.overflow_packet(self.drop_count), [(EV_OVERFLOW, min(self.drop_count, packets.COUNT_LIMIT))])
+        self._send_context()
+        self.log.append(("overflow", self.drop_count))
+        self.drop_count = 0
+        self.episode = False
+        self.full_address = True
+        self.full_time = True
+
+    def _record(self, record, index):
+        kind = record.kind
+        if kind == CONFIG and record.destination == TO_SOURCE:
+            self._flush_atoms()
+            if record.register == SOURCE_CONTROL:
+                self.trace_enable = record.value & 1
+            elif record.register == SOURCE_FLUSH_IDLE:
+                self.flush_idle = record.value & 0xFF
+            self.log.append(("source_config", index))
+            return
+        if not self.trace_enable:
+            self.log.append(("ignored", index))
+            return
+        if kind not in DATA_TYPES and kind != CONFIG:
+            # reserved types only close the open atom packet
+            if not self.episode:
+                self._flush_atoms()
+            self.log.append(("ignored", index))
+            return
+
+        if self.episode:
+            self._count_drop(index, record)
+            return
+
+        if not self.policy.admit(self, record, self._largest(record)):
+            self._flush_atoms()
+            self.episode = True
+            self.episode_start = self.cycle
+            self._count_drop(index, record)
+            return
+
+        self.log.append(("admitted", index))
+        if kind == CONFIG:
+            self._flush_atoms()
+            self.config_pending.append(record.config_word)
+        else:
+            self._encode(record)
+
+    def _write(self):
+        flush_idle = max(1, self.flush_idle)
+        if self.config_pending:
+            return FifoWord(self.cycle, KIND_CONFIG, self.config_pending.pop(0))
+        if len(self.queue) >= 8 or (self.queue and self.idle >= flush_idle):
+            data = bytearray()
+            while self.queue and len(data) < 8:
+                byte, packet = self.queue.popleft()
+                data.append(byte)
+                packet.remaining -= 1
+            data += bytes(8 - len(data))
+            return FifoWord(self.cycle, KIND_DATA, packets.bytes_word(bytes(data)))
+        if self.pad_words and not self.last_pad and self.write_idle >= PAD_WORD_IDLE:
+            return FifoWord(self.cycle, KIND_PAD, 0)
+        return None
+
+    def step(self, record=None, index=None):
+        self.cycle_bytes = 0
+        written = self._write()
+        if written is not None:
+            self.words.append(written)
+            self.last_pad = written.kind == KIND_PAD
+            self.write_idle = 0
+        else:
+            self.write_idle += 1
+
+        queued = len(self.queue)
+        if self.episode and self.cycle != self.episode_start and self.policy.resume(self, self.cycle):
+            if record is not None and record.kind != CONFIG and record.kind in DATA_TYPES and self.trace_enable:
+                self._count_drop(index, record)
+                record = None
+            self._recover()
+        if record is not None:
+            self._record(record, index)
+
+        if self.cycle_bytes or len(self.queue) > queued:
+            self.idle = 0
+        else:
+            self.idle += 1
+        self.policy.tick(self, self.cycle, written)
+        self.cycle += 1
+
+    def reset(self, source=True):
+        for packet in self.packets:
+            if packet.remaining:
+                packet.lost = True
+        if source:
+            self.last_context = 0
+            self.trace_enable = 1
+            self.flush_idle = 8
+        self._clear()
+        self.words.append(FifoWord(self.cycle, KIND_RESTART, 0))
+        self.stream.append("restart")
+        self.log.append(("restart", self.cycle))
+
+    def run(self, items, tail=64):
+        for index, item in enumerate(items):
+            for _ in range(item.gap):
+                self.step()
+            if isinstance(item, Reset):
+                self.reset(item.source)
+                continue
+            self.step(item, index)
+        for _ in range(tail):
+            self.step()
+        return self.words
+
+    def expected_events(self):
+        events = []
+        for entry in self.stream:
+            if entry == "restart":
+                events.append((EV_RESTART, 0))
+            elif not entry.lost:
+                events += entry.events
+        return events
