@@ -1,0 +1,182 @@
+Batuque-TCE design review
+=========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it: ordinary operation, limits and
+errors and mode changes, and the budgets. Each fault below was shown by a
+failing case and fixed in the plan, and the specification carries the fix.
+Changes made later to the architecture were reviewed the same way and are
+listed as C1 to C4. The last column names the testbench test (``+test=``) or
+sign-off check that covers each row. Its result is added here when that test
+or check has been run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - One source sends a record every cycle, each coding to 9 to 16 bytes,
+       and the top pops it at the full core rate. The packer writes 8 bytes
+       a cycle, so its backlog grows by 1 to 8 bytes a cycle while the FIFO
+       gains only 0.11 word a cycle. Records were dropped only at FIFO
+       almost-full, so bytes were lost in mid-packet long before that.
+     - Records are admitted by credit at ``record_decoder``: the free
+       entries that the write side sees, less the words committed in the
+       encoders and the byte queue. A record is admitted only if its largest
+       output fits, and room for one overflow packet and one configuration
+       word is always held back.
+     - ``overload``, ``burst``
+   * - R2
+     - high
+     - Atoms A1 and A2 sit in the open atom packet when A3 to A9 are
+       dropped. Nothing flushed the packet, so A10 joined A1 and A2 behind
+       the overflow packet and the decoder placed A1 and A2 after the gap. A
+       context record dropped in the window was never sent again, so later
+       targets decoded in the old context.
+     - The first dropped record flushes the open atom packet, the overflow
+       packet follows, then the next record. The last context seen, dropped
+       or not, is sent again after the overflow packet, and the next address
+       and timestamp are sent in full.
+     - ``overload``
+   * - R3
+     - high
+     - At a depth of 8 the full threshold is 7, and the pointer round trip
+       (about 6 ns, or 6 to 7 words at the core rate) with the held word left
+       no room for the fixed encoder margin. Four sources at a quarter of the
+       rate each already showed about 2.5 words to their write sides, so
+       records were dropped while the top had spare cycles. The sizing rule
+       by cell count could still choose 8, because one depth step moves the
+       partition by only about 1,000 cells.
+     - Credit admission (R1) replaces the fixed margin. The specification
+       derives the round trip and the least depth that carries the stated
+       rate with no drop (16), and FIFO_DEPTH is chosen at or above it,
+       nearest 22,000 cells.
+     - ``workload`` (``compressor_words_per_cycle`` of 1.0 and no drop at the
+       chosen depth); the least-depth derivation in the specification
+   * - R4
+     - medium
+     - Two busy sources were granted in turn (A1 B1 A2 B2). Every change of
+       source closed the match and made the words past cycle 4 literals, and
+       a single source at 0.9 word a cycle closed its match at every empty
+       cycle, so almost nothing was compressed at normal load.
+     - The merge keeps the grant on the current source while it has a word,
+       up to ``burst_limit``, unless another head passes ``age_limit``.
+       Empty cycles take no position and leave the lanes open, and
+       ``idle_close`` empty cycles close the match.
+     - ``matches`` (both streams restored, ``compression_ratio`` stated in
+       the specification)
+   * - R5
+     - medium
+     - A source under steady overload fell below almost-full for one record
+       at a time. Every record it sent came behind its own overflow packet,
+       full address and full timestamp, which filled the FIFO again, so the
+       stream was mostly overflow packets and single records.
+     - After a drop, records are admitted again only once the credit has
+       reached a low-water mark of half the depth.
+     - ``overload`` (one overflow packet per episode, admitted records in
+       unbroken runs)
+   * - R6
+     - high
+     - A core reset alone emptied the FIFO while the byte packer kept the
+       tail of a packet whose head was lost, so the decoder read a payload
+       byte as a header. A source reset alone emptied the FIFO after the
+       first word of a packet had reached the top's queue, and the source
+       restarted its delta bases at zero.
+     - A reset of either FIFO side also resets the write side's encoders,
+       and the first word written after it is a restart word, which the top
+       turns into a restart token for that source. After a core reset the
+       first token is a restart for every source.
+     - ``source_reset``, ``core_reset``
+   * - R7
+     - high
+     - The FIFO pointers were reset synchronously. With ``clk_src2``
+       stopped and both pointers at 9, a core reset cleared only the read
+       pointer. The read side then synchronized 9 and read stale entries, and
+       when the clock restarted the write pointer fell to 0 in one step,
+       three Gray bits at once, and the occupancy read 31. A source clock
+       that starts after its reset at power-up failed the same way.
+     - The FIFO pointers, their synchronizers, the flags and the head's
+       valid bit are cleared asynchronously, and each side leaves reset on
+       its own clock. These flops are scanned through a mux. The clear by
+       either raw reset in this fix was replaced later by the reset
+       handshake (C2).
+     - ``core_reset`` (a source clock stopped across the core reset, and a
+       source clock that starts after its reset); gate-level simulation from
+       random starts
+   * - R8
+     - medium
+     - State behind a clock gate (the atom count, the queue valid bits) never
+       saw its synchronous reset, because the gate stayed closed during
+       reset. Gate-level simulation from random flop values could start with
+       five phantom atoms.
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - four-state simulation in Icarus, with no control output unknown after
+       reset; gate-level simulation from random starts and from all ones
+   * - R9
+     - medium
+     - ``fakeregfile_128x64`` has two clock pins at 1.345 pJ an edge, so a
+       bucket RAM read and written every cycle draws about 5.9 mW by its
+       Liberty, and sign-off adds the assumed 3 mW. The four bucket RAMs sit
+       together at the centre of the top.
+     - The grid over the RAMs is sized for the Liberty power plus the
+       assumed power, a RAM's clock is gated in every cycle in which it is
+       not accessed, and power and IR figures are marked as estimates.
+     - sign-off IR check at the top with the locked macro powers, with the
+       IR map around the RAMs in its record
+   * - N1
+     - none
+     - The AXI output budget (938 - 470 - 28 = 440 ps) leaves only about
+       300 ps for the core tree's insertion once the register and the wire
+       are taken off, against an insertion of up to 595 ps.
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       port registers, as inside a SoC whose tree is balanced across blocks,
+       so insertion is not charged against them. The integration notes give
+       that arrival, so that the SoC balances the trace sink's clock to it.
+     - sign-off timing of the ports against the mean arrival; the arrival
+       stated in the integration notes
+   * - C1
+     - high
+     - Admission credit did not count the byte queue. A burst of records of
+       the largest output into an empty FIFO could overflow the 32-byte
+       queue, and no overflow packet was sent for the lost bytes.
+     - A record is admitted only if the byte queue also has room for its
+       largest output, counting the bytes still in the encoders and one
+       recovery. The queue is not made deep enough for the FIFO credit alone
+       to limit a burst: at 12 bytes in and 8 out a cycle it would need to
+       hold the whole credit of 13 words, over 100 bytes. The queue-room test
+       limits a burst of long packets instead.
+     - ``burst``
+   * - C2
+     - high
+     - The plan cleared both FIFO sides asynchronously from either raw
+       reset. A source reset then changed ``fifo_valid`` inside the setup
+       window of the running source queue at the top, and a core reset did
+       the same to the write side's flags while the source clock ran.
+     - Reset handshake. Each side is cleared asynchronously by its own
+       domain's reset only. The other domain's reset reaches it through a
+       synchronizer and is acknowledged, and a side leaves reset only after
+       the other side has acknowledged.
+     - ``source_reset``, ``core_reset`` (resets at many phases against
+       ``clk_core``); the clock-domain crossing check
+   * - C3
+     - high
+     - A context packet lost in a core reset was never sent again, so the
+       targets after the reset decoded in the wrong context.
+     - A last-context register that only ``rst_src_n`` clears, and a
+       context packet right after every restart word.
+     - ``core_reset``
+   * - C4
+     - high
+     - A restart word did not close an open match of its source, so its
+       restart token could overtake earlier words or be taken into the
+       match.
+     - The restart word closes the match, and the match token precedes the
+       restart token. The restart word is never compared and takes no
+       history position.
+     - ``source_reset`` (a restart while a match of that source is open)
