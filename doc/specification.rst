@@ -426,14 +426,24 @@ FIFO. A word occupies the unit below in the cycle given.
      - ``match_lanes``
      - compares, length accumulate, continue-or-end; tokens registered
    * - 9
-     - ``token_packer``
-     - beat formed from up to two tokens
-   * - 10 and later
+     - ``token_packer``, ``output_buffer``
+     - beat formed from up to two tokens, loaded into the AXI4-Stream
+       register, or into the beat queue while the register is full
+   * - 10
      - ``output_buffer``
-     - beat queue and AXI4-Stream register
+     - the beat on ``axis_tdata``
 
-A literal word must be on ``axis_tdata`` within 13 cycles of leaving its FIFO
-with no other traffic. The literal latency run measures it.
+With no other traffic, a literal word is on ``axis_tdata`` in cycle 10, within
+the 13 cycles allowed after it leaves its FIFO.
+
+The output buffer holds 10 beats behind its AXI4-Stream register. Every word
+produces at most one beat, and a match closed by ``idle_close`` produces a
+beat with no word. The buffer keeps a credit that starts at 10, is taken by
+every data or restart word merged, and is given back when a word turns out to
+need no beat (it continues a match) and when the sink takes a beat. The merge
+grants a word only while the credit is above zero, and above one in the cycle
+after a grant, whose word is not yet counted. The eleventh place is kept for
+the beat of an idle close.
 
 Merge
 ~~~~~
