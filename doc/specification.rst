@@ -648,6 +648,19 @@ never sees stale entries or a pointer that jumps by several bits. A source
 reset alone leaves the top and the other sources running, and a core reset
 alone leaves the source clocks running.
 
+The pointer that a reset clears crosses to the running side through a
+synchronizer of the same length as the request, so the running side can see
+that pointer in mid-change up to one edge before it sees the request. The
+running side must therefore stop using its synchronized copy of the other
+pointer from the edge at which the request is seen. On the read side, the
+occupancy register between the synchronizer and the head register gives the
+one edge needed, so a pointer seen in mid-change never loads a stale entry
+into the head. This margin holds only while the request and the pointer bits
+reach their synchronizers within one ``clk_core`` period of each other, which
+the 600 ps bound on both ensures. On the write side, a credit computed from
+a pointer in mid-change can admit or drop records for a cycle or two before
+the request arrives, and the encoder reset that follows discards them.
+
 A source clock that starts only after its reset has been released is the same
 case. The write side stays in reset until its synchronizer has seen two edges
 of ``clk_src``, and the read side stays empty until then.
