@@ -420,8 +420,10 @@ Where requests meet
      - the match closes and its match token precedes the restart token in
        the same beat; the restart takes no history position
    * - trace input while the write side is in reset
-     - records are ignored and not counted; the first record taken after the
-       reset follows the restart word and its context packet
+     - records are ignored and not counted, from the bounds given below; a
+       record admitted just before a core reset reaches the write side is
+       lost without a count; the first record taken after the reset follows
+       the restart word and its context packet
    * - ``fifo_valid`` and ``fifo_pop`` when the core resets
      - ``fifo_valid`` falls at once with ``rst_core_n`` and the top's
        ``fifo_pop`` falls at the next ``clk_core`` edge; no word is transferred
@@ -429,8 +431,9 @@ Where requests meet
    * - ``fifo_valid`` and ``fifo_pop`` when a source resets
      - the read side clears on ``clk_core`` once the reset has crossed to it;
        until then a word already in the head register can still be
-       transferred whole; ``fifo_valid`` then stays 0 until the restart word
-       is written after the handshake
+       transferred whole, and a head word not yet transferred is then
+       discarded; ``fifo_valid`` stays 0 until the restart word is written
+       after the handshake
    * - ``axis_tvalid`` and ``axis_tready`` during a core reset
      - ``axis_tvalid`` is 0 from the first ``clk_core`` edge of the reset,
        and a beat not yet taken is lost; ``axis_tready`` is ignored until the
@@ -446,11 +449,29 @@ Where requests meet
 The first cycle after a reset
 -----------------------------
 
-A record presented in the first ``clk_src`` cycle after the write side leaves
-reset is taken. The write side leaves reset at the second ``clk_src`` edge
-after ``rst_src_n`` rises, or later if the other side has not yet
-acknowledged. A word can be transferred to the top in the first ``clk_core``
-cycle in which ``fifo_valid`` is 1 after a reset. After a core reset the top
-pops no FIFO for the 128 cycles of the bucket clear. ``axis_tready`` may be
-1 in the first ``clk_core`` cycle after a core reset, and the first beat is
-held until it is taken.
+The partition takes records again in the first ``clk_src`` cycle after its
+write side leaves the clear state of the reset handshake. That cycle is not
+visible at the ports, and its place depends on the phase of ``clk_core``.
+With ``clk_core`` running at 1,066 MHz and a reset long enough for the
+acknowledgement to have been raised, it falls within the bounds below, and a
+record presented at or after the later bound is always taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Records ignored from
+     - Records taken again (after the reset rises)
+   * - ``rst_src_n``
+     - the edge at which ``rst_src_n`` falls
+     - between 9 and 13 ``clk_src`` cycles
+   * - ``rst_core_n``
+     - 2 to 3 ``clk_src`` cycles after ``rst_core_n`` falls
+     - between 7 and 9 ``clk_src`` cycles
+
+A word can be transferred to the top in the first ``clk_core`` cycle in which
+``fifo_valid`` is 1 after a reset. After a core reset the top pops no FIFO
+for the 128 cycles of the bucket clear, so a source that receives records
+then fills its FIFO and may drop. ``axis_tready`` may be 1 in the first
+``clk_core`` cycle after a core reset, and the first beat is held until it is
+taken.

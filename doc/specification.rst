@@ -590,10 +590,11 @@ Resets
 Each domain has a reset synchronizer (``tce_reset_sync``, asynchronous assert,
 synchronous release). Functional registers use the synchronized reset
 synchronously, and every clock gate's enable includes its domain's
-synchronized reset, so gated state is reset too. The FIFO pointers, their
-synchronizers, the flags and the head's valid bit are cleared asynchronously,
-each by its own side's reset only, as described under the reset handshake. In
-test mode each reset synchronizer passes its reset port through.
+synchronized reset, so gated state is reset too. The FIFO's counters,
+synchronizers, flags and head valid bit are cleared asynchronously, each by
+its own side's reset only, and the Gray codes that cross are cleared through
+the reset handshake. In test mode each reset synchronizer passes its reset port
+through.
 
 .. list-table::
    :header-rows: 1
@@ -648,18 +649,47 @@ never sees stale entries or a pointer that jumps by several bits. A source
 reset alone leaves the top and the other sources running, and a core reset
 alone leaves the source clocks running.
 
-The pointer that a reset clears crosses to the running side through a
-synchronizer of the same length as the request, so the running side can see
-that pointer in mid-change up to one edge before it sees the request. The
-running side must therefore stop using its synchronized copy of the other
-pointer from the edge at which the request is seen. On the read side, the
-occupancy register between the synchronizer and the head register gives the
-one edge needed, so a pointer seen in mid-change never loads a stale entry
-into the head. This margin holds only while the request and the pointer bits
-reach their synchronizers within one ``clk_core`` period of each other, which
-the 600 ps bound on both ensures. On the write side, a credit computed from
-a pointer in mid-change can admit or drop records for a cycle or two before
-the request arrives, and the encoder reset that follows discards them.
+The handshake is a four-phase exchange on each side, with a clear state that
+holds the side empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Side that was reset
+     - Running side
+   * - 1
+     - its own reset clears it at once into the clear state, with its
+       request raised
+     - sees the request, enters the clear state, drops its head word
+       (read side) or stops writing (write side)
+   * - 2
+     - once it sees the other side hold, clears the Gray code that it sends
+     - once it sees the other side hold, clears the Gray code that it sends,
+       and raises its acknowledgement when that code is zero (and, on the
+       read side, the head is empty)
+   * - 3
+     - after its own reset is released, and once it has seen the
+       acknowledgement with its own code cleared, drops its request
+     - drops its acknowledgement and leaves the clear state when the request
+       falls
+   * - 4
+     - leaves the clear state when the acknowledgement falls
+     -
+
+The Gray code that crosses to the other side has no reset of its own. Each
+side clears it to zero on its own clock, and only once the other side holds
+(its request or its acknowledgement has been seen), so a running side never
+samples the multi-bit step back to zero. The counters, the synchronizer flops,
+the handshake flops, the empty flag and the head's valid bit are cleared
+asynchronously by their own side's reset. The FIFO entries are not cleared.
+
+Records are ignored and not counted while the write side is in the clear
+state. That state begins when the write side sees a core request (one or two
+``clk_src`` edges after the synchronized ``rst_core_n`` falls) or at once with
+``rst_src_n``, and ends after steps 3 and 4. A record that is admitted just
+before a core request is seen is lost in the reset without a count, and the
+restart word that follows tells the decoder so.
 
 A source clock that starts only after its reset has been released is the same
 case. The write side stays in reset until its synchronizer has seen two edges
