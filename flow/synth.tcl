@@ -39,9 +39,9 @@ foreach kept {tce_sync tce_reset_sync tce_clock_mux} {
 synth -top $top -noabc
 
 # flop names survive for equivalence
-dfflegalize -cell $_DFF_P_ 01 -cell $_DFF_PN0_ 01 -cell $_DFF_PN1_ 01
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
 splitnets -ports
-yosys rename -wire t:*DFF*
+yosys rename -wire -suffix _reg t:*DFF*
 
 # flops
 set dont_use_args {}

@@ -135,8 +135,9 @@ class SourceEncoder:
         self.packets = []
         self.stream = []
         self.log = []
+        self.core_restarts = []
         self.last_context = 0
-        self._clear()
+        self.reset(source=False)
 
     def _clear(self):
         self.open_atoms = []
@@ -219,6 +220,11 @@ class SourceEncoder:
             largest += 7
         return largest
 
+    def _counted(self, record):
+        if record.kind == CONFIG:
+            return record.destination != TO_SOURCE
+        return record.kind in DATA_TYPES and self.trace_enable
+
     def _count_drop(self, index, record):
         self.drop_count += 1
         if record.kind == CONTEXT:
@@ -244,7 +250,7 @@ class SourceEncoder:
                 self.flush_idle = record.value & 0xFF
             self.log.append(("source_config", index))
             return
-        if not self.trace_enable:
+        if not self.trace_enable and kind != CONFIG:
             self.log.append(("ignored", index))
             return
         if kind not in DATA_TYPES and kind != CONFIG:
@@ -300,7 +306,7 @@ class SourceEncoder:
 
         queued = len(self.queue)
         if self.episode and self.cycle != self.episode_start and self.policy.resume(self, self.cycle):
-            if record is not None and record.kind != CONFIG and record.kind in DATA_TYPES and self.trace_enable:
+            if record is not None and self._counted(record):
                 self._count_drop(index, record)
                 record = None
             self._recover()
@@ -323,8 +329,10 @@ class SourceEncoder:
             self.trace_enable = 1
             self.flush_idle = 8
         self._clear()
+        if not source:
+            self.core_restarts.append(len(self.words))
         self.words.append(FifoWord(self.cycle, KIND_RESTART, 0))
-        self.stream.append("restart")
+        self.stream.append(("restart", source))
         self.log.append(("restart", self.cycle))
 
     def run(self, items, tail=64):
@@ -342,8 +350,9 @@ class SourceEncoder:
     def expected_events(self):
         events = []
         for entry in self.stream:
-            if entry == "restart":
-                events.append((EV_RESTART, 0))
+            if isinstance(entry, tuple):
+                # a core reset also gives the top's restart token for all sources
+                events += [(EV_RESTART, 0)] * (1 if entry[1] else 2)
             elif not entry.lost:
                 events += entry.events
         return events
