@@ -48,7 +48,7 @@ def source_reset():
                 loop, _ = block_loop(0x5000_0000 + (source << 24), 9, 30, rng, atom_count=11)
                 records += loop
             else:
-                records += full_size(60, rng, start=window * 60, gap=4, atoms_every=5)
+                records += full_size(16, rng, start=window * 16, gap=30, atoms_every=5)
         streams[source] = records
     return streams
 
@@ -181,11 +181,11 @@ def matches():
     records = [context(0x80000)]
     long_loop, _ = block_loop(0x7500_0000, 61, 6, rng, atom_count=8, span=0x10000)
     records += long_loop
-    records += uniform_loop(0x7510_0000, 8, 30)
-    records += uniform_loop(0x7520_0000, 16, 15)
-    records += uniform_loop(0x7530_0000, 6, 40)
-    records += regap(long_loop[:400], 1)
-    return {0: records, 1: first_gap(records, 400)}
+    records += uniform_loop(0x7510_0000, 8, 20)
+    records += uniform_loop(0x7520_0000, 16, 8)
+    records += uniform_loop(0x7530_0000, 6, 30)
+    records += regap(long_loop[:200], 1)
+    return {0: records, 1: first_gap(records, 1500)}
 
 
 RUNS = {

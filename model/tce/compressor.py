@@ -209,7 +209,8 @@ class Compressor:
     def __init__(self):
         self.beats = []
         self.tokens = []
-        self.statistics = {"data_words": 0, "literals": 0, "matched_words": 0, "matches": 0, "restarts": 0}
+        self.statistics = {"data_words": 0, "literals": 0, "matched_words": 0, "matches": 0, "restarts": 0,
+                           "write_bank_drops": 0, "lane_bank_drops": 0}
         self._reset_state()
 
     def _reset_state(self):
@@ -231,6 +232,8 @@ class Compressor:
             return None
         if word.kind == KIND_PAD:
             return None
+        if word.kind == KIND_RESTART:
+            word = MergedWord(word.cycle, word.source, word.kind, 1 << word.source)
         flight = InFlight(word, enable=self.registers.compress_enable, max_match=self.registers.max_match)
         if word.kind == KIND_DATA:
             flight.position = self.position
@@ -251,9 +254,13 @@ class Compressor:
         banks = set()
         for way, (valid, candidate, way_tag) in enumerate(row):
             distance = (position - candidate) & POSITION_MASK
-            if not valid or way_tag != tag or not 1 <= distance <= MAX_DISTANCE or distance % BANKS == 0:
+            if not valid or way_tag != tag or not 1 <= distance <= MAX_DISTANCE:
+                continue
+            if distance % BANKS == 0:
+                self.statistics["write_bank_drops"] += 1
                 continue
             if candidate % BANKS in banks:
+                self.statistics["lane_bank_drops"] += 1
                 continue
             banks.add(candidate % BANKS)
             kept[way] = candidate % HISTORY_WORDS
