@@ -1,0 +1,360 @@
+module record_decoder #(
+  parameter int DEPTH = 16,
+  localparam int PW = $clog2(2 * DEPTH)
+) (
+  input  logic          clk,
+  input  logic          reset_n,
+  input  logic          clear,
+  input  logic          scan_en,
+
+  input  logic          trace_valid,
+  input  logic [127:0]  trace_data,
+
+  input  logic          trace_enable,
+  output logic          config_write,
+  output logic [3:0]    config_address,
+  output logic [7:0]    config_value,
+
+  input  logic [PW-1:0] freed_words,
+  input  logic [4:0]    format_refund,
+  input  logic [2:0]    pack_refund,
+  input  logic          stream_word_written,
+  input  logic          flush_due,
+  input  logic          flush_done,
+  input  logic          pad_due,
+
+  output logic          direct_valid,
+  output logic [1:0]    direct_kind,
+  output logic [63:0]   direct_data,
+
+  output logic          command_valid,
+  output logic          command_restart,
+  output logic          command_recovery,
+  output logic          command_flush_atoms,
+  output logic [2:0]    command_type,
+  output logic [63:0]   command_value,
+  output logic [4:0]    command_reserved,
+  output logic [47:0]   last_context
+);
+
+  localparam logic [3:0] TYPE_ATOMS = 4'd1;
+  localparam logic [3:0] TYPE_TARGET = 4'd2;
+  localparam logic [3:0] TYPE_WAYPOINT = 4'd3;
+  localparam logic [3:0] TYPE_CONTEXT = 4'd4;
+  localparam logic [3:0] TYPE_TIMESTAMP = 4'd5;
+  localparam logic [3:0] TYPE_CONFIG = 4'd6;
+
+  localparam logic [2:0] COMMAND_NONE = 3'd0;
+  localparam logic [2:0] COMMAND_PAD_FILL = 3'd6;
+
+  localparam logic [1:0] KIND_CONFIG = 2'd1;
+  localparam logic [1:0] KIND_PAD = 2'd2;
+  localparam logic [1:0] KIND_RESTART = 2'd3;
+
+  // word_room is the free FIFO space in bytes, 8 x (free words - single words) - committed bytes.
+  // queue_room is the byte queue's 32 bytes less the committed bytes.
+  localparam int WORD_ROOM_BITS = $clog2(8 * DEPTH + 1);
+  localparam logic [WORD_ROOM_BITS-1:0] WORD_ROOM_START = WORD_ROOM_BITS'(8 * DEPTH - 8 - 7);
+  localparam logic [WORD_ROOM_BITS-1:0] LOW_WATER = WORD_ROOM_BITS'(8 * (DEPTH / 2 + 2));
+  localparam logic [5:0] QUEUE_ROOM_START = 6'd25;
+  localparam logic [5:0] QUEUE_LOW = 6'd24;
+
+  // two words of FIFO room and 10 bytes of queue room are held back
+  localparam int WORD_HOLD = 16;
+  localparam int QUEUE_HOLD = 10;
+  localparam logic [4:0] FLUSH_BYTES = 5'd3;
+  localparam logic [4:0] RECOVERY_BYTES = 5'd10;
+  localparam logic [4:0] FILL_BYTES = 5'd7;
+  localparam logic [4:0] CONTEXT_BYTES = 5'd7;
+  localparam logic [4:0] WORD_BYTES = 5'd8;
+
+  // input register
+  logic record_valid;
+  logic [127:0] record;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= trace_valid;
+    end
+    record <= trace_data;
+  end
+
+  // decode
+  logic [3:0] record_type;
+  logic is_atoms;
+  logic is_context;
+  logic is_config;
+  logic is_data;
+  logic to_top;
+  logic live;
+  logic candidate;
+  logic top_config;
+
+  assign record_type = record[3:0];
+  assign is_atoms = (record_type == TYPE_ATOMS);
+  assign is_context = (record_type == TYPE_CONTEXT);
+  assign is_config = (record_type == TYPE_CONFIG);
+  assign is_data = (record_type >= TYPE_ATOMS) & (record_type <= TYPE_TIMESTAMP);
+  assign to_top = record[8];
+  assign live = record_valid & ~clear;
+  assign top_config = is_config & to_top;
+  assign candidate = live & ((trace_enable & is_data) | top_config);
+
+  assign config_write = live & is_config & ~to_top;
+  assign config_address = record[15:12];
+  assign config_value = record[39:32];
+
+  // largest output of the record
+  logic [4:0] record_bytes;
+  logic [4:0] record_words;
+
+  always_comb begin
+    case (record_type)
+      TYPE_ATOMS: record_bytes = 5'd3;
+      TYPE_TARGET: record_bytes = 5'd12;
+      TYPE_WAYPOINT: record_bytes = 5'd12;
+      TYPE_CONTEXT: record_bytes = 5'd10;
+      TYPE_TIMESTAMP: record_bytes = 5'd12;
+      default: record_bytes = 5'd0;
+    endcase
+  end
+
+  assign record_words = is_config ? WORD_BYTES : record_bytes;
+
+  // admission
+  logic [WORD_ROOM_BITS-1:0] word_room;
+  logic [5:0] queue_room;
+  logic [WORD_ROOM_BITS-1:0] word_delta;
+  logic [5:0] queue_delta;
+  logic low_water;
+  logic queue_low;
+  logic episode;
+  logic [15:0] drop_count;
+  logic flush_outstanding;
+  logic restart_pending;
+
+  logic fits;
+  logic accept;
+  logic drop_start;
+  logic resume;
+  logic restart_now;
+  logic slot_free;
+  logic inject_flush;
+  logic inject_pad;
+  logic pad_pending;
+
+  assign fits = (word_room >= WORD_ROOM_BITS'(record_words + 5'(WORD_HOLD)))
+              & (is_config | (7'(queue_room) >= 7'(record_bytes) + 7'(QUEUE_HOLD)));
+  assign accept = candidate & ~episode & fits;
+  assign drop_start = candidate & ~episode & ~fits;
+  assign resume = episode & low_water & queue_low;
+  assign restart_now = restart_pending & ~clear;
+  assign slot_free = ~clear & ~(candidate & ~episode) & ~resume & ~restart_now;
+  assign pad_pending = direct_valid & (direct_kind == KIND_PAD);
+
+  assign inject_flush = slot_free & flush_due & ~flush_outstanding
+                      & (word_room >= WORD_ROOM_BITS'(FILL_BYTES + WORD_HOLD))
+                      & (queue_room >= 6'(FILL_BYTES + QUEUE_HOLD));
+  assign inject_pad = slot_free & ~inject_flush & pad_due & ~pad_pending
+                    & (word_room >= WORD_ROOM_BITS'(WORD_BYTES + WORD_HOLD));
+
+  // The room taken by an accepted record and by everything else are summed
+  // in parallel, and accept picks one, to keep the compare out of the adder.
+  logic [4:0] other_words;
+  logic [4:0] other_bytes;
+  logic [WORD_ROOM_BITS-1:0] word_room_accept;
+  logic [WORD_ROOM_BITS-1:0] word_room_other;
+  logic [5:0] queue_room_accept;
+  logic [5:0] queue_room_other;
+
+  always_comb begin
+    if (drop_start) begin
+      other_words = FLUSH_BYTES;
+      other_bytes = FLUSH_BYTES;
+    end else if (resume) begin
+      other_words = RECOVERY_BYTES;
+      other_bytes = RECOVERY_BYTES;
+    end else if (inject_flush) begin
+      other_words = FILL_BYTES;
+      other_bytes = FILL_BYTES;
+    end else if (inject_pad) begin
+      other_words = WORD_BYTES;
+      other_bytes = '0;
+    end else begin
+      other_words = '0;
+      other_bytes = '0;
+    end
+  end
+
+  assign word_room_accept = word_room + word_delta - WORD_ROOM_BITS'(record_words);
+  assign word_room_other = word_room + word_delta - WORD_ROOM_BITS'(other_words);
+  assign queue_room_accept = queue_room + queue_delta - 6'(record_bytes);
+  assign queue_room_other = queue_room + queue_delta - 6'(other_bytes);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      word_room <= WORD_ROOM_START;
+      queue_room <= QUEUE_ROOM_START;
+      word_delta <= '0;
+      queue_delta <= '0;
+      low_water <= 1'b0;
+      queue_low <= 1'b0;
+    end else begin
+      word_room <= accept ? word_room_accept : word_room_other;
+      queue_room <= accept ? queue_room_accept : queue_room_other;
+      word_delta <= WORD_ROOM_BITS'(format_refund) + WORD_ROOM_BITS'(pack_refund) + WORD_ROOM_BITS'({freed_words, 3'b000});
+      queue_delta <= 6'(format_refund) + 6'(pack_refund) + {2'b00, stream_word_written, 3'b000};
+      low_water <= (word_room >= LOW_WATER);
+      queue_low <= (queue_room >= QUEUE_LOW);
+    end
+  end
+
+  // drop episodes
+  logic [15:0] drop_count_next;
+  logic [15:0] overflow_count;
+
+  assign drop_count_next = (drop_count == 16'hffff) ? drop_count : drop_count + 1'b1;
+  assign overflow_count = candidate ? drop_count_next : drop_count;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      episode <= 1'b0;
+      drop_count <= '0;
+    end else if (drop_start) begin
+      episode <= 1'b1;
+      drop_count <= 16'd1;
+    end else if (resume) begin
+      episode <= 1'b0;
+      drop_count <= '0;
+    end else if (episode & candidate) begin
+      drop_count <= drop_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      flush_outstanding <= 1'b0;
+    end else if (inject_flush) begin
+      flush_outstanding <= 1'b1;
+    end else if (flush_done) begin
+      flush_outstanding <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restart_pending <= 1'b1;
+    end else begin
+      restart_pending <= clear;
+    end
+  end
+
+  // last context, kept across FIFO resets
+  logic context_clock;
+
+  tce_clock_gate u_context_gate (
+    .clk(clk),
+    .enable((record_valid & is_context) | ~reset_n),
+    .scan_en(scan_en),
+    .gclk(context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    if (!reset_n) begin
+      last_context <= '0;
+    end else begin
+      last_context <= record[111:64];
+    end
+  end
+
+  // command to the encoders
+  logic accept_data;
+  logic command_load;
+  logic command_clock;
+
+  assign accept_data = accept & is_data;
+  assign command_load = accept_data | drop_start | resume | inject_flush | restart_now;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      command_valid <= 1'b0;
+      command_restart <= 1'b0;
+      command_recovery <= 1'b0;
+      command_flush_atoms <= 1'b0;
+      command_type <= COMMAND_NONE;
+      command_reserved <= '0;
+    end else begin
+      command_valid <= command_load;
+      command_restart <= restart_now;
+      command_recovery <= resume;
+      command_flush_atoms <= (accept_data & ~is_atoms) | drop_start;
+      if (accept_data) begin
+        command_type <= record_type[2:0];
+      end else if (inject_flush) begin
+        command_type <= COMMAND_PAD_FILL;
+      end else begin
+        command_type <= COMMAND_NONE;
+      end
+      if (accept_data) begin
+        command_reserved <= record_bytes + (restart_now ? CONTEXT_BYTES : 5'd0);
+      end else if (restart_now) begin
+        command_reserved <= CONTEXT_BYTES;
+      end else begin
+        command_reserved <= other_bytes;
+      end
+    end
+  end
+
+  tce_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(command_load | ~reset_n),
+    .scan_en(scan_en),
+    .gclk(command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    if (resume) begin
+      command_value <= {48'd0, overflow_count};
+    end else if (is_atoms) begin
+      command_value <= {40'd0, record[31:8]};
+    end else begin
+      command_value <= record[127:64];
+    end
+  end
+
+  // configuration, pad and restart words bypass the encoders
+  logic direct_clock;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      direct_valid <= 1'b1;
+      direct_kind <= KIND_RESTART;
+    end else if (accept & top_config) begin
+      direct_valid <= 1'b1;
+      direct_kind <= KIND_CONFIG;
+    end else if (inject_pad) begin
+      direct_valid <= 1'b1;
+      direct_kind <= KIND_PAD;
+    end else begin
+      direct_valid <= 1'b0;
+    end
+  end
+
+  tce_clock_gate u_direct_gate (
+    .clk(clk),
+    .enable((live & top_config) | inject_pad | clear | ~reset_n),
+    .scan_en(scan_en),
+    .gclk(direct_clock)
+  );
+
+  always_ff @(posedge direct_clock) begin
+    if (clear | inject_pad) begin
+      direct_data <= '0;
+    end else begin
+      direct_data <= record[63:0];
+    end
+  end
+
+endmodule
