@@ -26,7 +26,8 @@ foreach file $::env(BLACKBOX_RTL) {
 }
 
 # rtl
-read_slang --top $top --best-effort-hierarchy {*}$::env(RTL_FILES)
+read_slang --top $top --best-effort-hierarchy --no-implicit-memories \
+  --blackboxed-module tce_clock_gate {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # wrappers

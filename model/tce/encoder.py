@@ -184,8 +184,6 @@ class SourceEncoder:
 
     def _encode(self, record):
         kind = record.kind
-        if self.restart_context:
-            self._send_context()
         if kind == ATOMS:
             taken = [(record.atom_bits >> i) & 1 for i in range(record.atom_count)]
             if len(self.open_atoms) + len(taken) > 16:
@@ -204,7 +202,6 @@ class SourceEncoder:
             self.previous_address = record.address
             self.full_address = False
         elif kind == CONTEXT:
-            self.last_context = record.context
             self._emit(packets.context_packet(record.context), [(EV_CONTEXT, record.context)])
         elif kind == TIMESTAMP:
             self._emit(packets.timestamp_packet(record.address, self.previous_time, self.full_time),
@@ -215,10 +212,7 @@ class SourceEncoder:
     def _largest(self, record):
         if record.kind == CONFIG:
             return 0
-        largest = LARGEST[record.kind]
-        if self.restart_context:
-            largest += 7
-        return largest
+        return LARGEST[record.kind]
 
     def _counted(self, record):
         if record.kind == CONFIG:
@@ -227,8 +221,6 @@ class SourceEncoder:
 
     def _count_drop(self, index, record):
         self.drop_count += 1
-        if record.kind == CONTEXT:
-            self.last_context = record.context
         self.log.append(("dropped", index))
 
     def _recover(self):
@@ -243,20 +235,13 @@ class SourceEncoder:
     def _record(self, record, index):
         kind = record.kind
         if kind == CONFIG and record.destination == TO_SOURCE:
-            self._flush_atoms()
             if record.register == SOURCE_CONTROL:
                 self.trace_enable = record.value & 1
             elif record.register == SOURCE_FLUSH_IDLE:
                 self.flush_idle = record.value & 0xFF
             self.log.append(("source_config", index))
             return
-        if not self.trace_enable and kind != CONFIG:
-            self.log.append(("ignored", index))
-            return
-        if kind not in DATA_TYPES and kind != CONFIG:
-            # reserved types only close the open atom packet
-            if not self.episode:
-                self._flush_atoms()
+        if (not self.trace_enable and kind != CONFIG) or (kind not in DATA_TYPES and kind != CONFIG):
             self.log.append(("ignored", index))
             return
 
@@ -273,7 +258,6 @@ class SourceEncoder:
 
         self.log.append(("admitted", index))
         if kind == CONFIG:
-            self._flush_atoms()
             self.config_pending.append(record.config_word)
         else:
             self._encode(record)
@@ -305,6 +289,11 @@ class SourceEncoder:
             self.write_idle += 1
 
         queued = len(self.queue)
+        if self.restart_context:
+            self._send_context()
+        # every context record writes the last context, dropped or ignored alike
+        if record is not None and record.kind == CONTEXT:
+            self.last_context = record.context
         if self.episode and self.cycle != self.episode_start and self.policy.resume(self, self.cycle):
             if record is not None and self._counted(record):
                 self._count_drop(index, record)

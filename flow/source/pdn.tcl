@@ -1,0 +1,25 @@
+source flow/setup.tcl
+read_db $build/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The grid stops at M6, whose straps are the block pins. The top reaches
+# them from M7, so M6 runs across the whole core at a pitch the top can hit.
+define_pdn_grid -name partition -voltage_domains CORE -pins M6
+add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid partition -layers {M1 M2}
+add_pdn_connect -grid partition -layers {M2 M5}
+add_pdn_connect -grid partition -layers {M5 M6}
+pdngen
+
+source flow/check_supply.tcl
+check_supply
+
+write_db $build/pdn.odb
