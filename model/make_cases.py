@@ -179,7 +179,7 @@ def config_run():
 def matches():
     rng = seeded("matches")
     records = [context(0x80000)]
-    long_loop, _ = block_loop(0x7500_0000, 61, 6, rng, atom_count=8, span=0x10000)
+    long_loop, _ = block_loop(0x75_0000_0000, 23, 13, rng, atom_count=8, span=1 << 32)
     records += long_loop
     records += uniform_loop(0x7510_0000, 8, 20)
     records += uniform_loop(0x7520_0000, 16, 8)

@@ -156,8 +156,10 @@ class Arbiter:
             heads[choice] += 1
             head_since[choice] = None
             merged.append(MergedWord(cycle, choice, word.kind, word.data))
-            if word.kind == KIND_CONFIG and choice == 0:
-                registers.write(word.data)
+            if word.kind == KIND_CONFIG:
+                if choice == 0:
+                    registers.write(word.data)
+                cycle += 1
             cycle += 1
         self.cycle = cycle
         return merged

@@ -61,7 +61,8 @@ class PacketParser:
 
 
 class Decoder:
-    def __init__(self):
+    def __init__(self, parse=True):
+        self.parse = parse
         self.events = []
         self.history = []
         self.words = [[] for _ in range(4)]
@@ -72,7 +73,8 @@ class Decoder:
         if len(self.history) > HISTORY_WORDS:
             del self.history[0]
         self.words[source].append(word)
-        self.parsers[source].feed(packets.word_bytes(word))
+        if self.parse:
+            self.parsers[source].feed(packets.word_bytes(word))
 
     def beat(self, data):
         if (data >> 30) & ((1 << 34) - 1):

@@ -67,7 +67,7 @@ def compress(words_by_source):
     return compressor
 
 
-def decode(beats):
-    decoder = Decoder()
+def decode(beats, parse=True):
+    decoder = Decoder(parse)
     decoder.run(beats)
     return decoder
