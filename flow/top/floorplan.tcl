@@ -68,8 +68,11 @@ set ram_halo 2.0
 
 set die_width [expr {4 * $partition_width + 3 * $channel + 2 * $margin}]
 set die_height [expr {ceil($die_width / 2.0 / 2.16 - 1e-6) * 2.16}]
+# the core stays two rows inside the die, so that the outer rails keep their vias
+set core_inset 0.54
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]] \
+  -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # partitions along the north edge, 0 at the west
@@ -130,12 +133,12 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-set die_top [ord::microns_to_dbu $die_height]
-set sites [expr {[ord::microns_to_dbu $die_width] / $site_width}]
+set core [$block getCoreArea]
+set sites [expr {[$core dx] / $site_width}]
 set number 0
-for {set y $strip_bottom} {$y + $row_height <= $die_top} {incr y $row_height} {
-  set orient [expr {($y / $row_height) % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block north_strip_$number $site 0 $y $orient HORIZONTAL $sites $site_width
+for {set y $strip_bottom} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+  set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block north_strip_$number $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
   incr number
 }
 
