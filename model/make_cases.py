@@ -5,7 +5,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tce.records import (
-    Reset, atoms, target, waypoint, context, timestamp, config, reserved,
+    atoms, target, waypoint, context, timestamp, config, reserved,
     TO_SOURCE, TO_TOP, SOURCE_CONTROL, SOURCE_FLUSH_IDLE,
     TOP_CONTROL, TOP_PRIORITY, TOP_AGE_LIMIT, TOP_BURST_LIMIT, TOP_MAX_MATCH, TOP_IDLE_CLOSE,
 )

@@ -1,5 +1,5 @@
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from . import packets
 from .records import (
@@ -50,10 +50,10 @@ class AdmitAll:
 
 
 class ScheduledDrops:
-    """Drop episodes given as (first cycle, resume cycle) pairs of clk_src cycles.
+    """Drop windows given as (first, resume) pairs of clk_src cycles.
 
-    Records in [first, resume) fail admission. The episode ends in the resume
-    cycle, or in the first cycle after it when the episode only starts later.
+    Records in [first, resume) fail admission, and an open episode ends in the
+    first cycle outside every window.
     """
 
     def __init__(self, windows):
@@ -78,7 +78,7 @@ class CreditModel:
     for the real clock crossing, so the drop points it gives are approximate.
     """
 
-    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=2):
+    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=1):
         self.depth = depth
         self.pop_rate = pop_rate
         self.sync_cycles = sync_cycles

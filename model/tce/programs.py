@@ -1,6 +1,6 @@
 import random
 
-from .records import atoms, target, waypoint, timestamp, context
+from .records import atoms, target, timestamp
 
 TIME_STEP = 0x25
 

@@ -1,5 +1,5 @@
 from .encoder import ScheduledDrops
-from .programs import block_loop, uniform_loop, full_size, seeded, regap
+from .programs import block_loop, full_size, seeded, regap
 from .records import (
     Reset, atoms, target, waypoint, context, timestamp, config, reserved,
     TO_TOP, TOP_MAX_MATCH, TOP_IDLE_CLOSE,

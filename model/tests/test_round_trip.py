@@ -6,7 +6,7 @@ import make_cases
 from helpers import assert_round_trip, reference_events
 from tce import hexfiles
 from tce.encoder import CreditModel, SourceEncoder, KIND_DATA
-from tce.records import Record, atoms, target, waypoint, context, timestamp, EV_OVERFLOW
+from tce.records import target, EV_OVERFLOW
 from tce.scenario import decoder_system
 from tce.system import System
 

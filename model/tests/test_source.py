@@ -3,11 +3,11 @@ import pytest
 from helpers import one_source, reference_events, decode, compress
 from tce import packets
 from tce.encoder import (
-    SourceEncoder, ScheduledDrops, CreditModel, KIND_DATA, KIND_CONFIG, KIND_PAD, KIND_RESTART,
+    SourceEncoder, ScheduledDrops, CreditModel, KIND_DATA, KIND_CONFIG, KIND_RESTART,
 )
 from tce.records import (
-    Record, atoms, target, waypoint, context, timestamp, config, reserved,
-    TO_SOURCE, TO_TOP, SOURCE_CONTROL, SOURCE_FLUSH_IDLE, TOP_MAX_MATCH, CONTEXT,
+    atoms, target, waypoint, context, timestamp, config, reserved,
+    TO_SOURCE, TO_TOP, SOURCE_CONTROL, SOURCE_FLUSH_IDLE, TOP_MAX_MATCH,
     EV_ATOM, EV_TARGET, EV_CONTEXT, EV_TIMESTAMP, EV_OVERFLOW, EV_RESTART,
 )
 
