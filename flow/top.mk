@@ -1,78 +1,60 @@
-TOP_BUILD ?= build/tce_top
-TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-TOP_THREADS ?= 4
-TOP_VT ?= LVT
-TOP_PERIOD_PS ?= 938
+# top level: settings for the shared flow, partition views and the top's own targets
 
-TOP_RTL ?= rtl/tce_top.sv rtl/source_queue.sv rtl/merge_arbiter.sv rtl/top_config.sv \
+TOP_BUILD := build/tce_top
+PARTITION_BUILD := build/tce_source
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
+PLACEHOLDER_VIEWS := $(TOP_BUILD)/placeholder
+
+# The top reads the placed partition's views once they are written, and a
+# placeholder of the planned size until then.
+TOP_VIEWS := $(if $(wildcard $(PARTITION_VIEWS)/tce_source.lef),$(PARTITION_VIEWS),$(PLACEHOLDER_VIEWS))
+
+TOP_RTL := rtl/tce_top.sv rtl/source_queue.sv rtl/merge_arbiter.sv rtl/top_config.sv \
   rtl/word_hash.sv rtl/bucket_table.sv rtl/candidate_select.sv rtl/history_banks.sv \
   rtl/match_lanes.sv rtl/token_packer.sv rtl/output_buffer.sv rtl/tce_bucket_ram.sv \
   rtl/tce_history_ram.sv rtl/tce_clock_gate.sv rtl/tce_clock_mux.sv rtl/tce_reset_sync.sv \
   rtl/tce_sync.sv
 
-# partition views: the placed partition's once it has them, else a placeholder of the planned size
-PARTITION_VIEWS := $(if $(wildcard build/tce_source/views/tce_source.lef),build/tce_source/views,$(TOP_BUILD)/placeholder)
-PARTITION_LEF := $(PARTITION_VIEWS)/tce_source.lef
+TOP_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TOP_RAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-TOP_SDC ?= $(if $(wildcard constraints/tce_top.sdc),constraints/tce_top.sdc,flow/top/tce_top.sdc)
+ifeq ($(LEVEL),tce_top)
+RTL_FILES := $(TOP_RTL)
+SYNTH_PERIOD_PS := 938
+BLACKBOX_LIBS := $(TOP_RAM_LIBS) $(TOP_VIEWS)/tce_source_SS.lib
+FLOORPLAN_TCL := flow/top/floorplan.tcl
+PDN_TCL := flow/top/pdn.tcl
+MACRO_LEFS := $(TOP_RAM_LEFS) $(TOP_VIEWS)/tce_source.lef
+MACRO_LIBS_SS := $(TOP_RAM_LIBS) $(TOP_VIEWS)/tce_source_SS.lib
+MACRO_LIBS_FF := $(TOP_RAM_LIBS) $(TOP_VIEWS)/tce_source_FF.lib
+SDC := $(if $(wildcard constraints/tce_top.sdc),constraints/tce_top.sdc,flow/top/tce_top.sdc)
+endif
 
-top_vt_tag = $(patsubst %VT,%,$(1))
-TOP_LIB_NLDM := $(TOP_PLATFORM)/lib/NLDM
-TOP_RAM_LIBS := $(TOP_LIB_NLDM)/fakeram_256x64.lib $(TOP_LIB_NLDM)/fakeregfile_128x64.lib
-top_cell_libs = $(foreach vt,$(TOP_VT),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(TOP_LIB_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
-  $(wildcard $(TOP_LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib))
-TOP_LIBS_SS = $(call top_cell_libs,SS) $(TOP_RAM_LIBS) $(PARTITION_VIEWS)/tce_source_SS.lib
-TOP_LIBS_FF = $(call top_cell_libs,FF) $(TOP_RAM_LIBS) $(PARTITION_VIEWS)/tce_source_FF.lib
-TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(call top_vt_tag,$(vt))_1x_220121a.lef) \
-  $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)
+.PHONY: top-placeholder top-views top-picture
 
-TOP_OPENROAD = env TOP_THREADS=$(TOP_THREADS) TOP_LIBS="$(TOP_LIBS_SS)" TOP_LEFS="$(TOP_LEFS)" \
-  PLATFORM_DIR=$(TOP_PLATFORM) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
-  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+top-placeholder: $(PLACEHOLDER_VIEWS)/tce_source.lef
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-early top-views top-clean
+$(PLACEHOLDER_VIEWS)/tce_source.lef: flow/top/placeholder_views.py
+	$(PYTHON) $< $(@D)
 
-top-synth: $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-top-pdn: $(TOP_BUILD)/3_pdn.odb
-top-scan: $(TOP_BUILD)/4_scan.odb
-top-place: $(TOP_BUILD)/5_place.odb
+# partition views, one openroad session for each corner
+top-views: $(PARTITION_VIEWS)/tce_source.lef
 
-$(TOP_BUILD)/placeholder/tce_source.lef: flow/top/placeholder_views.py
-	python3 $< $(TOP_BUILD)/placeholder
-
-# the shared synthesis script globs plain Liberty files
-$(TOP_BUILD)/lib/.unpacked:
+$(PARTITION_VIEWS)/tce_source.lef: $(PARTITION_BUILD)/place.odb flow/top/partition_views.tcl constraints/tce_source.sdc
 	mkdir -p $(@D)
-	for lib in $(TOP_LIB_NLDM)/asap7sc7p5t_*_SS_nldm_*.lib*; do \
-	  case $$lib in *.gz) zcat $$lib > $(@D)/$$(basename $$lib .gz) ;; *) cp $$lib $(@D)/ ;; esac ; \
+	for corner in slow fast; do \
+	  env LEVEL=tce_source BUILD=$(PARTITION_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="$(FLOW_VT)" SDC=constraints/tce_source.sdc \
+	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
+	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
 	done
-	touch $@
 
-# read_slang names each instance's module after its path, so the clock gate is kept
-# as a black box for the techmap to find
-$(TOP_BUILD)/synth.v: $(TOP_RTL) flow/synth.tcl flow/clock_gate_map.v $(TOP_BUILD)/lib/.unpacked $(PARTITION_LEF)
-	mkdir -p $(@D)
-	env TOP=tce_top BUILD=$(@D) SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) LIB_DIR=$(TOP_BUILD)/lib \
-	  SYNTH_VT="$(TOP_VT)" BLACKBOX_LIBS="$(TOP_RAM_LIBS) $(PARTITION_VIEWS)/tce_source_SS.lib" \
-	  BLACKBOX_RTL="" RTL_FILES="--blackboxed-module tce_clock_gate $(TOP_RTL)" \
-	  yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1
+# layout picture of the placed top, drawn by openroad without a display
+top-picture: $(TOP_BUILD)/layout.png
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/common.tcl $(PARTITION_LEF)
-	env TOP_NETLIST=$< TOP_ODB_OUT=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
+	env TOP_ODB_IN=$< TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 TOP_PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
-	env TOP_ODB_IN=$< TOP_ODB_OUT=$@ $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/3_pdn.log 2>&1
-
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl
-	env TOP_ODB_IN=$< TOP_ODB_OUT=$@ $(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_BUILD)/4_scan.log 2>&1
-
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_SDC)
-	env TOP_ODB_IN=$< TOP_ODB_OUT=$@ $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/5_place.log 2>&1
-
-top-early: $(TOP_BUILD)/synth.v
-	signoff run signoff/tce_top.toml --early $< --out build/signoff_early_top
-
-top-clean:
-	rm -rf $(TOP_BUILD)
+# the including makefile picks its own first rule as the default goal
+.DEFAULT_GOAL :=

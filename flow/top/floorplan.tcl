@@ -1,10 +1,7 @@
-source flow/top/common.tcl
+source flow/setup.tcl
 
-foreach lef $::env(TOP_LEFS) {
-  read_lef $lef
-}
-read_top_liberty
-read_verilog $::env(TOP_NETLIST)
+read_physical
+read_verilog $build/synth.v
 link_design tce_top
 
 set block [ord::get_db_block]
@@ -73,7 +70,7 @@ set core_inset 0.54
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]] \
   -site asap7sc7p5t
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $platform/openRoad/make_tracks.tcl
 
 # partitions along the north edge, 0 at the west
 set partition_y [expr {$die_height - $north_strip - $partition_height}]
@@ -142,7 +139,8 @@ for {set y $strip_bottom} {$y + $row_height <= [$core yMax]} {incr y $row_height
   incr number
 }
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+set tap TAPCELL_ASAP7_75t_[vt_tag [lindex $flow_vt 0]]
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
   -halo_width_x 0 -halo_width_y 0
 
 # pins
@@ -241,11 +239,11 @@ foreach inst $macros {
   }
 }
 
-puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "outline: die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 foreach inst $macros {
   set box [$inst getBBox]
   puts [format "%-32s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-write_db $::env(TOP_ODB_OUT)
+write_db $build/floorplan.odb

@@ -1,6 +1,5 @@
-source flow/top/common.tcl
-
-read_db $::env(TOP_ODB_IN)
+source flow/setup.tcl
+read_db $build/floorplan.odb
 
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -67,8 +66,7 @@ add_pdn_connect -grid rams -layers {M7 M8}
 
 pdngen
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+source flow/check_supply.tcl
+check_supply
 
-write_db $::env(TOP_ODB_OUT)
+write_db $build/pdn.odb
