@@ -7,7 +7,6 @@ module bucket_table (
   input  logic [1:0]       merge_source,
   input  logic [63:0]      merge_word,
   input  logic [6:0]       merge_index,
-  input  logic [14:0]      merge_position,
   input  logic [3:0]       merge_mask,
   input  logic             compress_enable,
   input  logic             write_enable,
@@ -32,6 +31,7 @@ module bucket_table (
   localparam logic [1:0] KIND_RESTART = 2'd3;
 
   logic            clearing;
+  logic [14:0]     position;
   logic [6:0]      clear_row;
   logic            ram_read;
   logic            ram_write;
@@ -92,8 +92,12 @@ module bucket_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
+      position <= 15'd0;
     end else begin
       stage3_valid <= merge_valid & (merge_kind != KIND_CONFIG);
+      if (ram_read) begin
+        position <= position + 15'd1;
+      end
     end
   end
 
@@ -102,7 +106,7 @@ module bucket_table (
     stage3_source <= merge_source;
     stage3_word <= (merge_kind == KIND_RESTART) ? {60'd0, merge_mask} : merge_word;
     stage3_index <= merge_index;
-    stage3_position <= merge_position;
+    stage3_position <= position;
     stage3_compress <= compress_enable;
   end
 

@@ -38,6 +38,7 @@ module candidate_select (
   localparam logic [1:0] ROLE_OPEN = 2'd1;
   localparam logic [1:0] ROLE_CONTINUE = 2'd2;
 
+  logic              word_is_data;
   logic              forward_newer;
   logic              forward_older;
   logic              written_valid;
@@ -46,13 +47,22 @@ module candidate_select (
   logic [3:0][63:0]  earlier_row;
   logic [3:0][63:0]  row;
   logic [47:0]       tag;
-  logic              word_is_data;
+  logic [3:0]        block_before;
   logic [3:0][14:0]  candidate_position;
-  logic [3:0][14:0]  distance;
+  logic [3:0]        low_above;
+  logic [3:0]        in_range;
   logic [3:0]        candidate;
   logic [3:0]        keep;
-  logic [7:0]        max_match_delayed;
-  logic [7:0]        max_match_late;
+  logic              choice_valid;
+  logic [1:0]        choice_kind;
+  logic [1:0]        choice_source;
+  logic [63:0]       choice_word;
+  logic [10:0]       choice_position;
+  logic              choice_compress;
+  logic [3:0]        choice_keep;
+  logic [3:0][10:0]  choice_candidate;
+  logic              choice_is_data;
+  logic [2:0][7:0]   max_match_delay;
   logic              plan_open;
   logic [1:0]        plan_source;
   logic [2:0]        plan_id;
@@ -65,8 +75,8 @@ module candidate_select (
   logic              opening;
   logic [3:0]        use_lanes;
   logic [3:0][10:0]  lane_position;
-  logic [7:0]        count;
   logic              last;
+  logic              last_continue;
   logic [7:0]        write_here;
   logic [7:0][3:0]   lane_here;
   logic [7:0]        enable_next;
@@ -113,12 +123,32 @@ module candidate_select (
     earlier_row <= written_row;
   end
 
+  // true when a is above b, as a balanced tree rather than a carry chain
+  function automatic logic above(input logic [10:0] a, input logic [10:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = {5'd0, a & ~b};
+    equal = {5'h1f, ~(a ^ b)};
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 2 * width) begin
+        greater[bit_index] = greater[bit_index + width] | (equal[bit_index + width] & greater[bit_index]);
+        equal[bit_index] = equal[bit_index + width] & equal[bit_index];
+      end
+    end
+    return greater[0];
+  endfunction
+
   // candidate checks
+  // distance 1 to 2047: the same 2048-word block and not above p, or the block before and above p
+  assign block_before = word_position[14:11] - 4'd1;
+
   for (genvar way = 0; way < 4; way++) begin : g_check
     assign candidate_position[way] = row[way][62:48];
-    assign distance[way] = word_position - candidate_position[way];
-    assign candidate[way] = row[way][63] & (row[way][47:0] == tag)
-                          & (distance[way][14:11] == 4'd0) & (distance[way][2:0] != 3'd0);
+    assign low_above[way] = above(candidate_position[way][10:0], word_position[10:0]);
+    assign in_range[way] = ((candidate_position[way][14:11] == word_position[14:11]) & !low_above[way])
+                         | ((candidate_position[way][14:11] == block_before) & low_above[way]);
+    assign candidate[way] = row[way][63] & (row[way][47:0] == tag) & in_range[way]
+                          & (candidate_position[way][2:0] != word_position[2:0]);
   end
 
   // lower way wins within a bank
@@ -133,28 +163,49 @@ module candidate_select (
     end
   end
 
+  // cycle 4 to 5
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+    end else begin
+      choice_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_kind <= word_kind;
+    choice_source <= word_source;
+    choice_word <= word_data;
+    choice_position <= word_position[10:0];
+    choice_compress <= word_compress;
+    choice_keep <= keep;
+    for (int way = 0; way < 4; way++) begin
+      choice_candidate[way] <= candidate_position[way][10:0];
+    end
+  end
+
+  assign choice_is_data = choice_valid & (choice_kind == KIND_DATA);
+
   // max_match as it stood when this word was in cycle 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      max_match_delayed <= 8'd255;
-      max_match_late <= 8'd255;
+      max_match_delay <= {3{8'd255}};
     end else begin
-      max_match_delayed <= max_match;
-      max_match_late <= max_match_delayed;
+      max_match_delay <= {max_match_delay[1:0], max_match};
     end
   end
 
   // open or continue
   assign plan_live = plan_open & !(close_valid & (close_id == plan_id));
-  assign continuing = word_is_data & word_compress & plan_live & (word_source == plan_source);
-  assign may_open = word_is_data & word_compress & !continuing;
-  assign opening = may_open & |keep;
-  assign use_lanes = continuing ? plan_use : (keep & {4{may_open}});
-  assign count = continuing ? plan_count : 8'd0;
-  assign last = ({1'b0, count} + 9'd1) >= {1'b0, max_match_late};
+  assign continuing = choice_is_data & choice_compress & plan_live & (choice_source == plan_source);
+  assign may_open = choice_is_data & choice_compress & !continuing;
+  assign opening = may_open & |choice_keep;
+  assign use_lanes = continuing ? plan_use : (choice_keep & {4{may_open}});
+  assign last_continue = ({1'b0, plan_count} + 9'd1) >= {1'b0, max_match_delay[2]};
+  assign last = continuing ? last_continue : (max_match_delay[2] == 8'd1);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign lane_position[lane] = continuing ? plan_position[lane] : candidate_position[lane][10:0];
+    assign lane_position[lane] = continuing ? plan_position[lane] : choice_candidate[lane];
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +217,7 @@ module candidate_select (
     end else if (opening) begin
       plan_open <= !last;
       plan_id <= plan_id + 3'd1;
-    end else if (word_valid) begin
+    end else if (choice_valid) begin
       plan_open <= 1'b0;
     end else begin
       plan_open <= plan_live;
@@ -174,22 +225,24 @@ module candidate_select (
   end
 
   always_ff @(posedge clk) begin
+    if (continuing) begin
+      plan_count <= plan_count + 8'd1;
+    end else if (opening) begin
+      plan_count <= 8'd1;
+      plan_source <= choice_source;
+      plan_use <= choice_keep;
+    end
     if (continuing || opening) begin
-      plan_count <= count + 8'd1;
       for (int lane = 0; lane < 4; lane++) begin
         plan_position[lane] <= lane_position[lane] + 11'd1;
       end
-    end
-    if (opening) begin
-      plan_source <= word_source;
-      plan_use <= keep;
     end
   end
 
   // bank requests, the write has the bank to itself
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      write_here[bank] = word_is_data & (word_position[2:0] == 3'(bank));
+      write_here[bank] = choice_is_data & (choice_position[2:0] == 3'(bank));
       address_next[bank] = 8'd0;
       for (int lane = 0; lane < 4; lane++) begin
         lane_here[bank][lane] = use_lanes[lane] & (lane_position[lane][2:0] == 3'(bank));
@@ -197,7 +250,7 @@ module candidate_select (
       end
       enable_next[bank] = write_here[bank] | |lane_here[bank];
       if (write_here[bank]) begin
-        address_next[bank] = word_position[10:3];
+        address_next[bank] = choice_position[10:3];
       end
     end
   end
@@ -210,21 +263,21 @@ module candidate_select (
     end else begin
       bank_enable <= enable_next;
       bank_write <= write_here;
-      access_valid <= word_valid;
+      access_valid <= choice_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     bank_address <= address_next;
-    access_kind <= word_kind;
-    access_source <= word_source;
-    access_word <= word_data;
+    access_kind <= choice_kind;
+    access_source <= choice_source;
+    access_word <= choice_word;
     access_role <= continuing ? ROLE_CONTINUE : (opening ? ROLE_OPEN : ROLE_LITERAL);
     access_id <= opening ? plan_id + 3'd1 : plan_id;
     access_last <= last;
     access_use <= use_lanes;
     for (int lane = 0; lane < 4; lane++) begin
-      access_distance[lane] <= distance[lane][10:0];
+      access_distance[lane] <= choice_position - choice_candidate[lane];
       access_bank[lane] <= lane_position[lane][2:0];
     end
   end

@@ -16,11 +16,9 @@ module merge_arbiter (
   output logic [1:0]       merge_source,
   output logic [63:0]      merge_word,
   output logic [6:0]       merge_index,
-  output logic [14:0]      merge_position,
   output logic [3:0]       merge_mask
 );
 
-  localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_CONFIG = 2'd1;
   localparam logic [1:0] KIND_RESTART = 2'd3;
 
@@ -38,7 +36,6 @@ module merge_arbiter (
   logic            open_to_queues;
   logic            inject;
   logic            stay;
-  logic [14:0]     position;
   logic [1:0]      grant_kind;
   logic [1:0]      grant_source;
   logic [63:0]     grant_word;
@@ -103,7 +100,6 @@ module merge_arbiter (
       burst_count <= 8'd0;
       restart_pending <= 1'b1;
       config_bubble <= 1'b0;
-      position <= 15'd0;
     end else begin
       if (|grant) begin
         last_source <= grant_source;
@@ -118,9 +114,6 @@ module merge_arbiter (
       end
       // a grant after a configuration word waits one cycle for the new registers
       config_bubble <= |grant & (grant_kind == KIND_CONFIG);
-      if (|grant && grant_kind == KIND_DATA) begin
-        position <= position + 15'd1;
-      end
     end
   end
 
@@ -138,7 +131,6 @@ module merge_arbiter (
     merge_source <= grant_source;
     merge_word <= grant_word;
     merge_index <= grant_index;
-    merge_position <= position;
     merge_mask <= inject ? 4'b1111 : grant;
   end
 

@@ -13,9 +13,9 @@ module output_buffer (
   input  logic         axis_tready
 );
 
-  // ten entries behind the output register; one beat of the eleven is held for a close on idle
-  localparam int ENTRIES = 10;
-  localparam logic signed [4:0] CREDITS = 5'sd10;
+  // eleven entries behind the output register; one beat of the twelve is held for a close on idle
+  localparam int ENTRIES = 11;
+  localparam logic signed [4:0] CREDITS = 5'sd11;
 
   logic [ENTRIES-1:0]        entry_clock;
   logic [ENTRIES-1:0][93:0]  entry;

@@ -19,17 +19,13 @@ module source_queue #(
   localparam logic [1:0] KIND_CONFIG = 2'd1;
   localparam logic [1:0] KIND_PAD = 2'd2;
 
-  logic [1:0]  count;
-  logic [1:0]  count_next;
-  logic        transfer;
-  logic        keep;
-  logic        head_load;
-  logic        tail_load;
-  logic        head_clock;
-  logic        tail_clock;
-  logic [65:0] head_entry;
-  logic [65:0] tail_entry;
-  logic [65:0] head_in;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic             write_slot;
+  logic             read_slot;
+  logic             transfer;
+  logic             keep;
+  logic [1:0][65:0] entry;
 
   // arrival and occupancy
   assign transfer = fifo_valid & fifo_pop;
@@ -39,49 +35,45 @@ module source_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       fifo_pop <= 1'b0;
     end else begin
       count <= count_next;
+      write_slot <= write_slot ^ keep;
+      read_slot <= read_slot ^ grant;
       fifo_pop <= pop_enable & (count_next != 2'd2);
     end
   end
 
-  // shift-style entries, head always in entry 0
-  assign head_load = (keep & ((count == 2'd0) | ((count == 2'd1) & grant))) | ((count == 2'd2) & grant);
-  assign tail_load = keep & (count == 2'd1) & !grant;
-  assign head_in = (count == 2'd2) ? tail_entry : {fifo_kind, fifo_data};
+  // two entries, written in turn so that the grant never reaches an entry enable
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic        entry_clock;
+    logic [65:0] stored;
 
-  tce_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (head_load | !rst_n),
-    .scan_en (scan_en),
-    .gclk    (head_clock)
-  );
+    tce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((keep & (write_slot == 1'(slot))) | !rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
 
-  tce_clock_gate u_tail_gate (
-    .clk     (clk),
-    .enable  (tail_load | !rst_n),
-    .scan_en (scan_en),
-    .gclk    (tail_clock)
-  );
+    always_ff @(posedge entry_clock) begin
+      stored <= {fifo_kind, fifo_data};
+    end
 
-  always_ff @(posedge head_clock) begin
-    head_entry <= head_in;
-  end
-
-  always_ff @(posedge tail_clock) begin
-    tail_entry <= {fifo_kind, fifo_data};
+    assign entry[slot] = stored;
   end
 
   assign head_valid = (count != 2'd0);
-  assign head_kind = head_entry[65:64];
-  assign head_data = head_entry[63:0];
+  assign head_kind = entry[read_slot][65:64];
+  assign head_data = entry[read_slot][63:0];
 
   // cycles the head has waited
   always_ff @(posedge clk) begin
-    if (!rst_n || head_load) begin
+    if (!rst_n || grant || !head_valid) begin
       head_age <= 8'd0;
-    end else if (head_valid && head_age != 8'hff) begin
+    end else if (head_age != 8'hff) begin
       head_age <= head_age + 8'd1;
     end
   end

@@ -63,7 +63,6 @@ module tce_top (
   logic [1:0]        merge_source;
   logic [63:0]       merge_word;
   logic [6:0]        merge_index;
-  logic [14:0]       merge_position;
   logic [3:0]        merge_mask;
   logic              read_valid;
   logic [6:0]        read_index;
@@ -254,7 +253,6 @@ module tce_top (
     .merge_source    (merge_source),
     .merge_word      (merge_word),
     .merge_index     (merge_index),
-    .merge_position  (merge_position),
     .merge_mask      (merge_mask)
   );
 
@@ -281,7 +279,6 @@ module tce_top (
     .merge_source    (merge_source),
     .merge_word      (merge_word),
     .merge_index     (merge_index),
-    .merge_position  (merge_position),
     .merge_mask      (merge_mask),
     .compress_enable (compress_enable),
     .write_enable    (write_enable),
