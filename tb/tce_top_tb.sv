@@ -1,0 +1,813 @@
+module tce_top_tb;
+  import tce_tb_pkg::*;
+
+  localparam real    SOURCE_PERIOD_PS = 833.333;
+  localparam real    CORE_PHASE_PS = 97.0;
+  localparam int     RECORDS_MAX = 4096;
+  localparam int     EAGER_RECORDS = 12;
+  localparam longint WINDOW_PS = 48 * 833;
+  localparam int     QUIET_CYCLES = 1500;
+  localparam real    WATCHDOG_NS = 200000.0;
+  localparam int     BUCKET_CLEAR_CYCLES = 128;
+  localparam int     PIPELINE_CYCLES = 16;
+  localparam longint SETTLE_PS = 300000;
+
+  // Port-level bound of the literal latency. The write-side and crossing terms are the least
+  // that the partition can take, so the figure is an upper bound of the latency from the FIFO.
+  localparam int     SOURCE_WRITE_CYCLES = 3;
+  localparam int     CROSSING_CYCLES = 4;
+  localparam int     PAD_WORD_IDLE = 16;
+  localparam bit     EMPTY_MARGIN_WORD = 1'b1;
+
+  string     test_name;
+  string     case_folder;
+  int        seed;
+  real       core_period_ps = 938.086;
+  bit        failed;
+  string     messages[$];
+
+  logic      core_clock;
+  logic      core_reset_n;
+  logic      source_reset_n[4];
+  bit        source_running[4] = '{default: 1'b0};
+  bit        presenting[4] = '{default: 1'b0};
+  int        kick_count[4];
+  bit        hold[4];
+  logic [159:0] stream[4][$];
+  logic [127:0] inject[4][$];
+  longint    first_sent_ps[4];
+  longint    last_sent_ps[4];
+  int        sent_count[4];
+
+  logic [127:0] axis_tdata;
+  logic      axis_tvalid;
+  logic      axis_tready;
+  logic [3:0] scan_out_src[4];
+  logic [7:0] scan_out_core;
+
+  longint    core_cycle;
+  longint    core_origin_ps;
+  longint    quiet_cycles;
+  int        ready_mode;
+  bit        ready_free;
+  int        ready_count;
+  bit [31:0] lfsr;
+
+  scoreboard   board;
+  beat_decoder decoder;
+
+  function automatic real source_phase_ps(int index);
+    case (index)
+      0: return 211.0;
+      1: return 587.0;
+      2: return 353.0;
+      default: return 719.0;
+    endcase
+  endfunction
+
+  // small frequency offsets keep the four source clocks drifting against each other
+  function automatic real source_offset_ppm(int index);
+    case (index)
+      0: return 0.0;
+      1: return 61.0;
+      2: return -43.0;
+      default: return 117.0;
+    endcase
+  endfunction
+
+  // $realtime is read into a variable first: used directly in arithmetic it loses the fraction of a ns
+  function automatic real now_real_ps();
+    real now;
+    now = $realtime;
+    return now * 1000.0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'(now_real_ps());
+  endfunction
+
+  function void fail(string text);
+    failed = 1;
+    if (messages.size() < 40) messages.push_back(text);
+  endfunction
+
+  // clocks
+  initial begin
+    real next_ps;
+    core_clock = 0;
+    next_ps = CORE_PHASE_PS;
+    forever begin
+      if (next_ps > now_real_ps()) #((next_ps - now_real_ps()) / 1000.0);
+      core_clock = ~core_clock;
+      next_ps += core_period_ps / 2.0;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : source
+    logic         clock;
+    logic         valid;
+    logic [127:0] data;
+
+    initial begin
+      real half_ps;
+      real next_ps;
+      clock = 0;
+      half_ps = SOURCE_PERIOD_PS * (1.0 + source_offset_ppm(i) * 1.0e-6) / 2.0;
+      next_ps = source_phase_ps(i);
+      forever begin
+        if (!source_running[i] && !clock) begin
+          wait (source_running[i]);
+          next_ps = now_real_ps() + half_ps;
+          board.clock_started(i, now_ps());
+        end
+        if (next_ps > now_real_ps()) #((next_ps - now_real_ps()) / 1000.0);
+        clock = ~clock;
+        next_ps += half_ps;
+      end
+    end
+
+    // one record a cycle at most; records go out back to back for a while after a reset ends
+    bit last_clock = 0;
+    int idle = 0;
+    bit gap_loaded = 0;
+    int eager = 0;
+    int kicks = 0;
+
+    initial begin
+      valid = 0;
+      data = '0;
+    end
+
+    always @(clock or kick_count[i]) begin
+      if (clock && !last_clock) begin
+        if (valid) begin
+          board.present(i, data, now_ps(), !source_reset_n[i] || !core_reset_n);
+          if (sent_count[i] == 0) first_sent_ps[i] = now_ps();
+          last_sent_ps[i] = now_ps();
+          sent_count[i]++;
+        end
+        if (inject[i].size() > 0) begin
+          valid <= 1;
+          data <= inject[i].pop_front();
+        end else if (hold[i] || stream[i].size() == 0) begin
+          valid <= 0;
+        end else begin
+          if (!gap_loaded) begin
+            idle = int'(stream[i][0][159:128]);
+            gap_loaded = 1;
+          end
+          if (eager > 0) idle = 0;
+          if (idle > 0) begin
+            idle--;
+            valid <= 0;
+          end else begin
+            valid <= 1;
+            data <= stream[i][0][127:0];
+            void'(stream[i].pop_front());
+            gap_loaded = 0;
+            if (eager > 0) eager--;
+          end
+        end
+      end
+      last_clock = clock;
+      presenting[i] = stream[i].size() > 0 || inject[i].size() > 0 || valid;
+
+      if (kick_count[i] != kicks) begin
+        kicks = kick_count[i];
+        eager = EAGER_RECORDS;
+        if (!valid && !hold[i] && stream[i].size() > 0 && source_running[i]) begin
+          valid <= 1;
+          data <= stream[i][0][127:0];
+          void'(stream[i].pop_front());
+          gap_loaded = 0;
+          eager--;
+        end
+      end
+    end
+  end
+
+  tce_top dut (
+    .clk_src0      (source[0].clock),
+    .clk_src1      (source[1].clock),
+    .clk_src2      (source[2].clock),
+    .clk_src3      (source[3].clock),
+    .rst_src0_n    (source_reset_n[0]),
+    .rst_src1_n    (source_reset_n[1]),
+    .rst_src2_n    (source_reset_n[2]),
+    .rst_src3_n    (source_reset_n[3]),
+    .trace0_valid  (source[0].valid),
+    .trace1_valid  (source[1].valid),
+    .trace2_valid  (source[2].valid),
+    .trace3_valid  (source[3].valid),
+    .trace0_data   (source[0].data),
+    .trace1_data   (source[1].data),
+    .trace2_data   (source[2].data),
+    .trace3_data   (source[3].data),
+    .scan_in_src0  (4'd0),
+    .scan_in_src1  (4'd0),
+    .scan_in_src2  (4'd0),
+    .scan_in_src3  (4'd0),
+    .scan_out_src0 (scan_out_src[0]),
+    .scan_out_src1 (scan_out_src[1]),
+    .scan_out_src2 (scan_out_src[2]),
+    .scan_out_src3 (scan_out_src[3]),
+    .clk_scan      (1'b0),
+    .clk_core      (core_clock),
+    .rst_core_n    (core_reset_n),
+    .axis_tdata    (axis_tdata),
+    .axis_tvalid   (axis_tvalid),
+    .axis_tready   (axis_tready),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in_core  (8'd0),
+    .scan_out_core (scan_out_core)
+  );
+
+  // output side
+  bit           stalled;
+  logic [127:0] stalled_data;
+  int           reset_edges;
+  longint       release_cycle;
+  bit           first_beat_due;
+
+  initial begin
+    stalled = 0;
+    stalled_data = '0;
+    reset_edges = 0;
+    release_cycle = 0;
+    first_beat_due = 1;
+    core_cycle = 0;
+    quiet_cycles = 0;
+    axis_tready = 1;
+  end
+
+  always @(posedge core_clock) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle == 0) core_origin_ps = now_ps();
+    quiet_cycles <= quiet_cycles + 1;
+
+    if (!core_reset_n) begin
+      reset_edges <= reset_edges + 1;
+      first_beat_due <= 1;
+      if (reset_edges >= 1 && axis_tvalid === 1'b1) fail($sformatf("axis_tvalid is 1 in core cycle %0d, during the core reset", core_cycle));
+    end else begin
+      if (reset_edges > 0) release_cycle <= core_cycle;
+      reset_edges <= 0;
+      if (reset_edges == 0 && core_cycle > 4 && $isunknown(axis_tvalid)) fail($sformatf("axis_tvalid is unknown in core cycle %0d", core_cycle));
+      if (stalled && reset_edges == 0 && (axis_tvalid !== 1'b1 || axis_tdata !== stalled_data)) begin
+        fail($sformatf("core cycle %0d: a beat held by axis_tready changed before it was taken", core_cycle));
+      end
+    end
+
+    // a beat taken at the first edge of a core reset is lost with the rest of the reset
+    if (axis_tvalid === 1'b1 && axis_tready && core_reset_n) begin
+      quiet_cycles <= 0;
+      if (first_beat_due && !(axis_tdata[0] == 1'b0 && axis_tdata[23:22] == 2'd2 && axis_tdata[29:26] == 4'hf)) begin
+        fail($sformatf("core cycle %0d: the first beat after the core reset is %032h, not a restart of all four sources",
+                       core_cycle, axis_tdata));
+      end
+      if ((axis_tdata[0] || axis_tdata[23:22] == 2'd1) && core_cycle - release_cycle < BUCKET_CLEAR_CYCLES) begin
+        fail($sformatf("core cycle %0d: data beat %0d cycles after the core reset, inside the bucket clear",
+                       core_cycle, core_cycle - release_cycle));
+      end
+      first_beat_due <= 0;
+      decoder.beat(axis_tdata, core_cycle, now_ps());
+    end
+    stalled <= axis_tvalid === 1'b1 && !axis_tready && core_reset_n;
+    stalled_data <= axis_tdata;
+
+    axis_tready <= next_ready();
+  end
+
+  function bit next_ready();
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    ready_count++;
+    if (ready_free) return 1;
+    case (ready_mode)
+      1: begin
+        int phase;
+        phase = ready_count % 9000;
+        return phase < 300 || (phase >= 2300 && phase < 2400) || (phase >= 3200 && phase < 3250) ||
+               (phase >= 6250 && phase < 7000 && phase[0]);
+      end
+      2: begin
+        int share;
+        share = (ready_count / 700) % 4;
+        case (share)
+          0: return lfsr[2:0] == 3'd0;
+          1: return lfsr[0];
+          2: return lfsr[3:0] != 4'd0;
+          default: return 1;
+        endcase
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // stimulus helpers
+  task automatic wait_source_cycles(int index, int cycles);
+    repeat (cycles) begin
+      case (index)
+        0: @(posedge source[0].clock);
+        1: @(posedge source[1].clock);
+        2: @(posedge source[2].clock);
+        default: @(posedge source[3].clock);
+      endcase
+    end
+  endtask
+
+  task automatic wait_until_ps(longint time_ps);
+    if (time_ps > now_ps()) #(real'(time_ps - now_ps()) / 1000.0);
+  endtask
+
+  // a time in the core cycle after time_ps, at the given fraction of the period
+  function automatic longint core_phase_ps(longint time_ps, real fraction);
+    longint cycles;
+    cycles = (time_ps - core_origin_ps) / longint'(core_period_ps) + 1;
+    return core_origin_ps + longint'(real'(cycles) * core_period_ps + fraction * core_period_ps);
+  endfunction
+
+  task automatic source_reset_pulse(int index, real width_ns);
+    source_reset_n[index] = 0;
+    board.reset_asserted(index, 0, now_ps());
+    #(width_ns);
+    source_reset_n[index] = 1;
+    board.reset_released(index, 0, now_ps(), source_running[index]);
+    kick_count[index]++;
+  endtask
+
+  task automatic core_reset_pulse(real width_ns);
+    core_reset_n = 0;
+    for (int index = 0; index < 4; index++) board.reset_asserted(index, 1, now_ps());
+    #(width_ns);
+    core_reset_n = 1;
+    for (int index = 0; index < 4; index++) begin
+      board.reset_released(index, 1, now_ps(), source_running[index]);
+      kick_count[index]++;
+    end
+  endtask
+
+  function automatic bit streams_empty();
+    for (int index = 0; index < 4; index++) begin
+      if (stream[index].size() > 0 || inject[index].size() > 0 || presenting[index]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_streams_empty();
+    while (!streams_empty()) #(100.0);
+  endtask
+
+  task automatic wait_quiet(int cycles);
+    wait (quiet_cycles >= cycles);
+  endtask
+
+  function automatic longint stream_cycles(int index);
+    longint total;
+    total = 0;
+    foreach (stream[index][entry]) total += longint'(stream[index][entry][159:128]) + 1;
+    return total;
+  endfunction
+
+  function automatic logic [159:0] record_line(int gap, logic [127:0] data);
+    return {32'(gap), data};
+  endfunction
+
+  function automatic logic [127:0] atoms_record(int count, logic [15:0] bits);
+    return {96'd0, bits, 4'(count - 1), 4'd0, 4'd0, 4'd1};
+  endfunction
+
+  function automatic logic [127:0] address_record(int kind, logic [63:0] address);
+    return {address, 60'd0, 4'(kind)};
+  endfunction
+
+  function automatic logic [127:0] context_record(logic [47:0] value);
+    return {16'd0, value, 60'd0, 4'd4};
+  endfunction
+
+  // record files
+  task automatic load_cases(output int loaded);
+    logic [159:0] lines[RECORDS_MAX];
+    loaded = 0;
+    for (int index = 0; index < 4; index++) begin
+      string name;
+      int handle;
+      name = $sformatf("%s/%s_src%0d.hex", case_folder, case_name(), index);
+      handle = $fopen(name, "r");
+      if (handle == 0) continue;
+      $fclose(handle);
+      foreach (lines[line]) lines[line] = '1;
+      $readmemh(name, lines);
+      foreach (lines[line]) begin
+        if (lines[line][159:128] == 32'hffff_ffff) break;
+        stream[index].push_back(lines[line]);
+      end
+      $display("source %0d: %0d records from %s", index, stream[index].size(), name);
+      loaded++;
+    end
+  endtask
+
+  function automatic string case_name();
+    if (test_name == "random") return $sformatf("random%0d", seed);
+    return test_name;
+  endfunction
+
+  // run scenarios
+  task automatic run_source_resets();
+    longint start;
+    longint span;
+    start = now_ps();
+    span = stream_cycles(0);
+    for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
+    span = longint'(real'(span) * SOURCE_PERIOD_PS);
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      int target;
+      real width;
+      target = pulse % 4;
+      width = pulse % 3 == 0 ? 1.7 : (pulse % 3 == 1 ? 6.9 : 24.3);
+      wait_until_ps(core_phase_ps(start + span * (pulse + 1) / 14, real'(pulse) / 12.0));
+      source_reset_pulse(target, width);
+    end
+    wait_streams_empty();
+    wait_quiet(600);
+    open_match_reset();
+  endtask
+
+  // a loop of identical words on source 2 alone keeps a match open when the source is reset
+  longint match_reset_ps;
+
+  task automatic open_match_reset();
+    for (int iteration = 0; iteration < 200; iteration++) begin
+      stream[2].push_back(record_line(0, atoms_record(1, 16'h1)));
+      stream[2].push_back(record_line(0, address_record(2, 64'h0000_0000_4455_6600)));
+      stream[2].push_back(record_line(0, atoms_record(1, 16'h0)));
+      stream[2].push_back(record_line(0, address_record(2, 64'h0000_0000_4455_6640)));
+    end
+    wait_source_cycles(2, 480);
+    match_reset_ps = now_ps();
+    source_reset_pulse(2, 2.9);
+  endtask
+
+  task automatic run_core_resets();
+    longint start;
+    longint span;
+    start = now_ps();
+    span = stream_cycles(0);
+    for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
+    span = longint'(real'(span) * SOURCE_PERIOD_PS);
+
+    wait_until_ps(start + span * 3 / 10);
+    core_reset_pulse(21.3);
+
+    // a context change whose packet is still in the source when the core resets
+    wait_until_ps(start + span * 11 / 20);
+    inject[1].push_back(context_record(48'h5eed_c0de_0001));
+    while (inject[1].size() > 0) wait_source_cycles(1, 1);
+    wait_source_cycles(1, 3);
+    core_reset_pulse(9.7);
+
+    // source 2's clock stops across a core reset
+    wait_until_ps(start + span * 8 / 10);
+    source_running[2] = 0;
+    #(30.0);
+    core_reset_pulse(15.1);
+    #(40.0);
+    source_running[2] = 1;
+    wait_source_cycles(2, 2);
+    kick_count[2]++;
+  endtask
+
+  task automatic run_bursts();
+    logic [63:0] far;
+    wait_streams_empty();
+    wait_quiet(600);
+    far = 64'h8123_4567_89ab_cd00;
+    for (int index = 2; index < 4; index++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        stream[index].push_back(record_line(0, atoms_record(12, 16'h0a5c ^ 16'(pair))));
+        far = {far[63:56] + 8'h11, far[55:8] ^ 48'h5a5a_a5a5_0f0f, 8'(pair * 8)};
+        stream[index].push_back(record_line(0, address_record(2, far)));
+      end
+      for (int count = 0; count < 4; count++) begin
+        far = {far[63:56] + 8'h23, far[55:8] + 48'h0101_0101_0101, far[7:0]};
+        stream[index].push_back(record_line(0, address_record(3, far)));
+      end
+      for (int count = 0; count < 40; count++) begin
+        stream[index].push_back(record_line(count % 3, atoms_record(3, 16'(count))));
+        stream[index].push_back(record_line(0, address_record(2, far + 64'(count * 4))));
+      end
+      if (index == 2) wait_source_cycles(2, 5);
+    end
+  endtask
+
+  // figures
+  function automatic longint cycle_at(longint time_ps);
+    return (time_ps - core_origin_ps) / longint'(core_period_ps);
+  endfunction
+
+  function automatic void measure_throughput();
+    longint start;
+    longint finish;
+    int first;
+    int last;
+    longint words;
+    start = 0;
+    finish = 64'h7fff_ffff_ffff_ffff;
+    for (int index = 0; index < 4; index++) begin
+      if (sent_count[index] == 0) continue;
+      if (first_sent_ps[index] > start) start = first_sent_ps[index];
+      if (last_sent_ps[index] < finish) finish = last_sent_ps[index];
+    end
+    // The window opens 300 cycles after the last source starts, once every FIFO has filled, and
+    // closes when the first source stops. It runs from one literal beat to another: a literal
+    // is sent in merge order after every word merged before it, so the words restored between
+    // the two beats are exactly the words merged between them.
+    first = -1;
+    last = -1;
+    foreach (decoder.beat_cycle[beat]) begin
+      if (!decoder.beat_literal[beat]) continue;
+      if (first < 0 && decoder.beat_cycle[beat] >= cycle_at(start) + 300 + PIPELINE_CYCLES) first = beat;
+      if (decoder.beat_cycle[beat] <= cycle_at(finish)) last = beat;
+    end
+    if (first < 0 || last <= first || decoder.beat_cycle[last] - decoder.beat_cycle[first] < 500) begin
+      fail("workload: no steady window of 500 core cycles or more to measure the throughput");
+      return;
+    end
+    words = 0;
+    for (int beat = first + 1; beat <= last; beat++) words += decoder.beat_words[beat];
+    $display("workload: %0d words restored in %0d core cycles, from core cycle %0d", words,
+             decoder.beat_cycle[last] - decoder.beat_cycle[first], decoder.beat_cycle[first]);
+    $display("FIGURE compressor_words_per_cycle %.3f", real'(words) / real'(decoder.beat_cycle[last] - decoder.beat_cycle[first]));
+  endfunction
+
+  function automatic void measure_latency();
+    longint ready[int];
+    int record;
+    int sub;
+    int worst;
+    int words[$];
+    int measured;
+    bit skip;
+
+    // each word is ready when the last record with a byte in it has been presented
+    record = 0;
+    sub = 0;
+    skip = 0;
+    foreach (decoder.events[index]) begin
+      decoded_event entry;
+      entry = decoder.events[index];
+      if (entry.source != 2'd0) continue;
+      if (entry.kind == 4'(EVENT_RESTART) || entry.kind == 4'(EVENT_OVERFLOW)) begin
+        skip = 1;
+        continue;
+      end
+      if (skip && entry.kind == 4'(EVENT_CONTEXT)) begin
+        skip = 0;
+        continue;
+      end
+      skip = 0;
+      while (sub == 0 && record < board.records[0].size() && event_count(board.records[0][record]) == 0) record++;
+      if (record >= board.records[0].size()) break;
+      for (int word = entry.first_word; word <= entry.last_word; word++) begin
+        if (!ready.exists(word) || ready[word] < board.records[0][record].time_ps) ready[word] = board.records[0][record].time_ps;
+      end
+      sub++;
+      if (sub == event_count(board.records[0][record])) begin
+        sub = 0;
+        record++;
+      end
+    end
+
+    foreach (decoder.words[word]) if (decoder.words[word].source == 2'd0) words.push_back(word);
+    worst = 0;
+    measured = 0;
+    foreach (words[position]) begin
+      int word;
+      real written;
+      real visible;
+      longint exit_cycle;
+      int latency;
+      word = words[position];
+      if (!decoder.words[word].literal || !ready.exists(word)) continue;
+      written = write_bound(word, ready[word]);
+      visible = written;
+      if (EMPTY_MARGIN_WORD) begin
+        visible = written + PAD_WORD_IDLE * SOURCE_PERIOD_PS;
+        if (position + 1 < words.size() && ready.exists(words[position + 1])) begin
+          real next;
+          next = write_bound(words[position + 1], ready[words[position + 1]]);
+          if (next < visible) visible = next;
+        end
+      end
+      exit_cycle = longint'((visible - real'(core_origin_ps)) / core_period_ps) + CROSSING_CYCLES;
+      latency = int'(decoder.words[word].cycle - exit_cycle);
+      if (latency > worst) worst = latency;
+      measured++;
+    end
+    if (measured == 0) begin
+      fail("latency: no literal word of source 0 to measure");
+      return;
+    end
+    $display("latency: %0d literal words measured", measured);
+    $display("FIGURE literal_latency_cycles %0d", worst);
+  endfunction
+
+  function automatic real write_bound(int word, longint ready_ps);
+    real written;
+    written = real'(ready_ps) + SOURCE_WRITE_CYCLES * SOURCE_PERIOD_PS;
+    if (decoder.words[word].pads != 0) written += real'(flush_at(ready_ps)) * SOURCE_PERIOD_PS;
+    return written;
+  endfunction
+
+  function automatic int flush_at(longint time_ps);
+    int value;
+    value = 8;
+    foreach (board.records[0][index]) begin
+      if (board.records[0][index].time_ps > time_ps) break;
+      value = int'(board.records[0][index].flush_idle);
+    end
+    return value;
+  endfunction
+
+  // top configuration written by source 0, against the match tokens seen
+  function automatic void check_top_config();
+    longint core_resets[$];
+    foreach (board.episodes[0][index]) if (board.episodes[0][index].core) core_resets.push_back(board.episodes[0][index].assert_ps);
+
+    foreach (decoder.beat_cycle[beat]) begin
+      int length;
+      longint close_ps;
+      longint open_ps;
+      int allowed;
+      if (!decoder.beat_literal[beat] && decoder.beat_words[beat] == 0) continue;
+      length = decoder.beat_words[beat] - (decoder.beat_literal[beat] ? 1 : 0);
+      if (length <= 0) continue;
+      close_ps = core_origin_ps + longint'(real'(decoder.beat_cycle[beat]) * core_period_ps);
+      open_ps = close_ps - longint'(real'(length + 2 * PIPELINE_CYCLES) * core_period_ps);
+      allowed = possible_limit(4, 255, open_ps, close_ps, core_resets);
+      if (length > allowed) fail($sformatf("match of length %0d at core cycle %0d exceeds max_match (at most %0d then)",
+                                           length, decoder.beat_cycle[beat], allowed));
+      if (possible_limit(0, 1, open_ps, close_ps, core_resets) % 2 == 0) begin
+        fail($sformatf("match token at core cycle %0d while compress_enable is 0", decoder.beat_cycle[beat]));
+      end
+    end
+  endfunction
+
+  // the largest value that the register can hold in [from_ps, to_ps]; for control, bit 0 of the largest
+  function automatic int possible_limit(int address, int reset_value, longint from_ps, longint to_ps, ref longint core_resets[$]);
+    int largest;
+    int value;
+    longint since;
+    largest = -1;
+    value = reset_value;
+    since = 0;
+    foreach (board.top_writes[index]) begin
+      top_write write;
+      write = board.top_writes[index];
+      if (write.address != 4'(address)) continue;
+      if (write.time_ps > to_ps) break;
+      if (write.time_ps + SETTLE_PS >= from_ps) largest = value > largest ? value : largest;
+      value = address == 0 ? int'(write.value[0]) : (write.value[7:0] == 8'd0 ? 1 : int'(write.value[7:0]));
+      since = write.time_ps;
+    end
+    largest = value > largest ? value : largest;
+    foreach (core_resets[index]) if (core_resets[index] > since && core_resets[index] <= to_ps) largest = reset_value > largest ? reset_value : largest;
+    return largest;
+  endfunction
+
+  function automatic void check_open_match_restart();
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].source == 2'd2 && decoder.events[index].kind == 4'(EVENT_RESTART) &&
+          decoder.events[index].time_ps > match_reset_ps) begin
+        if (!decoder.events[index].match_before) begin
+          fail($sformatf("source 2 reset with a match open: the restart at core cycle %0d has no match token of source 2 before it in its beat",
+                         decoder.events[index].cycle));
+        end
+        return;
+      end
+    end
+    fail("source 2 reset with a match open: no restart token followed the reset");
+  endfunction
+
+  // run
+  initial begin
+    int loaded;
+    real period_ns;
+
+    failed = 0;
+    match_reset_ps = 0;
+    core_origin_ps = 0;
+    ready_mode = 0;
+    ready_free = 0;
+    ready_count = 0;
+    core_reset_n = 0;
+    for (int index = 0; index < 4; index++) begin
+      source_reset_n[index] = 0;
+      source_running[index] = 1;
+      kick_count[index] = 0;
+      hold[index] = 1;
+      first_sent_ps[index] = 0;
+      last_sent_ps[index] = 0;
+      sent_count[index] = 0;
+    end
+    board = new(WINDOW_PS);
+    decoder = new();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    core_period_ps = 938.086;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = period_ns * 1000.0;
+    lfsr = 32'h1234_5678 ^ 32'(seed * 32'h9e37_79b9);
+    if (test_name == "backpressure") ready_mode = 1;
+    if (test_name == "random") ready_mode = 2;
+    if (test_name == "core_reset") source_running[3] = 0;
+
+    for (int index = 0; index < 4; index++) begin
+      board.reset_asserted(index, 0, 0);
+      board.reset_asserted(index, 1, 0);
+    end
+    load_cases(loaded);
+    if (loaded == 0) begin
+      $display("ERROR: no record files for %s in %s", case_name(), case_folder);
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      run_test();
+    end
+  end
+
+  task automatic run_test();
+    fork
+      begin
+        #(WATCHDOG_NS);
+        $display("ERROR: watchdog: the run has not finished after %0.0f ns", WATCHDOG_NS);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // power-up
+    #(20.3);
+    for (int index = 0; index < 4; index++) begin
+      source_reset_n[index] = 1;
+      board.reset_released(index, 0, now_ps(), source_running[index]);
+      #(3.1);
+    end
+    core_reset_n = 1;
+    for (int index = 0; index < 4; index++) board.reset_released(index, 1, now_ps(), source_running[index]);
+    if (test_name == "core_reset") begin
+      #(60.0);
+      source_running[3] = 1;
+    end
+    #(180.0);
+    for (int index = 0; index < 4; index++) hold[index] = 0;
+
+    case (test_name)
+      "source_reset": run_source_resets();
+      "core_reset": run_core_resets();
+      "burst": run_bursts();
+      default: ;
+    endcase
+
+    wait_streams_empty();
+    ready_free = 1;
+    wait_quiet(QUIET_CYCLES);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    for (int index = 0; index < 4; index++) board.check_source(index, decoder);
+    foreach (decoder.faults[index]) fail($sformatf("decoder: %s", decoder.faults[index]));
+    foreach (decoder.notes[index]) fail($sformatf("encoding: %s", decoder.notes[index]));
+    foreach (board.errors[index]) fail(board.errors[index]);
+    check_top_config();
+    if (test_name == "source_reset") check_open_match_restart();
+
+    for (int index = 0; index < 4; index++) begin
+      int seen;
+      seen = 0;
+      foreach (decoder.events[entry]) if (decoder.events[entry].source == 2'(index)) seen++;
+      $display("source %0d: %0d records sent, %0d events decoded, %0d overflow packets for %0d records", index,
+               board.records[index].size(), seen, board.overflow_packets[index], board.dropped_records[index]);
+    end
+    $display("output: %0d beats, %0d words, %0d match tokens, longest %0d", decoder.beat_words.size(), decoder.words.size(),
+             decoder.match_tokens, decoder.longest_match);
+
+    case (test_name)
+      "workload": measure_throughput();
+      "latency": measure_latency();
+      "matches": begin
+        if (decoder.match_tokens == 0) fail("matches: no match token in the run");
+        else $display("FIGURE compression_ratio %.3f", real'(decoder.words.size()) / real'(decoder.beat_words.size()));
+      end
+      default: ;
+    endcase
+
+    foreach (messages[index]) $display("ERROR: %s", messages[index]);
+    if (failed) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
