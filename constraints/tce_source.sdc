@@ -13,8 +13,8 @@ if {$mode ni {func scan_shift scan_capture}} {
 
 source /opt/signoff/sdc.tcl
 
-set trace_inputs [get_ports {trace_valid trace_data[*]}]
-set fifo_outputs [get_ports {fifo_valid fifo_kind[*] fifo_data[*]}]
+set trace_inputs [get_ports {trace_valid trace_data*}]
+set fifo_outputs [get_ports {fifo_valid fifo_kind* fifo_data*}]
 set fifo_inputs [get_ports fifo_pop]
 
 # clocks

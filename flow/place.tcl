@@ -4,7 +4,19 @@ read_constraints
 set_dont_use $dont_use
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# The bin density sits a fixed margin above the utilization after the scan
+# swap, so the placer spreads cells evenly instead of packing them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+set density [expr {min(0.95, $utilization + $::env(PLACE_DENSITY_MARGIN))}]
+puts [format "placement: utilization %.3f, density %.3f" $utilization $density]
+global_placement -timing_driven -density $density
 
 # electrical repair and ties
 estimate_parasitics -placement

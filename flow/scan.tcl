@@ -9,12 +9,10 @@ if {$scan_enable eq "NULL"} {
 }
 
 # unstitched scan inputs
-# Chains are stitched by location after global placement. Until then every
-# scan input is tied low, and repair_tie_fanout spreads the tie cells.
+# Until the chains are stitched by location after global placement, each scan
+# input takes its own flop's output. That costs no cell, and shift timing
+# sees a one-flop chain at every flop.
 set vt [vt_tag [lindex $flow_vt 0]]
-set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$vt] scan_tie_low]
-set tie_low [odb::dbNet_create $block scan_tie_low]
-[$tie findITerm L] connect $tie_low
 
 # mux select for flops with an asynchronous clear
 set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] scan_en_inverter]
@@ -28,9 +26,21 @@ set muxed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size flavor]} {
-    $inst swapMaster [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
-    [$inst findITerm SE] connect $scan_enable
-    [$inst findITerm SI] connect $tie_low
+    # swapMaster needs equal pin lists, so the scan flop is built afresh under the same name
+    set name [$inst getName]
+    set nets [lmap term {D CLK QN} {[$inst findITerm $term] getNet}]
+    if {[lindex $nets 2] eq "NULL"} {
+      lset nets 2 [odb::dbNet_create $block ${name}_qn]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $name]
+    foreach term {D CLK QN} net $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $term] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SI] connect [lindex $nets 2]
     incr swapped
   } elseif {[regexp {^DFFASRHQNx1_ASAP7_75t_(\w+)$} $master -> flavor]} {
     # no scan flop has an asynchronous clear, so the scan data enters through a mux
@@ -44,7 +54,12 @@ foreach inst [$block getInsts] {
     [$mux findITerm A1] connect $scan_enable_n
     [$mux findITerm A2] connect $functional
     [$mux findITerm B1] connect $scan_enable
-    [$mux findITerm B2] connect $tie_low
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block ${name}_qn]
+      [$inst findITerm QN] connect $output
+    }
+    [$mux findITerm B2] connect $output
     [$mux findITerm Y] connect $muxed_net
     incr muxed
   }

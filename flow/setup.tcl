@@ -8,7 +8,7 @@ set flow_vt $::env(FLOW_VT)
 define_corners slow fast
 foreach corner {slow fast} kit {SS FF} {
   foreach vt $flow_vt {
-    foreach lib [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${kit}_nldm_*.lib] {
+    foreach lib [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${kit}_nldm_2\[12\]*.lib] {
       read_liberty -corner $corner $lib
     }
   }

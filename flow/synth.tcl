@@ -68,11 +68,12 @@ splitnets
 insbuf -buf BUFx2_ASAP7_75t_$primary A Y
 opt_clean -purge
 
-# one flat netlist with the wrappers' cells under their instance names
+# names inside each module first, so that every cell carries its unit's instance name
+# in the flat netlist
+autoname
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-autoname
 check -assert -mapped
 tee -o $build/synth_stat.txt stat {*}[concat {*}[lmap lib [concat $logic_libs [list $seq_lib]] {list -liberty $lib}]]
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
