@@ -42,7 +42,7 @@ top-views: $(PARTITION_VIEWS)/tce_source.lef
 
 $(PARTITION_VIEWS)/tce_source.lef: $(PARTITION_BUILD)/place.odb flow/top/partition_views.tcl constraints/tce_source.sdc
 	mkdir -p $(@D)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  env LEVEL=tce_source BUILD=$(PARTITION_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="$(FLOW_VT)" SDC=constraints/tce_source.sdc \
 	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
