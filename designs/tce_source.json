@@ -89,7 +89,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/tce_source.sdc"
     ]

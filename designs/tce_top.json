@@ -121,7 +121,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/tce_top.sdc"
     ]
