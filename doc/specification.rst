@@ -213,8 +213,8 @@ no unit can stall the one before it.
      - context, timestamp and overflow packets, recovery order, merge of the
        packets of one cycle into at most 16 bytes with their count
    * - ``byte_packer``
-     - 32-byte queue, one 64-bit word a cycle, flush after ``flush_idle``,
-       configuration and pad words
+     - the partial word and a queue of FIFO_DEPTH words, one 64-bit word a
+       cycle, flush after ``flush_idle``, configuration and pad words
    * - ``async_fifo``
      - FIFO_DEPTH entries of 66 bits, Gray pointers, registered flags, the
        head register on ``clk_core`` that drives ``fifo_*``
@@ -225,6 +225,12 @@ is admitted, and the encoders then form its packets. The byte packer appends
 them to its queue and writes a word into the FIFO whenever the queue holds 8
 bytes or more, or a configuration, pad, restart or flushed word is due. The
 FIFO entry and the write pointer are updated at the same ``clk_src`` edge.
+
+A packet word is written at the seventh ``clk_src`` edge after the edge that
+registers the last record with a byte in it. The seven registers after the
+input register are the admission, two encoder stages, the packet merge, the
+byte window, the queue slot and the FIFO entry. When one cycle completes two
+words, the second is written one edge later.
 
 Record admission
 ----------------
@@ -239,8 +245,9 @@ produce will fit. Two resources are counted.
   always held back: room for one overflow packet with its context packet, and
   one configuration word.
 * Byte-queue room: the bytes in the byte queue and in the encoders, counting
-  each admitted record at its largest output, plus the record's own largest
-  output and the 10 bytes of one recovery, must fit in the 32-byte queue.
+  each admitted record at its largest output and a partial word as a whole
+  word, plus the record's own largest output and the 10 bytes of one
+  recovery, must fit in the queue of FIFO_DEPTH words.
 
 The largest output of a record counts the open atom packet that it may flush
 and a full address or timestamp where one is due. A record that fails either
@@ -249,16 +256,19 @@ source need no room and are never dropped. Configuration records addressed to
 the top use the held-back word and are dropped and counted like data records
 when it is taken.
 
-The byte-queue test is what limits a burst of long packets. The packer takes
-in up to 12 bytes a cycle from one record and its flushed atom packet, and
-writes 8, so a burst into an empty FIFO grows the queue by 4 bytes a cycle
-while FIFO credit remains. A queue deep enough for the FIFO credit alone to
-limit such a burst would have to hold the whole credit in bytes (104 bytes at
-the planned depth of 16, before the encoders' share), and the queue is kept at
-32 bytes instead.
+The byte queue holds one word more than the full threshold. Both tests count
+the same bytes in the encoders and in the queue, and the FIFO credit counts
+the words in the FIFO as well, so a record that passes the FIFO test with its
+two held-back words also passes the queue test with its 10 held-back bytes.
+The FIFO credit, not the queue, therefore limits a burst of long packets. The
+packer takes in up to 16 bytes a cycle and writes 8, and the queue can never
+be asked to hold more than the credit. At FIFO_DEPTH 24 the full threshold is
+23 entries, so the credit of an empty FIFO is 21 words, and records are
+admitted until their largest outputs reach 161 bytes (97 bytes at a depth of
+16, where four records of 16 bytes in consecutive cycles fit).
 
-At the planned depth of 16 the full threshold is 15 entries, so the credit of
-an empty FIFO is 13 words.
+A reset of either FIFO side starts both counts with the restart word and its
+context packet already taken, because they are written after every clear.
 
 Drop and recovery
 -----------------
@@ -273,7 +283,10 @@ with the count and a context packet with the last context seen. The next
 target or waypoint address and the next timestamp are then sent in full.
 
 The last context seen is kept in a register that only ``rst_src_n`` clears. It
-is written by every context record, dropped or not, and by nothing else.
+is written by every context record that ``trace_enable`` does not ignore,
+dropped or not, and also while the write side is in the clear state of the
+reset handshake. Nothing else writes it. The same register gives the context
+packet after an overflow packet and after a restart word.
 
 The low-water mark gives the hysteresis. A source that stays overloaded sends
 one overflow packet per episode, followed by a run of admitted records that
@@ -340,22 +353,30 @@ taken at their bound of 600 ps.
    * - two-flop synchronizer
      - ``clk_src``, 2 periods
      - 1.667
-   * - write-side credit register
-     - ``clk_src``, 1 period
-     - 0.833
+   * - freed-word register, refund sum and credit register
+     - ``clk_src``, 3 periods
+     - 2.500
    * - round trip
      -
-     - 7.452
+     - 9.119
 
 The read pointer advances when an entry is loaded into the head register, so
 the entry is free from that edge on, whatever the top does with the head.
-7.452 ns is 7.94 core periods, so 8 words are written and not yet seen as
+9.119 ns is 9.72 core periods, so 10 words are written and not yet seen as
 free at the full core rate. With the crossing wires at a more usual 100 ps the
-round trip is 6.45 ns, or 7 words, and the bound is kept because the
+round trip is 8.12 ns, or 9 words, and the bound is kept because the
 synchronizer inputs are only held to it.
 
-The least depth adds to these 8 words every entry that the write side cannot
-use for them.
+Bytes also count against the credit from the edge at which their record is
+admitted until their word is written, six ``clk_src`` cycles later, and for
+the first five of these cycles each record counts at its largest output. At
+the stated rate of 7.11 bytes a ``clk_src`` cycle, with a 12-byte record
+admitted in every cycle, that is 42.7 bytes written late and 24.5 bytes
+counted above their real size. With the partial word taken whole, 74 bytes
+(9.3 words) are committed ahead of the FIFO.
+
+The least depth adds to the round trip every entry that the write side cannot
+use for it.
 
 .. list-table::
    :header-rows: 1
@@ -363,25 +384,22 @@ use for them.
    * - Term
      - Words
    * - round trip at 1,066 MHz
-     - 8
+     - 10
    * - empty margin (one word left behind the read threshold)
      - 1
-   * - words committed ahead of the FIFO (the byte-queue test bounds the
-       bytes admitted and not yet written to 22, or 3 words)
-     - 3
+   * - words committed ahead of the FIFO
+     - 9.3
    * - full margin (the credit register)
      - 1
    * - held back for recovery and configuration
      - 2
    * - least depth
-     - 15
+     - 23.3
 
 The depth must be even, so the least FIFO_DEPTH that carries the stated rate
-with no drop is 16. FIFO_DEPTH is chosen among the even values from 16 to 24
-as the one whose partition comes nearest 22,000 cells, counted at synthesis.
-A depth of 14 is not enough for a single source at the full core rate, but
-carries four sources at a quarter of it each, where every source has about 2
-words in its round trip.
+with no drop is 24, the largest that the requirements accept, and FIFO_DEPTH
+is 24. At lower depths the partition works the same way, but a single source
+at the full core rate drops records while the top has spare cycles.
 
 Top pipeline
 ------------
@@ -401,49 +419,59 @@ FIFO. A word occupies the unit below in the cycle given.
    * - 1
      - ``merge_arbiter``
      - one queue head is chosen; its bucket index (``word_hash`` at each head)
-       and its position are registered with it
+       is registered with it
    * - 2
      - ``bucket_table``
-     - bucket row read from the four bucket RAMs; configuration words written
-       to ``top_config``
+     - bucket row read from the four bucket RAMs, position assigned;
+       configuration words written to ``top_config``
    * - 3
      - ``bucket_table``
      - bucket read data registered
    * - 4
      - ``candidate_select``
-     - tag and distance checks, forwarding, bank choice, open or continue;
-       bucket written back; bank requests registered
+     - tag and distance checks of the four ways, forwarding of the two newer
+       bucket writes; bucket written back; checks registered
    * - 5
-     - ``history_banks``
-     - the word is written to its bank; the lanes read their banks
+     - ``candidate_select``
+     - open or continue, bank of each lane; bank requests registered
    * - 6
      - ``history_banks``
-     - read data registered beside each bank
+     - the word is written to its bank; the lanes read their banks
    * - 7
      - ``history_banks``
-     - crossbar to four 64-bit lanes, registered
+     - read data registered beside each bank
    * - 8
+     - ``history_banks``
+     - crossbar to four 64-bit lanes, registered
+   * - 9
      - ``match_lanes``
      - compares, length accumulate, continue-or-end; tokens registered
-   * - 9
+   * - 10
      - ``token_packer``, ``output_buffer``
      - beat formed from up to two tokens, loaded into the AXI4-Stream
        register, or into the beat queue while the register is full
-   * - 10
+   * - 11
      - ``output_buffer``
      - the beat on ``axis_tdata``
 
-With no other traffic, a literal word is on ``axis_tdata`` in cycle 10, within
-the 13 cycles allowed after it leaves its FIFO.
+With no other traffic, a literal word is loaded into the AXI4-Stream register
+at the tenth ``clk_core`` edge after the one at which it leaves its FIFO, and
+is on ``axis_tdata`` in cycle 11. The limit is 13 cycles.
 
-The output buffer holds 10 beats behind its AXI4-Stream register. Every word
+The output buffer holds 11 beats behind its AXI4-Stream register. Every word
 produces at most one beat, and a match closed by ``idle_close`` produces a
-beat with no word. The buffer keeps a credit that starts at 10, is taken by
+beat with no word. The buffer keeps a credit that starts at 11, is taken by
 every data or restart word merged, and is given back when a word turns out to
-need no beat (it continues a match) and when the sink takes a beat. The merge
-grants a word only while the credit is above zero, and above one in the cycle
-after a grant, whose word is not yet counted. The eleventh place is kept for
-the beat of an idle close.
+need no beat (it opens or continues a match) and when the sink takes a beat.
+The merge grants a word only while the credit is above zero, and above one in
+the cycle after a grant, whose word is not yet counted. The twelfth place is
+kept for the beat of an idle close.
+
+A word granted in cycle 1 returns its credit at the earliest when its beat is
+taken at the end of cycle 11, so the credit loop is 11 cycles long. With
+``axis_tready`` held at 1, 11 credits are exactly enough for one word per
+cycle, and any stage added to the pipeline needs one more beat of buffer and
+credit.
 
 Merge
 ~~~~~
@@ -506,7 +534,7 @@ and from the other lanes for the whole match.
 Closing a match
 ~~~~~~~~~~~~~~~
 
-In cycle 8 each word is compared with the data of each live lane. A match is
+In cycle 9 each word is compared with the data of each live lane. A match is
 open while at least one lane has matched every word since the opening word,
 and the opening word is the first word of the match. The match closes on the
 first of:
@@ -517,12 +545,12 @@ first of:
   disabled; the match token precedes its literal;
 * a restart word; the match token precedes the restart token, and the restart
   is never compared and takes no position;
-* ``idle_close`` consecutive cycles in which no word reaches cycle 8; the match
+* ``idle_close`` consecutive cycles in which no word reaches cycle 9; the match
   token is sent alone;
 * a length of ``max_match`` words; the match token is sent at once.
 
 The token carries the distance and length of the lowest live lane. When the
-lanes close in cycle 8, the words then in cycles 4 to 7 are sent as literals.
+lanes close in cycle 9, the words then in cycles 5 to 8 are sent as literals.
 A word that opens lanes but matches on none is a literal.
 
 Tokens and beats
@@ -572,10 +600,20 @@ word written is a restart word, and the first bytes after it are a context
 packet with the last context seen, followed by the next record. Records that
 arrive while the write side is in reset are ignored and not counted.
 
+The context packet carries the last-context register as it stands when the
+restart word is written. A context record that arrives while the write side
+is in the clear state of the reset handshake is not encoded, but it still
+writes that register, so the context packet after the restart carries it. A
+context record that arrives while ``trace_enable`` is 0 leaves the register
+unchanged, and the register stays cleared while ``rst_src_n`` is low.
+
 The top turns a restart word into a restart token for that source. After a
 core reset, the first token is a restart token for all four sources. A decoder
 drops any packet that was cut by the reset, and starts the source's byte stream
-afresh after the restart token.
+afresh after the restart token. It then expects the context packet first, and
+the next address with N = 8 and the next timestamp in full. A reset can also
+fall between an overflow packet and its context packet, and the context packet
+after the restart word then stands in for it.
 
 The restart word carries no data and takes no history position. It is a
 closing event for an open match of its source, as listed under closing a
@@ -682,12 +720,16 @@ side clears it to zero on its own clock, and only once the other side holds
 (its request or its acknowledgement has been seen), so a running side never
 samples the multi-bit step back to zero. The counters, the synchronizer flops,
 the handshake flops, the empty flag and the head's valid bit are cleared
-asynchronously by their own side's reset. The FIFO entries are not cleared.
+asynchronously by their own side's reset. The FIFO entries are not cleared,
+and unlike other gated state their clock gates stay closed in reset, because
+the read side can still take the words already written until it sees the
+write side's request.
 
 Records are ignored and not counted while the write side is in the clear
-state. That state begins when the write side sees a core request (one or two
-``clk_src`` edges after the synchronized ``rst_core_n`` falls) or at once with
-``rst_src_n``, and ends after steps 3 and 4. A record that is admitted just
+state. That state begins at the third ``clk_src`` edge after ``rst_core_n``
+falls (two synchronizer flops and the clear register), or the fourth when the
+first synchronizer flop misses the change, or at once with ``rst_src_n``. It
+ends after steps 3 and 4. A record that is admitted just
 before a core request is seen is lost in the reset without a count, and the
 restart word that follows tells the decoder so.
 

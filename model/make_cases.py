@@ -35,7 +35,11 @@ def workload():
 
 def latency():
     rng = seeded("latency")
-    return {0: [context(rng.getrandbits(48), gap=40) for _ in range(64)]}
+    records = []
+    # a context and a repeated target fill exactly one word, so no word waits for a flush
+    for _ in range(64):
+        records += [context(rng.getrandbits(48), gap=40), target(0x7600_0000)]
+    return {0: records}
 
 
 def source_reset():
@@ -188,6 +192,61 @@ def matches():
     return {0: records, 1: first_gap(records, 1500)}
 
 
+def random_run(seed):
+    streams = {}
+    for source in range(4):
+        rng = seeded(f"random{seed}source{source}")
+        address = 0x7700_0000_0000 + (source << 36)
+        time = 0x1_0000
+        records = [context(0x90000 + (seed << 8) + source)]
+        while len(records) < 1200:
+            gap = rng.choice((0, 0, 0, 0, 1, 2, 3, rng.randrange(4, 40), rng.randrange(40, 120)))
+            pick = rng.randrange(100)
+            if pick < 12:
+                loop, time = block_loop(address & ~0xFFF, rng.randrange(2, 9), rng.randrange(2, 6), rng,
+                                        atom_count=rng.randrange(1, 17), gap=rng.choice((0, 0, 1)),
+                                        time_every=rng.choice((0, 3, 5)), time=time)
+                records += first_gap(loop, gap)
+            elif pick < 35:
+                count = rng.randrange(1, 17)
+                records.append(atoms(rng.getrandbits(count), count, gap=gap))
+            elif pick < 60:
+                # change the low 0 to 8 bytes of the address
+                width = rng.choice((0, 1, 1, 2, 2, 3, 4, 6, 8))
+                address ^= rng.getrandbits(8 * width) if width else 0
+                maker = target if rng.randrange(4) else waypoint
+                records.append(maker(address, gap=gap))
+            elif pick < 68:
+                records.append(context(rng.getrandbits(48), gap=gap))
+            elif pick < 80:
+                if rng.randrange(8):
+                    time += rng.getrandbits(rng.choice((4, 8, 16, 24, 40, 63))) + 1
+                else:
+                    time -= rng.getrandbits(12) + 1
+                time &= (1 << 64) - 1
+                records.append(timestamp(time, gap=gap))
+            elif pick < 84:
+                records.append(config(TO_SOURCE, SOURCE_FLUSH_IDLE, rng.choice((0, 1, 2, 8, 8, 8, 20, 60)), gap=gap))
+            elif pick < 86:
+                records.append(config(TO_SOURCE, SOURCE_CONTROL, 0, gap=gap))
+                records += [target(address + 4 * step, gap=rng.randrange(3)) for step in range(rng.randrange(1, 6))]
+                records.append(config(TO_SOURCE, SOURCE_CONTROL, 1))
+            elif pick < 92:
+                register = rng.choice((TOP_CONTROL, TOP_PRIORITY, TOP_AGE_LIMIT, TOP_BURST_LIMIT,
+                                       TOP_MAX_MATCH, TOP_IDLE_CLOSE, rng.randrange(6, 16)))
+                value = rng.getrandbits(32) if register != TOP_CONTROL else rng.choice((0, 1, 1, 1))
+                records.append(config(TO_TOP, register, value, gap=gap))
+                if register == TOP_CONTROL and value == 0:
+                    records.append(config(TO_TOP, TOP_CONTROL, 1, gap=rng.randrange(20, 200)))
+            elif pick < 94:
+                records.append(config(TO_SOURCE, rng.randrange(2, 16), rng.getrandbits(32), gap=gap))
+            else:
+                records.append(reserved(rng.choice((0, 7, 8, 9, 12, 15)), rng.getrandbits(120), gap=gap))
+        # tracing enabled again and a closing target, which flushes any open atom packet
+        streams[source] = records[:1198] + [config(TO_SOURCE, SOURCE_CONTROL, 1), target(address + 0x100, gap=4)]
+    return streams
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -198,6 +257,8 @@ RUNS = {
     "backpressure": backpressure,
     "config": config_run,
     "matches": matches,
+    "random1": lambda: random_run(1),
+    "random2": lambda: random_run(2),
 }
 
 

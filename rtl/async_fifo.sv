@@ -153,14 +153,15 @@ module async_fifo #(
     end
   end
 
-  // entries
+  // The entry gates stay closed in reset. Entries are never cleared, and the
+  // read side can still pop them until it sees the write side's request.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clock;
     logic [65:0] stored;
 
     tce_clock_gate u_entry_gate (
       .clk(write_clk),
-      .enable((write_enable & write_select[i]) | ~write_reset_n),
+      .enable(write_enable & write_select[i]),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );

@@ -1,4 +1,6 @@
-module byte_packer (
+module byte_packer #(
+  parameter int WORDS = 16
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         clear,
@@ -25,22 +27,32 @@ module byte_packer (
 
   localparam logic [1:0] KIND_DATA = 2'd0;
 
-  // byte position of the next stream byte in the 32-byte queue
-  logic [4:0] position;
+  function automatic logic [WORDS-1:0] rotate(input logic [WORDS-1:0] slots, input logic [1:0] steps);
+    case (steps)
+      2'd1: return {slots[WORDS-2:0], slots[WORDS-1]};
+      2'd2: return {slots[WORDS-3:0], slots[WORDS-1:WORDS-2]};
+      default: return slots;
+    endcase
+  endfunction
+
+  // byte offset of the next stream byte in its word
   logic [2:0] offset;
   logic [2:0] fill_count;
   logic [4:0] count;
+  logic [4:0] end_byte;
+  logic [1:0] steps;
 
-  assign offset = position[2:0];
   assign fill_count = 3'd0 - offset;
   assign count = stream_fill ? {2'b00, fill_count} : stream_count;
+  assign end_byte = {2'b00, offset} + count;
+  assign steps = end_byte[4:3];
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      position <= '0;
+      offset <= '0;
       pack_refund <= '0;
     end else begin
-      position <= position + count;
+      offset <= end_byte[2:0];
       pack_refund <= stream_fill ? 3'd7 - fill_count : 3'd0;
     end
   end
@@ -48,26 +60,33 @@ module byte_packer (
   // flush timer: a partial word that gets no byte for flush_idle cycles is padded
   logic [7:0] idle_cycles;
   logic [7:0] idle_limit;
+  logic idle_restart;
 
   assign idle_limit = (flush_idle == '0) ? 8'd1 : flush_idle;
-  assign flush_due = (offset != '0) & (idle_cycles >= idle_limit);
+  assign idle_restart = clear | (count != '0) | stream_fill;
   assign flush_done = stream_fill;
 
   always_ff @(posedge clk) begin
-    if (clear | (count != '0) | stream_fill) begin
+    if (idle_restart) begin
       idle_cycles <= '0;
     end else if ((offset != '0) & (idle_cycles != 8'hff)) begin
       idle_cycles <= idle_cycles + 1'b1;
     end
   end
 
+  // flush_due is computed a cycle ahead and registered, to keep the compare out of
+  // the admission path
+  always_ff @(posedge clk) begin
+    flush_due <= ~idle_restart & (offset != '0) & (idle_cycles >= idle_limit - 8'd1);
+  end
+
   // rotate into a three-word window at the byte offset
   logic [191:0] window;
-  logic [23:0] window_enable;
-  logic [1:0] window_slot;
-  logic [4:0] window_count;
+  logic [7:0] window_enable;
+  logic window_valid;
+  logic [1:0] window_steps;
   logic [191:0] rotated;
-  logic [23:0] rotated_enable;
+  logic [7:0] rotated_enable;
   logic window_clock;
 
   always_comb begin
@@ -77,9 +96,11 @@ module byte_packer (
       for (int k = 0; k < 8; k++) begin
         if ((3'(k) == offset) && (j >= k) && (j < k + 16)) begin
           rotated[8*j +: 8] = stream_bytes[8*(j-k) +: 8];
-          rotated_enable[j] = (5'(j - k) < count);
         end
       end
+    end
+    for (int j = 0; j < 8; j++) begin
+      rotated_enable[j] = (3'(j) >= offset) && (5'(j) < end_byte);
     end
   end
 
@@ -92,91 +113,100 @@ module byte_packer (
 
   always_ff @(posedge window_clock) begin
     window <= rotated;
-    window_slot <= position[4:3];
   end
 
   always_ff @(posedge clk) begin
     if (clear | ~stream_valid) begin
+      window_valid <= 1'b0;
       window_enable <= '0;
-      window_count <= '0;
+      window_steps <= '0;
     end else begin
+      window_valid <= 1'b1;
       window_enable <= rotated_enable;
-      window_count <= count;
+      window_steps <= steps;
     end
   end
 
-  // queue of four word slots
-  logic [63:0] slot_word [4];
-  logic [5:0] queue_fill;
-  logic [2:0] read_word;
+  // The partial word is kept apart, so the queue slots take whole words and
+  // need no byte enables. Up to two words are completed in a cycle.
+  logic [63:0] partial;
+  logic [63:0] first_word;
+  logic [WORDS-1:0] filled_slot;
 
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    logic [1:0] index;
-    logic [7:0] byte_enable;
-    logic [63:0] incoming;
+  for (genvar b = 0; b < 8; b++) begin : g_first_byte
+    assign first_word[8*b +: 8] = window_enable[b] ? window[8*b +: 8] : partial[8*b +: 8];
+  end
+
+  logic partial_clock;
+
+  tce_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(window_valid | ~reset_n),
+    .scan_en(scan_en),
+    .gclk(partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    case (window_steps)
+      2'd0: partial <= first_word;
+      2'd1: partial <= window[127:64];
+      default: partial <= window[191:128];
+    endcase
+  end
+
+  logic [63:0] slot_word [WORDS];
+
+  for (genvar k = 0; k < WORDS; k++) begin : g_slot
+    localparam int PREVIOUS = (k + WORDS - 1) % WORDS;
+
+    logic take_first;
+    logic take_second;
     logic [63:0] stored;
     logic slot_clock;
 
-    assign index = 2'(k) - window_slot;
-
-    always_comb begin
-      byte_enable = '0;
-      incoming = '0;
-      case (index)
-        2'd0: begin
-          byte_enable = window_enable[7:0];
-          incoming = window[63:0];
-        end
-        2'd1: begin
-          byte_enable = window_enable[15:8];
-          incoming = window[127:64];
-        end
-        2'd2: begin
-          byte_enable = window_enable[23:16];
-          incoming = window[191:128];
-        end
-        default: begin
-          byte_enable = '0;
-          incoming = '0;
-        end
-      endcase
-    end
+    assign take_first = (window_steps != 2'd0) & filled_slot[k];
+    assign take_second = (window_steps == 2'd2) & filled_slot[PREVIOUS];
 
     tce_clock_gate u_slot_gate (
       .clk(clk),
-      .enable((|byte_enable) | ~reset_n),
+      .enable(take_first | take_second | ~reset_n),
       .scan_en(scan_en),
       .gclk(slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      for (int b = 0; b < 8; b++) begin
-        if (byte_enable[b]) begin
-          stored[8*b +: 8] <= incoming[8*b +: 8];
-        end
-      end
+      stored <= take_second ? window[127:64] : first_word;
     end
 
     assign slot_word[k] = stored;
   end
 
   // one word a cycle to the FIFO; a bypass word takes the cycle
+  logic [WORDS-1:0] read_slot;
   logic word_ready;
+  logic [63:0] read_word;
 
-  assign word_ready = (queue_fill[5:3] != read_word);
+  always_comb begin
+    read_word = '0;
+    for (int k = 0; k < WORDS; k++) begin
+      read_word = read_word | (slot_word[k] & {64{read_slot[k]}});
+    end
+  end
+
+  assign word_ready = (filled_slot != read_slot);
   assign stream_word_written = ~clear & ~direct_valid & word_ready;
   assign write_valid = ~clear & (direct_valid | word_ready);
   assign write_kind = direct_valid ? direct_kind : KIND_DATA;
-  assign write_data = direct_valid ? direct_data : slot_word[read_word[1:0]];
+  assign write_data = direct_valid ? direct_data : read_word;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      queue_fill <= '0;
-      read_word <= '0;
+      filled_slot <= WORDS'(1);
+      read_slot <= WORDS'(1);
     end else begin
-      queue_fill <= queue_fill + 6'(window_count);
+      filled_slot <= rotate(filled_slot, window_steps);
       if (stream_word_written) begin
-        read_word <= read_word + 1'b1;
+        read_slot <= rotate(read_slot, 2'd1);
       end
     end
   end

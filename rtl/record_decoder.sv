@@ -51,17 +51,22 @@ module record_decoder #(
   localparam logic [1:0] KIND_PAD = 2'd2;
   localparam logic [1:0] KIND_RESTART = 2'd3;
 
-  // word_room is the free FIFO space in bytes, 8 x (free words - single words) - committed bytes.
-  // queue_room is the byte queue's 32 bytes less the committed bytes.
-  localparam int WORD_ROOM_BITS = $clog2(8 * DEPTH + 1);
-  localparam logic [WORD_ROOM_BITS-1:0] WORD_ROOM_START = WORD_ROOM_BITS'(8 * DEPTH - 8 - 7);
-  localparam logic [WORD_ROOM_BITS-1:0] LOW_WATER = WORD_ROOM_BITS'(8 * (DEPTH / 2 + 2));
-  localparam logic [5:0] QUEUE_ROOM_START = 6'd25;
-  localparam logic [5:0] QUEUE_LOW = 6'd24;
+  // Both rooms are in bytes and start 7 bytes short, so a partial word counts
+  // as a whole one. word_room is the FIFO below its full threshold of
+  // DEPTH - 1 entries, queue_room the byte queue of DEPTH words.
+  localparam int ROOM_BITS = $clog2(8 * DEPTH + 1);
+  localparam logic [ROOM_BITS-1:0] WORD_ROOM_START = ROOM_BITS'(8 * (DEPTH - 1) - 7);
+  localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_START = ROOM_BITS'(8 * DEPTH - 7);
+  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(8 * (DEPTH / 2 + 2));
+  localparam logic [ROOM_BITS-1:0] QUEUE_LOW = QUEUE_ROOM_START - ROOM_BITS'(8);
+
+  // the restart word and its context packet follow every clear
+  localparam logic [ROOM_BITS-1:0] WORD_ROOM_CLEAR = WORD_ROOM_START - ROOM_BITS'(15);
+  localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_CLEAR = QUEUE_ROOM_START - ROOM_BITS'(7);
 
   // two words of FIFO room and 10 bytes of queue room are held back
-  localparam int WORD_HOLD = 16;
-  localparam int QUEUE_HOLD = 10;
+  localparam logic [ROOM_BITS-1:0] WORD_HOLD = ROOM_BITS'(16);
+  localparam logic [ROOM_BITS-1:0] QUEUE_HOLD = ROOM_BITS'(10);
   localparam logic [4:0] FLUSH_BYTES = 5'd3;
   localparam logic [4:0] RECOVERY_BYTES = 5'd10;
   localparam logic [4:0] FILL_BYTES = 5'd7;
@@ -124,10 +129,10 @@ module record_decoder #(
   assign record_words = is_config ? WORD_BYTES : record_bytes;
 
   // admission
-  logic [WORD_ROOM_BITS-1:0] word_room;
-  logic [5:0] queue_room;
-  logic [WORD_ROOM_BITS-1:0] word_delta;
-  logic [5:0] queue_delta;
+  logic [ROOM_BITS-1:0] word_room;
+  logic [ROOM_BITS-1:0] queue_room;
+  logic [ROOM_BITS-1:0] word_delta;
+  logic [ROOM_BITS-1:0] queue_delta;
   logic low_water;
   logic queue_low;
   logic episode;
@@ -145,8 +150,8 @@ module record_decoder #(
   logic inject_pad;
   logic pad_pending;
 
-  assign fits = (word_room >= WORD_ROOM_BITS'(record_words + 5'(WORD_HOLD)))
-              & (is_config | (7'(queue_room) >= 7'(record_bytes) + 7'(QUEUE_HOLD)));
+  assign fits = (word_room >= ROOM_BITS'(record_words) + WORD_HOLD)
+              & (is_config | (queue_room >= ROOM_BITS'(record_bytes) + QUEUE_HOLD));
   assign accept = candidate & ~episode & fits;
   assign drop_start = candidate & ~episode & ~fits;
   assign resume = episode & low_water & queue_low;
@@ -155,19 +160,19 @@ module record_decoder #(
   assign pad_pending = direct_valid & (direct_kind == KIND_PAD);
 
   assign inject_flush = slot_free & flush_due & ~flush_outstanding
-                      & (word_room >= WORD_ROOM_BITS'(FILL_BYTES + WORD_HOLD))
-                      & (queue_room >= 6'(FILL_BYTES + QUEUE_HOLD));
+                      & (word_room >= ROOM_BITS'(FILL_BYTES) + WORD_HOLD)
+                      & (queue_room >= ROOM_BITS'(FILL_BYTES) + QUEUE_HOLD);
   assign inject_pad = slot_free & ~inject_flush & pad_due & ~pad_pending
-                    & (word_room >= WORD_ROOM_BITS'(WORD_BYTES + WORD_HOLD));
+                    & (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD);
 
   // The room taken by an accepted record and by everything else are summed
   // in parallel, and accept picks one, to keep the compare out of the adder.
   logic [4:0] other_words;
   logic [4:0] other_bytes;
-  logic [WORD_ROOM_BITS-1:0] word_room_accept;
-  logic [WORD_ROOM_BITS-1:0] word_room_other;
-  logic [5:0] queue_room_accept;
-  logic [5:0] queue_room_other;
+  logic [ROOM_BITS-1:0] word_room_accept;
+  logic [ROOM_BITS-1:0] word_room_other;
+  logic [ROOM_BITS-1:0] queue_room_accept;
+  logic [ROOM_BITS-1:0] queue_room_other;
 
   always_comb begin
     if (drop_start) begin
@@ -188,15 +193,15 @@ module record_decoder #(
     end
   end
 
-  assign word_room_accept = word_room + word_delta - WORD_ROOM_BITS'(record_words);
-  assign word_room_other = word_room + word_delta - WORD_ROOM_BITS'(other_words);
-  assign queue_room_accept = queue_room + queue_delta - 6'(record_bytes);
-  assign queue_room_other = queue_room + queue_delta - 6'(other_bytes);
+  assign word_room_accept = word_room + word_delta - ROOM_BITS'(record_words);
+  assign word_room_other = word_room + word_delta - ROOM_BITS'(other_words);
+  assign queue_room_accept = queue_room + queue_delta - ROOM_BITS'(record_bytes);
+  assign queue_room_other = queue_room + queue_delta - ROOM_BITS'(other_bytes);
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      word_room <= WORD_ROOM_START;
-      queue_room <= QUEUE_ROOM_START;
+      word_room <= WORD_ROOM_CLEAR;
+      queue_room <= QUEUE_ROOM_CLEAR;
       word_delta <= '0;
       queue_delta <= '0;
       low_water <= 1'b0;
@@ -204,8 +209,8 @@ module record_decoder #(
     end else begin
       word_room <= accept ? word_room_accept : word_room_other;
       queue_room <= accept ? queue_room_accept : queue_room_other;
-      word_delta <= WORD_ROOM_BITS'(format_refund) + WORD_ROOM_BITS'(pack_refund) + WORD_ROOM_BITS'({freed_words, 3'b000});
-      queue_delta <= 6'(format_refund) + 6'(pack_refund) + {2'b00, stream_word_written, 3'b000};
+      word_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({freed_words, 3'b000});
+      queue_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({stream_word_written, 3'b000});
       low_water <= (word_room >= LOW_WATER);
       queue_low <= (queue_room >= QUEUE_LOW);
     end
@@ -256,7 +261,7 @@ module record_decoder #(
 
   tce_clock_gate u_context_gate (
     .clk(clk),
-    .enable((record_valid & is_context) | ~reset_n),
+    .enable((record_valid & is_context & trace_enable) | ~reset_n),
     .scan_en(scan_en),
     .gclk(context_clock)
   );
@@ -297,13 +302,7 @@ module record_decoder #(
       end else begin
         command_type <= COMMAND_NONE;
       end
-      if (accept_data) begin
-        command_reserved <= record_bytes + (restart_now ? CONTEXT_BYTES : 5'd0);
-      end else if (restart_now) begin
-        command_reserved <= CONTEXT_BYTES;
-      end else begin
-        command_reserved <= other_bytes;
-      end
+      command_reserved <= (accept_data ? record_bytes : other_bytes) + (restart_now ? CONTEXT_BYTES : 5'd0);
     end
   end
 

@@ -1,5 +1,5 @@
 module tce_source #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 24
 ) (
   input  logic         clk_src,
   input  logic         rst_src_n,
@@ -195,7 +195,9 @@ module tce_source #(
     .format_refund(format_refund)
   );
 
-  byte_packer u_byte_packer (
+  byte_packer #(
+    .WORDS(FIFO_DEPTH)
+  ) u_byte_packer (
     .clk(source_clock),
     .reset_n(source_reset_n),
     .clear(write_clear),

@@ -16,6 +16,7 @@ package tce_tb_pkg;
     bit [63:0] value;
     bit        full;
     bit        match_before;
+    bit        cut;
     int        beat;
     longint    cycle;
     longint    time_ps;
@@ -55,6 +56,12 @@ package tce_tb_pkg;
     bit [3:0] address;
     bit [31:0] value;
   } top_write;
+
+  typedef struct packed {
+    longint    time_ps;
+    bit [47:0] value;
+    bit [47:0] taken;
+  } context_change;
 
   function automatic string event_name(int kind);
     case (kind)
@@ -222,6 +229,7 @@ package tce_tb_pkg;
               restart.kind = 4'(EVENT_RESTART);
               restart.source = 2'(source);
               restart.match_before = match_in_beat[source];
+              restart.cut = pending_count[source] != 0;
               restart.beat = beat_words.size();
               restart.cycle = now_cycle;
               restart.time_ps = now_ps;
@@ -376,6 +384,7 @@ package tce_tb_pkg;
     sent_record   records[4][$];
     reset_episode episodes[4][$];
     top_write     top_writes[$];
+    context_change context_changes[4][$];
     bit           trace_enable[4];
     bit [7:0]     flush_idle[4];
     bit [47:0]    last_context[4];
@@ -416,6 +425,7 @@ package tce_tb_pkg;
       if (data[3:0] == 4'd4 && record.enabled) begin
         last_context[source] = data[111:64];
         if (!ignored) last_context_taken[source] = data[111:64];
+        context_changes[source].push_back('{time_ps, last_context[source], last_context_taken[source]});
       end
       if (ignored || data[3:0] != 4'd6) return;
       if (!data[8]) begin
@@ -433,6 +443,7 @@ package tce_tb_pkg;
         flush_idle[source] = 8'd8;
         last_context[source] = '0;
         last_context_taken[source] = '0;
+        context_changes[source].push_back('{time_ps, 48'd0, 48'd0});
       end
     endfunction
 
@@ -551,17 +562,26 @@ package tce_tb_pkg;
       return index;
     endfunction
 
-    function bit [47:0] context_at(int source, int index, bit taken);
+    // past the last record, the context is taken as it stood at time_ps, since a later source reset clears it
+    function bit [47:0] context_at(int source, int index, bit taken, longint time_ps);
+      bit [47:0] value;
       if (index < records[source].size()) return taken ? records[source][index].context_before_taken : records[source][index].context_before;
-      return taken ? last_context_taken[source] : last_context[source];
+      value = '0;
+      foreach (context_changes[source][change]) begin
+        if (context_changes[source][change].time_ps > time_ps) break;
+        value = taken ? context_changes[source][change].taken : context_changes[source][change].value;
+      end
+      return value;
     endfunction
 
     function bit restart_context_fits(int source, int episode, int first, int resume, bit [47:0] value);
       bit [47:0] base;
-      base = episodes[source][episode].core ? context_at(source, first, 0) : 48'd0;
+      base = episodes[source][episode].core ? context_at(source, first, 0, episodes[source][episode].assert_ps) : 48'd0;
       if (value == base) return 1;
-      if (episodes[source][episode].core && value == context_at(source, first, 1)) return 1;
+
+      // a context record in the clear state writes the last context, one while rst_src_n is low does not
       for (int index = first; index < resume && index < records[source].size(); index++) begin
+        if (!episodes[source][episode].core && records[source][index].ignored) continue;
         if (records[source][index].data[3:0] == 4'd4 && records[source][index].data[111:64] == value) return 1;
       end
       return 0;
@@ -642,7 +662,7 @@ package tce_tb_pkg;
           resync_open = 0;
           follow_all(source, seen, candidates, position, why);
           if (candidates.size() == 0) begin
-            error($sformatf("after the restart at beat %0d, no record sent after the reset resumes the stream: %s", entry.beat, why));
+            error($sformatf("source %0d: after the restart at beat %0d, no record sent after the reset resumes the stream: %s", source, entry.beat, why));
             return;
           end
           continue;
@@ -676,8 +696,8 @@ package tce_tb_pkg;
               int finish;
               int head;
               finish = after_dropped(source, start, count);
-              if (finish >= 0 && (seen[position + 1].value[47:0] == context_at(source, finish, 0) ||
-                                  seen[position + 1].value[47:0] == context_at(source, finish, 1))) begin
+              if (finish >= 0 && (seen[position + 1].value[47:0] == context_at(source, finish, 0, entry.time_ps) ||
+                                  seen[position + 1].value[47:0] == context_at(source, finish, 1, entry.time_ps))) begin
                 bit known;
                 known = 0;
                 foreach (resumed[other]) if (resumed[other] == finish) known = 1;
@@ -699,7 +719,7 @@ package tce_tb_pkg;
           position += 2;
           follow_all(source, seen, candidates, position, why);
           if (candidates.size() == 0) begin
-            error($sformatf("after the overflow at beat %0d: %s", entry.beat, why));
+            error($sformatf("source %0d: after the overflow at beat %0d: %s", source, entry.beat, why));
             return;
           end
           continue;

@@ -12,12 +12,11 @@ module tce_top_tb;
   localparam int     PIPELINE_CYCLES = 16;
   localparam longint SETTLE_PS = 300000;
 
-  // Port-level bound of the literal latency. The write-side and crossing terms are the least
-  // that the partition can take, so the figure is an upper bound of the latency from the FIFO.
-  localparam int     SOURCE_WRITE_CYCLES = 3;
-  localparam int     CROSSING_CYCLES = 4;
-  localparam int     PAD_WORD_IDLE = 16;
-  localparam bit     EMPTY_MARGIN_WORD = 1'b1;
+  // latency probes: the least clk_src edges from a record to the pad word behind its word are
+  // three to the write (input register, admission, packets into the byte queue) and 17 to the pad
+  localparam int     LEAST_PAD_EDGES = 20;
+  localparam int     CROSSING_EDGES = 5;
+  localparam longint ISOLATION_PS = 30 * 833;
 
   string     test_name;
   string     case_folder;
@@ -374,11 +373,15 @@ module tce_top_tb;
   endfunction
 
   function automatic logic [127:0] atoms_record(int count, logic [15:0] bits);
-    return {96'd0, bits, 4'(count - 1), 4'd0, 4'd0, 4'd1};
+    return {96'd0, bits, 4'd0, 4'(count - 1), 4'd0, 4'd1};
   endfunction
 
   function automatic logic [127:0] address_record(int kind, logic [63:0] address);
     return {address, 60'd0, 4'(kind)};
+  endfunction
+
+  function automatic logic [127:0] config_record(bit to_top, int address, logic [31:0] value);
+    return {64'd0, value, 16'd0, 4'(address), 3'd0, to_top, 4'd0, 4'd6};
   endfunction
 
   function automatic logic [127:0] context_record(logic [47:0] value);
@@ -413,6 +416,8 @@ module tce_top_tb;
   endfunction
 
   // run scenarios
+  longint edge_resets_ps[4];
+
   task automatic run_source_resets();
     longint start;
     longint span;
@@ -420,33 +425,99 @@ module tce_top_tb;
     span = stream_cycles(0);
     for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
     span = longint'(real'(span) * SOURCE_PERIOD_PS);
-    for (int pulse = 0; pulse < 12; pulse++) begin
-      int target;
-      real width;
-      target = pulse % 4;
-      width = pulse % 3 == 0 ? 1.7 : (pulse % 3 == 1 ? 6.9 : 24.3);
-      wait_until_ps(core_phase_ps(start + span * (pulse + 1) / 14, real'(pulse) / 12.0));
-      source_reset_pulse(target, width);
-    end
+    fork
+      for (int pulse = 0; pulse < 12; pulse++) begin
+        int target;
+        real width;
+        target = pulse % 4;
+        width = pulse % 3 == 0 ? 1.7 : (pulse % 3 == 1 ? 6.9 : 24.3);
+        wait_until_ps(core_phase_ps(start + span * (pulse + 1) / 14, real'(pulse) / 12.0));
+        source_reset_pulse(target, width);
+      end
+
+      // C2: source i is dense in the i-th quarter, so its FIFO is being popped when its
+      // reset falls 30 ps before a clk_core edge
+      for (int dense = 0; dense < 4; dense++) begin
+        longint when;
+        when = start + span * (dense == 3 ? 9 : 2 * dense + 1) / (dense == 3 ? 10 : 8);
+        wait_until_ps(core_phase_ps(when, 1.0 - 30.0 / core_period_ps));
+        edge_resets_ps[dense] = now_ps();
+        source_reset_pulse(dense, 3.3);
+      end
+    join
     wait_streams_empty();
     wait_quiet(600);
     open_match_reset();
   endtask
 
-  // a loop of identical words on source 2 alone keeps a match open when the source is reset
+  // C4: source 1 repeats a loop of 9-byte iterations, so its words repeat every nine words
+  // and a match stays open. It stops with three bytes in a partial word, so the last full word
+  // ends inside an atom packet. flush_idle is raised to 60 so that the reset, 40 cycles after the
+  // last record, falls after the last full word has reached the top and while the partial word
+  // is still in the byte queue. idle_close is raised so that only the restart closes the match.
+  localparam logic [63:0] LOOP_BASE = 64'ha500_0000_7700_0000;
+  localparam int LOOP_ITERATIONS = 34;
+  localparam real RESET_AFTER_LAST_CYCLES = 40.0;
   longint match_reset_ps;
 
   task automatic open_match_reset();
-    for (int iteration = 0; iteration < 200; iteration++) begin
-      stream[2].push_back(record_line(0, atoms_record(1, 16'h1)));
-      stream[2].push_back(record_line(0, address_record(2, 64'h0000_0000_4455_6600)));
-      stream[2].push_back(record_line(0, atoms_record(1, 16'h0)));
-      stream[2].push_back(record_line(0, address_record(2, 64'h0000_0000_4455_6640)));
+    inject[0].push_back(config_record(1, 5, 200));
+    wait_source_cycles(0, 400);
+
+    stream[1].push_back(record_line(0, config_record(0, 1, 60)));
+    stream[1].push_back(record_line(0, address_record(3, LOOP_BASE)));
+    for (int iteration = 0; iteration < LOOP_ITERATIONS; iteration++) begin
+      stream[1].push_back(record_line(0, atoms_record(9, 16'h0153)));
+      stream[1].push_back(record_line(0, address_record(2, LOOP_BASE + 64'h10)));
+      stream[1].push_back(record_line(0, atoms_record(1, 16'h1)));
+      stream[1].push_back(record_line(0, address_record(2, LOOP_BASE + 64'h20)));
     end
-    wait_source_cycles(2, 480);
+    wait (stream[1].size() == 0 && !source[1].valid);
+    hold[1] = 1;
+    wait_until_ps(last_sent_ps[1] + longint'(RESET_AFTER_LAST_CYCLES * SOURCE_PERIOD_PS));
     match_reset_ps = now_ps();
-    source_reset_pulse(2, 2.9);
+    for (int count = 0; count < 8; count++) begin
+      stream[1].push_back(record_line(0, address_record(2, LOOP_BASE + 64'h1000 + 64'(count * 8))));
+      stream[1].push_back(record_line(1, atoms_record(4, 16'(count))));
+    end
+    stream[1].push_back(record_line(0, address_record(2, LOOP_BASE + 64'h2000)));
+    source_reset_pulse(1, 2.1);
+    hold[1] = 0;
+
+    wait_streams_empty();
+    wait_quiet(300);
+    inject[0].push_back(config_record(1, 5, 32));
   endtask
+
+  // Resets of random source, width and time in the random runs, one in five a core reset. The
+  // records of the sources concerned are held from just before each reset to 16 cycles after it,
+  // because a source configuration record that falls in the clear state of the handshake is
+  // ignored, and the bench cannot see that state.
+  task automatic run_random_resets();
+    bit [31:0] state;
+    state = 32'(seed) * 32'h9e37_79b9 ^ 32'h5bd1_e995;
+    repeat (6) begin
+      int target;
+      real width;
+      state = state * 32'd1664525 + 32'd1013904223;
+      wait_source_cycles(0, 150 + int'(state[31:23]));
+      state = state * 32'd1664525 + 32'd1013904223;
+      target = int'(state[31:24]) % 5;
+      width = 0.7 + real'(state[19:12]) / 8.0;
+      for (int index = 0; index < 4; index++) if (target == 4 || target == index) hold[index] = 1;
+      wait_source_cycles(target % 4, 2);
+      if (target == 4) core_reset_pulse(width);
+      else source_reset_pulse(target, width);
+      wait_source_cycles(target % 4, 16);
+      for (int index = 0; index < 4; index++) hold[index] = 0;
+    end
+    wait_source_cycles(0, 600);
+  endtask
+
+  localparam logic [47:0] CONTEXT_IN_FIFO = 48'h5eed_c0de_0002;
+  localparam logic [47:0] CONTEXT_IN_RESET = 48'h5eed_c0de_0003;
+  longint fifo_context_reset_ps;
+  longint context_in_reset_ps;
 
   task automatic run_core_resets();
     longint start;
@@ -456,15 +527,34 @@ module tce_top_tb;
     for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
     span = longint'(real'(span) * SOURCE_PERIOD_PS);
 
+    // C2: a core reset while every source writes
     wait_until_ps(start + span * 3 / 10);
     core_reset_pulse(21.3);
 
-    // a context change whose packet is still in the source when the core resets
-    wait_until_ps(start + span * 11 / 20);
-    inject[1].push_back(context_record(48'h5eed_c0de_0001));
+    // C3: a new context whose word has been written to the FIFO and not yet taken. The
+    // pulse comes nine cycles after the record, once the word is written and before the
+    // words behind it have let it past the empty margin and the synchronizers.
+    wait_until_ps(start + span * 9 / 20);
+    inject[1].push_back(context_record(CONTEXT_IN_FIFO));
     while (inject[1].size() > 0) wait_source_cycles(1, 1);
-    wait_source_cycles(1, 3);
+    wait_source_cycles(1, 9);
+    fifo_context_reset_ps = now_ps();
     core_reset_pulse(9.7);
+
+    // C3: a context record that arrives while the core is in reset
+    wait_until_ps(start + span * 12 / 20);
+    context_in_reset_ps = now_ps();
+    core_reset_n = 0;
+    for (int index = 0; index < 4; index++) board.reset_asserted(index, 1, now_ps());
+    wait_source_cycles(1, 6);
+    inject[1].push_back(context_record(CONTEXT_IN_RESET));
+    while (inject[1].size() > 0) wait_source_cycles(1, 1);
+    #(4.3);
+    core_reset_n = 1;
+    for (int index = 0; index < 4; index++) begin
+      board.reset_released(index, 1, now_ps(), source_running[index]);
+      kick_count[index]++;
+    end
 
     // source 2's clock stops across a core reset
     wait_until_ps(start + span * 8 / 10);
@@ -477,28 +567,90 @@ module tce_top_tb;
     kick_count[2]++;
   endtask
 
+  // the first event of a source after the given event that is not a restart
+  function automatic int next_after_restart(int source, int index);
+    for (int later = index + 1; later < decoder.events.size(); later++) begin
+      if (decoder.events[later].source != 2'(source)) continue;
+      if (decoder.events[later].kind != 4'(EVENT_RESTART)) return later;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit context_after_restart(longint reset_ps, logic [47:0] expected, string what);
+    int index;
+    index = first_restart(1, reset_ps);
+    if (index >= 0) index = next_after_restart(1, index);
+    if (index < 0 || decoder.events[index].kind != 4'(EVENT_CONTEXT)) begin
+      fail($sformatf("C3: no context packet of source 1 follows its restart after the core reset with %s", what));
+      return 0;
+    end
+    if (decoder.events[index].value[47:0] != expected) begin
+      fail($sformatf("C3: after the core reset with %s, source 1 restarts with context %h, not %h",
+                     what, decoder.events[index].value[47:0], expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_core_resets();
+    bit fine;
+    fine = source_clean(0) && source_clean(1) && source_clean(2) && source_clean(3);
+    if (fine) $display("C2 passed: a core reset while every source writes, decoder in step on all four");
+    if (context_after_restart(fifo_context_reset_ps, CONTEXT_IN_FIFO, "a context word in the FIFO") &&
+        context_after_restart(context_in_reset_ps, CONTEXT_IN_RESET, "a context record during the reset") && fine) begin
+      $display("C3 passed: source 1 restarts with the last context seen, for a context word in the FIFO and a context record during the reset");
+    end
+  endfunction
+
+  // C1: from an empty FIFO and byte queue, bursts of a 16-atom record and four records of
+  // 9-byte packets in consecutive cycles, the first of which also flushes the 3-byte atom packet,
+  // on sources 2 and 3 together with 0 to 2 idle cycles between bursts
+  localparam int BURSTS = 48;
+
   task automatic run_bursts();
     logic [63:0] far;
+    logic [63:0] time_value;
     wait_streams_empty();
     wait_quiet(600);
-    far = 64'h8123_4567_89ab_cd00;
     for (int index = 2; index < 4; index++) begin
-      for (int pair = 0; pair < 4; pair++) begin
-        stream[index].push_back(record_line(0, atoms_record(12, 16'h0a5c ^ 16'(pair))));
-        far = {far[63:56] + 8'h11, far[55:8] ^ 48'h5a5a_a5a5_0f0f, 8'(pair * 8)};
-        stream[index].push_back(record_line(0, address_record(2, far)));
+      far = 64'h8123_4567_89ab_cd00 + 64'(index << 20);
+      time_value = 64'hf000_0000_0000_0000;
+      for (int burst = 0; burst < BURSTS; burst++) begin
+        stream[index].push_back(record_line(burst % 3, atoms_record(16, 16'ha55a ^ 16'(burst))));
+        for (int count = 0; count < 4; count++) begin
+          far = {far[63:56] + 8'h35, far[55:0] ^ 56'h5a_a5a5_0f0f_3c3c};
+          time_value = time_value - 64'h0001_0000_0000_0007;
+          case (count)
+            1: stream[index].push_back(record_line(0, {time_value, 60'd0, 4'd5}));
+            2: stream[index].push_back(record_line(0, address_record(3, far)));
+            default: stream[index].push_back(record_line(0, address_record(2, far)));
+          endcase
+        end
       end
-      for (int count = 0; count < 4; count++) begin
-        far = {far[63:56] + 8'h23, far[55:8] + 48'h0101_0101_0101, far[7:0]};
-        stream[index].push_back(record_line(0, address_record(3, far)));
-      end
-      for (int count = 0; count < 40; count++) begin
-        stream[index].push_back(record_line(count % 3, atoms_record(3, 16'(count))));
-        stream[index].push_back(record_line(0, address_record(2, far + 64'(count * 4))));
-      end
-      if (index == 2) wait_source_cycles(2, 5);
     end
+    burst_start_ps = now_ps();
   endtask
+
+  longint burst_start_ps;
+
+  function automatic void check_bursts();
+    int dropped;
+    int packets;
+    dropped = 0;
+    packets = 0;
+    for (int source = 2; source < 4; source++) begin
+      if (!source_clean(source)) return;
+      foreach (decoder.events[index]) begin
+        if (decoder.events[index].source == 2'(source) && decoder.events[index].kind == 4'(EVENT_OVERFLOW) &&
+            decoder.events[index].time_ps > burst_start_ps) begin
+          dropped += int'(decoder.events[index].value[15:0]);
+          packets++;
+        end
+      end
+    end
+    $display("C1 passed: %0d bursts on sources 2 and 3, %0d records dropped and counted in %0d overflow packets, decoder in step",
+             2 * BURSTS, dropped, packets);
+  endfunction
 
   // figures
   function automatic longint cycle_at(longint time_ps);
@@ -545,8 +697,11 @@ module tce_top_tb;
     int record;
     int sub;
     int worst;
+    int lowest;
+    int latency;
+    int found;
     int words[$];
-    int measured;
+    int probes[$];
     bit skip;
 
     // each word is ready when the last record with a byte in it has been presented
@@ -578,55 +733,60 @@ module tce_top_tb;
       end
     end
 
+    // probes: literal words of whole packets, with no other word of source 0 within 30 cycles
     foreach (decoder.words[word]) if (decoder.words[word].source == 2'd0) words.push_back(word);
-    worst = 0;
-    measured = 0;
     foreach (words[position]) begin
       int word;
-      real written;
-      real visible;
-      longint exit_cycle;
-      int latency;
       word = words[position];
-      if (!decoder.words[word].literal || !ready.exists(word)) continue;
-      written = write_bound(word, ready[word]);
-      visible = written;
-      if (EMPTY_MARGIN_WORD) begin
-        visible = written + PAD_WORD_IDLE * SOURCE_PERIOD_PS;
-        if (position + 1 < words.size() && ready.exists(words[position + 1])) begin
-          real next;
-          next = write_bound(words[position + 1], ready[words[position + 1]]);
-          if (next < visible) visible = next;
-        end
-      end
-      exit_cycle = longint'((visible - real'(core_origin_ps)) / core_period_ps) + CROSSING_CYCLES;
-      latency = int'(decoder.words[word].cycle - exit_cycle);
-      if (latency > worst) worst = latency;
-      measured++;
+      if (!decoder.words[word].literal || !ready.exists(word) || decoder.words[word].pads != 0) continue;
+      if (position > 0 && ready.exists(words[position - 1]) && ready[word] - ready[words[position - 1]] < ISOLATION_PS) continue;
+      if (position + 1 < words.size() && ready.exists(words[position + 1]) &&
+          ready[words[position + 1]] - ready[word] < ISOLATION_PS) continue;
+      probes.push_back(word);
     end
-    if (measured == 0) begin
-      fail("latency: no literal word of source 0 to measure");
+    if (probes.size() < 16) begin
+      fail($sformatf("latency: %0d isolated literal words of source 0, too few to measure", probes.size()));
       return;
     end
-    $display("latency: %0d literal words measured", measured);
+
+    // The clk_src edges from the record to the pad word are fixed but not seen at the ports.
+    // The probes fall at many phases of clk_core, so only the true count gives the same latency
+    // for all of them, and counts are tried upwards from the least that the specification allows.
+    // Nine clk_src periods are within 5 ps of eight clk_core periods, so a count nine below the
+    // true one also gives a constant figure, eight cycles high; the search never goes past it.
+    found = -1;
+    for (int edges = LEAST_PAD_EDGES; edges < LEAST_PAD_EDGES + 9 && found < 0; edges++) begin
+      lowest = 1 << 30;
+      worst = -(1 << 30);
+      foreach (probes[index]) begin
+        latency = latency_for(probes[index], ready[probes[index]], edges);
+        if (latency < lowest) lowest = latency;
+        if (latency > worst) worst = latency;
+      end
+      if (lowest == worst) found = edges;
+    end
+    if (found < 0) begin
+      worst = -(1 << 30);
+      foreach (probes[index]) begin
+        latency = latency_for(probes[index], ready[probes[index]], LEAST_PAD_EDGES);
+        if (latency > worst) worst = latency;
+      end
+      $display("latency: no edge count gives one latency for all %0d words, figure bound from the least count", probes.size());
+    end else begin
+      $display("latency: %0d literal words, each let past the empty margin %0d clk_src edges after its record", probes.size(), found);
+    end
     $display("FIGURE literal_latency_cycles %0d", worst);
   endfunction
 
-  function automatic real write_bound(int word, longint ready_ps);
-    real written;
-    written = real'(ready_ps) + SOURCE_WRITE_CYCLES * SOURCE_PERIOD_PS;
-    if (decoder.words[word].pads != 0) written += real'(flush_at(ready_ps)) * SOURCE_PERIOD_PS;
-    return written;
-  endfunction
-
-  function automatic int flush_at(longint time_ps);
-    int value;
-    value = 8;
-    foreach (board.records[0][index]) begin
-      if (board.records[0][index].time_ps > time_ps) break;
-      value = int'(board.records[0][index].flush_idle);
-    end
-    return value;
+  // The transfer is at the fifth clk_core edge after the pad word is written (two synchronizer
+  // flops, occupancy, head register, transfer). The cycle ending at the transfer edge is cycle 0,
+  // so the beat that the sink takes at edge n was on axis_tdata in cycle n.
+  function automatic int latency_for(int word, longint ready_ps, int edges);
+    real visible;
+    longint transfer;
+    visible = real'(ready_ps) + real'(edges) * SOURCE_PERIOD_PS;
+    transfer = longint'($floor((visible - real'(core_origin_ps)) / core_period_ps)) + CROSSING_EDGES;
+    return int'(decoder.words[word].cycle - transfer);
   endfunction
 
   // top configuration written by source 0, against the match tokens seen
@@ -675,18 +835,56 @@ module tce_top_tb;
     return largest;
   endfunction
 
-  function automatic void check_open_match_restart();
+  function automatic int first_restart(int source, longint after_ps);
     foreach (decoder.events[index]) begin
-      if (decoder.events[index].source == 2'd2 && decoder.events[index].kind == 4'(EVENT_RESTART) &&
-          decoder.events[index].time_ps > match_reset_ps) begin
-        if (!decoder.events[index].match_before) begin
-          fail($sformatf("source 2 reset with a match open: the restart at core cycle %0d has no match token of source 2 before it in its beat",
-                         decoder.events[index].cycle));
-        end
+      if (decoder.events[index].source == 2'(source) && decoder.events[index].kind == 4'(EVENT_RESTART) &&
+          decoder.events[index].time_ps > after_ps) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit source_clean(int source);
+    string prefix;
+    prefix = $sformatf("source %0d", source);
+    foreach (board.errors[index]) if (board.errors[index].substr(0, prefix.len() - 1) == prefix) return 0;
+    return decoder.faults.size() == 0;
+  endfunction
+
+  // C2: a source reset 30 ps before a clk_core edge while that source is popped
+  function automatic void check_edge_resets();
+    for (int source = 0; source < 4; source++) begin
+      if (first_restart(source, edge_resets_ps[source]) < 0) begin
+        fail($sformatf("C2: no restart token of source %0d after its reset at %0d ps", source, edge_resets_ps[source]));
         return;
       end
     end
-    fail("source 2 reset with a match open: no restart token followed the reset");
+    for (int source = 0; source < 4; source++) if (!source_clean(source)) return;
+    $display("C2 passed: a reset of each source 30 ps before a clk_core edge, decoder in step on all four");
+  endfunction
+
+  // C4: the restart closes the open match of its source in the same beat
+  function automatic void check_open_match_restart();
+    int index;
+    decoded_event restart;
+    int length;
+    index = first_restart(1, match_reset_ps);
+    if (index < 0) begin
+      fail("C4: no restart token of source 1 after its reset with a match open");
+      return;
+    end
+    restart = decoder.events[index];
+    length = decoder.beat_words[restart.beat];
+    if (!restart.match_before || length < 2) begin
+      fail($sformatf("C4: the restart of source 1 at core cycle %0d has no match token of two words or more before it in its beat",
+                     restart.cycle));
+    end else if (!restart.cut) begin
+      fail("C4: the last word before the reset did not end inside a packet, so the case was not reached");
+    end else if (next_after_restart(1, index) < 0 || decoder.events[next_after_restart(1, index)].kind != 4'(EVENT_CONTEXT)) begin
+      fail("C4: the restart of source 1 is not followed by its context packet");
+    end else if (source_clean(1)) begin
+      $display("C4 passed: match of %0d words, restart in the same beat at core cycle %0d, cut packet dropped, source 1 resumed",
+               length, restart.cycle);
+    end
   endfunction
 
   // run
@@ -767,6 +965,7 @@ module tce_top_tb;
       "source_reset": run_source_resets();
       "core_reset": run_core_resets();
       "burst": run_bursts();
+      "random": run_random_resets();
       default: ;
     endcase
 
@@ -782,7 +981,12 @@ module tce_top_tb;
     foreach (decoder.notes[index]) fail($sformatf("encoding: %s", decoder.notes[index]));
     foreach (board.errors[index]) fail(board.errors[index]);
     check_top_config();
-    if (test_name == "source_reset") check_open_match_restart();
+    if (test_name == "burst") check_bursts();
+    if (test_name == "core_reset") check_core_resets();
+    if (test_name == "source_reset") begin
+      check_edge_resets();
+      check_open_match_restart();
+    end
 
     for (int index = 0; index < 4; index++) begin
       int seen;
@@ -793,6 +997,16 @@ module tce_top_tb;
     end
     $display("output: %0d beats, %0d words, %0d match tokens, longest %0d", decoder.beat_words.size(), decoder.words.size(),
              decoder.match_tokens, decoder.longest_match);
+
+    // these runs offer each source well under one word per core cycle with axis_tready high, so no record may be dropped
+    if (test_name inside {"latency", "config", "matches", "source_reset"}) begin
+      for (int index = 0; index < 4; index++) begin
+        if (board.dropped_records[index] != 0) begin
+          fail($sformatf("source %0d: %0d records dropped in %0d episodes, with the load within the stated rate", index,
+                         board.dropped_records[index], board.overflow_packets[index]));
+        end
+      end
+    end
 
     case (test_name)
       "workload": measure_throughput();

@@ -291,8 +291,8 @@ class SourceEncoder:
         queued = len(self.queue)
         if self.restart_context:
             self._send_context()
-        # every context record writes the last context, dropped or ignored alike
-        if record is not None and record.kind == CONTEXT:
+        # a context record writes the last context whether admitted or dropped, but not while trace_enable is 0
+        if record is not None and record.kind == CONTEXT and self.trace_enable:
             self.last_context = record.context
         if self.episode and self.cycle != self.episode_start and self.policy.resume(self, self.cycle):
             if record is not None and self._counted(record):
@@ -330,6 +330,9 @@ class SourceEncoder:
                 self.step()
             if isinstance(item, Reset):
                 self.reset(item.source)
+                for record in item.ignored:
+                    if record.kind == CONTEXT and self.trace_enable:
+                        self.last_context = record.context
                 continue
             self.step(item, index)
         for _ in range(tail):

@@ -75,10 +75,13 @@ class Reset:
     """Reset of the FIFO write side before the next record.
 
     A source reset also clears the last context and the source registers,
-    which a core reset passed through the handshake leaves alone.
+    which a core reset passed through the handshake leaves alone. Records in
+    ``ignored`` arrive while the write side is in the clear state: they are not
+    encoded or counted, but a context among them writes the last context.
     """
     gap: int = 0
     source: bool = True
+    ignored: tuple = ()
 
 
 def atoms(bits, count, gap=0):

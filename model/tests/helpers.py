@@ -30,10 +30,11 @@ def reference_events(records, log):
     events = [(EV_RESTART, 0), (EV_RESTART, 0), (EV_CONTEXT, 0)]
     last_context = 0
     seen = -1
+    ignored = {value for entry, value in log if entry == "ignored"}
     for entry, value in log:
         if entry in ("admitted", "dropped", "ignored", "source_config"):
             for index in range(seen + 1, value + 1):
-                if records[index].kind == CONTEXT:
+                if records[index].kind == CONTEXT and index not in ignored:
                     last_context = records[index].context
             seen = max(seen, value)
         if entry == "admitted":

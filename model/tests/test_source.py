@@ -95,14 +95,22 @@ def test_flush_idle_pads_a_partial_word(flush_idle, gap, padded):
 
 
 def test_trace_enable_ignores_records_but_not_configuration():
-    records = [config(TO_SOURCE, SOURCE_CONTROL, 0), target(0x10), context(0x77), config(TO_TOP, TOP_MAX_MATCH, 3),
-               config(TO_SOURCE, SOURCE_CONTROL, 1), target(0x20)]
+    records = [context(0x66), config(TO_SOURCE, SOURCE_CONTROL, 0), target(0x10), context(0x77),
+               config(TO_TOP, TOP_MAX_MATCH, 3), config(TO_SOURCE, SOURCE_CONTROL, 1), target(0x20)]
     encoder, words = one_source(records)
     events = decode_source(words)
     assert (EV_TARGET, 0x10) not in events and (EV_CONTEXT, 0x77) not in events
     assert (EV_TARGET, 0x20) in events
     assert [word.kind for word in words].count(KIND_CONFIG) == 1
-    assert encoder.last_context == 0x77
+    assert encoder.last_context == 0x66
+
+
+def test_context_ignored_by_trace_enable_is_not_sent_after_a_restart():
+    from tce.records import Reset
+    records = [context(0x66), config(TO_SOURCE, SOURCE_CONTROL, 0), context(0x77),
+               config(TO_SOURCE, SOURCE_CONTROL, 1), Reset(gap=20, source=False), target(0x20)]
+    encoder, words = one_source(records)
+    assert encoder.expected_events()[-2:] == [(EV_CONTEXT, 0x66), (EV_TARGET, 0x20)]
 
 
 def test_at_most_sixteen_bytes_a_cycle():
@@ -198,3 +206,13 @@ def test_core_reset_keeps_the_last_context():
     records = [context(0x5), target(0x10), Reset(gap=20, source=False), target(0x20)]
     encoder, words = one_source(records)
     assert encoder.expected_events()[-4:] == [(EV_RESTART, 0), (EV_RESTART, 0), (EV_CONTEXT, 0x5), (EV_TARGET, 0x20)]
+
+
+@pytest.mark.parametrize("source", [True, False])
+def test_context_in_the_reset_clear_state_is_sent_after_the_restart(source):
+    from tce.records import Reset
+    records = [context(0x5), target(0x10), Reset(gap=20, source=source, ignored=(target(0x30), context(0x88))),
+               target(0x20)]
+    encoder, words = one_source(records)
+    assert encoder.expected_events()[-2:] == [(EV_CONTEXT, 0x88), (EV_TARGET, 0x20)]
+    assert (EV_TARGET, 0x30) not in encoder.expected_events()
