@@ -7,8 +7,9 @@ errors and mode changes, and the budgets. Each fault below was shown by a
 failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
 listed as C1 to C4. The last column names the testbench test (``+test=``) or
-sign-off check that covers each row. Its result is added here when that test
-or check has been run on the design.
+sign-off check that covers each row, and its result where it has been run.
+The testbench results are from the run of commit 7fdb60c, whose record is in
+the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ or check has been run on the design.
      - Covered by
    * - R1
      - high
-     - One source sends a record every cycle, each coding to 9 to 16 bytes,
+     - One source sends a record every cycle, each coding to 9 to 12 bytes,
        and the top pops it at the full core rate. The packer writes 8 bytes
        a cycle, so its backlog grows by 1 to 8 bytes a cycle while the FIFO
        gains only 0.11 word a cycle. Records were dropped only at FIFO
@@ -31,7 +32,8 @@ or check has been run on the design.
        encoders and the byte queue. A record is admitted only if its largest
        output fits, and room for one overflow packet and one configuration
        word is always held back.
-     - ``overload``, ``burst``
+     - ``overload``, ``burst``: pass, with every dropped record counted by an
+       overflow packet
    * - R2
      - high
      - Atoms A1 and A2 sit in the open atom packet when A3 to A9 are
@@ -43,7 +45,7 @@ or check has been run on the design.
        packet follows, then the next record. The last context seen, dropped
        or not, is sent again after the overflow packet, and the next address
        and timestamp are sent in full.
-     - ``overload``
+     - ``overload``: pass
    * - R3
      - high
      - At a depth of 8 the full threshold is 7, and the pointer round trip
@@ -55,10 +57,13 @@ or check has been run on the design.
        partition by only about 1,000 cells.
      - Credit admission (R1) replaces the fixed margin. The specification
        derives the round trip and the least depth that carries the stated
-       rate with no drop (16), and FIFO_DEPTH is chosen at or above it,
-       nearest 22,000 cells.
-     - ``workload`` (``compressor_words_per_cycle`` of 1.0 and no drop at the
-       chosen depth); the least-depth derivation in the specification
+       rate with no drop (24, once the credit path was registered), and
+       FIFO_DEPTH is chosen at or above it, nearest 22,000 cells. Both rules
+       give 24.
+     - ``workload``: pass, 1.000 word a cycle into the compressor with the
+       load above the core rate; ``matches`` and ``latency`` fail on any drop
+       at a load within the rate, and pass at a depth of 24 (``matches``
+       drops records at 16); the least-depth derivation in the specification
    * - R4
      - medium
      - Two busy sources were granted in turn (A1 B1 A2 B2). Every change of
@@ -69,8 +74,8 @@ or check has been run on the design.
        up to ``burst_limit``, unless another head passes ``age_limit``.
        Empty cycles take no position and leave the lanes open, and
        ``idle_close`` empty cycles close the match.
-     - ``matches`` (both streams restored, ``compression_ratio`` stated in
-       the specification)
+     - ``matches``: pass, both streams restored, ``compression_ratio``
+       4.691
    * - R5
      - medium
      - A source under steady overload fell below almost-full for one record
@@ -79,8 +84,8 @@ or check has been run on the design.
        stream was mostly overflow packets and single records.
      - After a drop, records are admitted again only once the credit has
        reached a low-water mark of half the depth.
-     - ``overload`` (one overflow packet per episode, admitted records in
-       unbroken runs)
+     - ``overload``: pass, 757 records dropped in 59 episodes, one overflow
+       packet each
    * - R6
      - high
      - A core reset alone emptied the FIFO while the byte packer kept the
@@ -92,7 +97,8 @@ or check has been run on the design.
        and the first word written after it is a restart word, which the top
        turns into a restart token for that source. After a core reset the
        first token is a restart for every source.
-     - ``source_reset``, ``core_reset``
+     - ``source_reset``, ``core_reset``: pass, the decoder resynchronizes
+       at each restart token
    * - R7
      - high
      - The FIFO pointers were reset synchronously. With ``clk_src2``
@@ -107,8 +113,8 @@ or check has been run on the design.
        either raw reset in this fix was replaced later by the reset
        handshake (C2).
      - ``core_reset`` (a source clock stopped across the core reset, and a
-       source clock that starts after its reset); gate-level simulation from
-       random starts
+       source clock that starts after its reset): pass; gate-level simulation
+       from random starts: not run yet
    * - R8
      - medium
      - State behind a clock gate (the atom count, the queue valid bits) never
@@ -117,7 +123,8 @@ or check has been run on the design.
        five phantom atoms.
      - Every clock gate's enable includes its domain's synchronized reset.
      - four-state simulation in Icarus, with no control output unknown after
-       reset; gate-level simulation from random starts and from all ones
+       reset; gate-level simulation from random starts and from all ones: not
+       run yet
    * - R9
      - medium
      - ``fakeregfile_128x64`` has two clock pins at 1.345 pJ an edge, so a
@@ -128,7 +135,7 @@ or check has been run on the design.
        assumed power, a RAM's clock is gated in every cycle in which it is
        not accessed, and power and IR figures are marked as estimates.
      - sign-off IR check at the top with the locked macro powers, with the
-       IR map around the RAMs in its record
+       IR map around the RAMs in its record: not run yet
    * - N1
      - none
      - The AXI output budget (938 - 470 - 28 = 440 ps) leaves only about
@@ -139,7 +146,7 @@ or check has been run on the design.
        so insertion is not charged against them. The integration notes give
        that arrival, so that the SoC balances the trace sink's clock to it.
      - sign-off timing of the ports against the mean arrival; the arrival
-       stated in the integration notes
+       stated in the integration notes: not run yet
    * - C1
      - high
      - Admission credit did not count the byte queue. A burst of records of
@@ -147,11 +154,12 @@ or check has been run on the design.
        queue, and no overflow packet was sent for the lost bytes.
      - A record is admitted only if the byte queue also has room for its
        largest output, counting the bytes still in the encoders and one
-       recovery. The queue is not made deep enough for the FIFO credit alone
-       to limit a burst: at 12 bytes in and 8 out a cycle it would need to
-       hold the whole credit of 13 words, over 100 bytes. The queue-room test
-       limits a burst of long packets instead.
-     - ``burst``
+       recovery, and a reset starts both credits with the restart word and
+       its context packet already taken. The queue holds FIFO_DEPTH words,
+       one more than the full threshold, and both tests count the same bytes,
+       so the FIFO credit and not the queue limits every burst.
+     - ``burst``: pass, 96 bursts of back-to-back long packets, 226 records
+       dropped and all counted in 13 overflow packets, decoder in step
    * - C2
      - high
      - The plan cleared both FIFO sides asynchronously from either raw
@@ -162,15 +170,19 @@ or check has been run on the design.
        domain's reset only. The other domain's reset reaches it through a
        synchronizer and is acknowledged, and a side leaves reset only after
        the other side has acknowledged.
-     - ``source_reset``, ``core_reset`` (resets at many phases against
-       ``clk_core``); the clock-domain crossing check
+     - ``source_reset``, ``core_reset``: pass, with each source reset
+       asserted 30 ps before a ``clk_core`` edge while the top pops that
+       source, and a core reset while all four sources write; the clock-domain
+       crossing check: not run yet
    * - C3
      - high
      - A context packet lost in a core reset was never sent again, so the
        targets after the reset decoded in the wrong context.
-     - A last-context register that only ``rst_src_n`` clears, and a
-       context packet right after every restart word.
-     - ``core_reset``
+     - A last-context register that only ``rst_src_n`` clears, written by
+       every context record while tracing is enabled, and a context packet
+       right after every restart word.
+     - ``core_reset``: pass, for a context whose packet is in the FIFO at the
+       core reset and for a context record that arrives during it
    * - C4
      - high
      - A restart word did not close an open match of its source, so its
@@ -179,4 +191,5 @@ or check has been run on the design.
      - The restart word closes the match, and the match token precedes the
        restart token. The restart word is never compared and takes no
        history position.
-     - ``source_reset`` (a restart while a match of that source is open)
+     - ``source_reset``: pass, a 28-word match of source 1 is sent before
+       the restart token of a short source 1 reset
