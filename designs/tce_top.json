@@ -117,7 +117,8 @@
   "model": "model/make_cases.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tce_source"
   ],
   "platform": "asap7",
   "flow": {

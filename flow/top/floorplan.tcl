@@ -81,6 +81,19 @@ foreach inst $partitions {
   incr index
 }
 
+# channels and side margins beside the partitions hold no cells
+set partition_top [expr {$partition_y + $partition_height}]
+set edges [list 0.0]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend edges [microns [$box xMin]] [microns [$box xMax]]
+}
+lappend edges $die_width
+foreach {x_low x_high} $edges {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $partition_y] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $partition_top]
+}
+
 # every RAM top sits under the queue and merge strip
 set ram_top [expr {$partition_y - $queue_strip}]
 set centre [expr {$die_width / 2.0}]
@@ -183,15 +196,13 @@ set channel_x [expr {[microns [[[lindex $partitions 1] getBBox] xMax]] + $channe
 pin_at clk_scan M5 [snap $channel_x 0.048 0.012] [expr {$die_height - 0.096}]
 
 # south: core clock and reset at the centre, the AXI-Stream on either side
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+set data [port_names axis_tdata*]
+set south [concat [lrange $data 0 63] [port_names axis_tvalid] [port_names clk_core] \
+  [port_names rst_core_n] [port_names axis_tready] [lrange $data 64 end]]
 set pitch 0.384
-set south {}
-for {set bit 0} {$bit < 64} {incr bit} {
-  lappend south "axis_tdata\[$bit\]"
-}
-lappend south axis_tvalid clk_core rst_core_n axis_tready
-for {set bit 64} {$bit < 128} {incr bit} {
-  lappend south "axis_tdata\[$bit\]"
-}
 set x [snap [expr {$centre - ([llength $south] - 1) * $pitch / 2.0}] 0.048 0.012]
 foreach name $south {
   pin_at $name M5 $x 0.096
@@ -199,22 +210,32 @@ foreach name $south {
 }
 
 # west and east: scan control and the core chains, in the margins beside the outer partitions
-set west [list test_mode scan_en]
-set east {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend west "scan_in_core\[$bit\]" "scan_out_core\[$bit\]"
-  lappend east "scan_in_core\[[expr {$bit + 4}]\]" "scan_out_core\[[expr {$bit + 4}]\]"
-}
+set core_chains [port_names {scan_in_core* scan_out_core*}]
+set west [concat [port_names {test_mode scan_en}] [lsearch -all -inline -regexp $core_chains {\[[0-3]\]$}]]
+set east [lsearch -all -inline -regexp $core_chains {\[[4-7]\]$}]
 set pitch 0.768
-set y [snap [expr {$partition_y + 2.0}] 0.048 0.012]
-foreach name $west {
-  pin_at $name M4 0.096 $y
-  set y [expr {$y + $pitch}]
+foreach names [list $west $east] x [list 0.096 [expr {$die_width - 0.096}]] {
+  set y [snap [expr {$partition_y + 2.0}] 0.048 0.012]
+  foreach name $names {
+    pin_at $name M4 $x $y
+    set y [expr {$y + $pitch}]
+  }
 }
-set y [snap [expr {$partition_y + 2.0}] 0.048 0.012]
-foreach name $east {
-  pin_at $name M4 [expr {$die_width - 0.096}] $y
-  set y [expr {$y + $pitch}]
+
+# port buffers
+# The constraints are read first, so that clock ports and ports under case analysis
+# get none. Placement puts the trace and reset buffers in the north strip and the
+# AXI buffers beside the south pins.
+read_constraints
+# scan_en gets its buffers at placement, once every scan flop hangs on it
+set_case_analysis 0 [get_ports scan_en]
+set port_buffer BUFx2_ASAP7_75t_[vt_tag [lindex $flow_vt 0]]
+buffer_ports -buffer_cell $port_buffer
+# buffer_ports leaves each buffer on its pin, off the rows, so placement starts them afresh
+foreach inst [instances_of $port_buffer] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
 }
 
 # checks

@@ -12,7 +12,7 @@ foreach stage {final route cts place} {
     break
   }
 }
-read_db $build/$stage.odb
+read_db $views/tce_source.odb
 puts "views: $corner corner from $build/$stage.odb"
 
 # one corner only

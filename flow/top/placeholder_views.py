@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 
 NORTH = (
     [("trace_data", "input", bit) for bit in range(64)]
     + [("scan_in_src", "input", bit) for bit in range(4)]
-    + [("clk_src", "input", None), ("rst_src_n", "input", None),
-       ("clk_scan", "input", None), ("trace_valid", "input", None)]
+    + [("trace_valid", "input", None), ("rst_src_n", "input", None),
+       ("clk_src", "input", None), ("clk_scan", "input", None)]
     + [("scan_out_src", "output", bit) for bit in range(4)]
     + [("trace_data", "input", bit) for bit in range(64, 128)]
 )
@@ -15,8 +16,8 @@ SOUTH = (
     [("fifo_data", "output", bit) for bit in range(32)]
     + [("fifo_kind", "output", bit) for bit in range(2)]
     + [("fifo_valid", "output", None), ("fifo_pop", "input", None),
-       ("scan_in_core", "input", None), ("clk_core", "input", None),
-       ("rst_core_n", "input", None), ("test_mode", "input", None),
+       ("scan_in_core", "input", None), ("test_mode", "input", None),
+       ("clk_core", "input", None), ("rst_core_n", "input", None),
        ("scan_en", "input", None), ("scan_out_core", "output", None)]
     + [("fifo_data", "output", bit) for bit in range(32, 64)]
 )
@@ -52,13 +53,15 @@ def pin_name(name, bit):
     return name if bit is None else f"{name}[{bit}]"
 
 
-def edge_positions(count, side, pitch):
-    # grouped at the middle of the edge, first pin at the west
-    start = round((side - (count - 1) * pitch) / 2 / 0.048) * 0.048 + 0.012
-    return [start + index * pitch for index in range(count)]
+def edge_positions(count, width):
+    # the partition's own order and spacing: M5 tracks from 2 um inside each corner
+    first = math.ceil((2.0 - 0.012) / 0.048)
+    last = math.floor((width - 2.0 - 0.012) / 0.048)
+    step = (last - first) / (count - 1)
+    return [0.012 + round(first + index * step) * 0.048 for index in range(count)]
 
 
-def write_lef(path, side, pitch, strap_pitch, strap_width):
+def write_lef(path, width, height, strap_pitch, strap_width):
     lines = [
         "VERSION 5.8 ;",
         'BUSBITCHARS "[]" ;',
@@ -67,15 +70,15 @@ def write_lef(path, side, pitch, strap_pitch, strap_width):
         "  CLASS BLOCK ;",
         "  ORIGIN 0 0 ;",
         "  FOREIGN tce_source 0 0 ;",
-        f"  SIZE {side:.3f} BY {side:.3f} ;",
+        f"  SIZE {width:.3f} BY {height:.3f} ;",
         "  SYMMETRY X Y ;",
     ]
     pin_length = 0.192
     for pins, y_low, y_high in (
-        (NORTH, side - pin_length, side),
+        (NORTH, height - pin_length, height),
         (SOUTH, 0.0, pin_length),
     ):
-        for (name, direction, bit), x in zip(pins, edge_positions(len(pins), side, pitch)):
+        for (name, direction, bit), x in zip(pins, edge_positions(len(pins), width)):
             full = pin_name(name, bit)
             use = "CLOCK" if name in CLOCKS else "SIGNAL"
             lines += [
@@ -92,15 +95,15 @@ def write_lef(path, side, pitch, strap_pitch, strap_width):
         use = "POWER" if net == "VDD" else "GROUND"
         lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M6 ;"]
         y = offset
-        while y + strap_width / 2 < side:
-            lines.append(f"        RECT 0.000 {y - strap_width / 2:.3f} {side:.3f} {y + strap_width / 2:.3f} ;")
+        while y + strap_width / 2 < height:
+            lines.append(f"        RECT 0.000 {y - strap_width / 2:.3f} {width:.3f} {y + strap_width / 2:.3f} ;")
             y += strap_pitch
         lines += ["    END", f"  END {net}"]
     lines += ["  OBS"]
     for layer in ("M1", "M2", "M3", "M4"):
-        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 0.000 {side:.3f} {side:.3f} ;"]
+        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;"]
     # m5 stays open at the pin ends so that the pins can be reached from outside
-    lines += ["    LAYER M5 ;", f"      RECT 0.000 {pin_length + 0.1:.3f} {side:.3f} {side - pin_length - 0.1:.3f} ;"]
+    lines += ["    LAYER M5 ;", f"      RECT 0.000 {pin_length + 0.1:.3f} {width:.3f} {height - pin_length - 0.1:.3f} ;"]
     lines += ["  END", "END tce_source", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 
@@ -109,7 +112,7 @@ def scalar(value):
     return f'values ("{value:.1f}") ;'
 
 
-def write_liberty(path, corner, scale, side):
+def write_liberty(path, corner, scale, area):
     text = [
         f"library (tce_source_{corner}) {{",
         "  delay_model : table_lookup ;",
@@ -141,7 +144,7 @@ def write_liberty(path, corner, scale, side):
             "    downto : true ;",
             "  }",
         ]
-    text += ["  cell (tce_source) {", f"    area : {side * side:.2f} ;", "    interface_timing : true ;"]
+    text += ["  cell (tce_source) {", f"    area : {area:.2f} ;", "    interface_timing : true ;"]
     names = list(dict.fromkeys(name for name, _, _ in NORTH + SOUTH))
     for name in names:
         direction = next(d for n, d, _ in NORTH + SOUTH if n == name)
@@ -195,13 +198,14 @@ def write_liberty(path, corner, scale, side):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=pathlib.Path)
-    parser.add_argument("--side", type=float, default=71.28)
-    parser.add_argument("--pin-pitch", type=float, default=0.384)
+    # outline of the partition's placed run at FIFO_DEPTH 24
+    parser.add_argument("--width", type=float, default=67.284)
+    parser.add_argument("--height", type=float, default=67.5)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    write_lef(args.out / "tce_source.lef", args.side, args.pin_pitch, 5.4, 0.288)
+    write_lef(args.out / "tce_source.lef", args.width, args.height, 5.4, 0.288)
     for corner, scale in CORNERS.items():
-        write_liberty(args.out / f"tce_source_{corner}.lib", corner, scale, args.side)
+        write_liberty(args.out / f"tce_source_{corner}.lib", corner, scale, args.width * args.height)
 
 
 if __name__ == "__main__":

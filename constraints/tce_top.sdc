@@ -14,8 +14,6 @@ if {$mode ni {func scan_shift scan_capture}} {
 source /opt/signoff/sdc.tcl
 
 set sources {0 1 2 3}
-set axis_outputs [get_ports {axis_tdata* axis_tvalid}]
-set axis_inputs [get_ports axis_tready]
 
 # clocks
 if {$mode eq "func"} {
@@ -29,31 +27,47 @@ if {$mode eq "func"} {
   set_clock_uncertainty -hold 8 [get_clocks clk_core]
   set core_clock clk_core
 } else {
-  # the core mux and the partitions' source muxes all select clk_scan in test mode
   create_clock -name clk_scan -period 5000 [get_ports clk_scan]
   set_clock_uncertainty -setup 150 [get_clocks clk_scan]
   set_clock_uncertainty -hold 8 [get_clocks clk_scan]
   set core_clock clk_scan
 }
 
-# modes
+# mode pins
 if {$mode eq "func"} {
-  # functional clocks at the roots, reset synchronizers in use
+  # test_mode is tied low in operation, so every clock mux passes its functional
+  # clock and every reset synchronizer drives its domain
   set_case_analysis 0 [get_ports test_mode]
-  # scan muxes and the clock gates' test enable idle in functional operation
-  set_case_analysis 0 [get_ports scan_en]
+  # scan_en is tied low in operation, so the scan muxes take functional data and the
+  # clock gates follow their enables. The flow leaves it free, because repair skips
+  # a constant net and scan_en reaches every flop.
+  if {[info exists ::SIGNOFF_CORNER] || [info exists ::env(SIGNOFF_CORNER)]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  # clk_scan runs only in the scan modes and is held low by the tester otherwise
+  set_case_analysis 0 [get_ports clk_scan]
 } elseif {$mode eq "scan_shift"} {
-  # clock muxes select clk_scan and the reset synchronizers pass their port
+  # test_mode is held high through a test, so the muxes at the five clock roots
+  # pass clk_scan and the reset synchronizers pass their port
   set_case_analysis 1 [get_ports test_mode]
-  # shift: every flop loads its scan input and every clock gate is open
+  # scan_en is held high while the chains shift, so every flop loads its scan input
+  # and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
-  # resets stay released while the chains shift, or the flops with a clear lose their data
+  # The tester holds the resets released during shift, because the flops with an
+  # asynchronous clear would otherwise lose the shifted data.
   set_case_analysis 1 [get_ports {rst_src*_n rst_core_n}]
 } else {
-  # clock muxes select clk_scan and the reset synchronizers pass their port
+  # test_mode is held high through a test, so the muxes at the five clock roots
+  # pass clk_scan and the reset synchronizers pass their port
   set_case_analysis 1 [get_ports test_mode]
-  # capture: flops load their functional inputs
+  # scan_en is held low for the capture pulse, so every flop loads its functional input
   set_case_analysis 0 [get_ports scan_en]
+}
+
+if {$mode ne "func"} {
+  # The functional clocks are stopped while test_mode is high and the root muxes
+  # deselect them, so they are held low.
+  set_case_analysis 0 [get_ports {clk_src* clk_core}]
 }
 
 # variation
@@ -61,7 +75,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the RAMs have a typical view only, so they get twice the variation
+# The RAMs have a typical view only, so their cells get twice the variation.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
@@ -69,7 +83,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# trace inputs, north edge, each on its own source clock
+# clk_src<i>: trace inputs over partition i
 if {$mode eq "func"} {
   foreach source $sources {
     set trace_inputs [get_ports [list trace${source}_valid trace${source}_data*]]
@@ -78,17 +92,29 @@ if {$mode eq "func"} {
   }
 }
 
-# axi4-stream, south edge
+# clk_core: axi4-stream at the south centre
 if {$mode eq "func"} {
+  set axis_outputs [get_ports {axis_tdata* axis_tvalid}]
   set_output_delay {*}[at_mean_arrival clk_core] -max 470 $axis_outputs
   set_output_delay {*}[at_mean_arrival clk_core] -min 0 $axis_outputs
-  set_input_delay {*}[at_mean_arrival clk_core] -max 470 $axis_inputs
-  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $axis_inputs
+  set_input_delay {*}[at_mean_arrival clk_core] -max 470 [get_ports axis_tready]
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports axis_tready]
 }
 
-# scan ports
-# Each chain stays in its functional domain, so a scan port is timed on the clock
-# that runs its chain in the mode at hand.
+# tester timing of the functional ports in the scan modes
+if {$mode ne "func"} {
+  set functional_inputs [get_ports {trace* axis_tready}]
+  set_input_delay {*}[at_mean_arrival clk_scan] -max 1000 $functional_inputs
+  set_input_delay {*}[at_mean_arrival clk_scan] -min 0 $functional_inputs
+  set functional_outputs [get_ports {axis_tdata* axis_tvalid}]
+  set_output_delay {*}[at_mean_arrival clk_scan] -max 1000 $functional_outputs
+  set_output_delay {*}[at_mean_arrival clk_scan] -min 0 $functional_outputs
+}
+
+# scan chains
+# A chain stays in its functional domain, so its ports are timed on the clock that
+# runs the chain in the mode at hand. The tester's budget is 400 ps at the
+# functional rates and 1,000 ps at clk_scan.
 set scan_budget [expr {$mode eq "func" ? 400 : 1000}]
 foreach source $sources {
   set clock [expr {$mode eq "func" ? "clk_src$source" : "clk_scan"}]
@@ -102,16 +128,16 @@ set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports scan_in_core*
 set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_budget [get_ports scan_out_core*]
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports scan_out_core*]
 
-# resets in scan capture
-if {$mode eq "scan_capture"} {
-  set_input_delay {*}[at_mean_arrival clk_scan] -max 1000 [get_ports {rst_src*_n rst_core_n}]
-  set_input_delay {*}[at_mean_arrival clk_scan] -min 0 [get_ports {rst_src*_n rst_core_n}]
-}
-
-# raw resets
+# resets
 if {$mode eq "func"} {
-  # A raw reset clears the reset synchronizers asynchronously, and its release is
-  # taken up by the synchronizer itself, in the top and in each partition.
+  # A raw reset clears the reset synchronizers of the top and of the partitions
+  # asynchronously, and each synchronizer releases it on its own clock. The bound
+  # keeps the assertion within one core cycle of the pin.
   set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_src*_n rst_core_n}]
   set_false_path -hold -from [get_ports {rst_src*_n rst_core_n}]
+} elseif {$mode eq "scan_capture"} {
+  # The reset synchronizers are bypassed in test mode, so the tester drives the
+  # resets as data on clk_scan.
+  set_input_delay {*}[at_mean_arrival clk_scan] -max 1000 [get_ports {rst_src*_n rst_core_n}]
+  set_input_delay {*}[at_mean_arrival clk_scan] -min 0 [get_ports {rst_src*_n rst_core_n}]
 }

@@ -1,0 +1,78 @@
+include = "signoff/tce_top.limits.toml"
+design = "designs/tce_top.json"
+
+[vars]
+partition_views = "build/tce_source/views"
+
+[files]
+synth = "build/tce_top/synth.v"
+odb = "build/tce_top/final.odb"
+gds = "build/tce_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tce_top.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/tce_top.sdc"]
+
+# The specification gives no budget to the scan ports or to any port in the scan
+# modes, so these are the tester's, and every port has the same driver and load.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tce_source"
+lef = "$partition_views/tce_source.lef"
+gds = "build/tce_source/final.gds"
+lib = { slow = "$partition_views/tce_source_SS.lib", typical = "$partition_views/tce_source_TT.lib", fast = "$partition_views/tce_source_FF.lib" }
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_src0_n", "rst_src1_n", "rst_src2_n", "rst_src3_n"]
+to = ["u_source0", "u_source1", "u_source2", "u_source3"]
+modes = ["func"]
+reason = "raw resets wired straight to the partitions, whose own reset synchronizers release them and are checked at the partition's level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "raw core reset, asserted asynchronously and released by the core reset synchronizer. In test mode the synchronizer is bypassed and the tester drives the reset as data on clk_scan."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in_core*", "scan_out_core*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the top's four core chains are stitched after placement"
