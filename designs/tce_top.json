@@ -58,7 +58,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -110,7 +110,8 @@
       "+test=config",
       "+test=matches",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,19 +2,24 @@ module tce_top_tb;
   import tce_tb_pkg::*;
 
   localparam real    SOURCE_PERIOD_PS = 833.333;
+  localparam real    SCAN_PERIOD_PS = 5000.0;
   localparam real    CORE_PHASE_PS = 97.0;
   localparam int     RECORDS_MAX = 4096;
   localparam int     EAGER_RECORDS = 12;
-  localparam longint WINDOW_PS = 48 * 833;
+  localparam int     WINDOW_CYCLES = 48;
+  localparam longint WINDOW_PS = WINDOW_CYCLES * 833;
   localparam int     QUIET_CYCLES = 1500;
   localparam real    WATCHDOG_NS = 200000.0;
   localparam int     BUCKET_CLEAR_CYCLES = 128;
   localparam int     PIPELINE_CYCLES = 16;
   localparam longint SETTLE_PS = 300000;
+  localparam int     MAX_MATCH_RESET = 255;
 
-  // latency probes: the least clk_src edges from a record to the pad word behind its word are
-  // three to the write (input register, admission, packets into the byte queue) and 17 to the pad
-  localparam int     LEAST_PAD_EDGES = 20;
+  // latency probes: a word is written at the seventh clk_src edge after its record is registered,
+  // and the pad word behind it at the 17th edge after that, once 16 cycles have passed with no write
+  localparam int     WORD_EDGES = 7;
+  localparam int     PAD_IDLE_CYCLES = 16;
+  localparam int     PAD_EDGES = WORD_EDGES + PAD_IDLE_CYCLES + 1;
   localparam int     CROSSING_EDGES = 5;
   localparam longint ISOLATION_PS = 30 * 833;
 
@@ -85,6 +90,16 @@ module tce_top_tb;
     return longint'(now_real_ps());
   endfunction
 
+  // In the test_mode run clk_scan replaces every functional clock, and the bench's own clocks
+  // follow it edge for edge.
+  function automatic bit scan_run();
+    return $test$plusargs("test=test_mode");
+  endfunction
+
+  function automatic real source_period_ps();
+    return scan_run() ? SCAN_PERIOD_PS : SOURCE_PERIOD_PS;
+  endfunction
+
   function void fail(string text);
     failed = 1;
     if (messages.size() < 40) messages.push_back(text);
@@ -113,6 +128,10 @@ module tce_top_tb;
       clock = 0;
       half_ps = SOURCE_PERIOD_PS * (1.0 + source_offset_ppm(i) * 1.0e-6) / 2.0;
       next_ps = source_phase_ps(i);
+      if (scan_run()) begin
+        half_ps = SCAN_PERIOD_PS / 2.0;
+        next_ps = CORE_PHASE_PS;
+      end
       forever begin
         if (!source_running[i] && !clock) begin
           wait (source_running[i]);
@@ -185,11 +204,14 @@ module tce_top_tb;
     end
   end
 
+  bit scan_mode;
+  initial scan_mode = scan_run();
+
   tce_top dut (
-    .clk_src0      (source[0].clock),
-    .clk_src1      (source[1].clock),
-    .clk_src2      (source[2].clock),
-    .clk_src3      (source[3].clock),
+    .clk_src0      (source[0].clock & !scan_mode),
+    .clk_src1      (source[1].clock & !scan_mode),
+    .clk_src2      (source[2].clock & !scan_mode),
+    .clk_src3      (source[3].clock & !scan_mode),
     .rst_src0_n    (source_reset_n[0]),
     .rst_src1_n    (source_reset_n[1]),
     .rst_src2_n    (source_reset_n[2]),
@@ -210,13 +232,13 @@ module tce_top_tb;
     .scan_out_src1 (scan_out_src[1]),
     .scan_out_src2 (scan_out_src[2]),
     .scan_out_src3 (scan_out_src[3]),
-    .clk_scan      (1'b0),
-    .clk_core      (core_clock),
+    .clk_scan      (core_clock & scan_mode),
+    .clk_core      (core_clock & !scan_mode),
     .rst_core_n    (core_reset_n),
     .axis_tdata    (axis_tdata),
     .axis_tvalid   (axis_tvalid),
     .axis_tready   (axis_tready),
-    .test_mode     (1'b0),
+    .test_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in_core  (8'd0),
     .scan_out_core (scan_out_core)
@@ -240,16 +262,20 @@ module tce_top_tb;
     axis_tready = 1;
   end
 
+  bit           reset_seen = 0;
+
   always @(posedge core_clock) begin
     core_cycle <= core_cycle + 1;
     if (core_cycle == 0) core_origin_ps = now_ps();
     quiet_cycles <= quiet_cycles + 1;
+    if (!core_reset_n) reset_seen = 1;
 
-    if (!core_reset_n) begin
+    // nothing is judged before the core reset has acted
+    if (reset_seen && !core_reset_n) begin
       reset_edges <= reset_edges + 1;
       first_beat_due <= 1;
       if (reset_edges >= 1 && axis_tvalid === 1'b1) fail($sformatf("axis_tvalid is 1 in core cycle %0d, during the core reset", core_cycle));
-    end else begin
+    end else if (reset_seen) begin
       if (reset_edges > 0) release_cycle <= core_cycle;
       reset_edges <= 0;
       if (reset_edges == 0 && core_cycle > 4 && $isunknown(axis_tvalid)) fail($sformatf("axis_tvalid is unknown in core cycle %0d", core_cycle));
@@ -259,7 +285,7 @@ module tce_top_tb;
     end
 
     // a beat taken at the first edge of a core reset is lost with the rest of the reset
-    if (axis_tvalid === 1'b1 && axis_tready && core_reset_n) begin
+    if (reset_seen && axis_tvalid === 1'b1 && axis_tready && core_reset_n) begin
       quiet_cycles <= 0;
       if (first_beat_due && !(axis_tdata[0] == 1'b0 && axis_tdata[23:22] == 2'd2 && axis_tdata[29:26] == 4'hf)) begin
         fail($sformatf("core cycle %0d: the first beat after the core reset is %032h, not a restart of all four sources",
@@ -272,7 +298,7 @@ module tce_top_tb;
       first_beat_due <= 0;
       decoder.beat(axis_tdata, core_cycle, now_ps());
     end
-    stalled <= axis_tvalid === 1'b1 && !axis_tready && core_reset_n;
+    stalled <= reset_seen && axis_tvalid === 1'b1 && !axis_tready && core_reset_n;
     stalled_data <= axis_tdata;
 
     axis_tready <= next_ready();
@@ -412,6 +438,7 @@ module tce_top_tb;
 
   function automatic string case_name();
     if (test_name == "random") return $sformatf("random%0d", seed);
+    if (test_name == "test_mode") return "workload";
     return test_name;
   endfunction
 
@@ -424,7 +451,7 @@ module tce_top_tb;
     start = now_ps();
     span = stream_cycles(0);
     for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
-    span = longint'(real'(span) * SOURCE_PERIOD_PS);
+    span = longint'(real'(span) * source_period_ps());
     fork
       for (int pulse = 0; pulse < 12; pulse++) begin
         int target;
@@ -474,7 +501,7 @@ module tce_top_tb;
     end
     wait (stream[1].size() == 0 && !source[1].valid);
     hold[1] = 1;
-    wait_until_ps(last_sent_ps[1] + longint'(RESET_AFTER_LAST_CYCLES * SOURCE_PERIOD_PS));
+    wait_until_ps(last_sent_ps[1] + longint'(RESET_AFTER_LAST_CYCLES * source_period_ps()));
     match_reset_ps = now_ps();
     for (int count = 0; count < 8; count++) begin
       stream[1].push_back(record_line(0, address_record(2, LOOP_BASE + 64'h1000 + 64'(count * 8))));
@@ -525,7 +552,7 @@ module tce_top_tb;
     start = now_ps();
     span = stream_cycles(0);
     for (int index = 1; index < 4; index++) if (stream_cycles(index) < span) span = stream_cycles(index);
-    span = longint'(real'(span) * SOURCE_PERIOD_PS);
+    span = longint'(real'(span) * source_period_ps());
 
     // C2: a core reset while every source writes
     wait_until_ps(start + span * 3 / 10);
@@ -567,6 +594,21 @@ module tce_top_tb;
     kick_count[2]++;
   endtask
 
+  // With test_mode at 1 the reset synchronizers pass their ports, so each reset acts at once.
+  task automatic run_scan_resets();
+    longint start;
+    longint span;
+    start = now_ps();
+    span = longint'(real'(stream_cycles(0)) * source_period_ps());
+    wait_until_ps(start + span * 3 / 10);
+    core_reset_pulse(21.3);
+    wait_until_ps(start + span * 5 / 10);
+    source_reset_pulse(0, 17.1);
+    wait_until_ps(start + span * 7 / 10);
+    source_reset_pulse(2, 7.7);
+    core_reset_pulse(12.9);
+  endtask
+
   // the first event of a source after the given event that is not a restart
   function automatic int next_after_restart(int source, int index);
     for (int later = index + 1; later < decoder.events.size(); later++) begin
@@ -601,6 +643,95 @@ module tce_top_tb;
       $display("C3 passed: source 1 restarts with the last context seen, for a context word in the FIFO and a context record during the reset");
     end
   endfunction
+
+  // Lane series: a context packet and a 1-byte target fill one word, so the context identifier sets
+  // six bytes of it. A block of one to four words that share a bucket (pairs of flipped bits at the
+  // same place in two hash fields) is repeated, so that the first repeat finds its only candidate in
+  // way 3, 2, 1 or 0, and that lane then continues through all eight banks. No repeated word may be
+  // a literal.
+  localparam int LANE_SERIES_WORDS = 24;
+  localparam logic [47:0] LANE_SERIES_BASE = 48'ha7c3_5a00_0000;
+  bit [63:0] lane_series_words[$];
+
+  function automatic logic [47:0] lane_series_context(int pass, int block, int member);
+    logic [47:0] value;
+    value = LANE_SERIES_BASE | 48'(pass << 8) | 48'(block << 4);
+    case (member)
+      1: value ^= (48'd1 << 12) | (48'd1 << 19);
+      2: value ^= (48'd1 << 21) | (48'd1 << 28);
+      3: value ^= (48'd1 << 35) | (48'd1 << 42);
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  task automatic run_lane_series(logic [63:0] address, int pass);
+    stream[0].push_back(record_line(40, address_record(2, address)));
+    for (int block = 4; block >= 1; block--) begin
+      for (int word = 0; word < LANE_SERIES_WORDS; word++) begin
+        logic [47:0] value;
+        value = lane_series_context(pass, block, word % block);
+        stream[0].push_back(record_line(word == 0 ? 30 : 8, context_record(value)));
+        stream[0].push_back(record_line(0, address_record(2, address)));
+        lane_series_words.push_back({8'h20, value, 8'h40});
+      end
+    end
+  endtask
+
+  function automatic void check_lane_series();
+    int seen[bit [63:0]];
+    int restored;
+    int copied;
+    foreach (lane_series_words[index]) seen[lane_series_words[index]] = 0;
+    restored = 0;
+    copied = 0;
+    foreach (decoder.words[word]) begin
+      if (decoder.words[word].source != 2'd0 || !seen.exists(decoder.words[word].data)) continue;
+      restored++;
+      if (!decoder.words[word].literal) copied++;
+      else if (seen[decoder.words[word].data] > 0) begin
+        fail($sformatf("lane series: word %016h is sent as a literal at core cycle %0d, though it is in the history",
+                       decoder.words[word].data, decoder.words[word].cycle));
+      end
+      seen[decoder.words[word].data]++;
+    end
+    if (restored != lane_series_words.size()) begin
+      fail($sformatf("lane series: %0d of its %0d words restored", restored, lane_series_words.size()));
+    end
+    $display("lane series: %0d words, %0d copied", restored, copied);
+  endfunction
+
+  // Directed series on source 0 after the latency case: every single-bit change of an address, the
+  // lane series, and isolated 2-byte target packets, each flushed with six pad bytes. Every flush
+  // refunds the admission the bytes that it charged beyond the fill, so a wrong refund builds up
+  // over the series and ends in drops, which this run does not allow.
+  localparam int FLUSH_SERIES = 240;
+
+  task automatic run_directed_series();
+    logic [63:0] address;
+    wait_streams_empty();
+    wait_quiet(300);
+    address = 64'h7100_0000_0000_0000;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      stream[0].push_back(record_line(1, address_record(2, address)));
+      stream[0].push_back(record_line(1, address_record(3, address ^ (64'd1 << bit_index))));
+    end
+
+    run_lane_series(address, 0);
+
+    // again with max_match at 7 and at 1, so that matches close at the limit and open again at once
+    stream[0].push_back(record_line(40, config_record(1, 4, 7)));
+    run_lane_series(address, 1);
+    stream[0].push_back(record_line(40, config_record(1, 4, 1)));
+    run_lane_series(address, 2);
+    stream[0].push_back(record_line(40, config_record(1, 4, MAX_MATCH_RESET)));
+
+    stream[0].push_back(record_line(40, address_record(2, address)));
+    for (int count = 0; count < FLUSH_SERIES; count++) begin
+      address[7:0] = 8'(count * 37 + 1);
+      stream[0].push_back(record_line(30, address_record(2, address)));
+    end
+  endtask
 
   // C1: from an empty FIFO and byte queue, bursts of a 16-atom record and four records of
   // 9-byte packets in consecutive cycles, the first of which also flushes the 3-byte atom packet,
@@ -652,6 +783,95 @@ module tce_top_tb;
              2 * BURSTS, dropped, packets);
   endfunction
 
+  // 2-byte target packets on every source, with 0 to 16 idle cycles before each, so that the partial
+  // word is flushed after some and not after others
+  localparam int FLUSH_GAP_RECORDS = 68;
+  localparam int FLUSH_GAP_IDLE = 8;
+  localparam int FLUSH_GAP_CYCLE = 17;
+  longint flush_gap_start_ps;
+
+  function automatic logic [7:0] flush_gap_byte(int count);
+    return 8'(count * 53 + 3);
+  endfunction
+
+  task automatic run_flush_gaps();
+    logic [63:0] address;
+    wait_streams_empty();
+    wait_quiet(300);
+    flush_gap_start_ps = now_ps();
+    for (int index = 0; index < 4; index++) begin
+      address = 64'h7200_0000_0000_0000 | 64'(index << 40);
+      stream[index].push_back(record_line(0, config_record(0, 1, FLUSH_GAP_IDLE)));
+      stream[index].push_back(record_line(20, address_record(2, address)));
+      for (int count = 0; count < FLUSH_GAP_RECORDS; count++) begin
+        address[7:0] = flush_gap_byte(count);
+        stream[index].push_back(record_line(count % FLUSH_GAP_CYCLE, address_record(2, address)));
+      end
+      stream[index].push_back(record_line(20, address_record(2, address + 64'h100)));
+    end
+  endtask
+
+  // A padded word must hold a record after which flush_idle cycles passed with no record. The fill
+  // is inserted at admission, behind the records already in the encoders, so a flush before the
+  // next record is only certain after flush_idle + 5 idle cycles (admission, two encoder stages,
+  // packet merge and byte window).
+  localparam int FLUSH_PIPELINE = 5;
+
+  function automatic void check_flush_gaps(int source);
+    int record_of[bit [7:0]];
+    bit [7:0] bytes[$];
+    int word_of[$];
+    int flushed;
+    int kept;
+    int longest_in_word;
+    int current_word;
+
+    for (int count = 0; count < FLUSH_GAP_RECORDS - 1; count++) record_of[flush_gap_byte(count)] = count;
+    foreach (decoder.words[word]) begin
+      if (decoder.words[word].source != 2'(source) || decoder.words[word].cycle < cycle_at(flush_gap_start_ps)) continue;
+      for (int index = 0; index < 8; index++) begin
+        bytes.push_back(decoder.words[word].data[8 * index +: 8]);
+        word_of.push_back(word);
+      end
+    end
+
+    flushed = 0;
+    kept = 0;
+    longest_in_word = -1;
+    current_word = -1;
+    for (int index = 0; index + 2 < bytes.size(); index++) begin
+      int count;
+      int gap;
+      bit padded;
+      if (word_of[index] != current_word) begin
+        current_word = word_of[index];
+        longest_in_word = -1;
+      end
+      if (bytes[index] != 8'h21 || !record_of.exists(bytes[index + 1])) continue;
+      count = record_of[bytes[index + 1]];
+      gap = (count + 1) % FLUSH_GAP_CYCLE;
+      if (word_of[index + 1] != current_word) begin
+        current_word = word_of[index + 1];
+        longest_in_word = -1;
+      end
+      if (gap > longest_in_word) longest_in_word = gap;
+      if (word_of[index + 2] != current_word) continue;
+      padded = bytes[index + 2] == 8'h00;
+      if (padded) flushed++;
+      else kept++;
+      if (padded && longest_in_word < FLUSH_GAP_IDLE) begin
+        fail($sformatf("source %0d: a word of the flush series is padded after record %0d, with at most %0d idle cycles after any of its records",
+                       source, count, longest_in_word));
+      end
+      if (!padded && gap >= FLUSH_GAP_IDLE + FLUSH_PIPELINE) begin
+        fail($sformatf("source %0d: the word of record %0d of the flush series is not padded, with %0d idle cycles before the next",
+                       source, count, gap));
+      end
+    end
+    if (flushed == 0 || kept == 0) fail($sformatf("source %0d: flush series not seen (%0d words padded, %0d not)", source, flushed, kept));
+    $display("flush: source %0d, %0d packets ended a padded word, %0d did not", source, flushed, kept);
+  endfunction
+
   // figures
   function automatic longint cycle_at(longint time_ps);
     return (time_ps - core_origin_ps) / longint'(core_period_ps);
@@ -699,7 +919,6 @@ module tce_top_tb;
     int worst;
     int lowest;
     int latency;
-    int found;
     int words[$];
     int probes[$];
     bit skip;
@@ -749,32 +968,17 @@ module tce_top_tb;
       return;
     end
 
-    // The clk_src edges from the record to the pad word are fixed but not seen at the ports.
-    // The probes fall at many phases of clk_core, so only the true count gives the same latency
-    // for all of them, and counts are tried upwards from the least that the specification allows.
-    // Nine clk_src periods are within 5 ps of eight clk_core periods, so a count nine below the
-    // true one also gives a constant figure, eight cycles high; the search never goes past it.
-    found = -1;
-    for (int edges = LEAST_PAD_EDGES; edges < LEAST_PAD_EDGES + 9 && found < 0; edges++) begin
-      lowest = 1 << 30;
-      worst = -(1 << 30);
-      foreach (probes[index]) begin
-        latency = latency_for(probes[index], ready[probes[index]], edges);
-        if (latency < lowest) lowest = latency;
-        if (latency > worst) worst = latency;
-      end
-      if (lowest == worst) found = edges;
+    // The pad word is taken at its stated edge. A later pad word in the partition makes some probes
+    // read one cycle higher, so the figure stays an upper bound.
+    lowest = 1 << 30;
+    worst = -(1 << 30);
+    foreach (probes[index]) begin
+      latency = latency_for(probes[index], ready[probes[index]], PAD_EDGES);
+      if (latency < lowest) lowest = latency;
+      if (latency > worst) worst = latency;
     end
-    if (found < 0) begin
-      worst = -(1 << 30);
-      foreach (probes[index]) begin
-        latency = latency_for(probes[index], ready[probes[index]], LEAST_PAD_EDGES);
-        if (latency > worst) worst = latency;
-      end
-      $display("latency: no edge count gives one latency for all %0d words, figure bound from the least count", probes.size());
-    end else begin
-      $display("latency: %0d literal words, each let past the empty margin %0d clk_src edges after its record", probes.size(), found);
-    end
+    $display("latency: %0d literal words let past the empty margin %0d clk_src edges after their records, %0d to %0d cycles",
+             probes.size(), PAD_EDGES, lowest, worst);
     $display("FIGURE literal_latency_cycles %0d", worst);
   endfunction
 
@@ -898,9 +1102,9 @@ module tce_top_tb;
     ready_mode = 0;
     ready_free = 0;
     ready_count = 0;
-    core_reset_n = 0;
+    core_reset_n = 1;
     for (int index = 0; index < 4; index++) begin
-      source_reset_n[index] = 0;
+      source_reset_n[index] = 1;
       source_running[index] = 1;
       kick_count[index] = 0;
       hold[index] = 1;
@@ -908,7 +1112,8 @@ module tce_top_tb;
       last_sent_ps[index] = 0;
       sent_count[index] = 0;
     end
-    board = new(WINDOW_PS);
+    if (scan_run()) board = new(WINDOW_CYCLES * longint'(SCAN_PERIOD_PS));
+    else board = new(WINDOW_PS);
     decoder = new();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -916,6 +1121,7 @@ module tce_top_tb;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     core_period_ps = 938.086;
     if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = period_ns * 1000.0;
+    if (scan_run()) core_period_ps = SCAN_PERIOD_PS;
     lfsr = 32'h1234_5678 ^ 32'(seed * 32'h9e37_79b9);
     if (test_name == "backpressure") ready_mode = 1;
     if (test_name == "random") ready_mode = 2;
@@ -946,7 +1152,11 @@ module tce_top_tb;
     join_none
 
     // power-up
-    #(20.3);
+    // The resets fall after time 0, so that every asynchronous clear sees an edge from any start.
+    #(1.0);
+    core_reset_n = 0;
+    for (int index = 0; index < 4; index++) source_reset_n[index] = 0;
+    #(19.3);
     for (int index = 0; index < 4; index++) begin
       source_reset_n[index] = 1;
       board.reset_released(index, 0, now_ps(), source_running[index]);
@@ -962,10 +1172,13 @@ module tce_top_tb;
     for (int index = 0; index < 4; index++) hold[index] = 0;
 
     case (test_name)
+      "latency": run_directed_series();
+      "config": run_flush_gaps();
       "source_reset": run_source_resets();
       "core_reset": run_core_resets();
       "burst": run_bursts();
       "random": run_random_resets();
+      "test_mode": run_scan_resets();
       default: ;
     endcase
 
@@ -998,6 +1211,10 @@ module tce_top_tb;
     $display("output: %0d beats, %0d words, %0d match tokens, longest %0d", decoder.beat_words.size(), decoder.words.size(),
              decoder.match_tokens, decoder.longest_match);
 
+    if (test_name == "config") begin
+      for (int index = 0; index < 4; index++) check_flush_gaps(index);
+    end
+
     // these runs offer each source well under one word per core cycle with axis_tready high, so no record may be dropped
     if (test_name inside {"latency", "config", "matches", "source_reset"}) begin
       for (int index = 0; index < 4; index++) begin
@@ -1010,9 +1227,32 @@ module tce_top_tb;
 
     case (test_name)
       "workload": measure_throughput();
-      "latency": measure_latency();
+      "latency": begin
+        measure_latency();
+        check_lane_series();
+      end
       "matches": begin
+        int copied[2];
+        int total[2];
+        copied = '{0, 0};
+        total = '{0, 0};
+        foreach (decoder.words[word]) begin
+          if (decoder.words[word].source > 2'd1) continue;
+          total[decoder.words[word].source]++;
+          if (!decoder.words[word].literal) copied[decoder.words[word].source]++;
+        end
+        $display("matches: source 0 %0d of %0d words copied, source 1 %0d of %0d", copied[0], total[0], copied[1], total[1]);
         if (decoder.match_tokens == 0) fail("matches: no match token in the run");
+
+        // The 23-block loop runs past max_match (reset value 255), and source 1 replays the records of
+        // source 0, so it can copy from its own history and from that of source 0.
+        if (decoder.longest_match != MAX_MATCH_RESET) begin
+          fail($sformatf("matches: the longest match is %0d words, not the %0d that the long loop reaches",
+                         decoder.longest_match, MAX_MATCH_RESET));
+        end
+        if (copied[1] < copied[0]) begin
+          fail($sformatf("matches: source 1 replays source 0 but copies %0d words against %0d", copied[1], copied[0]));
+        end
         else $display("FIGURE compression_ratio %.3f", real'(decoder.words.size()) / real'(decoder.beat_words.size()));
       end
       default: ;

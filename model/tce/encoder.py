@@ -13,8 +13,8 @@ KIND_CONFIG = 1
 KIND_PAD = 2
 KIND_RESTART = 3
 
-QUEUE_BYTES = 32
 RECOVERY_BYTES = 10
+HELD_BACK_WORDS = 2
 CYCLE_BYTES = 16
 PAD_WORD_IDLE = 16
 
@@ -48,6 +48,9 @@ class AdmitAll:
     def resume(self, encoder, cycle):
         return True
 
+    def reset(self, encoder):
+        pass
+
 
 class ScheduledDrops:
     """Drop windows given as (first, resume) pairs of clk_src cycles.
@@ -69,6 +72,9 @@ class ScheduledDrops:
     def resume(self, encoder, cycle):
         return not any(first <= cycle < resume for first, resume in self.windows)
 
+    def reset(self, encoder):
+        pass
+
 
 class CreditModel:
     """FIFO credit seen by the write side, with a fixed pop rate on the read side.
@@ -83,10 +89,16 @@ class CreditModel:
         self.pop_rate = pop_rate
         self.sync_cycles = sync_cycles
         self.full_threshold = depth - margin
-        self.entries = deque()
-        self.written = 0
+        self.queue_bytes = 8 * depth
+        self.reset(None)
+
+    def reset(self, encoder):
+        # A reset of either side empties the FIFO, and the restart word is the first entry after it.
+        cycle = encoder.cycle if encoder is not None else 0
+        self.entries = deque([cycle])
+        self.written = 1
         self.popped = 0
-        self.popped_history = deque([0] * sync_cycles)
+        self.popped_history = deque([0] * self.sync_cycles)
         self.pop_credit = 0.0
 
     def occupancy_seen(self):
@@ -104,18 +116,21 @@ class CreditModel:
         self.popped_history.append(self.popped)
         self.popped_history.popleft()
 
-    def credit(self, encoder):
+    # a partial word counts as a whole word in both tests
+    def free_words(self, encoder):
         committed = -(-encoder.committed_bytes() // 8) + len(encoder.config_pending)
         return self.full_threshold - self.occupancy_seen() - committed
 
+    def credit(self, encoder):
+        return self.free_words(encoder) - HELD_BACK_WORDS
+
     def admit(self, encoder, record, largest):
-        held_back = 2
         if record.kind == CONFIG:
-            return self.credit(encoder) >= held_back
+            return self.free_words(encoder) >= HELD_BACK_WORDS
         committed = encoder.committed_bytes()
         words = -(-(committed + largest) // 8) + len(encoder.config_pending)
-        fits_fifo = self.full_threshold - self.occupancy_seen() - held_back >= words
-        fits_queue = committed + largest + RECOVERY_BYTES <= QUEUE_BYTES
+        fits_fifo = self.full_threshold - self.occupancy_seen() - HELD_BACK_WORDS >= words
+        fits_queue = 8 * -(-committed // 8) + largest + RECOVERY_BYTES <= self.queue_bytes
         return fits_fifo and fits_queue
 
     def resume(self, encoder, cycle):
@@ -323,6 +338,7 @@ class SourceEncoder:
         self.words.append(FifoWord(self.cycle, KIND_RESTART, 0))
         self.stream.append(("restart", source))
         self.log.append(("restart", self.cycle))
+        self.policy.reset(self)
 
     def run(self, items, tail=64):
         for index, item in enumerate(items):

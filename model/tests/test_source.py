@@ -216,3 +216,30 @@ def test_context_in_the_reset_clear_state_is_sent_after_the_restart(source):
     encoder, words = one_source(records)
     assert encoder.expected_events()[-2:] == [(EV_CONTEXT, 0x88), (EV_TARGET, 0x20)]
     assert (EV_TARGET, 0x30) not in encoder.expected_events()
+
+
+@pytest.mark.parametrize("source", [True, False])
+def test_credit_after_a_reset_counts_the_restart_word_and_its_context(source):
+    from tce.records import Reset
+    encoder = SourceEncoder(CreditModel(depth=24, pop_rate=0.0))
+    encoder.step()
+    # 23 entries below full, less the restart word, the 7-byte context taken whole and the two held back
+    assert encoder.policy.credit(encoder) == 19
+    encoder.run([target(0x10), target(0x20), Reset(gap=3, source=source)], tail=0)
+    encoder.step()
+    assert encoder.policy.credit(encoder) == 19
+
+
+@pytest.mark.parametrize("depth", [8, 16, 24])
+def test_byte_queue_holds_fifo_depth_words(depth):
+    from collections import deque
+    policy = CreditModel(depth=depth, pop_rate=0.0)
+    encoder = SourceEncoder(policy)
+    largest = 9
+    room = 8 * depth - 10 - largest
+    encoder.queue = deque([(0, None)] * (room // 8 * 8))
+    policy.occupancy_seen = lambda: 0
+    policy.full_threshold = 8 * depth
+    assert policy.admit(encoder, target(0x10), largest)
+    encoder.queue = deque([(0, None)] * (room // 8 * 8 + 1))
+    assert not policy.admit(encoder, target(0x10), largest)
