@@ -30,8 +30,12 @@ the runs folder.
      - Records are admitted by credit at ``record_decoder``: the free
        entries that the write side sees, less the words committed in the
        encoders and the byte queue. A record is admitted only if its largest
-       output fits, and room for one overflow packet and one configuration
-       word is always held back.
+       output fits, and two words are always held back for the flush, the
+       overflow packet and the context packet of a recovery. The plan also
+       held back room for a configuration word. The specification instead
+       tests a configuration record for the top against the credit beyond
+       the held-back words, and drops and counts it like a data record when
+       it does not fit, so the recovery's room is never taken.
      - ``overload``, ``burst``: pass, with every dropped record counted by an
        overflow packet
    * - R2

@@ -261,6 +261,13 @@ connected to the chains when scan is inserted.
      - as at the top; ``scan_in_src`` and ``scan_out_src`` carry the four
        source chains, ``scan_in_core`` and ``scan_out_core`` the core chain
 
+While ``fifo_valid`` is 0, ``fifo_kind`` and ``fifo_data`` carry no word and the
+top ignores them. The head register then holds the last word loaded into it,
+whether that word was transferred or discarded by a reset. A core reset sets
+``fifo_kind`` to 0 at its first ``clk_core`` edge and leaves ``fifo_data``
+unchanged, so ``fifo_data`` is unknown until the first word is loaded after
+power-up. A source reset changes neither.
+
 Transfers
 ---------
 
@@ -316,13 +323,19 @@ next record.
      - ``flush_idle``
      - [7:0]
      - 8
-     - ``clk_src`` cycles without a new byte after which a partial word is
-       padded and written; 0 acts as 1
+     - ``clk_src`` cycles without a new byte in the byte packer after which
+       a fill is issued for a partial word, as the specification gives under
+       partial words; 0 acts as 1
 
 Writes to other addresses are ignored. Value bits above those listed are
 ignored. The source registers are reset by ``rst_src_n`` only. A
 configuration record with destination 0 is never dropped and is taken even
 while a drop episode lasts or ``trace_enable`` is 0. It produces no packet.
+Like every other record, it is ignored while the write side is in the clear
+state of the reset handshake, from the bounds given under the first cycle
+after a reset. A core reset therefore leaves the source registers as they
+were, and a configuration record that arrives in its clear state has no
+effect.
 
 Top registers
 -------------
@@ -374,8 +387,10 @@ Writes to other addresses are ignored. Value bits above those listed are
 ignored. The top registers are reset by ``rst_core_n`` only, so after a core
 reset they hold their reset values until source 0 writes them again. There is
 no read path. A configuration record addressed to the top reaches these
-registers as a configuration word through source 0's FIFO, and is dropped and
-counted at the source when the FIFO has no room held back for it.
+registers as a configuration word through source 0's FIFO. The source admits
+it only when its FIFO credit holds one word beyond the two held back, and
+otherwise drops and counts it like a data record, as the specification states
+under record admission. A dropped configuration record is never written later.
 
 Where requests meet
 -------------------

@@ -161,9 +161,9 @@ FIFO words
 ----------
 
 The byte packer packs the byte stream into 64-bit words, byte 0 in bits [7:0].
-It writes at most one word per ``clk_src`` cycle. When a partial word has
-received no byte for the flush time (source register ``flush_idle``), its
-remaining bytes are filled with pad bytes and the word is written. A word
+It writes at most one word per ``clk_src`` cycle. A partial word that
+receives no byte for the time set in the source register ``flush_idle`` is
+filled with pad bytes and written, as given under partial words below. A word
 enters the FIFO with a 2-bit kind.
 
 .. list-table::
@@ -232,6 +232,44 @@ input register are the admission, two encoder stages, the packet merge, the
 byte window, the queue slot and the FIFO entry. When one cycle completes two
 words, the second is written one edge later.
 
+Partial words
+~~~~~~~~~~~~~
+
+A partial word is completed by a fill, which ``record_decoder`` issues in an
+admission cycle of its own and which then passes the encoders like a record.
+The idle count starts at the edge at which the last bytes enter the byte
+window, the fifth edge after the input edge of their record, and advances at
+every ``clk_src`` edge at which no byte enters. Once it has reached
+``flush_idle``, the fill is issued in the first admission cycle that admits no
+record, starts or ends no episode and issues no restart word, and in which
+the FIFO credit and the byte queue have room for 7 bytes beyond what is held
+back. The fill travels behind every record admitted before it and pads
+whatever partial word it finds in the packer, so it can pad a word that
+already holds bytes of a later record. Bytes of the fill that the word does
+not need are returned to both counts.
+
+Take a record registered at edge 0 that leaves a partial word, and let the
+next record that writes bytes be registered at edge g + 1, after g cycles
+without a record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle cycles g
+     - Partial word
+   * - less than ``flush_idle``
+     - not flushed; the next record's bytes continue it
+   * - ``flush_idle`` to ``flush_idle`` + 4
+     - padded after the next record's bytes, because that record is admitted
+       before the fill, at the latest in the cycle in which the fill is due
+   * - ``flush_idle`` + 5 or more, or no next record
+     - padded before any byte of the next record and written at edge
+       12 + ``flush_idle``
+
+The padded word is thus written ``flush_idle`` + 5 edges later than a full
+word would be. The five edges are the admission of the fill, two encoder
+stages, the packet merge and the byte window.
+
 Record admission
 ----------------
 
@@ -242,8 +280,8 @@ produce will fit. Two resources are counted.
   threshold, less the words that the encoders and the byte queue already hold
   or will produce, counting each admitted record at its largest output until
   its real size is known, and a partial word as a whole word. Two words are
-  always held back: room for one overflow packet with its context packet, and
-  one configuration word.
+  always held back, for the atom packet that the first dropped record
+  flushes and for the overflow and context packets of the recovery.
 * Byte-queue room: the bytes in the byte queue and in the encoders, counting
   each admitted record at its largest output and a partial word as a whole
   word, plus the record's own largest output and the 10 bytes of one
@@ -252,9 +290,18 @@ produce will fit. Two resources are counted.
 The largest output of a record counts the open atom packet that it may flush
 and a full address or timestamp where one is due. A record that fails either
 test is dropped whole and counted. Configuration records addressed to the
-source need no room and are never dropped. Configuration records addressed to
-the top use the held-back word and are dropped and counted like data records
-when it is taken.
+source need no room and are never dropped.
+
+A configuration record addressed to the top is tested against the FIFO credit
+alone, as a record whose largest output is 8 bytes, and needs no byte-queue
+room. It does not use the held-back words, so it is admitted only when the
+credit holds its word beyond the two held back. With nothing in the encoders
+or the byte queue, that takes four free entries below the full threshold as
+the write side sees them, because the credit always keeps 7 bytes for a
+partial word. A configuration record that does not fit is never held. It is
+dropped and counted like a data record, and starts an episode if none is
+open. Configuration records addressed to the top are admitted, dropped and
+counted in the same way while ``trace_enable`` is 0.
 
 The byte queue holds one word more than the full threshold. Both tests count
 the same bytes in the encoders and in the queue, and the FIFO credit counts
@@ -274,19 +321,22 @@ Drop and recovery
 -----------------
 
 The first dropped record of an episode flushes the open atom packet. While the
-episode lasts, every record but source configuration records is dropped and
-counted, even when it would fit. The episode ends in the first cycle in which
-the FIFO credit has reached the low-water mark (FIFO_DEPTH / 2 words) and the
-byte queue holds no more than 8 bytes. In that cycle the record that arrives,
-if any, is dropped and counted too, and the encoders send the overflow packet
-with the count and a context packet with the last context seen. The next
-target or waypoint address and the next timestamp are then sent in full.
+episode lasts, every record that admission would test is dropped and counted,
+even when it would fit. These are the data records that arrive while
+``trace_enable`` is 1 and the configuration records addressed to the top. The
+episode ends one cycle after the FIFO credit has reached the low-water mark
+(FIFO_DEPTH / 2 words) with no more than 8 bytes in the encoders and the byte
+queue, because both tests are registered. In that cycle the record that
+arrives, if any, is dropped and counted too, and the encoders send the
+overflow packet with the count and a context packet with the last context
+seen. The next target or waypoint address and the next timestamp are then
+sent in full.
 
 The last context seen is kept in a register that only ``rst_src_n`` clears. It
-is written by every context record that ``trace_enable`` does not ignore,
-dropped or not, and also while the write side is in the clear state of the
-reset handshake. Nothing else writes it. The same register gives the context
-packet after an overflow packet and after a restart word.
+is written by every context record that arrives while ``trace_enable`` is 1,
+dropped or not, including one that arrives while the write side is in the
+clear state of the reset handshake. Nothing else writes it. The same register
+gives the context packet after an overflow packet and after a restart word.
 
 The low-water mark gives the hysteresis. A source that stays overloaded sends
 one overflow packet per episode, followed by a run of admitted records that
@@ -308,9 +358,16 @@ with one entry of margin for each register stage between the comparator and
 the point that gates the write or the read, as derived in "Asynchronous FIFO
 Design, Lesson 4.3: Full/Empty Flag Generation", section 3. The empty margin
 can leave one word behind the read threshold. The write side therefore writes
-one pad word when it has written nothing for 16 ``clk_src`` cycles while the
+a pad word after 16 ``clk_src`` edges without a write, provided that the
 entries that it sees as occupied are not zero and the last word written was
-not a pad word.
+not a pad word. The pad word is requested at admission in the cycle after the
+16th edge and written through the same register as a configuration word, so
+it is written at the 18th edge after the last write. A word written at the
+seventh edge after its record is thus followed by its pad word at the 25th.
+The request waits while admission admits a record, starts or ends an
+episode, or issues a fill or a restart word, and while the FIFO credit has no
+word beyond the two held back. It is repeated in every later cycle until a
+word is written, and any word written first restarts the count.
 
 The read side drives ``fifo_valid``, ``fifo_kind`` and ``fifo_data`` from a head
 register. ``fifo_pop`` is a registered ready from the top. A word is
@@ -371,7 +428,7 @@ Bytes also count against the credit from the edge at which their record is
 admitted until their word is written, six ``clk_src`` cycles later, and for
 the first five of these cycles each record counts at its largest output. At
 the stated rate of 7.11 bytes a ``clk_src`` cycle, with a 12-byte record
-admitted in every cycle, that is 42.7 bytes written late and 24.5 bytes
+admitted in every cycle, that is 42.6 bytes written late and 24.5 bytes
 counted above their real size. With the partial word taken whole, 74 bytes
 (9.3 words) are committed ahead of the FIFO.
 
@@ -391,7 +448,7 @@ use for it.
      - 9.3
    * - full margin (the credit register)
      - 1
-   * - held back for recovery and configuration
+   * - held back for the drop and the recovery
      - 2
    * - least depth
      - 23.3

@@ -16,10 +16,11 @@ module tce_top_tb;
   localparam int     MAX_MATCH_RESET = 255;
 
   // latency probes: a word is written at the seventh clk_src edge after its record is registered,
-  // and the pad word behind it at the 17th edge after that, once 16 cycles have passed with no write
+  // and the pad word behind it at the 18th edge after that, since the pad is requested at admission
+  // after 16 edges with no write and written through the configuration word's register
   localparam int     WORD_EDGES = 7;
   localparam int     PAD_IDLE_CYCLES = 16;
-  localparam int     PAD_EDGES = WORD_EDGES + PAD_IDLE_CYCLES + 1;
+  localparam int     PAD_EDGES = WORD_EDGES + PAD_IDLE_CYCLES + 2;
   localparam int     CROSSING_EDGES = 5;
   localparam longint ISOLATION_PS = 30 * 833;
 
