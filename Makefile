@@ -16,16 +16,23 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in
 RTL_FILES ?= $(or $(call design_files,$(LEVEL)),$(wildcard rtl/*.sv))
 
 # synthesis
+# The partition maps to SLVT as well as LVT and RVT. Without it the placed
+# slack on clk_src was 48 ps, too little for the tree and hold repair.
+ifeq ($(LEVEL),tce_source)
+SYNTH_VT ?= LVT RVT SLVT
+endif
 SYNTH_VT ?= LVT RVT
 SYNTH_PERIOD_PS ?= 833
 BLACKBOX_LIBS ?=
 BLACKBOX_RTL ?=
 
 # floorplan, grid and placement
-FLOW_VT ?= LVT RVT
+FLOW_VT ?= $(SYNTH_VT)
 CORE_UTILIZATION ?= 62
 PLACE_DENSITY_MARGIN ?= 0.08
 MAX_UTILIZATION ?= 80
+# Hold inside a block reads a few ps worse in flat timing than alone.
+HOLD_MARGIN_PS ?= 10
 FLOORPLAN_TCL ?= flow/source/floorplan.tcl
 PDN_TCL ?= flow/source/pdn.tcl
 SDC ?= constraints/$(LEVEL).sdc
@@ -37,7 +44,7 @@ MACRO_LIBS_FF ?=
 
 export LEVEL THREADS PLATFORM_DIR SIGNOFF_MODE BUILD LIB_DIR RTL_FILES SYNTH_VT \
   SYNTH_PERIOD_PS BLACKBOX_LIBS BLACKBOX_RTL FLOW_VT CORE_UTILIZATION PLACE_DENSITY_MARGIN \
-  MAX_UTILIZATION SDC MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF
+  MAX_UTILIZATION HOLD_MARGIN_PS SDC MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF
 export TOP = $(LEVEL)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -53,7 +60,7 @@ define stamp
 endef
 
 .PHONY: FORCE libs synth floorplan pdn scan place check-placed report-placed picture \
-  check-floorplan early flow ci clean
+  check-floorplan early cts route finish gds flow ci clean
 
 libs: $(LIB_DIR)/unpacked
 synth: $(BUILD)/synth.v
@@ -65,6 +72,10 @@ check-placed: $(BUILD)/check_placed.ok
 report-placed: $(BUILD)/place_timing.rpt
 picture: $(BUILD)/place.png
 check-floorplan: $(BUILD)/check_floorplan.ok
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 flow: check-placed report-placed check-floorplan
 
 # run-time copies of the kit's Liberty
@@ -144,6 +155,39 @@ $(BUILD)/check_floorplan.ok: $(BUILD)/place.odb flow/check_floorplan.py
 	$(call timed,check_floorplan) $(OPENROAD) -python flow/check_floorplan.py $(BUILD)/place.odb
 	touch $@
 
+# clock tree
+$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS) $(SIGNOFF_MODE),$< flow/setup.tcl flow/cts.tcl flow/cts_capture_hold.tcl $(SDC))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	rm -f $(BUILD)/cts.log $(BUILD)/cts_capture_hold.log
+	$(call timed,cts) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	grep -E '^(worst slack|tns)' $(BUILD)/cts.log
+	SIGNOFF_MODE=scan_capture $(call timed,cts_capture_hold) $(OPENROAD) flow/cts_capture_hold.tcl > $(BUILD)/cts_capture_hold.log 2>&1 || { tail -20 $(BUILD)/cts_capture_hold.log; exit 1; }
+	grep -E '^worst slack' $(BUILD)/cts_capture_hold.log
+
+# global and detailed route
+$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS) $(SIGNOFF_MODE),$< flow/setup.tcl flow/route.tcl $(SDC))
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	rm -f $(BUILD)/route.log
+	$(call timed,route) $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	grep -E '^(worst slack|tns)|DRT-0199|GRT-0096' $(BUILD)/route.log
+
+# fill and final views
+$(BUILD)/finish.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/finish.tcl flow/check_supply.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/finish.hash
+	rm -f $(BUILD)/finish.log
+	$(call timed,finish) $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	klayout -zz -rd definition=$(BUILD)/final.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="$(foreach vt,$(FLOW_VT),$(patsubst %VT,%,$(vt)))" -r flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds.log
+
 # early sign-off on the placed partition
 early: $(BUILD)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $< --out build/signoff_early_$(LEVEL)
@@ -153,3 +197,11 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# four-state simulation
+XCHECK_FILES ?=
+XCHECK_OUT ?= build/xcheck
+
+.PHONY: xcheck
+xcheck:
+	$(PYTHON) tests/xcheck/xcheck.py --out $(XCHECK_OUT) $(if $(XCHECK_FILES),--netlist --files $(XCHECK_FILES))

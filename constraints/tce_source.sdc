@@ -70,16 +70,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # trace input, north edge
-set_input_delay {*}[at_mean_arrival $source_clock] -max 375 $trace_inputs
+set_input_delay {*}[at_mean_arrival $source_clock] -max 435 $trace_inputs
 set_input_delay {*}[at_mean_arrival $source_clock] -min 0 $trace_inputs
 
 # fifo read side, south edge
-# Each side of the partition boundary gets half the core period until the
-# top's clock arrival at the partition pins is known from the abstract.
-set fifo_budget 469
-set_output_delay {*}[at_mean_arrival $core_clock] -max $fifo_budget $fifo_outputs
+set_output_delay {*}[at_mean_arrival $core_clock] -max 610 $fifo_outputs
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $fifo_outputs
-set_input_delay {*}[at_mean_arrival $core_clock] -max $fifo_budget $fifo_inputs
+set_input_delay {*}[at_mean_arrival $core_clock] -max 510 $fifo_inputs
 set_input_delay {*}[at_mean_arrival $core_clock] -min 0 $fifo_inputs
 
 # scan ports

@@ -164,13 +164,6 @@ flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMas
 plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFFHQN")]
 if plain:
     fail(f"{len(plain)} flops without scan, first {plain[0]}")
-enable = block.findNet("scan_en")
-for inst in block.getInsts():
-    master = inst.getMaster().getName()
-    if master.startswith(("SDF", "ICG")):
-        net = inst.findITerm("SE").getNet()
-        if net is None or net != enable:
-            fail(f"{inst.getName()} has its scan enable off scan_en")
 def source_net(net):
     # walk back through repair buffers to the net that a cell output drives
     while net is not None:
@@ -180,6 +173,14 @@ def source_net(net):
         net = drivers[0].getInst().findITerm("A").getNet()
     return net
 
+
+enable = block.findNet("scan_en")
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if master.startswith(("SDF", "ICG")):
+        net = inst.findITerm("SE").getNet()
+        if net is None or source_net(net) != enable:
+            fail(f"{inst.getName()} has its scan enable off scan_en")
 
 stitched = 0
 for inst in flops:

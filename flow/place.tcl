@@ -18,9 +18,18 @@ set density [expr {min(0.95, $utilization + $::env(PLACE_DENSITY_MARGIN))}]
 puts [format "placement: utilization %.3f, density %.3f" $utilization $density]
 global_placement -timing_driven -density $density
 
-# electrical repair and ties
+# port buffers and electrical repair
+# scan_en and test_mode are held by case analysis in every mode, so
+# buffer_ports and repair_design would leave their nets alone, and scan_en
+# alone reaches every flop. The hold is lifted for this step and the
+# constraints are read again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+buffer_ports
 repair_design
+read_constraints
+
+# ties
 set vt [vt_tag [lindex $flow_vt 0]]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$vt/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$vt/H

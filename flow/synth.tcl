@@ -53,11 +53,21 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt -purge
 
 # logic, mapped for delay
+# The stock liberty script keeps the adders' ripple structure whenever its own
+# load-free estimate meets the period, and placement then misses by 150 ps.
+# This script balances deep cones (&syn2, &if -g) before each mapping pass and
+# sizes against the port load below.
 set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D $period {*}$liberty_args {*}$dont_use_args
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell BUFx4_ASAP7_75t_[string range [lindex $::env(SYNTH_VT) 0] 0 end-2]"
+puts $constraints "set_load 3.0"
+close $constraints
+set balance {&st &syn2 &if,-g,-K,6 &synch2 &nf}
+set abc_script [concat &get,-n &st &dch &nf {*}[lrepeat 5 {*}$balance] &put buffer,-c topo stime,-c upsize,-c dnsize,-c]
+abc -D $period -constr $build/abc.constr -script +[join $abc_script ";"] {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # ties and cleanup

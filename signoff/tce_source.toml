@@ -1,0 +1,100 @@
+include = "signoff/tce_source.limits.toml"
+design = "designs/tce_source.json"
+
+# In both scan modes the tester clock reaches clk_scan and, through the top's
+# core tree, clk_core. The two are one clock with a fixed phase.
+related_clocks = [["clk_scan", "clk_scan_core"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_source.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tce_source.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/tce_source.sdc"]
+
+[files]
+synth = "build/tce_source/synth.v"
+odb = "build/tce_source/final.odb"
+gds = "build/tce_source/final.gds"
+
+# pointers and reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.write_code", "u_async_fifo.read_code"]
+reason = "Gray-coded FIFO pointers, one bit changes per update"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.write_request", "u_async_fifo.write_ack", "u_async_fifo.read_request", "u_async_fifo.read_ack"]
+reason = "reset handshake levels, each held until the other side answers"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_async_fifo.g_entry*"]
+reason = "an entry is read only after the write pointer that covers it has passed its synchroniser"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_src_n", "rst_core_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_src_n", "rst_core_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in test mode the reset synchronizers pass the port, which the tester drives on its own clock"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their muxes and the chains are added after synthesis"
+
+# ports
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = ["trace_*"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["fifo_valid", "fifo_kind*", "fifo_data*"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["fifo_pop"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "rst_src_n", "rst_core_n"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 1.0]
+optional = true
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 1.0]
