@@ -4,3 +4,13 @@ synth_depth16,tce_source,d274fbc,synth,,,,,,1487,8994,synth_sizing.rst
 synth_depth24,tce_source,d274fbc,synth,,,,,,1712,9989,synth_sizing.rst
 synth_first,tce_top,d274fbc,synth,,,,,,2325,14842,synth_sizing.rst
 bench_7fdb60c,tce_top,7fdb60c,bench,,,,,,,,bench_7fdb60c.rst
+source_place_before,tce_source,d274fbc,place,-188.9,-2880.4,,,,1487,8994,source_placement.rst
+source_place,tce_source,7fdb60c,place,98.8,0,39.9,,,2996,17323,source_placement.rst
+source_cts,tce_source,7fdb60c,cts,26.6,0,10.2,,,,,source_clock_tree.rst
+source_route_stopped,tce_source,7fdb60c,detailed route (stopped at 80 min),0.0,0,10.3,0,1542,,,source_route.rst
+top_place1,tce_top,7fdb60c,place,-7.2,-7.2,-17.2,,,,17064,top_place.rst
+top_place2,tce_top,7fdb60c,place,-8.2,-8.2,-17.2,0,,2859,17082,top_place.rst
+top_place3,tce_top,7fdb60c,place,-1.3,-1.3,-10.9,0,,2906,17719,top_place.rst
+top_place4,tce_top,7fdb60c,place,-7.3,-13.9,-11.0,0,,2948,18173,top_place.rst
+top_place5,tce_top,7fdb60c,place,-2.1,-5.6,-11.0,0,,2989,18192,top_place.rst
+top_views1,tce_top,7fdb60c,place (real partition views),-98.6,-98.6,-10.9,,,2936,18044,top_place.rst
