@@ -1,8 +1,12 @@
 run,level,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
-synth_depth8,tce_source,d274fbc,synth,,,,,,1271,8056,synth_sizing.rst
-synth_depth16,tce_source,d274fbc,synth,,,,,,1487,8994,synth_sizing.rst
-synth_depth24,tce_source,d274fbc,synth,,,,,,1712,9989,synth_sizing.rst
+synth_depth8_first,tce_source,d274fbc,synth,,,,,,1271,8056,synth_sizing.rst
+synth_depth16_first,tce_source,d274fbc,synth,,,,,,1487,8994,synth_sizing.rst
+synth_depth24_first,tce_source,d274fbc,synth,,,,,,1712,9989,synth_sizing.rst
 synth_first,tce_top,d274fbc,synth,,,,,,2325,14842,synth_sizing.rst
+synth_depth8,tce_source,aaee432,synth,,,,,,1544,10501,synth_sizing.rst
+synth_depth16,tce_source,aaee432,synth,,,,,,2117,13930,synth_sizing.rst
+synth_depth24,tce_source,aaee432,synth,,,,,,2629,17323,synth_sizing.rst
+synth,tce_top,aaee432,synth,,,,,,2533,16738,synth_sizing.rst
 bench_7fdb60c,tce_top,7fdb60c,bench,,,,,,,,bench_7fdb60c.rst
 source_place_before,tce_source,d274fbc,place,-188.9,-2880.4,,,,1487,8994,source_placement.rst
 source_place,tce_source,7fdb60c,place,98.8,0,39.9,,,2996,17323,source_placement.rst

@@ -1,55 +1,66 @@
 First synthesis and FIFO depth
 ==============================
 
-Both levels were synthesized at full size from the RTL of commit d274fbc with
-the project's Yosys script (slow corner, LVT and RVT, mapped for delay at the
-level's clock period). The partition was synthesized at three FIFO depths to
-set FIFO_DEPTH, which the specification allows from 8 to 24 in even steps and
-requires at or above the least depth of 16 derived for the pointer round trip.
+Both levels were synthesized at full size with the project's Yosys script
+(slow corner, mapped for delay at the level's clock period). The partition was
+synthesized at three FIFO depths to set FIFO_DEPTH, which the specification
+allows from 8 to 24 in even steps and requires at or above the least depth
+derived for the pointer round trip.
+
+The first counts came from the RTL of commit d274fbc, with the stock ABC
+mapping and LVT and RVT cells. They were taken again on the RTL of commit
+aaee432, after the byte queue was made FIFO_DEPTH words deep and the
+partition's synthesis moved to a delay-balanced ABC script with SLVT cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - FIFO_DEPTH
-     - Cells
-     - Flip-flops
-     - Clock gates
-     - Cell area (um2)
+     - Cells, d274fbc
+     - Cells, aaee432
+     - Flip-flops, aaee432
+     - Clock gates, aaee432
+     - Cell area, aaee432 (um2)
    * - tce_source
      - 8
      - 8,056
-     - 2,346
-     - 30
-     - 1,271
+     - 10,501
+     - 2,655
+     - 27
+     - 1,544
    * - tce_source
      - 16
      - 8,994
-     - 2,903
-     - 30
-     - 1,487
+     - 13,930
+     - 3,741
+     - 43
+     - 2,117
    * - tce_source
      - 24
      - 9,989
-     - 3,457
-     - 30
-     - 1,712
+     - 17,323
+     - 4,823
+     - 59
+     - 2,629
    * - tce_top (own logic)
      - 24
      - 14,842
+     - 16,738
      - 4,537
      - 36
-     - 2,325
+     - 2,533
 
-Cell counts exclude the top's 12 RAM macros and the four partitions. Every
-eight FIFO entries add about 1,000 cells, mostly the 66-bit storage flops and
-the read multiplexer.
+Cell counts exclude the top's 12 RAM macros and the four partitions. With the
+byte queue sized to the FIFO, every eight entries add about 3,400 cells: 66
+storage flops and a 64-bit queue word per entry, with their multiplexers.
 
-The partition came out at less than half of the 22,000-cell estimate, so the
-largest accepted depth, 24, is the one nearest the estimate, and FIFO_DEPTH is
-set to 24. It is above the least depth of 16, so a source absorbs a burst half
-again as long as at the planned depth. No logic is added to approach the
-estimate. The top's own logic is within 8% of its estimate of 16,000 cells.
+FIFO_DEPTH is set to 24. It is the depth nearest the partition estimate of
+22,000 cells, and it is also the least depth that carries the stated rate
+once the credit path is registered (23.3, rounded up to an even depth), so
+the two rules agree. At a depth of 16 the ``matches`` run of the testbench
+drops records at a load within the stated rate. No logic is added to approach
+the estimate. The top's own logic is within 5% of its estimate of 16,000
+cells.
 
-Not checked here: timing of these netlists (the placed runs report it) and the
-effect of later RTL changes on the counts, which the placed runs record.
+Not checked here: timing of these netlists, which the placed runs report.
