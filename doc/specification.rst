@@ -850,10 +850,16 @@ Partition
 
 The partition is a square whose core area holds its synthesized cell area at
 62% utilization, so its side is the square root of the synthesized cell area
-divided by 0.62, rounded up to a multiple of 2.16 um (eight rows of 0.27 um,
-and whole tracks of M2 to M5). The outline is set from the first synthesis at
-the chosen FIFO_DEPTH and locked at RTL freeze. Taps, the clock tree and
-repair buffers are placed inside the same outline.
+divided by 0.62, rounded up to whole sites (0.054 um) in width and whole rows
+(0.27 um) in height. The outline is set from the first synthesis at the chosen
+FIFO_DEPTH and locked at RTL freeze. Taps, the clock tree and repair buffers
+are placed inside the same outline.
+
+The project's utilization check counts the design's own cells at the size at
+which they are placed, over the core area. The scan flops are larger than the
+flops that synthesis maps, and repair sizes cells up, so this figure rises
+above 62% after placement although the outline holds 62% of the synthesized
+area.
 
 Data flows north to south. The input register lies along the north edge under
 the trace pins, the encoders and the byte packer fill the middle, the FIFO

@@ -1,0 +1,206 @@
+sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set ::env(SIGNOFF_MODE) $mode
+set top_out [expr {[info exists ::env(CHECK_TOP_OUT)] ? $::env(CHECK_TOP_OUT) : "build/signoff/tce_top"}]
+set partition_out [expr {[info exists ::env(CHECK_PARTITION_OUT)] ? $::env(CHECK_PARTITION_OUT) : "build/signoff/tce_source"}]
+set corners {slow fast}
+set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "build/checks"}]
+file mkdir $reports
+foreach file [list $top_out/layout/final.v $partition_out/layout/final.v \
+                $top_out/parasitics/slow.spef $top_out/parasitics/fast.spef \
+                $partition_out/parasitics/slow.spef $partition_out/parasitics/fast.spef] {
+  if {![file exists $file]} {
+    puts "ERROR $file not found"
+    exit 2
+  }
+}
+
+# libraries by corner
+define_corners {*}$corners
+foreach corner $corners kit {SS FF} {
+  set cell_libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib]
+  if {[llength $cell_libs] != 15} {
+    puts "ERROR [llength $cell_libs] $kit cell libraries in $::env(LIB_DIR), 15 expected"
+    exit 2
+  }
+  foreach lib $cell_libs {
+    read_liberty -corner $corner $lib
+  }
+  foreach ram {fakeram_256x64 fakeregfile_128x64} {
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
+  }
+}
+
+# partition netlist with bused ports
+# write_verilog names every port bit of the partition on its own
+# (\fifo_data[0] ), while the top connects whole buses, so the bits are
+# gathered into buses again before the netlists are linked.
+set file [open $partition_out/layout/final.v]
+set text [read $file]
+close $file
+if {![regexp {module tce_source \(([^;]*)\);} $text -> header]} {
+  puts "ERROR no tce_source module in $partition_out/layout/final.v"
+  exit 2
+}
+set ports {}
+set widths {}
+foreach item [split $header ,] {
+  set item [string trim $item]
+  if {[regexp {^\\(\w+)\[(\d+)\]$} $item -> base bit]} {
+    if {![dict exists $widths $base] || $bit >= [dict get $widths $base]} {
+      dict set widths $base [expr {$bit + 1}]
+    }
+    set item $base
+  }
+  if {$item ni $ports} {
+    lappend ports $item
+  }
+}
+set body [string range $text [string first ";" $text [string first "module tce_source" $text]]+1 end]
+set alternation [join [dict keys $widths] |]
+if {[dict size $widths]} {
+  set declaration [format {\n\s*(input|output|inout) \\(%s)\[\d+\] ;} $alternation]
+  set directions {}
+  foreach {line direction base} [regexp -all -inline $declaration $body] {
+    dict set directions $base $direction
+  }
+  regsub -all $declaration $body "" body
+  regsub -all [format {\\(%s)\[(\d+)\] } $alternation] $body {\1[\2] } body
+  dict for {base width} $widths {
+    if {![dict exists $directions $base]} {
+      puts "ERROR no direction for port $base"
+      exit 2
+    }
+    set body "\n  [dict get $directions $base] \[[expr {$width - 1}]:0\] $base;$body"
+  }
+}
+# A port that the top connects and the partition lacks is only a warning
+# when linking, and leaves that wire open.
+set file [open $top_out/layout/final.v]
+set top_text [read $file]
+close $file
+foreach instance [regexp -all -inline {\n\s*tce_source\s+[^(]+\([^;]*\);} $top_text] {
+  foreach {connection port} [regexp -all -inline {\.(\w+)\(} $instance] {
+    if {$port ni $ports} {
+      puts "ERROR the top connects $port, which tce_source does not have"
+      exit 2
+    }
+  }
+}
+
+set bused [file join $reports tce_source_bused.v]
+set file [open $bused w]
+puts $file "module tce_source ([join $ports {, }]);$body"
+close $file
+
+# the top linked with every copy of the partition
+read_verilog $bused
+read_verilog $top_out/layout/final.v
+link_design tce_top
+set partitions [get_cells -quiet -filter "ref_name == tce_source" *]
+if {[llength $partitions] != 4} {
+  puts "ERROR [llength $partitions] partition copies linked, 4 expected"
+  exit 2
+}
+
+# parasitics
+# The partition's SPEF names its port nets as the netlist did (fifo_data\[0\]),
+# so they are renamed to the bus bits as well.
+foreach corner $corners {
+  set file [open $partition_out/parasitics/$corner.spef]
+  set text [read $file]
+  close $file
+  if {[dict size $widths]} {
+    regsub -all [format {(\s)(%s)\\\[(\d+)\\\](?=[\s:])} $alternation] $text {\1\2[\3]} text
+  }
+  set partition_spef [file join $reports tce_source_$corner.spef]
+  set file [open $partition_spef w]
+  puts -nonewline $file $text
+  close $file
+
+  # a net or pin that the SPEF names and the netlist lacks is only a warning
+  sta::redirect_string_begin
+  read_spef -corner $corner $top_out/parasitics/$corner.spef
+  foreach partition $partitions {
+    read_spef -corner $corner -path [get_full_name $partition] $partition_spef
+  }
+  set messages [sta::redirect_string_end]
+  if {[regexp {(Warning|Error)[^\n]*} $messages line]} {
+    puts "ERROR $corner parasitics do not match the netlists: $line"
+    exit 2
+  }
+}
+
+# constraints
+# The top SDC drives the flat design. The partition SDC adds only its
+# crossing exceptions, under each copy, because its clocks, case analysis and
+# port budgets describe the boundary that the flat design no longer has.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER slow
+read_sdc constraints/tce_top.sdc
+
+proc no_objects {args} {
+  return {}
+}
+
+proc exception_objects {args} {
+  foreach key {-from -to -through} {
+    set index [lsearch -exact $args $key]
+    if {$index >= 0 && ![llength [lindex $args $index+1]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc partition_exceptions {instance} {
+  set sdc [interp create]
+  foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing_derate
+                   set_driving_cell set_load set_input_delay set_output_delay at_mean_arrival source} {
+    interp alias $sdc $command {} concat
+  }
+  interp alias $sdc get_clocks {} get_clocks -quiet
+  foreach command {get_ports all_inputs all_outputs} {
+    interp alias $sdc $command {} no_objects
+  }
+  interp alias $sdc get_cells {} partition_cells $instance
+  foreach command {set_max_delay set_false_path set_multicycle_path} {
+    interp alias $sdc $command {} partition_exception $command
+  }
+  $sdc eval [list set ::SIGNOFF_MODE $::SIGNOFF_MODE]
+  set file [open constraints/tce_source.sdc]
+  set text [read $file]
+  close $file
+  set ::exceptions(applied) 0
+  set ::exceptions(ports) 0
+  $sdc eval $text
+  interp delete $sdc
+  return [list $::exceptions(applied) $::exceptions(ports)]
+}
+
+proc partition_cells {instance patterns} {
+  set cells [get_cells -quiet [lmap pattern $patterns { string cat $instance / $pattern }]]
+  if {![llength $cells]} {
+    error "partition SDC: $patterns matches nothing in $instance"
+  }
+  return $cells
+}
+
+# Exceptions from partition ports are left to the top SDC, which bounds the
+# same resets from its own ports.
+proc partition_exception {command args} {
+  if {[exception_objects {*}$args]} {
+    $command {*}$args
+    incr ::exceptions(applied)
+  } else {
+    incr ::exceptions(ports)
+  }
+}
+
+foreach partition $partitions {
+  lassign [partition_exceptions [get_full_name $partition]] applied skipped
+  puts "[get_full_name $partition]: $applied partition exceptions, $skipped left to the top's port constraints"
+}
+set_propagated_clock [all_clocks]
