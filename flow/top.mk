@@ -67,5 +67,73 @@ $(TOP_BUILD)/congestion.log: $(TOP_BUILD)/place.odb flow/top/congestion.tcl
 	$(OPENROAD) flow/top/congestion.tcl > $@ 2>&1 || { tail -20 $@; rm -f $@; exit 1; }
 	grep -E -A10 '^Layer +Resource' $@ | tail -11
 
+# top stages after placement, each from the last one's database
+ifeq ($(LEVEL),tce_top)
+.PHONY: top-chains top-cts top-global-route top-detail-route top-finish top-gds
+
+TOP_HOLD_MARGIN_PS := 10
+
+top-chains: $(TOP_BUILD)/chains.odb
+top-cts: $(TOP_BUILD)/clocked.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-detail-route: $(TOP_BUILD)/routed.odb
+top-finish: $(TOP_BUILD)/filled.odb
+top-gds: $(TOP_BUILD)/tce_top.gds
+
+# scan chains stitched by location
+$(TOP_BUILD)/chains.hash: $(TOP_BUILD)/place.odb FORCE
+	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/check_supply.tcl flow/top/scan_chains.tcl)
+
+$(TOP_BUILD)/chains.odb: $(TOP_BUILD)/chains.hash
+	rm -f $(TOP_BUILD)/chains.log
+	$(call timed,chains) $(OPENROAD) flow/top/scan_chains.tcl > $(TOP_BUILD)/chains.log 2>&1 || { tail -20 $(TOP_BUILD)/chains.log; exit 1; }
+	grep -E '^scan:' $(TOP_BUILD)/chains.log
+
+# clock tree, scan clock branch, setup and hold repair
+$(TOP_BUILD)/clocked.hash: $(TOP_BUILD)/chains.odb FORCE
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(TOP_HOLD_MARGIN_PS),$< $(TOP_VIEWS)/tce_source_SS.lib $(TOP_VIEWS)/tce_source_FF.lib flow/setup.tcl flow/check_supply.tcl flow/top/cts.tcl $(SDC))
+
+$(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clocked.hash
+	rm -f $(TOP_BUILD)/clocked.log
+	TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(call timed,clocked) $(OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/clocked.log 2>&1 || { tail -20 $(TOP_BUILD)/clocked.log; exit 1; }
+	grep -E '^(clock:|worst slack|tns)' $(TOP_BUILD)/clocked.log
+
+# global route and repair on its parasitics
+$(TOP_BUILD)/global_route.hash: $(TOP_BUILD)/clocked.odb FORCE
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(TOP_HOLD_MARGIN_PS),$< flow/setup.tcl flow/top/global_route.tcl $(SDC))
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.hash
+	rm -f $(TOP_BUILD)/global_route.log
+	TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(call timed,global_route) $(OPENROAD) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log 2>&1 || { tail -20 $(TOP_BUILD)/global_route.log; exit 1; }
+	grep -E '^(worst slack|tns)|GRT-0096|Total +[0-9]' $(TOP_BUILD)/global_route.log
+
+# detailed route
+$(TOP_BUILD)/routed.hash: $(TOP_BUILD)/global_route.odb FORCE
+	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/top/detail_route.tcl)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.hash
+	rm -f $(TOP_BUILD)/routed.log
+	$(call timed,routed) $(OPENROAD) flow/top/detail_route.tcl > $(TOP_BUILD)/routed.log 2>&1 || { tail -20 $(TOP_BUILD)/routed.log; exit 1; }
+	grep -E 'DRT-0199|ANT-' $(TOP_BUILD)/routed.log
+
+# fill and views
+$(TOP_BUILD)/filled.hash: $(TOP_BUILD)/routed.odb FORCE
+	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/check_supply.tcl flow/top/finish.tcl)
+
+$(TOP_BUILD)/filled.odb: $(TOP_BUILD)/filled.hash
+	rm -f $(TOP_BUILD)/filled.log
+	$(call timed,filled) $(OPENROAD) flow/top/finish.tcl > $(TOP_BUILD)/filled.log 2>&1 || { tail -20 $(TOP_BUILD)/filled.log; exit 1; }
+
+# layout with the partition's own; the kit's fake RAMs have none
+PARTITION_GDS := $(PARTITION_BUILD)/final.gds
+TOP_GDS_ALLOW_EMPTY := fake.*
+
+$(TOP_BUILD)/tce_top.gds: $(TOP_BUILD)/filled.odb $(PARTITION_GDS) flow/top/gds.py
+	klayout -zz -rd definition=$(TOP_BUILD)/filled.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="$(foreach vt,$(FLOW_VT),$(patsubst %VT,%,$(vt)))" -rd macros="$(PARTITION_GDS)" \
+	  -rd allow_empty="$(TOP_GDS_ALLOW_EMPTY)" -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/gds.log
+endif
+
 # the including makefile picks its own first rule as the default goal
 .DEFAULT_GOAL :=

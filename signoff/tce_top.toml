@@ -6,8 +6,8 @@ partition_views = "build/tce_source/views"
 
 [files]
 synth = "build/tce_top/synth.v"
-odb = "build/tce_top/final.odb"
-gds = "build/tce_top/final.gds"
+odb = "build/tce_top/filled.odb"
+gds = "build/tce_top/tce_top.gds"
 
 [[mode]]
 name = "func"
@@ -70,6 +70,21 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "raw core reset, asserted asynchronously and released by the core reset synchronizer. In test mode the synchronizer is bypassed and the tester drives the reset as data on clk_scan."
+
+[[allow]]
+what = "constant_output"
+names = [
+  "axis_tdata[30]", "axis_tdata[31]", "axis_tdata[32]", "axis_tdata[33]",
+  "axis_tdata[34]", "axis_tdata[35]", "axis_tdata[36]", "axis_tdata[37]",
+  "axis_tdata[38]", "axis_tdata[39]", "axis_tdata[40]", "axis_tdata[41]",
+  "axis_tdata[42]", "axis_tdata[43]", "axis_tdata[44]", "axis_tdata[45]",
+  "axis_tdata[46]", "axis_tdata[47]", "axis_tdata[48]", "axis_tdata[49]",
+  "axis_tdata[50]", "axis_tdata[51]", "axis_tdata[52]", "axis_tdata[53]",
+  "axis_tdata[54]", "axis_tdata[55]", "axis_tdata[56]", "axis_tdata[57]",
+  "axis_tdata[58]", "axis_tdata[59]", "axis_tdata[60]", "axis_tdata[61]",
+  "axis_tdata[62]", "axis_tdata[63]"
+]
+reason = "bits 63 to 30 of a beat are zero in the beat format of the specification"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -45,6 +45,10 @@ LAUNCHED = {
 }
 ASYNCHRONOUS = {"rst_src_n": "clk_src", "rst_core_n": "clk_core"}
 
+# insertion delay from the pin to the partition's flops at the slow corner, in ps,
+# from the partition's clock tree run: the top's tree builder balances against it
+CLOCK_TREE = {"clk_core": (116.0, 154.0), "clk_src": (190.0, 265.0)}
+
 # corner scale on the budgets: the slow view is the budget itself
 CORNERS = {"SS": 1.0, "TT": 0.75, "FF": 0.6}
 
@@ -187,6 +191,16 @@ def write_liberty(path, corner, scale, area):
                 f"        fall_transition (scalar) {{ {scalar(30.0)} }}",
                 "      }",
             ]
+        if name in CLOCK_TREE:
+            for kind, value in zip(("min_clock_tree_path", "max_clock_tree_path"), CLOCK_TREE[name]):
+                body += [
+                    "      timing () {",
+                    f"        timing_type : {kind} ;",
+                    "        timing_sense : positive_unate ;",
+                    f"        cell_rise (scalar) {{ {scalar(value * scale)} }}",
+                    f"        cell_fall (scalar) {{ {scalar(value * scale)} }}",
+                    "      }",
+                ]
         if name in BUSES:
             text += [f"    bus ({name}) {{", f"      bus_type : bus_{name} ;"] + body + ["    }"]
         else:
