@@ -18,3 +18,11 @@ top_place3,tce_top,7fdb60c,place,-1.3,-1.3,-10.9,0,,2906,17719,top_place.rst
 top_place4,tce_top,7fdb60c,place,-7.3,-13.9,-11.0,0,,2948,18173,top_place.rst
 top_place5,tce_top,7fdb60c,place,-2.1,-5.6,-11.0,0,,2989,18192,top_place.rst
 top_views1,tce_top,7fdb60c,place (real partition views),-98.6,-98.6,-10.9,,,2936,18044,top_place.rst
+top_cts1,tce_top,aaee432,cts (flow estimate),-0.4,-0.7,2.4,,,3436,,top_route.rst
+top_cts1_grt,tce_top,aaee432,global route (incremental),-37.1,-76.2,2.6,0,,,,top_route.rst
+top_cts2,tce_top,aaee432,cts (flow estimate),-0.1,-0.1,2.4,,,3289,,top_route.rst
+top_route1,tce_top,aaee432,global route (afresh),-80.6,-1356,2.6,0,,,,top_route.rst
+top_route2,tce_top,aaee432,routed (signoff without drc),-33.9,-240.7,2.2,0,0,3290,,top_route.rst
+top_route3,tce_top,aaee432,routed and whole signoff (placeholder views),-22.5,-45.9,0.0,0,73,3312,,top_route.rst
+top_route4,tce_top,aaee432,routed (SLVT open to repair; not kept),-52.3,-80.5,-1.6,0,0,3321,,top_route.rst
+source_route,tce_source,aaee432,routed and GDS (no scan chains),0.0,0,10.0,0,0,,,source_route.rst
