@@ -34,6 +34,7 @@ MAX_UTILIZATION ?= 80
 # Hold inside a block reads a few ps worse in flat timing than alone.
 HOLD_MARGIN_PS ?= 10
 FLOORPLAN_TCL ?= flow/source/floorplan.tcl
+FLOORPLAN_INPUTS ?=
 PDN_TCL ?= flow/source/pdn.tcl
 SDC ?= constraints/$(LEVEL).sdc
 MACRO_LEFS ?=
@@ -42,9 +43,19 @@ MACRO_LIBS_FF ?=
 
 -include flow/top.mk
 
+# The top's floorplan places the partition views and reads its constraints.
+ifeq ($(LEVEL),tce_top)
+FLOORPLAN_INPUTS := $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(SDC)
+endif
+
+# scan chains: clock root, scan input port, scan output port and chain count
+ifeq ($(LEVEL),tce_source)
+SCAN_CHAINS ?= source_clock:scan_in_src:scan_out_src:4 clk_core:scan_in_core:scan_out_core:1
+endif
+
 export LEVEL THREADS PLATFORM_DIR SIGNOFF_MODE BUILD LIB_DIR RTL_FILES SYNTH_VT \
   SYNTH_PERIOD_PS BLACKBOX_LIBS BLACKBOX_RTL FLOW_VT CORE_UTILIZATION PLACE_DENSITY_MARGIN \
-  MAX_UTILIZATION HOLD_MARGIN_PS SDC MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF
+  MAX_UTILIZATION HOLD_MARGIN_PS SDC MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SCAN_CHAINS
 export TOP = $(LEVEL)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -59,7 +70,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE libs synth floorplan pdn scan place check-placed report-placed picture \
+.PHONY: FORCE libs synth floorplan pdn scan place chains check-placed report-placed picture \
   check-floorplan early cts route finish gds flow ci clean
 
 libs: $(LIB_DIR)/unpacked
@@ -68,6 +79,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
+chains: $(BUILD)/chains.odb
 check-placed: $(BUILD)/check_placed.ok
 report-placed: $(BUILD)/place_timing.rpt
 picture: $(BUILD)/place.png
@@ -97,7 +109,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash | $(LIB_DIR)/unpacked
 
 # floorplan
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
-	$(call stamp,$(FLOW_VT) $(CORE_UTILIZATION),$< flow/setup.tcl $(FLOORPLAN_TCL))
+	$(call stamp,$(FLOW_VT) $(CORE_UTILIZATION),$< flow/setup.tcl $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 	rm -f $(BUILD)/floorplan.log
@@ -150,21 +162,42 @@ $(BUILD)/place_timing.rpt: $(BUILD)/report_placed.hash
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 	$(OPENROAD) -python flow/picture.py $< $@
 
+# The partition is checked with its chains, the top before its own are stitched.
+ifeq ($(LEVEL),tce_source)
+$(BUILD)/check_floorplan.ok: $(BUILD)/chains.odb flow/check_floorplan.py
+	rm -f $@
+	$(call timed,check_floorplan) $(OPENROAD) -python flow/check_floorplan.py $< --chains
+	touch $@
+else
 $(BUILD)/check_floorplan.ok: $(BUILD)/place.odb flow/check_floorplan.py
 	rm -f $@
-	$(call timed,check_floorplan) $(OPENROAD) -python flow/check_floorplan.py $(BUILD)/place.odb
+	$(call timed,check_floorplan) $(OPENROAD) -python flow/check_floorplan.py $<
 	touch $@
+endif
+
+# scan chains stitched by location, the top's in flow/top.mk
+ifeq ($(LEVEL),tce_source)
+$(BUILD)/chains.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$(FLOW_VT) $(SCAN_CHAINS),$< flow/setup.tcl flow/check_supply.tcl flow/scan_chains.tcl $(SDC))
+
+$(BUILD)/chains.odb: $(BUILD)/chains.hash
+	rm -f $(BUILD)/chains.log
+	$(call timed,chains) $(OPENROAD) flow/scan_chains.tcl > $(BUILD)/chains.log 2>&1 || { tail -20 $(BUILD)/chains.log; exit 1; }
+	grep -E '^scan:' $(BUILD)/chains.log
+endif
 
 # clock tree
-$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS) $(SIGNOFF_MODE),$< flow/setup.tcl flow/cts.tcl flow/cts_capture_hold.tcl $(SDC))
+$(BUILD)/cts.hash: $(BUILD)/chains.odb FORCE
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS) $(SIGNOFF_MODE),$< flow/setup.tcl flow/cts.tcl flow/cts_scan_hold.tcl $(SDC))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
-	rm -f $(BUILD)/cts.log $(BUILD)/cts_capture_hold.log
+	rm -f $(BUILD)/cts.log $(BUILD)/cts_scan_capture.log $(BUILD)/cts_scan_shift.log
 	$(call timed,cts) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	grep -E '^(worst slack|tns)' $(BUILD)/cts.log
-	SIGNOFF_MODE=scan_capture $(call timed,cts_capture_hold) $(OPENROAD) flow/cts_capture_hold.tcl > $(BUILD)/cts_capture_hold.log 2>&1 || { tail -20 $(BUILD)/cts_capture_hold.log; exit 1; }
-	grep -E '^worst slack' $(BUILD)/cts_capture_hold.log
+	for mode in scan_capture scan_shift; do \
+	  SIGNOFF_MODE=$$mode $(call timed,cts_$$mode) $(OPENROAD) flow/cts_scan_hold.tcl > $(BUILD)/cts_$$mode.log 2>&1 || { tail -20 $(BUILD)/cts_$$mode.log; exit 1; }; \
+	  grep -E '^worst slack' $(BUILD)/cts_$$mode.log; \
+	done
 
 # global and detailed route
 $(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
@@ -197,6 +230,48 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# own sign-off scripts
+# The flat checks read the layout/final.v and parasitics/CORNER.spef of a whole
+# signoff run of each level.
+SIGNOFF_OUT_SOURCE ?= build/signoff/tce_source
+SIGNOFF_OUT_TOP ?= build/signoff/tce_top
+CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/final.odb
+PARTITION_DATABASE ?= build/tce_source/final.odb
+CHECK_PYTHON = timeout 600 openroad -python -no_splash -exit
+FLAT_STA = env CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OUT_SOURCE) \
+  CHECK_REPORTS=build/checks timeout 3600 sta -no_init -no_splash -exit
+
+.PHONY: signoff-scripts check-hold-share check-slvt-share check-utilization \
+  check-gray-pointers check-clock-tree check-flat-timing
+
+signoff-scripts: check-hold-share check-slvt-share check-utilization \
+  check-gray-pointers check-clock-tree check-flat-timing
+
+check-hold-share:
+	$(CHECK_PYTHON) checks/hold_share.py $(CHECK_DATABASES)
+
+check-slvt-share:
+	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_DATABASES)
+
+check-utilization:
+	$(CHECK_PYTHON) checks/utilization.py $(PARTITION_DATABASE)
+
+check-gray-pointers: $(LIB_DIR)/unpacked
+	env BUILD=build/tce_source FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc SIGNOFF_MODE=func \
+	  MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= CHECK_DB=$(PARTITION_DATABASE) \
+	  CHECK_SPEF=$(wildcard $(SIGNOFF_OUT_SOURCE)/parasitics/slow.spef) \
+	  timeout 1800 $(OPENROAD) checks/gray_pointers.tcl
+
+check-clock-tree: $(LIB_DIR)/unpacked
+	SIGNOFF_MODE=func $(FLAT_STA) checks/clock_tree.tcl
+
+check-flat-timing: $(LIB_DIR)/unpacked
+	status=0; \
+	for mode in func scan_shift scan_capture; do \
+	  SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
 
 # four-state simulation
 XCHECK_FILES ?=

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/place.odb
+read_db $build/chains.odb
 read_constraints
 set_dont_use $dont_use
 

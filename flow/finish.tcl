@@ -19,3 +19,8 @@ check_supply
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells [list DECAP* FILLER* TAPCELL*] $build/final.v
+
+# parasitics for the views and the hand-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef

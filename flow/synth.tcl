@@ -41,7 +41,7 @@ synth -top $top -noabc
 
 # flop names survive for equivalence
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
-splitnets -ports
+splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
 # flops

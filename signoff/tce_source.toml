@@ -17,20 +17,24 @@ sdc = ["constraints/tce_source.sdc"]
 name = "scan_capture"
 sdc = ["constraints/tce_source.sdc"]
 
+# a run can be pointed at a copy of the build folder with -D build=...
+[vars]
+build = "build/tce_source"
+
 [files]
-synth = "build/tce_source/synth.v"
-odb = "build/tce_source/final.odb"
-gds = "build/tce_source/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # pointers and reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_async_fifo.write_code", "u_async_fifo.read_code"]
+from = ["u_async_fifo.write_code[*]_reg", "u_async_fifo.read_code[*]_reg"]
 reason = "Gray-coded FIFO pointers, one bit changes per update"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_async_fifo.write_request", "u_async_fifo.write_ack", "u_async_fifo.read_request", "u_async_fifo.read_ack"]
+from = ["u_async_fifo.write_request_reg", "u_async_fifo.write_ack_reg", "u_async_fifo.read_request_reg", "u_async_fifo.read_ack_reg"]
 reason = "reset handshake levels, each held until the other side answers"
 
 # FIFO words
@@ -57,7 +61,12 @@ reason = "in test mode the reset synchronizers pass the port, which the tester d
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their muxes and the chains are added after synthesis"
+reason = "scan flops and their muxes are added after synthesis, the chains and their lockup latches after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes from one clock branch to another; each is open while the launching clock is low and feeds only the next scan input"
 
 # ports
 [[timing.port]]

@@ -20,15 +20,48 @@ def run(name, command):
 for level in ("tce_source", "tce_top"):
     run(f"limits {level}", ["signoff", "validate", f"signoff/{level}.limits.toml"])
 
-# signoff configurations that exist
+# The function checks of both levels and the flow run side by side, each with
+# four threads, to keep CI near 20 minutes.
+def start(name, commands):
+    script = " && ".join(" ".join(part for part in command) for command in commands)
+    log = open(root / "build" / "ci" / f"{name.replace(' ', '_')}.log", "w")
+    return name, log, subprocess.Popen(["bash", "-c", script], cwd=root, stdout=log, stderr=subprocess.STDOUT)
+
+
+(root / "build" / "ci").mkdir(parents=True, exist_ok=True)
+jobs = []
 for config in sorted((root / "signoff").glob("tce_*.toml")):
     if config.name.endswith(".limits.toml"):
         continue
-    out = f"build/ci/{config.stem}"
-    run(f"signoff lock,design,bench {config.stem}",
-        ["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench", "--out", out])
+    jobs.append(start(f"signoff lock,design,bench,mutants {config.stem}",
+                      [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants",
+                        "-j", "4", "--out", f"build/ci/{config.stem}"]]))
 
-# reference model
+# flow through placement of the partition, with its placed and floorplan
+# checks and the early sign-off of its placed database; the top is held early
+# on its netlist
+jobs.append(start("flow tce_source through placement and early sign-off", [
+    ["make", "LEVEL=tce_source", "THREADS=4", "check-placed", "check-floorplan"],
+    ["signoff", "run", "signoff/tce_source.toml", "--early", "build/tce_source/place.odb",
+     "--out", "build/ci/early_tce_source"],
+]))
+jobs.append(start("synthesis and early sign-off tce_top", [
+    ["make", "LEVEL=tce_top", "THREADS=4", "synth"],
+    ["signoff", "run", "signoff/tce_top.toml", "--early", "build/tce_top/synth.v",
+     "--out", "build/ci/early_tce_top"],
+]))
+
+for name, log, process in jobs:
+    process.wait()
+    log.close()
+    passed = process.returncode == 0
+    results.append((name, passed))
+    text = (root / "build" / "ci" / f"{name.replace(' ', '_')}.log").read_text(errors="replace")
+    verdicts = [line for line in text.splitlines() if line.startswith("SIGNOFF ")]
+    print(f"{'PASS' if passed else 'FAIL'} {name}" + (f" ({verdicts[-1]})" if verdicts else ""))
+    if not passed:
+        print(text[-4000:])
+
 # reference model; a listed miss still runs and is printed, and a listed
 # test that passes fails the check, so the list cannot go stale
 if list((root / "model" / "tests").glob("test_*.py")):
