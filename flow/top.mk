@@ -29,7 +29,7 @@ MACRO_LIBS_SS := $(TOP_RAM_LIBS) $(TOP_VIEWS)/tce_source_SS.lib
 MACRO_LIBS_FF := $(TOP_RAM_LIBS) $(TOP_VIEWS)/tce_source_FF.lib
 endif
 
-.PHONY: top-placeholder top-views top-picture top-congestion
+.PHONY: top-placeholder top-views top-picture top-picture-routed top-congestion
 
 top-placeholder: $(PLACEHOLDER_VIEWS)/tce_source.lef
 
@@ -58,6 +58,13 @@ top-picture: $(TOP_BUILD)/layout.png
 $(TOP_BUILD)/layout.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
 	env TOP_ODB_IN=$< TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 TOP_PICTURE_POWER=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# the routed top for the documents, with its signal and clock wires
+top-picture-routed: doc/images/tce_top_routed.png
+
+doc/images/tce_top_routed.png: $(TOP_BUILD)/filled.odb flow/top/picture.tcl
+	env TOP_ODB_IN=$< TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 TOP_PICTURE_POWER=0 TOP_PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 
 # global route of the placed top for its congestion map
 # The router writes place_congestion.rpt only where it finds overflow, so the log is the target.

@@ -26,3 +26,7 @@ top_route2,tce_top,aaee432,routed (signoff without drc),-33.9,-240.7,2.2,0,0,329
 top_route3,tce_top,aaee432,routed and whole signoff (placeholder views),-22.5,-45.9,0.0,0,73,3312,,top_route.rst
 top_route4,tce_top,aaee432,routed (SLVT open to repair; not kept),-52.3,-80.5,-1.6,0,0,3321,,top_route.rst
 source_route,tce_source,aaee432,routed and GDS (no scan chains),0.0,0,10.0,0,0,,,source_route.rst
+source_route_gds,tce_source,aaee432,routed GDS and whole signoff (no scan chains),7.7,0,7.2,0,0,3254,18767,source_route_signoff.rst
+source_rebuild_cts,tce_source,a109fb2,cts (scan chains),19.4,0,10.0,,,,17335,source_scan_chains.rst
+top_views2,tce_top,a109fb2,cts (stopped: RSZ-0060 hold repair at trace inputs),-4.0,-4.0,-18.8,,,,,top_views.rst
+top_views3,tce_top,a109fb2,routed and whole signoff (partition views),11.6,0,3.9,0,0,3276,20487,top_views.rst

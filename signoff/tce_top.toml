@@ -3,6 +3,7 @@ design = "designs/tce_top.json"
 
 [vars]
 partition_views = "build/tce_source/views"
+partition_gds = "build/tce_source/final.gds"
 
 [files]
 synth = "build/tce_top/synth.v"
@@ -55,7 +56,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "tce_source"
 lef = "$partition_views/tce_source.lef"
-gds = "build/tce_source/final.gds"
+gds = "$partition_gds"
 lib = { slow = "$partition_views/tce_source_SS.lib", typical = "$partition_views/tce_source_TT.lib", fast = "$partition_views/tce_source_FF.lib" }
 
 [[crossing]]

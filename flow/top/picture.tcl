@@ -3,12 +3,13 @@ read_db $::env(TOP_ODB_IN)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+set routes [expr {[info exists ::env(TOP_PICTURE_ROUTES)] && $::env(TOP_PICTURE_ROUTES) ? "true" : "false"}]
+gui::set_display_controls "Nets/Signal" visible $routes
+gui::set_display_controls "Nets/Clock" visible $routes
 gui::set_display_controls "Nets/Power" visible [expr {$::env(TOP_PICTURE_POWER) ? "true" : "false"}]
 gui::set_display_controls "Nets/Ground" visible [expr {$::env(TOP_PICTURE_POWER) ? "true" : "false"}]
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible [expr {$::env(TOP_PICTURE_POWER) ? "true" : "false"}]
+gui::set_display_controls "Shape Types/Routing/*" visible [expr {$::env(TOP_PICTURE_POWER) || $routes ? "true" : "false"}]
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
