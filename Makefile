@@ -236,7 +236,7 @@ clean:
 # signoff run of each level.
 SIGNOFF_OUT_SOURCE ?= build/signoff/tce_source
 SIGNOFF_OUT_TOP ?= build/signoff/tce_top
-CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/final.odb
+CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/filled.odb
 PARTITION_DATABASE ?= build/tce_source/final.odb
 CHECK_PYTHON = timeout 600 openroad -python -no_splash -exit
 FLAT_STA = env CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OUT_SOURCE) \

@@ -46,7 +46,7 @@ jobs.append(start("flow tce_source through placement and early sign-off", [
      "--out", "build/ci/early_tce_source"],
 ]))
 jobs.append(start("synthesis and early sign-off tce_top", [
-    ["make", "LEVEL=tce_top", "THREADS=4", "synth"],
+    ["make", "LEVEL=tce_top", "THREADS=4", "top-placeholder", "synth"],
     ["signoff", "run", "signoff/tce_top.toml", "--early", "build/tce_top/synth.v",
      "--out", "build/ci/early_tce_top"],
 ]))
