@@ -8,8 +8,9 @@ failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
 listed as C1 to C4. The last column names the testbench test (``+test=``) or
 sign-off check that covers each row, and its result where it has been run.
-The testbench results are from the run of commit 7fdb60c, whose record is in
-the runs folder.
+The testbench results are from the run of commit 7fdb60c, and the layout and
+sign-off results from runs source_rebuild (partition) and top_views3 (top),
+whose records are in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,8 @@ the runs folder.
        handshake (C2).
      - ``core_reset`` (a source clock stopped across the core reset, and a
        source clock that starts after its reset): pass; gate-level simulation
-       from random starts: not run yet
+       of every run from random starts and from all ones on the partition's
+       netlists (source_rebuild) and the top's (top_views3): pass
    * - R8
      - medium
      - State behind a clock gate (the atom count, the queue valid bits) never
@@ -126,9 +128,9 @@ the runs folder.
        reset. Gate-level simulation from random flop values could start with
        five phantom atoms.
      - Every clock gate's enable includes its domain's synchronized reset.
-     - four-state simulation in Icarus, with no control output unknown after
-       reset; gate-level simulation from random starts and from all ones: not
-       run yet
+     - four-state simulation in Icarus (``make xcheck``): pass, no control
+       output unknown in 3,000 core cycles after reset; gate-level simulation
+       from random starts and from all ones: pass on both levels
    * - R9
      - medium
      - ``fakeregfile_128x64`` has two clock pins at 1.345 pJ an edge, so a
@@ -138,8 +140,9 @@ the runs folder.
      - The grid over the RAMs is sized for the Liberty power plus the
        assumed power, a RAM's clock is gated in every cycle in which it is
        not accessed, and power and IR figures are marked as estimates.
-     - sign-off IR check at the top with the locked macro powers, with the
-       IR map around the RAMs in its record: not run yet
+     - sign-off IR check at the top with the locked macro powers: run in
+       top_views3, 4.20% on VDD and 9.49% on VSS against 2.25%, open; the
+       grid at the top is to be reworked
    * - N1
      - none
      - The AXI output budget (938 - 470 - 28 = 440 ps) leaves only about
@@ -149,8 +152,9 @@ the runs folder.
        port registers, as inside a SoC whose tree is balanced across blocks,
        so insertion is not charged against them. The integration notes give
        that arrival, so that the SoC balances the trace sink's clock to it.
-     - sign-off timing of the ports against the mean arrival; the arrival
-       stated in the integration notes: not run yet
+     - sign-off timing of the ports against the mean arrival: the AXI
+       ports pass in top_views3; the arrival is not yet stated in
+       integration notes
    * - C1
      - high
      - Admission credit did not count the byte queue. A burst of records of
@@ -177,7 +181,7 @@ the runs folder.
      - ``source_reset``, ``core_reset``: pass, with each source reset
        asserted 30 ps before a ``clk_core`` edge while the top pops that
        source, and a core reset while all four sources write; the clock-domain
-       crossing check: not run yet
+       crossing check of the partition: pass (source_rebuild)
    * - C3
      - high
      - A context packet lost in a core reset was never sent again, so the
