@@ -280,3 +280,21 @@ XCHECK_OUT ?= build/xcheck
 .PHONY: xcheck
 xcheck:
 	$(PYTHON) tests/xcheck/xcheck.py --out $(XCHECK_OUT) $(if $(XCHECK_FILES),--netlist --files $(XCHECK_FILES))
+
+# whole sign-off from a clean checkout
+# The partition's views are written again from its final database before the
+# top is built, since their rule only follows the placed database.
+.PHONY: signoff signoff-source signoff-top
+
+signoff:
+	$(MAKE) LEVEL=tce_source THREADS=$(THREADS) gds
+	rm -f build/tce_source/views/tce_source.lef
+	$(MAKE) THREADS=$(THREADS) top-views
+	$(MAKE) LEVEL=tce_top THREADS=$(THREADS) top-gds
+	$(MAKE) -k signoff-source signoff-top signoff-scripts xcheck
+
+signoff-source:
+	signoff run signoff/tce_source.toml -j $(THREADS) --out build/signoff/tce_source
+
+signoff-top:
+	signoff run signoff/tce_top.toml -j $(THREADS) --out build/signoff/tce_top
