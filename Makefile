@@ -260,7 +260,7 @@ check-utilization:
 check-gray-pointers: $(LIB_DIR)/unpacked
 	env BUILD=build/tce_source FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc SIGNOFF_MODE=func \
 	  MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= CHECK_DB=$(PARTITION_DATABASE) \
-	  CHECK_SPEF=$(wildcard $(SIGNOFF_OUT_SOURCE)/parasitics/slow.spef) \
+	  CHECK_SPEF=$(wildcard $(SIGNOFF_OUT_SOURCE)/parasitics/SS.spef) \
 	  timeout 1800 $(OPENROAD) checks/gray_pointers.tcl
 
 check-clock-tree: $(LIB_DIR)/unpacked

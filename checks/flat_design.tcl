@@ -5,11 +5,13 @@ set ::env(SIGNOFF_MODE) $mode
 set top_out [expr {[info exists ::env(CHECK_TOP_OUT)] ? $::env(CHECK_TOP_OUT) : "build/signoff/tce_top"}]
 set partition_out [expr {[info exists ::env(CHECK_PARTITION_OUT)] ? $::env(CHECK_PARTITION_OUT) : "build/signoff/tce_source"}]
 set corners {slow fast}
+# sign-off names its parasitics after the kit's corners
+set spef_names {slow SS fast FF}
 set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "build/checks"}]
 file mkdir $reports
 foreach file [list $top_out/layout/final.v $partition_out/layout/final.v \
-                $top_out/parasitics/slow.spef $top_out/parasitics/fast.spef \
-                $partition_out/parasitics/slow.spef $partition_out/parasitics/fast.spef] {
+                $top_out/parasitics/SS.spef $top_out/parasitics/FF.spef \
+                $partition_out/parasitics/SS.spef $partition_out/parasitics/FF.spef] {
   if {![file exists $file]} {
     puts "ERROR $file not found"
     exit 2
@@ -108,7 +110,7 @@ if {[llength $partitions] != 4} {
 # The partition's SPEF names its port nets as the netlist did (fifo_data\[0\]),
 # so they are renamed to the bus bits as well.
 foreach corner $corners {
-  set file [open $partition_out/parasitics/$corner.spef]
+  set file [open $partition_out/parasitics/[dict get $spef_names $corner].spef]
   set text [read $file]
   close $file
   if {[dict size $widths]} {
@@ -121,7 +123,7 @@ foreach corner $corners {
 
   # a net or pin that the SPEF names and the netlist lacks is only a warning
   sta::redirect_string_begin
-  read_spef -corner $corner $top_out/parasitics/$corner.spef
+  read_spef -corner $corner $top_out/parasitics/[dict get $spef_names $corner].spef
   foreach partition $partitions {
     read_spef -corner $corner -path [get_full_name $partition] $partition_spef
   }
