@@ -31,3 +31,4 @@ source_rebuild_cts,tce_source,a109fb2,cts (scan chains),19.4,0,10.0,,,,17335,sou
 top_views2,tce_top,a109fb2,cts (stopped: RSZ-0060 hold repair at trace inputs),-4.0,-4.0,-18.8,,,,,top_views.rst
 top_views3,tce_top,a109fb2,routed and whole signoff (partition views),11.6,0,3.9,0,0,3276,20487,top_views.rst
 source_rebuild,tce_source,a109fb2,routed GDS and whole signoff (scan chains),14.9,0,6.8,0,0,3302,17335,source_rebuild.rst
+flat_func,tce_top+tce_source,a109fb2,flat timing func mode (top_views3 with source_rebuild; scan modes not completed),-112.4,-28237,-38.8,,,,,README.rst
