@@ -71,7 +71,7 @@ define stamp
 endef
 
 .PHONY: FORCE libs synth floorplan pdn scan place chains check-placed report-placed picture \
-  check-floorplan early cts route finish gds flow ci clean
+  check-floorplan early cts route eco finish gds flow ci clean
 
 libs: $(LIB_DIR)/unpacked
 synth: $(BUILD)/synth.v
@@ -86,6 +86,7 @@ picture: $(BUILD)/place.png
 check-floorplan: $(BUILD)/check_floorplan.ok
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 flow: check-placed report-placed check-floorplan
@@ -208,8 +209,21 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call timed,route) $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	grep -E '^(worst slack|tns)|DRT-0199|GRT-0096' $(BUILD)/route.log
 
+# electrical eco on the routed database
+# Drivers of nets over a slew or capacitance limit in extracted parasitics are
+# resized, and their nets are routed again.
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl $(SDC))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	rm -f $(BUILD)/eco_find.log $(BUILD)/eco.log
+	$(call timed,eco_find) $(OPENROAD) flow/eco_find.tcl > $(BUILD)/eco_find.log 2>&1 || { tail -20 $(BUILD)/eco_find.log; exit 1; }
+	grep -E '^eco:' $(BUILD)/eco_find.log
+	$(call timed,eco) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep -E '^eco:|DRT-0199' $(BUILD)/eco.log
+
 # fill and final views
-$(BUILD)/finish.hash: $(BUILD)/route.odb FORCE
+$(BUILD)/finish.hash: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/finish.tcl flow/check_supply.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/finish.hash
@@ -238,15 +252,21 @@ SIGNOFF_OUT_SOURCE ?= build/signoff/tce_source
 SIGNOFF_OUT_TOP ?= build/signoff/tce_top
 CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/filled.odb
 PARTITION_DATABASE ?= build/tce_source/final.odb
+PLACED_PARTITION_DATABASE ?= build/tce_source/chains.odb
 CHECK_PYTHON = timeout 600 openroad -python -no_splash -exit
 FLAT_STA = env CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OUT_SOURCE) \
   CHECK_REPORTS=build/checks timeout 3600 sta -no_init -no_splash -exit
 
+SCAN_PARTITION_NETLIST ?= build/tce_source/final.v
+SCAN_TOP_NETLIST ?= build/tce_top/filled.v
+SCAN_RAM_MODELS ?= $(wildcard rtl/macros/*.sv)
+SCAN_OUT ?= build/checks/scan_shift
+
 .PHONY: signoff-scripts check-hold-share check-slvt-share check-utilization \
-  check-gray-pointers check-clock-tree check-flat-timing
+  check-gray-pointers check-clock-tree check-flat-timing check-scan-shift
 
 signoff-scripts: check-hold-share check-slvt-share check-utilization \
-  check-gray-pointers check-clock-tree check-flat-timing
+  check-gray-pointers check-clock-tree check-flat-timing check-scan-shift
 
 check-hold-share:
 	$(CHECK_PYTHON) checks/hold_share.py $(CHECK_DATABASES)
@@ -255,7 +275,7 @@ check-slvt-share:
 	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_DATABASES)
 
 check-utilization:
-	$(CHECK_PYTHON) checks/utilization.py $(PARTITION_DATABASE)
+	$(CHECK_PYTHON) checks/utilization.py $(PLACED_PARTITION_DATABASE)
 
 check-gray-pointers: $(LIB_DIR)/unpacked
 	env BUILD=build/tce_source FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc SIGNOFF_MODE=func \
@@ -271,6 +291,16 @@ check-flat-timing: $(LIB_DIR)/unpacked
 	for mode in func scan_shift scan_capture; do \
 	  SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl || status=1; \
 	done; \
+	exit $$status
+
+# The top is simulated with the partition's netlist and the RAM models.
+check-scan-shift: $(LIB_DIR)/unpacked
+	status=0; \
+	timeout 900 $(PYTHON) checks/scan_shift.py --top tce_source --netlist $(SCAN_PARTITION_NETLIST) \
+	  --lib-dir $(LIB_DIR) --out $(SCAN_OUT)/tce_source || status=1; \
+	timeout 1800 $(PYTHON) checks/scan_shift.py --top tce_top --netlist $(SCAN_TOP_NETLIST) \
+	  --netlist $(SCAN_PARTITION_NETLIST) $(addprefix --model ,$(SCAN_RAM_MODELS)) \
+	  --lib-dir $(LIB_DIR) --out $(SCAN_OUT)/tce_top || status=1; \
 	exit $$status
 
 # four-state simulation

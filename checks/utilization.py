@@ -19,7 +19,7 @@ def check(block, path):
     if core_area <= 0:
         cells.error(f"{block.getName()} has no core area")
 
-    # The outline holds the synthesized logic at the target, and taps, the
+    # The outline holds the scan-inserted logic at the target, and taps, the
     # clock tree and repair buffers are placed in it on top, so only the
     # design's own cells count, at the size they are placed.
     standard = cells.standard_cells(block)

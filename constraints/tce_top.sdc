@@ -84,26 +84,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # clk_src<i>: trace inputs over partition i
-# No register of the top is on a source clock, so the mean arrival falls back to
-# the clock port, while the partition's registers sit behind its own source tree
-# and its view folds that tree into the hold and setup arcs of each input. The
-# input budgets are therefore moved by the tree's insertion delay, as the partition's
-# own constraints measure them from its registers. The view gives 107 to 157 ps at
-# the fast corner and 181 to 251 ps at the slow one, so hold takes the earliest
-# figure and setup the latest.
-if {$mode eq "func"} {
-  set source_tree_early 100
-  set source_tree_late 255
-} else {
-  set source_tree_early 0
-  set source_tree_late 0
-}
-
+# No register of the top is on a source clock, so the budget counts from the
+# clock port. Each partition takes the earliest arrival from its own clock pin
+# and carries the hold delay that its source tree needs.
 if {$mode eq "func"} {
   foreach source $sources {
     set trace_inputs [get_ports [list trace${source}_valid trace${source}_data*]]
-    set_input_delay {*}[at_mean_arrival clk_src$source] -max [expr {375 + $source_tree_late}] $trace_inputs
-    set_input_delay {*}[at_mean_arrival clk_src$source] -min $source_tree_early $trace_inputs
+    set_input_delay {*}[at_mean_arrival clk_src$source] -max 375 $trace_inputs
+    set_input_delay {*}[at_mean_arrival clk_src$source] -min 0 $trace_inputs
   }
 }
 
@@ -133,8 +121,8 @@ if {$mode ne "func"} {
 set scan_budget [expr {$mode eq "func" ? 400 : 1000}]
 foreach source $sources {
   set clock [expr {$mode eq "func" ? "clk_src$source" : "clk_scan"}]
-  set_input_delay {*}[at_mean_arrival $clock] -max [expr {$scan_budget + $source_tree_late}] [get_ports scan_in_src$source*]
-  set_input_delay {*}[at_mean_arrival $clock] -min $source_tree_early [get_ports scan_in_src$source*]
+  set_input_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports scan_in_src$source*]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in_src$source*]
   set_output_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports scan_out_src$source*]
   set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out_src$source*]
 }

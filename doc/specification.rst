@@ -848,18 +848,19 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a square whose core area holds its synthesized cell area at
-62% utilization, so its side is the square root of the synthesized cell area
-divided by 0.62, rounded up to whole sites (0.054 um) in width and whole rows
-(0.27 um) in height. The outline is set from the first synthesis at the chosen
-FIFO_DEPTH and locked at RTL freeze. Taps, the clock tree and repair buffers
+The partition is a square whose core area holds its scan-inserted cell area
+at 62% utilization. The scan-inserted area is the synthesized cell area with
+every flop counted at the size of its scan flop and every flop with a clear
+counted with its scan mux. The side is the square root of that area divided
+by 0.62, rounded up to whole sites (0.054 um) in width and whole rows
+(0.27 um) in height. Taps, the clock tree, lockup latches and repair buffers
 are placed inside the same outline.
 
 The project's utilization check counts the design's own cells at the size at
-which they are placed, over the core area. The scan flops are larger than the
-flops that synthesis maps, and repair sizes cells up, so this figure rises
-above 62% after placement although the outline holds 62% of the synthesized
-area.
+which they are placed, over the core area, on the placed database with its
+scan chains stitched and before the clock tree. Repair after the tree sizes
+cells up and adds hold buffers, so the share of the core in all cells rises
+further by the end of routing.
 
 Data flows north to south. The input register lies along the north edge under
 the trace pins, the encoders and the byte packer fill the middle, the FIFO
@@ -965,26 +966,88 @@ Power
 The supply is one rail pair (``VDD``, ``VSS``). The static IR-drop limit of 3%
 per rail is shared between the levels because their drops add: 2.25% at the
 top and 0.75% in each partition. At the typical corner's 0.7 V that is
-15.75 mV at the top and 5.25 mV inside a partition, for each rail.
+15.75 mV at the top and 5.25 mV inside a partition, for each rail. The top's
+share is measured from the bumps down to every cell and RAM pin of the top,
+and the partition's share from its M6 pins down.
 
 The partition's grid is the kit's usual one: M1 and M2 rails along the rows,
 M5 straps of 0.12 um and M6 straps of 0.288 um, both at a pitch of 5.4 um. The
 M6 straps are the partition's supply pins, so the top feeds every strap along
 its length.
 
-The top's grid uses the same rails and M5 and M6 straps in its own logic
-area. M7 straps of 0.544 um at a pitch of 10.8 um join the partitions' M6
-pins and the lower straps to an M8 mesh of 1.0 um straps at 10.8 um and an
-M9 mesh of 2.0 um straps at 21.6 um. Over every RAM an extra macro grid of M5
-straps of 0.12 um at 1.08 um crosses the RAM's M4 supply pins, and M6 straps
-join it to M7. The grid is fed at points on the M9 straps, one VDD and one
-VSS point every 43.2 um in each direction, staggered by half a pitch, which
-stand in for the SoC's bumps. The grid is aligned so that a feed point of
-each rail falls over the bucket RAMs.
+The top's grid is listed below. The pitch is that of each rail, and the VDD
+and VSS straps of a layer alternate at half of it. M8 and M9 carry no signals.
+Over every RAM a macro grid replaces the core's M5 to M7, crosses the RAM's
+M4 supply pins and joins the core grid's M8.
 
-The RAMs are the densest load. Their sign-off power is the locked assumed
-power plus what their Liberty states, both taken at 1,066 MHz with the RAM
-clocked every cycle, which is the worst case for the grid.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - logic area
+   * - M6
+     - 0.288
+     - 5.4
+     - logic area
+   * - M7
+     - 0.544
+     - 10.8
+     - whole die, onto the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 5.4
+     - whole die
+   * - M9
+     - 2.0
+     - 14.4
+     - whole die, under the bumps
+   * - M5 over a RAM
+     - 0.12
+     - 1.08
+     - across the RAM's M4 pins
+   * - M6 over a RAM
+     - 0.288
+     - 2.7 (bucket RAM), 5.4 (history bank)
+     - over the RAM
+   * - M7 over a RAM
+     - 0.544
+     - 5.4
+     - over the RAM
+
+The rows stop 2 um from a RAM. Below and above a RAM the core straps reach
+to within 1 um of it, so that the last row keeps its via stacks. Beside a RAM
+they stay 2 um away, which leaves the channels to the RAM pins free.
+
+The grid is fed at the SoC's bumps. Each rail has one bump every 43.2 um in
+each direction, and the VSS bumps stand half a pitch from the VDD bumps in
+both directions. The bump array is centred on the bucket RAMs, which are the
+densest load: a VDD bump stands 10.8 um south-west of the centre of the bucket
+row and a VSS bump 10.8 um north-east of it. The M9 pitch is a third of the
+bump pitch, so that both rails' bumps fall on straps of their own rail. A
+bump is a square pad of 10.8 um, a quarter of the bump pitch and smaller than
+a micro-bump pad at this spacing usually is, and it feeds the M9 strap under
+it. Sign-off holds that strap at the supply at one point every 2 um along the
+pad. Only bumps whose whole pad lies over the core are used, which gives 28
+VDD and 21 VSS bumps on the present outline.
+
+The grid step computes the bump sites from the core area, the bucket RAMs and
+the M9 straps, and writes the sign-off table of feed points. The table is
+generated again whenever the outline or the RAM placement changes, and the
+step stops if a bump finds no strap of its rail under it.
+
+The RAMs' sign-off power is the locked assumed power plus what their Liberty
+states. The table gives the worst case, taken at 1,066 MHz with every RAM
+clocked every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1005,12 +1068,21 @@ clocked every cycle, which is the worst case for the grid.
      - 5.74 for two clock pins, about 0.2 for data pins
      - 35.7
 
-The Liberty figure of a clock pin is 1.345 pJ for each edge. The four bucket
-RAMs draw about 51 mA from each rail in 1,124 um2, so the resistance from the
-nearest feed points to their pins must stay below about 0.3 ohm for each rail
-if they alone used the top's 15.75 mV. The drop is measured by the sign-off
-IR run at the top with the locked macro powers. The RAM models are typical
-only and abstract, so every power and IR figure that includes the RAMs is an
+The Liberty figure of a clock pin is 1.345 pJ for each edge. At that worst
+case the four bucket RAMs draw about 51 mA from each rail in 1,124 um2, or
+45 uA per um2 against about 0.6 uA per um2 in the logic. One bump of each
+rail stands between two of the bucket RAMs, so most of that current spreads
+sideways through M8 and through the M6 over the bucket RAMs, which sets their
+pitch of 5.4 um and 2.7 um. With M8 straps of 2.0 um at 10.8 um, or with M6 at 5.4 um over
+the bucket RAMs, the drop there was 1.8% to 1.9% of the 2.25%. The history
+banks draw about a third of that density and keep M6 at 5.4 um.
+
+On the placement of the first routed top, with this grid and these bumps,
+the sign-off IR run reads 1.36% (9.5 mV) on ``VDD`` and 1.18% (8.3 mV) on
+``VSS``, both at the bucket RAMs. The first grid read 4.20% and 9.49% in the
+same check while it was fed along every M9 strap, and 4.80% and 10.21% at
+bumps of the same pitch and pad. The RAM models are typical only and
+abstract, so every power and IR figure that includes the RAMs is an
 estimate.
 
 Port budgets
@@ -1071,6 +1143,16 @@ Charged with the insertion, the 440 ps of the AXI outputs would leave about
 300 ps for the core tree once the register and the output wire are taken off,
 against an insertion of up to 595 ps. The budget counts from the registers'
 mean clock arrival, so this is not a fault.
+
+The trace inputs and the source scan ports have their registers inside the
+partitions, where the top cannot see them, so the top's constraints count
+their budgets from the clock port. The partition's timing views are written
+with the source clock ideal and ``clk_core`` propagated, so their trace arcs
+count from the source registers' clock as the partition's own budget does.
+The two levels then agree, and flat timing across both netlists, which
+counts from the mean arrival at the partition's registers, checks the
+agreement. ``clk_core`` stays propagated in the views because the top's core
+tree is balanced against the partition's core latency.
 
 Sizes
 -----

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # fill
 # Each Vt has its own implant, so every flavor in use needs its own fillers.

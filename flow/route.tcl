@@ -18,7 +18,9 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Extracted slews came out up to 1% above the global-route estimate, so the
+# last repair keeps a margin below the limits.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement

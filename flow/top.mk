@@ -41,7 +41,7 @@ $(PLACEHOLDER_VIEWS)/tce_source.lef: flow/top/placeholder_views.py
 PARTITION_VT := LVT RVT SLVT
 top-views: $(PARTITION_VIEWS)/tce_source.lef
 
-$(PARTITION_VIEWS)/tce_source.lef: $(PARTITION_BUILD)/place.odb flow/top/partition_ports.tcl \
+$(PARTITION_VIEWS)/tce_source.lef: $(PARTITION_BUILD)/final.odb flow/top/partition_ports.tcl \
   flow/top/partition_views.tcl constraints/tce_source.sdc
 	mkdir -p $(@D)
 	env BUILD=$(PARTITION_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
@@ -76,7 +76,7 @@ $(TOP_BUILD)/congestion.log: $(TOP_BUILD)/place.odb flow/top/congestion.tcl
 
 # top stages after placement, each from the last one's database
 ifeq ($(LEVEL),tce_top)
-.PHONY: top-chains top-cts top-global-route top-detail-route top-finish top-gds
+.PHONY: top-chains top-cts top-global-route top-detail-route top-finish top-gds top-feed-points
 
 TOP_HOLD_MARGIN_PS := 10
 
@@ -131,11 +131,17 @@ $(TOP_BUILD)/filled.odb: $(TOP_BUILD)/filled.hash
 	rm -f $(TOP_BUILD)/filled.log
 	$(call timed,filled) $(OPENROAD) flow/top/finish.tcl > $(TOP_BUILD)/filled.log 2>&1 || { tail -20 $(TOP_BUILD)/filled.log; exit 1; }
 
+# sign-off's feed points, written by the grid stage from the floorplan
+top-feed-points: signoff/tce_top.power.toml
+
+signoff/tce_top.power.toml: $(TOP_BUILD)/pdn.odb
+	cmp -s $(TOP_BUILD)/power.toml $@ || cp $(TOP_BUILD)/power.toml $@
+
 # layout with the partition's own; the kit's fake RAMs have none
 PARTITION_GDS := $(PARTITION_BUILD)/final.gds
 TOP_GDS_ALLOW_EMPTY := fake.*
 
-$(TOP_BUILD)/tce_top.gds: $(TOP_BUILD)/filled.odb $(PARTITION_GDS) flow/top/gds.py
+$(TOP_BUILD)/tce_top.gds: $(TOP_BUILD)/filled.odb $(PARTITION_GDS) flow/top/gds.py signoff/tce_top.power.toml
 	klayout -zz -rd definition=$(TOP_BUILD)/filled.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd flavors="$(foreach vt,$(FLOW_VT),$(patsubst %VT,%,$(vt)))" -rd macros="$(PARTITION_GDS)" \
 	  -rd allow_empty="$(TOP_GDS_ALLOW_EMPTY)" -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }

@@ -32,3 +32,5 @@ top_views2,tce_top,a109fb2,cts (stopped: RSZ-0060 hold repair at trace inputs),-
 top_views3,tce_top,a109fb2,routed and whole signoff (partition views),11.6,0,3.9,0,0,3276,20487,top_views.rst
 source_rebuild,tce_source,a109fb2,routed GDS and whole signoff (scan chains),14.9,0,6.8,0,0,3302,17335,source_rebuild.rst
 flat_func,tce_top+tce_source,a109fb2,flat timing func mode (top_views3 with source_rebuild; scan modes not completed),-112.4,-28237,-38.8,,,,,README.rst
+scan_shift,tce_top+tce_source,e49f571,scan shift simulation (source_rebuild and top_views3 netlists; 29 chains pass),,,,,,,,scan_shift.rst
+top_ir_grid,tce_top,e49f571,grid rebuilt on top_views3 routing; ir VDD 1.36% VSS 1.18% at bump feed points,,,,,,,,top_ir_grid.rst

@@ -1,4 +1,4 @@
-include = "signoff/tce_top.limits.toml"
+include = ["signoff/tce_top.limits.toml", "signoff/tce_top.power.toml"]
 design = "designs/tce_top.json"
 
 [vars]

@@ -34,7 +34,7 @@ for config in sorted((root / "signoff").glob("tce_*.toml")):
     if config.name.endswith(".limits.toml"):
         continue
     jobs.append(start(f"signoff lock,design,bench,mutants {config.stem}",
-                      [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants",
+                      [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants,coverage",
                         "-j", "4", "--out", f"build/ci/{config.stem}"]]))
 
 # flow through placement of the partition, with its placed and floorplan

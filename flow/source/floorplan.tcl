@@ -4,12 +4,22 @@ read_physical
 read_verilog $build/synth.v
 link_design tce_source
 
-# outline from the synthesized cell area
+# outline from the cell area after the scan swap
+# Scan flops are larger than the flops that synthesis maps, and flops with a
+# clear gain a scan mux, so the outline is sized for the netlist that is placed.
 set utilization $::env(CORE_UTILIZATION)
+set db [ord::get_db]
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> size flavor]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
+  } elseif {[regexp {^DFFASRHQNx1_ASAP7_75t_(\w+)$} $name -> flavor]} {
+    set mux [$db findMaster AO22x1_ASAP7_75t_$flavor]
+    set cell_area [expr {$cell_area + [$mux getWidth] * [$mux getHeight] / 1.0e6}]
+  }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
 set site_width 0.054

@@ -47,8 +47,13 @@ if {$stage in {final route} && [file exists $build/$stage.spef]} {
 } else {
   estimate_parasitics -placement
 }
+# source clock ideal
+# The top balances its core tree against the partition's core latency, so the
+# views keep that tree. The top has no register on a source clock, and its
+# trace budget counts from the mean arrival at this partition's registers, as
+# the partition's own does, so the source tree is left out of the arcs.
 if {$stage ne "place"} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock [get_clocks clk_core]
 }
 # the top supplies the source latency
 set_clock_latency -source 0 [all_clocks]

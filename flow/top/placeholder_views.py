@@ -213,8 +213,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=pathlib.Path)
     # outline of the partition's placed run at FIFO_DEPTH 24
-    parser.add_argument("--width", type=float, default=67.284)
-    parser.add_argument("--height", type=float, default=67.5)
+    parser.add_argument("--width", type=float, default=71.604)
+    parser.add_argument("--height", type=float, default=71.82)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     write_lef(args.out / "tce_source.lef", args.width, args.height, 5.4, 0.288)
