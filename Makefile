@@ -328,3 +328,68 @@ signoff-source:
 
 signoff-top:
 	signoff run signoff/tce_top.toml -j $(THREADS) --out build/signoff/tce_top
+
+# hand-off views of both levels
+# The inputs are the flow's folders, and the parasitics are a sign-off run's
+# where one is named (HANDOFF_SOURCE_SIGNOFF, HANDOFF_TOP_SIGNOFF). Nothing is
+# built here, so a missing input stops the target.
+HANDOFF_OUT ?= build/handoff
+HANDOFF_SOURCE_BUILD ?= build/tce_source
+HANDOFF_SOURCE_VIEWS ?= $(HANDOFF_SOURCE_BUILD)/views
+HANDOFF_TOP_BUILD ?= build/tce_top
+HANDOFF_SOURCE_SIGNOFF ?=
+HANDOFF_TOP_SIGNOFF ?=
+HANDOFF_CORNERS := SS TT FF
+
+handoff_source_spef = $(if $(HANDOFF_SOURCE_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_SIGNOFF)/parasitics/$(corner).spef),$(HANDOFF_SOURCE_BUILD)/final.spef)
+handoff_top_spef = $(if $(HANDOFF_TOP_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef))
+HANDOFF_INPUTS = $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_SOURCE_BUILD)/final.v \
+  $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
+  $(handoff_source_spef) $(HANDOFF_TOP_BUILD)/filled.odb $(HANDOFF_TOP_BUILD)/filled.v \
+  $(HANDOFF_TOP_BUILD)/tce_top.gds $(handoff_top_spef)
+
+.PHONY: handoff report-port-clock
+
+handoff: $(LIB_DIR)/unpacked
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file not found"; missing=1; }; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF_OUT)/tce_source $(HANDOFF_OUT)/tce_top $(HANDOFF_OUT)/logs
+	mkdir -p $(HANDOFF_OUT)/tce_source $(HANDOFF_OUT)/tce_top $(HANDOFF_OUT)/logs
+
+	cp $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_OUT)/tce_source/tce_source.gds
+	cp $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
+	  $(HANDOFF_OUT)/tce_source/
+	cp $(HANDOFF_SOURCE_BUILD)/final.v $(HANDOFF_OUT)/tce_source/tce_source.v
+	$(if $(HANDOFF_SOURCE_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SOURCE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_source/tce_source_$$corner.spef || exit 1; \
+	done,cp $(HANDOFF_SOURCE_BUILD)/final.spef $(HANDOFF_OUT)/tce_source/tce_source.spef)
+	cp constraints/tce_source.sdc $(HANDOFF_OUT)/tce_source/
+
+	cp $(HANDOFF_TOP_BUILD)/tce_top.gds $(HANDOFF_OUT)/tce_top/tce_top.gds
+	cp $(HANDOFF_TOP_BUILD)/filled.v $(HANDOFF_OUT)/tce_top/tce_top.v
+	$(if $(HANDOFF_TOP_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_top/tce_top_$$corner.spef || exit 1; \
+	done)
+	cp constraints/tce_top.sdc $(HANDOFF_OUT)/tce_top/
+
+# the top's abstract and timing views, one openroad session for each corner
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(HANDOFF_OUT)/tce_top/tce_top$(if $(HANDOFF_TOP_SIGNOFF),_$$corner).spef; \
+	  env HANDOFF_DIR=$(HANDOFF_OUT)/tce_top HANDOFF_SCRATCH=$(HANDOFF_OUT)/logs HANDOFF_CORNER=$$corner \
+	    HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/filled.odb HANDOFF_SPEF=$$spef HANDOFF_PARTITION_VIEWS=$(HANDOFF_SOURCE_VIEWS) \
+	    $(OPENROAD) flow/top/handoff_views.tcl > $(HANDOFF_OUT)/logs/tce_top_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_OUT)/logs/tce_top_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_OUT)/tce_source $(HANDOFF_OUT)/tce_top
+
+# clock arrival at the port registers of both levels, from whole sign-off runs
+PORT_CLOCK_PARTITION_VIEWS ?= build/tce_source/views
+PORT_CLOCK = timeout 1800 $(OPENROAD) checks/port_clock.tcl
+
+report-port-clock: $(LIB_DIR)/unpacked
+	set -o pipefail; env PORT_CLOCK_LEVEL=tce_top PORT_CLOCK_SIGNOFF=$(SIGNOFF_OUT_TOP) \
+	  PORT_CLOCK_PARTITION_VIEWS=$(PORT_CLOCK_PARTITION_VIEWS) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '
+	set -o pipefail; env PORT_CLOCK_LEVEL=tce_source PORT_CLOCK_SIGNOFF=$(SIGNOFF_OUT_SOURCE) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '

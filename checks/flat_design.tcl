@@ -18,19 +18,30 @@ foreach file [list $top_out/layout/final.v $partition_out/layout/final.v \
   }
 }
 
-# libraries by corner
-define_corners {*}$corners
-foreach corner $corners kit {SS FF} {
+# libraries
+# Both kits are read into one session, and each scene is later given its
+# kit's libraries by name together with its parasitics.
+foreach kit {SS FF} {
   set cell_libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib]
   if {[llength $cell_libs] != 15} {
     puts "ERROR [llength $cell_libs] $kit cell libraries in $::env(LIB_DIR), 15 expected"
     exit 2
   }
   foreach lib $cell_libs {
-    read_liberty -corner $corner $lib
+    read_liberty $lib
   }
-  foreach ram {fakeram_256x64 fakeregfile_128x64} {
-    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
+}
+foreach ram {fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
+}
+set kit_libraries {SS {} FF {}}
+foreach library [get_libs *] {
+  set name [get_name $library]
+  if {[regexp {_(SS|FF)_nldm_} $name -> kit]} {
+    dict lappend kit_libraries $kit $name
+  } elseif {[string match fake* $name]} {
+    dict lappend kit_libraries SS $name
+    dict lappend kit_libraries FF $name
   }
 }
 
@@ -91,10 +102,17 @@ foreach instance [regexp -all -inline {\n\s*tce_source\s+[^(]+\([^;]*\);} $top_t
   }
 }
 
+# The flat timing and clock tree checks can run at once on the same report
+# folder, so each file is written under a name of its own and then renamed.
+proc write_file {path text} {
+  set file [open $path.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $path.[pid] $path
+}
+
 set bused [file join $reports tce_source_bused.v]
-set file [open $bused w]
-puts $file "module tce_source ([join $ports {, }]);$body"
-close $file
+write_file $bused "module tce_source ([join $ports {, }]);$body\n"
 
 # the top linked with every copy of the partition
 read_verilog $bused
@@ -117,22 +135,96 @@ foreach corner $corners {
     regsub -all [format {(\s)(%s)\\\[(\d+)\\\](?=[\s:])} $alternation] $text {\1\2[\3]} text
   }
   set partition_spef [file join $reports tce_source_$corner.spef]
-  set file [open $partition_spef w]
-  puts -nonewline $file $text
-  close $file
+  write_file $partition_spef $text
 
-  # a net or pin that the SPEF names and the netlist lacks is only a warning
+  # Every file of a corner goes into one set of parasitics named after the
+  # corner. read_spef -corner starts a new set for each file, so only the
+  # last file read would count. The top is read first because it replaces
+  # whole nets, and a partition's port nets are then joined to the top's nets
+  # at the instance pins.
   sta::redirect_string_begin
-  read_spef -corner $corner $top_out/parasitics/[dict get $spef_names $corner].spef
+  read_spef -name $corner $top_out/parasitics/[dict get $spef_names $corner].spef
   foreach partition $partitions {
-    read_spef -corner $corner -path [get_full_name $partition] $partition_spef
+    read_spef -name $corner -path [get_full_name $partition] $partition_spef
   }
   set messages [sta::redirect_string_end]
+
+  # a net or pin that the SPEF names and the netlist lacks is only a warning
   if {[regexp {(Warning|Error)[^\n]*} $messages line]} {
     puts "ERROR $corner parasitics do not match the netlists: $line"
     exit 2
   }
 }
+
+# scenes
+foreach corner $corners {
+  define_scene $corner -liberty [dict get $kit_libraries [dict get $spef_names $corner]] -spef $corner
+}
+
+# annotation
+# A driver with no net (clkload cells that only load the clock tree) or whose
+# net has no load needs no parasitics. Any other driver that is missing from
+# the parasitics, or that reaches only some of its loads, fails the check.
+foreach corner $corners {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set lines [split [sta::redirect_string_end] \n]
+  set missing {}
+  set partial {}
+  set unloaded 0
+  set kind ""
+  set counts 0
+  foreach line $lines {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+      incr counts
+      continue
+    }
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    if {$kind ne "unannotated"} {
+      lappend partial $name
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      puts "ERROR $corner annotation report names $name, which is not a pin"
+      exit 2
+    }
+    set loads 0
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      set connected [$net connected_pin_iterator]
+      while {[$connected has_next]} {
+        if {[[$connected next] is_load]} {
+          incr loads
+        }
+      }
+      $connected finish
+    }
+    if {$loads} {
+      lappend missing $name
+    } else {
+      incr unloaded
+    }
+  }
+  if {$counts != 2} {
+    puts "ERROR $corner annotation report not understood"
+    exit 2
+  }
+  puts "$corner parasitics: [llength $missing] unannotated and [llength $partial] partially\
+    annotated drivers, $unloaded drivers without a load"
+  if {[llength $missing] || [llength $partial]} {
+    foreach name [concat [lrange $missing 0 4] [lrange $partial 0 4]] {
+      puts "  $name"
+    }
+    puts "ERROR $corner parasitics leave [llength $missing] drivers unannotated and\
+      [llength $partial] partially annotated"
+    exit 2
+  }
+}
+sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
 
 # constraints
 # The top SDC drives the flat design. The partition SDC adds only its

@@ -1161,4 +1161,31 @@ The estimate is about 22,000 cells for each partition and 16,000 for the
 top's own logic, 104,000 in all, with 12 SRAMs at the top. The locked cell
 ceilings are twice these estimates. Cells are counted at the first synthesis,
 FIFO_DEPTH is then set as described under the least depth, and the partition
-outline follows from the synthesized cell area at that depth.
+outline follows from the scan-inserted cell area at that depth.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at FIFO_DEPTH 24, as last changed in commit 7fdb60c. A
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and is then made as an ECO with the frozen outlines kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+   * - ``tce_source``
+     - 71.604 x 71.820
+     - 5,142.6
+     - 69.444 x 69.660, 1.08 um inside the die
+   * - ``tce_top``
+     - 329.616 x 166.320
+     - 54,821.7
+     - 0.54 um inside the die
+
+The partition's core holds its scan-inserted cell area of 2,988.3 um2 at
+62%. The top's width is four partition widths, three channels and two edge
+margins of 8.64 um, and its height is half the width rounded up to 2.16 um.

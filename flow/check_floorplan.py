@@ -78,6 +78,24 @@ def expected_edge(level, name):
     return None
 
 
+def scan_area(block, micron):
+    # area that the scan swap adds: each scan flop over the flop that synthesis
+    # mapped, and each scan mux in front of a flop with a clear
+    database = block.getDataBase()
+    added = 0.0
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        match = re.match(r"SDFHx(\d)_ASAP7_75t_(\w+)$", name)
+        if match:
+            mapped = database.findMaster(f"DFFHQNx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+            if mapped is None:
+                raise SystemExit(f"no DFFHQNx{match.group(1)} for {inst.getName()}")
+            added += (inst.getMaster().getWidth() - mapped.getWidth()) * inst.getMaster().getHeight()
+        elif inst.getName().endswith("_scan_mux"):
+            added += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    return added / micron**2
+
+
 def synthesized_area(path):
     with open(path) as report:
         for line in report:
@@ -117,11 +135,12 @@ low, high = ASPECT_LIMITS[level]
 if not low <= aspect <= high:
     fail(f"outline {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um has aspect {aspect:.2f}")
 if level == "tce_source":
-    floorplan_utilization = synthesized_area(os.path.join(build, "synth_stat.txt")) / core_area
+    inserted_area = synthesized_area(os.path.join(build, "synth_stat.txt")) + scan_area(block, micron)
+    floorplan_utilization = inserted_area / core_area
     if abs(floorplan_utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"synthesized area fills {floorplan_utilization:.1%} of the core, not {UTILIZATION:.0%}")
+        fail(f"scan-inserted area fills {floorplan_utilization:.1%} of the core, not {UTILIZATION:.0%}")
     print(f"outline {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um, aspect {aspect:.3f}, "
-          f"utilization {floorplan_utilization:.1%} at synthesis, {placed_area / core_area:.1%} placed")
+          f"utilization {floorplan_utilization:.1%} after the scan swap, {placed_area / core_area:.1%} placed")
 else:
     # The top's outline follows from its partitions: four widths, three channels
     # and two margins of the channel's width, and half that high on the grid.
