@@ -791,8 +791,49 @@ module tce_top_tb;
   localparam int FLUSH_GAP_CYCLE = 17;
   longint flush_gap_start_ps;
 
+  // A padded word must hold a record after which flush_idle cycles passed with no record. The fill
+  // is inserted at admission, behind the records already in the encoders, so a flush before the
+  // next record is only certain after flush_idle + 5 idle cycles (admission, two encoder stages,
+  // packet merge and byte window).
+  localparam int FLUSH_PIPELINE = 5;
+
+  // Groups of three records close behind one another. The first comes 13 to 15 idle cycles after the
+  // record before it, so it is admitted in the cycles just after the fill of the word before it, while
+  // that fill is still on its way to the packer. The fill is issued once, so the word of the group is
+  // padded only after the group, never between its records.
+  localparam int FLUSH_GROUPS = 8;
+  localparam int FLUSH_SERIES_RECORDS = FLUSH_GAP_RECORDS + 3 * FLUSH_GROUPS;
+
   function automatic logic [7:0] flush_gap_byte(int count);
     return 8'(count * 53 + 3);
+  endfunction
+
+  // idle cycles before record count of the series
+  function automatic int flush_gap(int count);
+    int group;
+    if (count < FLUSH_GAP_RECORDS) return count % FLUSH_GAP_CYCLE;
+    group = (count - FLUSH_GAP_RECORDS) / 3;
+    case ((count - FLUSH_GAP_RECORDS) % 3)
+      0: return FLUSH_GAP_IDLE + FLUSH_PIPELINE + group % 3;
+      1: return 1 + group % 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Pad probe: a full target writes one word and leaves one byte, and single-atom records then
+  // follow back to back for 40 cycles, which writes no word. The pad request is due 16 edges after
+  // the word and waits while records are admitted, so it must go out in the first free admission
+  // cycle, at the third edge after the last atom, even though 34 edges have passed. flush_idle is
+  // raised so that no fill writes the partial word first. The sources take turns 150 cycles apart,
+  // so the word meets no contention at the top.
+  localparam int PAD_PROBE_ATOMS = 40;
+  localparam int PAD_PROBE_FLUSH_IDLE = 100;
+  localparam int PAD_PROBE_EDGES = 3;
+  localparam int PAD_PROBE_STAGGER = 150;
+  localparam int LITERAL_LIMIT_CYCLES = 13;
+
+  function automatic logic [63:0] pad_probe_address(int index);
+    return 64'hc3a5_0000_1234_5678 + 64'(index) * 64'h0000_0101_0000_0000;
   endfunction
 
   task automatic run_flush_gaps();
@@ -804,19 +845,21 @@ module tce_top_tb;
       address = 64'h7200_0000_0000_0000 | 64'(index << 40);
       stream[index].push_back(record_line(0, config_record(0, 1, FLUSH_GAP_IDLE)));
       stream[index].push_back(record_line(20, address_record(2, address)));
-      for (int count = 0; count < FLUSH_GAP_RECORDS; count++) begin
+      for (int count = 0; count < FLUSH_SERIES_RECORDS; count++) begin
         address[7:0] = flush_gap_byte(count);
-        stream[index].push_back(record_line(count % FLUSH_GAP_CYCLE, address_record(2, address)));
+        stream[index].push_back(record_line(flush_gap(count), address_record(2, address)));
       end
       stream[index].push_back(record_line(20, address_record(2, address + 64'h100)));
+
+      stream[index].push_back(record_line(40 + PAD_PROBE_STAGGER * index, config_record(0, 1, PAD_PROBE_FLUSH_IDLE)));
+      stream[index].push_back(record_line(40, address_record(2, pad_probe_address(index))));
+      for (int count = 0; count < PAD_PROBE_ATOMS; count++) begin
+        stream[index].push_back(record_line(0, atoms_record(1, 16'(count & 1))));
+      end
+      stream[index].push_back(record_line(40, config_record(0, 1, FLUSH_GAP_IDLE)));
+      stream[index].push_back(record_line(0, address_record(2, address + 64'h200)));
     end
   endtask
-
-  // A padded word must hold a record after which flush_idle cycles passed with no record. The fill
-  // is inserted at admission, behind the records already in the encoders, so a flush before the
-  // next record is only certain after flush_idle + 5 idle cycles (admission, two encoder stages,
-  // packet merge and byte window).
-  localparam int FLUSH_PIPELINE = 5;
 
   function automatic void check_flush_gaps(int source);
     int record_of[bit [7:0]];
@@ -827,7 +870,7 @@ module tce_top_tb;
     int longest_in_word;
     int current_word;
 
-    for (int count = 0; count < FLUSH_GAP_RECORDS - 1; count++) record_of[flush_gap_byte(count)] = count;
+    for (int count = 0; count < FLUSH_SERIES_RECORDS - 1; count++) record_of[flush_gap_byte(count)] = count;
     foreach (decoder.words[word]) begin
       if (decoder.words[word].source != 2'(source) || decoder.words[word].cycle < cycle_at(flush_gap_start_ps)) continue;
       for (int index = 0; index < 8; index++) begin
@@ -850,7 +893,7 @@ module tce_top_tb;
       end
       if (bytes[index] != 8'h21 || !record_of.exists(bytes[index + 1])) continue;
       count = record_of[bytes[index + 1]];
-      gap = (count + 1) % FLUSH_GAP_CYCLE;
+      gap = flush_gap(count + 1);
       if (word_of[index + 1] != current_word) begin
         current_word = word_of[index + 1];
         longest_in_word = -1;
@@ -871,6 +914,46 @@ module tce_top_tb;
     end
     if (flushed == 0 || kept == 0) fail($sformatf("source %0d: flush series not seen (%0d words padded, %0d not)", source, flushed, kept));
     $display("flush: source %0d, %0d packets ended a padded word, %0d did not", source, flushed, kept);
+  endfunction
+
+  // The pad word is requested in the cycle after the last atom is admitted and written through the
+  // configuration word's register, so it is written at the third edge after that atom's input edge.
+  function automatic void check_pad_probe(int source);
+    logic [127:0] probe_record;
+    logic [63:0] probe_word;
+    int first;
+    int latency;
+    probe_record = address_record(2, pad_probe_address(source));
+    probe_word = {pad_probe_address(source)[55:0], 8'h28};
+
+    first = -1;
+    foreach (board.records[source][index]) begin
+      if (board.records[source][index].data == probe_record) begin
+        first = index;
+        break;
+      end
+    end
+    if (first < 0 || first + PAD_PROBE_ATOMS >= board.records[source].size()) begin
+      fail($sformatf("pad probe: the records of source %0d were not all sent", source));
+      return;
+    end
+
+    foreach (decoder.words[word]) begin
+      if (decoder.words[word].source != 2'(source) || decoder.words[word].data != probe_word) continue;
+      if (!decoder.words[word].literal) begin
+        fail($sformatf("pad probe: the word of source %0d is not a literal", source));
+        return;
+      end
+      latency = latency_for(word, board.records[source][first + PAD_PROBE_ATOMS].time_ps, PAD_PROBE_EDGES);
+      if (latency > LITERAL_LIMIT_CYCLES) begin
+        fail($sformatf("pad probe: the word of source %0d is on axis_tdata %0d cycles after the transfer that its pad word allows, over the limit of %0d",
+                       source, latency, LITERAL_LIMIT_CYCLES));
+      end else begin
+        $display("pad probe: source %0d, word on axis_tdata %0d cycles after the transfer that its pad word allows", source, latency);
+      end
+      return;
+    end
+    fail($sformatf("pad probe: the word of source %0d never reaches the output", source));
   endfunction
 
   // figures
@@ -1213,7 +1296,10 @@ module tce_top_tb;
              decoder.match_tokens, decoder.longest_match);
 
     if (test_name == "config") begin
-      for (int index = 0; index < 4; index++) check_flush_gaps(index);
+      for (int index = 0; index < 4; index++) begin
+        check_flush_gaps(index);
+        check_pad_probe(index);
+      end
     end
 
     // these runs offer each source well under one word per core cycle with axis_tready high, so no record may be dropped
