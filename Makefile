@@ -250,7 +250,7 @@ clean:
 # signoff run of each level.
 SIGNOFF_OUT_SOURCE ?= build/signoff/tce_source
 SIGNOFF_OUT_TOP ?= build/signoff/tce_top
-CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/filled.odb
+CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/swapped.odb
 PARTITION_DATABASE ?= build/tce_source/final.odb
 PLACED_PARTITION_DATABASE ?= build/tce_source/chains.odb
 CHECK_PYTHON = timeout 600 openroad -python -no_splash -exit
@@ -258,7 +258,7 @@ FLAT_STA = env CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OU
   CHECK_REPORTS=build/checks timeout 3600 sta -no_init -no_splash -exit
 
 SCAN_PARTITION_NETLIST ?= build/tce_source/final.v
-SCAN_TOP_NETLIST ?= build/tce_top/filled.v
+SCAN_TOP_NETLIST ?= build/tce_top/swapped.v
 SCAN_RAM_MODELS ?= $(wildcard rtl/macros/*.sv)
 SCAN_OUT ?= build/checks/scan_shift
 
@@ -313,7 +313,7 @@ xcheck:
 
 # whole sign-off from a clean checkout
 # The partition's views are written again from its final database before the
-# top is built, since their rule only follows the placed database.
+# top is built, since their rule goes by the date of that database only.
 .PHONY: signoff signoff-source signoff-top
 
 signoff:
@@ -345,7 +345,7 @@ handoff_source_spef = $(if $(HANDOFF_SOURCE_SIGNOFF),$(foreach corner,$(HANDOFF_
 handoff_top_spef = $(if $(HANDOFF_TOP_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef))
 HANDOFF_INPUTS = $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_SOURCE_BUILD)/final.v \
   $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
-  $(handoff_source_spef) $(HANDOFF_TOP_BUILD)/filled.odb $(HANDOFF_TOP_BUILD)/filled.v \
+  $(handoff_source_spef) $(HANDOFF_TOP_BUILD)/swapped.odb $(HANDOFF_TOP_BUILD)/swapped.v \
   $(HANDOFF_TOP_BUILD)/tce_top.gds $(handoff_top_spef)
 
 .PHONY: handoff report-port-clock
@@ -369,7 +369,7 @@ handoff: $(LIB_DIR)/unpacked
 	cp constraints/tce_source.sdc $(HANDOFF_OUT)/tce_source/
 
 	cp $(HANDOFF_TOP_BUILD)/tce_top.gds $(HANDOFF_OUT)/tce_top/tce_top.gds
-	cp $(HANDOFF_TOP_BUILD)/filled.v $(HANDOFF_OUT)/tce_top/tce_top.v
+	cp $(HANDOFF_TOP_BUILD)/swapped.v $(HANDOFF_OUT)/tce_top/tce_top.v
 	$(if $(HANDOFF_TOP_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_top/tce_top_$$corner.spef || exit 1; \
 	done)
@@ -379,7 +379,7 @@ handoff: $(LIB_DIR)/unpacked
 	for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(HANDOFF_OUT)/tce_top/tce_top$(if $(HANDOFF_TOP_SIGNOFF),_$$corner).spef; \
 	  env HANDOFF_DIR=$(HANDOFF_OUT)/tce_top HANDOFF_SCRATCH=$(HANDOFF_OUT)/logs HANDOFF_CORNER=$$corner \
-	    HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/filled.odb HANDOFF_SPEF=$$spef HANDOFF_PARTITION_VIEWS=$(HANDOFF_SOURCE_VIEWS) \
+	    HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/swapped.odb HANDOFF_SPEF=$$spef HANDOFF_PARTITION_VIEWS=$(HANDOFF_SOURCE_VIEWS) \
 	    $(OPENROAD) flow/top/handoff_views.tcl > $(HANDOFF_OUT)/logs/tce_top_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_OUT)/logs/tce_top_$$corner.log; exit 1; }; \
 	done

@@ -9,7 +9,7 @@ Changes made later to the architecture were reviewed the same way and are
 listed as C1 to C4. The last column names the testbench test (``+test=``) or
 sign-off check that covers each row, and its result where it has been run.
 The testbench results are from the run of commit 7fdb60c, and the layout and
-sign-off results from runs source_rebuild (partition) and top_views3 (top),
+sign-off results from runs source_outline (partition) and top_outline (top),
 whose records are in the runs folder.
 
 .. list-table::
@@ -120,7 +120,7 @@ whose records are in the runs folder.
      - ``core_reset`` (a source clock stopped across the core reset, and a
        source clock that starts after its reset): pass; gate-level simulation
        of every run from random starts and from all ones on the partition's
-       netlists (source_rebuild) and the top's (top_views3): pass
+       netlists (source_outline) and the top's (top_outline): pass
    * - R8
      - medium
      - State behind a clock gate (the atom count, the queue valid bits) never
@@ -140,9 +140,9 @@ whose records are in the runs folder.
      - The grid over the RAMs is sized for the Liberty power plus the
        assumed power, a RAM's clock is gated in every cycle in which it is
        not accessed, and power and IR figures are marked as estimates.
-     - sign-off IR check at the top with the locked macro powers: run in
-       top_views3, 4.20% on VDD and 9.49% on VSS against 2.25%, open; the
-       grid at the top is to be reworked
+     - sign-off IR check at the top with the locked macro powers, fed at
+       the bump sites: 1.36% on VDD and 1.16% on VSS against 2.25%, pass
+       (top_outline)
    * - N1
      - none
      - The AXI output budget (938 - 470 - 28 = 440 ps) leaves only about
@@ -153,8 +153,8 @@ whose records are in the runs folder.
        so insertion is not charged against them. The integration notes give
        that arrival, so that the SoC balances the trace sink's clock to it.
      - sign-off timing of the ports against the mean arrival: the AXI
-       ports pass in top_views3; the arrival is not yet stated in
-       integration notes
+       ports pass in top_outline; the integration notes state the mean
+       arrival at the AXI port registers (352.9 ps at SS, 209.6 ps at FF)
    * - C1
      - high
      - Admission credit did not count the byte queue. A burst of records of
@@ -181,7 +181,7 @@ whose records are in the runs folder.
      - ``source_reset``, ``core_reset``: pass, with each source reset
        asserted 30 ps before a ``clk_core`` edge while the top pops that
        source, and a core reset while all four sources write; the clock-domain
-       crossing check of the partition: pass (source_rebuild)
+       crossing check of the partition: pass (source_outline)
    * - C3
      - high
      - A context packet lost in a core reset was never sent again, so the

@@ -76,7 +76,7 @@ $(TOP_BUILD)/congestion.log: $(TOP_BUILD)/place.odb flow/top/congestion.tcl
 
 # top stages after placement, each from the last one's database
 ifeq ($(LEVEL),tce_top)
-.PHONY: top-chains top-cts top-global-route top-detail-route top-finish top-gds top-feed-points
+.PHONY: top-chains top-cts top-global-route top-detail-route top-finish top-eco top-gds top-feed-points
 
 TOP_HOLD_MARGIN_PS := 10
 
@@ -131,6 +131,26 @@ $(TOP_BUILD)/filled.odb: $(TOP_BUILD)/filled.hash
 	rm -f $(TOP_BUILD)/filled.log
 	$(call timed,filled) $(OPENROAD) flow/top/finish.tcl > $(TOP_BUILD)/filled.log 2>&1 || { tail -20 $(TOP_BUILD)/filled.log; exit 1; }
 
+# timing eco on the filled database
+# Threshold swaps, found mode by mode in extracted parasitics: setup in the
+# functional mode, hold in every mode, and the functional mode again last. A
+# hold path from an input port that stays close gets a routed delay cell.
+TOP_ECO_MODES := func scan_shift scan_capture func
+
+$(TOP_BUILD)/swapped.hash: $(TOP_BUILD)/filled.odb FORCE
+	$(call stamp,$(FLOW_VT) $(TOP_ECO_MODES),$< $(TOP_VIEWS)/tce_source_SS.lib $(TOP_VIEWS)/tce_source_FF.lib flow/setup.tcl flow/top/eco_timing.tcl flow/top/eco.tcl $(SDC))
+
+$(TOP_BUILD)/swapped.odb: $(TOP_BUILD)/swapped.hash
+	rm -f $(TOP_BUILD)/eco_changes.tcl $(TOP_BUILD)/eco_delays.tcl $(TOP_BUILD)/eco_timing_*.log $(TOP_BUILD)/swapped.log
+	for mode in $(TOP_ECO_MODES); do \
+	  SIGNOFF_MODE=$$mode $(call timed,eco_timing_$$mode) $(OPENROAD) flow/top/eco_timing.tcl >> $(TOP_BUILD)/eco_timing_$$mode.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_timing_$$mode.log; exit 1; }; \
+	  grep -E '^eco:' $(TOP_BUILD)/eco_timing_$$mode.log | tail -4; \
+	done
+	$(call timed,swapped) $(OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/swapped.log 2>&1 || { tail -20 $(TOP_BUILD)/swapped.log; exit 1; }
+	grep -E '^eco:' $(TOP_BUILD)/swapped.log
+
+top-eco: $(TOP_BUILD)/swapped.odb
+
 # sign-off's feed points, written by the grid stage from the floorplan
 top-feed-points: signoff/tce_top.power.toml
 
@@ -141,8 +161,8 @@ signoff/tce_top.power.toml: $(TOP_BUILD)/pdn.odb
 PARTITION_GDS := $(PARTITION_BUILD)/final.gds
 TOP_GDS_ALLOW_EMPTY := fake.*
 
-$(TOP_BUILD)/tce_top.gds: $(TOP_BUILD)/filled.odb $(PARTITION_GDS) flow/top/gds.py signoff/tce_top.power.toml
-	klayout -zz -rd definition=$(TOP_BUILD)/filled.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+$(TOP_BUILD)/tce_top.gds: $(TOP_BUILD)/swapped.odb $(PARTITION_GDS) flow/top/gds.py signoff/tce_top.power.toml
+	klayout -zz -rd definition=$(TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd flavors="$(foreach vt,$(FLOW_VT),$(patsubst %VT,%,$(vt)))" -rd macros="$(PARTITION_GDS)" \
 	  -rd allow_empty="$(TOP_GDS_ALLOW_EMPTY)" -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	tail -1 $(TOP_BUILD)/gds.log

@@ -7,7 +7,7 @@ partition_gds = "build/tce_source/final.gds"
 
 [files]
 synth = "build/tce_top/synth.v"
-odb = "build/tce_top/filled.odb"
+odb = "build/tce_top/swapped.odb"
 gds = "build/tce_top/tce_top.gds"
 
 [[mode]]
