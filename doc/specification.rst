@@ -950,12 +950,17 @@ Top pins
        ``axis_tvalid`` and ``axis_tready`` on either side
      - M5
    * - west
-     - ``test_mode``, ``scan_en``, ``scan_in_core[3:0]``,
-       ``scan_out_core[3:0]``
+     - ``test_mode``, ``scan_en``, ``scan_in_core[5:0]``,
+       ``scan_out_core[5:0]``
      - M4
    * - east
-     - ``scan_in_core[7:4]``, ``scan_out_core[7:4]``
+     - ``scan_in_core[7:6]``, ``scan_out_core[7:6]``
      - M4
+
+Bits 0 to 3 of ``scan_in_core`` and ``scan_out_core`` are the top's own
+chains. Bits 4 to 7 are the core chains of partitions 0 to 3, and each pair
+sits on the edge nearer its partition, so that no chain end crosses the die:
+bits 4 and 5 (partitions 0 and 1) on the west, bits 6 and 7 on the east.
 
 Each trace pin sits directly above the matching partition pin, so the wire
 between them is a straight M5 drop through the north strip and its buffer.

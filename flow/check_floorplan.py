@@ -15,8 +15,8 @@ EDGES = {
     "tce_top": {
         "north": ["trace*", "clk_src*", "rst_src*", "clk_scan", "scan_in_src*", "scan_out_src*"],
         "south": ["axis_*", "clk_core", "rst_core_n"],
-        "west": ["test_mode", "scan_en", "scan_in_core[[][0-3]]", "scan_out_core[[][0-3]]"],
-        "east": ["scan_in_core[[][4-7]]", "scan_out_core[[][4-7]]"],
+        "west": ["test_mode", "scan_en", "scan_in_core[[][0-5]]", "scan_out_core[[][0-5]]"],
+        "east": ["scan_in_core[[][6-7]]", "scan_out_core[[][6-7]]"],
     },
 }
 

@@ -107,3 +107,9 @@ optional = true
 name = ["scan_out*"]
 modes = ["scan_shift", "scan_capture"]
 output_ns = [0.0, 1.0]
+
+# the partition alone around resets: what the top ignores while fifo_valid is 0
+[[extra_bench]]
+top = "source_fifo_tb"
+files = ["tb/source_fifo_tb.sv"]
+plusargs = ["+test=resets"]

@@ -30,9 +30,9 @@ def start(name, commands):
 
 (root / "build" / "ci").mkdir(parents=True, exist_ok=True)
 jobs = []
-for config in sorted((root / "signoff").glob("tce_*.toml")):
-    if config.name.endswith(".limits.toml"):
-        continue
+# one sign-off configuration per level; the limits and the top's feed points
+# are files that the configurations include
+for config in [root / "signoff" / "tce_source.toml", root / "signoff" / "tce_top.toml"]:
     jobs.append(start(f"signoff lock,design,bench,mutants {config.stem}",
                       [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants,coverage",
                         "-j", "4", "--out", f"build/ci/{config.stem}"]]))

@@ -210,9 +210,12 @@ foreach name $south {
 }
 
 # west and east: scan control and the core chains, in the margins beside the outer partitions
+# Bits 0 to 3 are the top's chains; bits 4 to 7 are the core chains of
+# partitions 0 to 3, which leave on the side of their partition, so that no
+# chain end crosses the die.
 set core_chains [port_names {scan_in_core* scan_out_core*}]
-set west [concat [port_names {test_mode scan_en}] [lsearch -all -inline -regexp $core_chains {\[[0-3]\]$}]]
-set east [lsearch -all -inline -regexp $core_chains {\[[4-7]\]$}]
+set west [concat [port_names {test_mode scan_en}] [lsearch -all -inline -regexp $core_chains {\[[0-5]\]$}]]
+set east [lsearch -all -inline -regexp $core_chains {\[[6-7]\]$}]
 set pitch 0.768
 foreach names [list $west $east] x [list 0.096 [expr {$die_width - 0.096}]] {
   set y [snap [expr {$partition_y + 2.0}] 0.048 0.012]
