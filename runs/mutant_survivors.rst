@@ -104,10 +104,25 @@ Partition 3 breaks a specified port value. The interface manual, section
 Partition ports, sets ``fifo_kind`` to 0 at the first ``clk_core`` edge of a core
 reset. The value is only seen while ``fifo_valid`` is 0, the head register
 loads the next word over it, and ``source_queue`` reads ``fifo_kind`` only with a
-transfer. The bench sees the top's ports and may not look inside the
-design, so none of its runs can catch this mutant. A partition bench of its
-own would catch it, but it needs a thirteenth run, and the bench is held to
-twelve.
+transfer, so no run of the top's bench can catch this mutant.
+
+The partition now has a bench of its own, ``tb/source_fifo_tb.sv``, listed in
+the partition's sign-off configuration as an extra bench (one run,
+``+test=resets``). It drives one ``tce_source`` with no records and checks the
+manual's statements for the read side: ``fifo_valid`` and ``fifo_kind`` are 0 at
+every ``clk_core`` edge of a core reset, the first word after a reset of
+either side is a restart word (kind 3), and a source reset leaves the empty
+head register's kind and data unchanged until the next word arrives. On the
+RTL it prints ``BENCH PASS``. With the reset value of ``read_kind`` set to 2 in a
+copy of ``async_fifo.sv`` it fails at the first edge::
+
+  BENCH FAIL power-up: fifo_kind is 2 at core edge 1 of the core reset, not 0 at 470 ps
+
+In the partition's whole sign-off of run source_outline, rebuilt at commit
+8d22642, the mutants check caught all 30 mutants and all 20 control mutants;
+mutant 3 is caught by ``source_fifo_tb.test=resets``. An extra bench counts
+for coverage and mutants but not at a release, where the design's own bench
+alone gives 29 of 30 (96.7%), against the bar of 85%.
 
 Top 18 moves the capture of one byte-queue slot to the falling edge of
 ``clk_src``. Every signal that the slot reads is launched at the rising edge,
@@ -132,9 +147,9 @@ Results
 -------
 
 ``signoff run ... --only bench,mutants -j 4`` on each level, with the same
-draw as before. Every bench run passes on the RTL. The partition keeps
-survivor 3, and the top keeps survivors 18, 27 and 95, so the top's count of
-all mutants does not move.
+draw as before. Every bench run passes on the RTL. The partition kept
+survivor 3 (caught since by the partition bench above), and the top keeps
+survivors 18, 27 and 95, so the top's count of all mutants does not move.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +186,7 @@ all mutants does not move.
 The figures that the bench prints are unchanged: ``compressor_words_per_cycle``
 1.000, ``literal_latency_cycles`` 11 and ``compression_ratio`` 4.691.
 
-Partition survivor 3 stays uncaught, for the reason above. The equivalence of the top
+The equivalence of the top
 survivors 18, 27 and 95 rests on the reasoning here, because sign-off does not
 try survivors for differences that no output uses on a design of this size.
 Coverage and gate-level simulation were not run with the new checks.

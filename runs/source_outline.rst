@@ -79,3 +79,16 @@ Not checked
 The ECO's detailed route on a database that needs a change, as above. The
 views' source clock is ideal, so the agreement of the two levels on the
 trace inputs rests on the flat timing check.
+
+Rebuild
+-------
+
+The build folder was lost when the machine stopped, and the partition was
+built again from the same inputs at commit 8d22642 (``make LEVEL=tce_source
+THREADS=8 gds``, 74 minutes). Detailed routing again ended with no
+violation, the ECO stage found nothing to change, and the whole sign-off
+(``signoff run signoff/tce_source.toml -j 6 --record``) gave ``SIGNOFF PASS``
+with every recorded figure equal to the first build's, so
+``runs/signoff.csv`` did not change. Its mutants check now also runs the
+partition bench of ``tb/source_fifo_tb.sv`` and caught 30 of 30 mutants (29
+by the top's bench alone).
