@@ -62,7 +62,7 @@ $(TOP_BUILD)/layout.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
 # the routed top for the documents, with its signal and clock wires
 top-picture-routed: doc/images/tce_top_routed.png
 
-doc/images/tce_top_routed.png: $(TOP_BUILD)/filled.odb flow/top/picture.tcl
+doc/images/tce_top_routed.png: $(TOP_BUILD)/swapped.odb flow/top/picture.tcl
 	env TOP_ODB_IN=$< TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1200 TOP_PICTURE_POWER=0 TOP_PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 
@@ -131,17 +131,22 @@ $(TOP_BUILD)/filled.odb: $(TOP_BUILD)/filled.hash
 	rm -f $(TOP_BUILD)/filled.log
 	$(call timed,filled) $(OPENROAD) flow/top/finish.tcl > $(TOP_BUILD)/filled.log 2>&1 || { tail -20 $(TOP_BUILD)/filled.log; exit 1; }
 
-# timing eco on the filled database
-# Threshold swaps, found mode by mode in extracted parasitics: setup in the
-# functional mode, hold in every mode, and the functional mode again last. A
-# hold path from an input port that stays close gets a routed delay cell.
+# timing and electrical eco on the filled database
+# Drivers of pins over 97% of the slew or load limit get the next drive
+# strength first. Threshold swaps follow, found mode by mode in extracted
+# parasitics: setup in the functional mode, hold in every mode, and the
+# functional mode again last. A hold path from an input port that stays close
+# gets a routed delay cell. Resized cells and delay cells are legalized and
+# their nets routed again.
 TOP_ECO_MODES := func scan_shift scan_capture func
 
 $(TOP_BUILD)/swapped.hash: $(TOP_BUILD)/filled.odb FORCE
-	$(call stamp,$(FLOW_VT) $(TOP_ECO_MODES),$< $(TOP_VIEWS)/tce_source_SS.lib $(TOP_VIEWS)/tce_source_FF.lib flow/setup.tcl flow/top/eco_timing.tcl flow/top/eco.tcl $(SDC))
+	$(call stamp,$(FLOW_VT) $(TOP_ECO_MODES),$< $(TOP_VIEWS)/tce_source_SS.lib $(TOP_VIEWS)/tce_source_FF.lib flow/setup.tcl flow/top/eco_electrical.tcl flow/top/eco_timing.tcl flow/top/eco.tcl $(SDC))
 
 $(TOP_BUILD)/swapped.odb: $(TOP_BUILD)/swapped.hash
-	rm -f $(TOP_BUILD)/eco_changes.tcl $(TOP_BUILD)/eco_delays.tcl $(TOP_BUILD)/eco_timing_*.log $(TOP_BUILD)/swapped.log
+	rm -f $(TOP_BUILD)/eco_sizes.tcl $(TOP_BUILD)/eco_changes.tcl $(TOP_BUILD)/eco_delays.tcl $(TOP_BUILD)/eco_electrical*.log $(TOP_BUILD)/eco_timing_*.log $(TOP_BUILD)/swapped.log
+	$(call timed,eco_electrical) $(OPENROAD) flow/top/eco_electrical.tcl > $(TOP_BUILD)/eco_electrical.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_electrical.log; exit 1; }
+	grep -E '^eco:' $(TOP_BUILD)/eco_electrical.log
 	for mode in $(TOP_ECO_MODES); do \
 	  SIGNOFF_MODE=$$mode $(call timed,eco_timing_$$mode) $(OPENROAD) flow/top/eco_timing.tcl >> $(TOP_BUILD)/eco_timing_$$mode.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_timing_$$mode.log; exit 1; }; \
 	  grep -E '^eco:' $(TOP_BUILD)/eco_timing_$$mode.log | tail -4; \

@@ -1,6 +1,25 @@
 source flow/setup.tcl
 read_db $build/filled.odb
 
+# resizes first, then the threshold swaps, which may name a resized cell
+set file [open $build/eco_sizes.tcl]
+set sizes [string trim [read $file]]
+close $file
+set resized {}
+foreach line [split $sizes \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [get_cells -quiet $name]
+  if {$inst eq "" || [get_lib_cells -quiet */$master_name] eq ""} {
+    error "eco: $name or $master_name not found"
+  }
+  replace_cell $inst $master_name
+  lappend resized [[sta::sta_to_db_inst $inst] getName]
+}
+puts "eco: [llength $resized] cells resized"
+
 set file [open $build/eco_changes.tcl]
 set changes [string trim [read $file]]
 close $file
@@ -22,10 +41,10 @@ set file [open $build/eco_delays.tcl]
 set delays [string trim [read $file]]
 close $file
 
-# delay cells with their wires
-# The fillers make room, each cell goes beside its endpoint, and the nets at
-# every cell that was placed or moved are routed again.
-if {$delays ne ""} {
+# resized cells and delay cells with their wires
+# The fillers make room, each delay cell goes beside its endpoint, and the
+# nets at every cell that was resized, placed or moved are routed again.
+if {$delays ne "" || [llength $resized]} {
   set block [ord::get_db_block]
   remove_fillers
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -38,6 +57,9 @@ if {$delays ne ""} {
   }
   set index 0
   foreach name [split $delays \n] {
+    if {$name eq ""} {
+      continue
+    }
     set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -51,7 +73,7 @@ if {$delays ne ""} {
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [$inst getLocation] eq [dict get $places $name]} {
+    if {[dict exists $places $name] && [$inst getLocation] eq [dict get $places $name] && [lsearch -exact $resized $name] < 0} {
       continue
     }
     foreach iterm [$inst getITerms] {

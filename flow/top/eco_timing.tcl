@@ -3,6 +3,18 @@ read_db $build/filled.odb
 set ::clock_tree_built 1
 set mode $::env(SIGNOFF_MODE)
 
+# resizes of the electrical session
+if {[file exists $build/eco_sizes.tcl]} {
+  set file [open $build/eco_sizes.tcl]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      lassign $line name master
+      replace_cell [get_cells $name] $master
+    }
+  }
+  close $file
+}
+
 # swaps found in the modes before this one
 set changes [dict create]
 if {[file exists $build/eco_changes.tcl]} {
