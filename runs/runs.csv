@@ -31,6 +31,13 @@ source_rebuild_cts,tce_source,a109fb2,cts (scan chains),19.4,0,10.0,,,,17335,sou
 top_views2,tce_top,a109fb2,cts (stopped: RSZ-0060 hold repair at trace inputs),-4.0,-4.0,-18.8,,,,,top_views.rst
 top_views3,tce_top,a109fb2,routed and whole signoff (partition views),11.6,0,3.9,0,0,3276,20487,top_views.rst
 source_rebuild,tce_source,a109fb2,routed GDS and whole signoff (scan chains),14.9,0,6.8,0,0,3302,17335,source_rebuild.rst
-flat_func,tce_top+tce_source,a109fb2,flat timing func mode (top_views3 with source_rebuild; scan modes not completed),-112.4,-28237,-38.8,,,,,README.rst
+flat_func,tce_top+tce_source,a109fb2,flat timing func mode (void: computed without wire parasitics; see flat_parasitics),-112.4,-28237,-38.8,,,,,flat_parasitics.rst
 scan_shift,tce_top+tce_source,e49f571,scan shift simulation (source_rebuild and top_views3 netlists; 29 chains pass),,,,,,,,scan_shift.rst
 top_ir_grid,tce_top,e49f571,grid rebuilt on top_views3 routing; ir VDD 1.36% VSS 1.18% at bump feed points,,,,,,,,top_ir_grid.rst
+flat_parasitics,tce_top+tce_source,a0968c3,flat timing all modes with every copy's parasitics (top_views3 and source_rebuild),-64.7,-64.7,-1.5,,,,,flat_parasitics.rst
+source_outline,tce_source,a0968c3,routed GDS and whole signoff (SIGNOFF PASS; rebuilt at 8d22642 with the same figures),23.6,0,5.1,0,0,3287.1,17335,source_outline.rst
+mutant_survivors,tce_top+tce_source,c2eab9e,bench and mutants (partition 29 of 30; top 28 of 30),,,,,,,,mutant_survivors.rst
+top_outline,tce_top,c2eab9e,routed and whole signoff before ECO (swap ECO fixed setup; delay-cell ECO lost with the machine),-9.8,-11.2,-3.7,0,0,3216,17074,top_outline.rst
+top_signoff_first,tce_top,8d22642,routed and whole signoff (4 slew pins over at SS),14.7,0,5.2,0,0,3213.9,17074,top_signoff.rst
+top_signoff,tce_top,60cb154,electrical ECO and whole signoff (SIGNOFF PASS),14.2,0,6.5,0,0,3214.1,17074,top_signoff.rst
+own_checks,tce_top+tce_source,60cb154,own scripts and flat timing all modes on source_outline and top_signoff (all pass),14.2,0,1.1,,,,,own_checks.rst

@@ -1,0 +1,126 @@
+Own checks on the signed-off databases
+======================================
+
+The project's own scripts (``make -k signoff-scripts xcheck``, with
+``make report-port-clock`` and ``make handoff``) were run at commit 60cb154
+on the partition of run source_outline (``build/tce_source/final.odb`` and
+``final.v``) and the top of run top_signoff (``build/tce_top/swapped.odb`` and
+``swapped.v``). The flat checks read the SS and FF parasitics that the two
+whole sign-off runs wrote, the partition's under each of its four instance
+paths. Every script printed ``PASS``; the figures below are copied from their
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Figure
+   * - hold-buffer share of cell area
+     - under 8%
+     - partition 1.97%, top 2.00%
+   * - SLVT share of cells
+     - at most 35%
+     - partition 10.60%, top 0.00%
+   * - partition utilization, own cells on the placed database with chains
+     - 62%, at most 1 point under
+     - 59.93% (61.8% of the scan-inserted area)
+   * - Gray write pointer bus, delay and spread
+     - under 600 ps, under 150 ps
+     - 134.1 ps, 7.4 ps
+   * - Gray read pointer bus, delay and spread
+     - under 600 ps, under 150 ps
+     - 331.6 ps, 8.4 ps
+   * - scan shift simulation, partition netlist
+     - every chain shifts
+     - 5 of 5 chains, 4,823 flops, longest 1,199
+   * - scan shift simulation, top netlist with four partition netlists
+     - every chain shifts
+     - 24 of 24 chains, 23,829 flops, longest 1,199
+   * - four-state simulation of the RTL in Icarus
+     - no control output unknown after reset
+     - 0 of 3,000 core cycles with an unknown control output
+   * - flat insertion and skew, ``clk_src0`` to ``clk_src3``
+     - 350 ps, 80 ps
+     - 264.1 to 264.4 ps, 43.1 ps
+   * - flat insertion and skew, ``clk_core``
+     - 595 ps, 100 ps
+     - 379.9 ps, 48.3 ps
+   * - flat setup, func, SS
+     - met
+     - +14.2 ps, TNS 0
+   * - flat hold, func, SS and FF
+     - met
+     - +22.0 ps, +6.5 ps
+   * - flat setup, scan_shift and scan_capture, SS
+     - met
+     - +2,218.4 ps, +2,189.3 ps
+   * - flat hold, scan_shift, SS and FF
+     - met
+     - +22.0 ps, +7.6 ps
+   * - flat hold, scan_capture, SS and FF
+     - met
+     - +22.0 ps, +1.1 ps
+
+Flat timing
+-----------
+
+The flat figures now agree with the sign-off of each level. Functional setup
+is the top's own worst path (``u_candidates.plan_id[0]_reg`` to
+``u_candidates.bank_address[13]_reg``, +14.2 ps in both). The miss of run
+flat_parasitics on ``scan_out_core[4]`` (-64.7 ps) is gone, because the port
+now sits on the west edge beside partition 0; the top's sign-off reads the
+worst core chain output, ``u_source1/scan_out_core`` to ``scan_out_core[5]``,
+at +104 ps.
+
+The thinnest flat figure is scan capture hold at FF, +1.1 ps, on the
+removal checks of ``rst_src3_n`` at the source reset synchronizer of
+``u_source3``:
+
+.. code-block:: text
+
+   Startpoint: rst_src3_n (input port clocked by clk_scan)
+   Endpoint: u_source3/u_source_reset_sync.stage1_reg
+             (removal check against rising-edge clock clk_scan)
+                           211.87  211.87   clock network delay (propagated)
+                                   288.86   data arrival time
+                           256.57  256.57   clock network delay (propagated)
+                             8.00  264.57   clock uncertainty
+                            18.07  282.63   library removal time
+
+The path already passes five hold buffers inside the partition. It counts
+from the mean ``clk_scan`` arrival at the top's registers (211.87 ps at FF),
+while the partition's scan clock reaches the synchronizer 44.7 ps later. It
+holds by 1.1 ps of the 8 ps hold uncertainty. Run flat_parasitics, on the
+earlier top, read -1.5 ps here.
+
+Port clocks
+-----------
+
+``make report-port-clock`` on the two sign-off runs gives the mean arrivals
+that the SoC balances to (the integration notes, section Clocks):
+
+.. code-block:: text
+
+   axis clk_core SS: 207 registers, mean 340.0 ps, 336.0 to 348.9 ps (spread 13.0 ps)
+   axis clk_core TT: 207 registers, mean 250.8 ps, 246.6 to 258.8 ps (spread 12.2 ps)
+   axis clk_core FF: 207 registers, mean 200.3 ps, 196.2 to 208.0 ps (spread 11.8 ps)
+   trace clk_src SS: 129 registers, mean 235.2 ps, 228.8 to 243.8 ps (spread 15.0 ps)
+   trace clk_src TT: 129 registers, mean 176.1 ps, 170.4 to 182.4 ps (spread 11.9 ps)
+   trace clk_src FF: 129 registers, mean 143.0 ps, 137.3 to 148.0 ps (spread 10.7 ps)
+
+Hand-off
+--------
+
+``make handoff HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source
+HANDOFF_TOP_SIGNOFF=build/signoff/tce_top`` wrote the GDS, LEF, Liberty at
+SS, TT and FF (one session a corner), netlist, SPEF and SDC of both levels
+into ``build/handoff`` and ended with status 0.
+
+Not checked
+-----------
+
+The flat checks use one extraction for SS and FF (ASAP7 has one set of RC
+rules), ground the coupling capacitance and compute no crosstalk delay. The
+typical corner was not run flat. The RAM paths rest on their typical-only
+views.
