@@ -9,7 +9,7 @@ Changes made later to the architecture were reviewed the same way and are
 listed as C1 to C4. The last column names the testbench test (``+test=``) or
 sign-off check that covers each row, and its result where it has been run.
 The testbench results are from the run of commit 7fdb60c, and the layout and
-sign-off results from runs source_outline (partition) and top_outline (top),
+sign-off results from runs source_outline (partition) and top_signoff (top),
 whose records are in the runs folder.
 
 .. list-table::
@@ -120,7 +120,7 @@ whose records are in the runs folder.
      - ``core_reset`` (a source clock stopped across the core reset, and a
        source clock that starts after its reset): pass; gate-level simulation
        of every run from random starts and from all ones on the partition's
-       netlists (source_outline) and the top's (top_outline): pass
+       netlists (source_outline) and the top's (top_signoff): pass
    * - R8
      - medium
      - State behind a clock gate (the atom count, the queue valid bits) never
@@ -141,8 +141,8 @@ whose records are in the runs folder.
        assumed power, a RAM's clock is gated in every cycle in which it is
        not accessed, and power and IR figures are marked as estimates.
      - sign-off IR check at the top with the locked macro powers, fed at
-       the bump sites: 1.36% on VDD and 1.16% on VSS against 2.25%, pass
-       (top_outline)
+       the bump sites: 1.58% on VDD and 1.16% on VSS against 2.25%, pass
+       (top_signoff)
    * - N1
      - none
      - The AXI output budget (938 - 470 - 28 = 440 ps) leaves only about
@@ -153,8 +153,8 @@ whose records are in the runs folder.
        so insertion is not charged against them. The integration notes give
        that arrival, so that the SoC balances the trace sink's clock to it.
      - sign-off timing of the ports against the mean arrival: the AXI
-       ports pass in top_outline; the integration notes state the mean
-       arrival at the AXI port registers (352.9 ps at SS, 209.6 ps at FF)
+       ports pass in top_signoff; the integration notes state the mean
+       arrival at the AXI port registers (340.0 ps at SS, 200.3 ps at FF)
    * - C1
      - high
      - Admission credit did not count the byte queue. A burst of records of

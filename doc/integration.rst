@@ -159,46 +159,46 @@ sign-off runs.
      - TT
      - FF
    * - ``clk_core`` at the 207 AXI port registers, mean
-     - 315.6
-     - 232.5
-     - 185.8
+     - 340.0
+     - 250.8
+     - 200.3
    * - ``clk_core`` at the AXI port registers, spread
-     - 7.9
-     - 8.9
-     - 9.7
+     - 13.0
+     - 12.2
+     - 11.8
    * - ``clk_core`` at the top's 4,537 registers, mean
-     - 316.3
-     - 232.5
-     - 185.5
+     - 336.8
+     - 247.3
+     - 197.0
    * - ``clk_core`` at the top's registers, range
-     - 285.1 to 332.4
-     - 207.5 to 248.9
-     - 164.2 to 201.5
+     - 308.8 to 354.2
+     - 223.4 to 264.0
+     - 175.7 to 212.7
    * - ``clk_src<i>`` from the top pin to the partition pin
-     - 6.8 to 7.0
-     - 4.7 to 4.9
-     - 3.4 to 3.6
+     - 10.4 to 10.7
+     - 7.2 to 7.4
+     - 5.2 to 5.4
    * - ``clk_src`` at the partition's 129 trace input registers, mean
-     - 243.1
-     - 184.9
-     - 152.2
+     - 235.2
+     - 176.1
+     - 143.0
    * - ``clk_src`` at the trace input registers, spread
-     - 19.5
-     - 15.4
-     - 13.4
-   * - ``clk_src`` at the partition's 4,766 registers, mean
-     - 229.4
-     - 170.2
-     - 137.0
+     - 15.0
+     - 11.9
+     - 10.7
+   * - ``clk_src`` at the partition's 4,761 registers, mean
+     - 227.7
+     - 168.4
+     - 135.1
    * - ``clk_src`` at the partition's registers, range
-     - 205.7 to 274.2
-     - 150.9 to 204.9
-     - 120.2 to 167.9
+     - 201.8 to 260.8
+     - 148.3 to 190.6
+     - 117.9 to 156.9
    * - ``clk_src<i>`` at partition i's trace input registers, mean from the
        top pin
-     - 249.9 to 250.1
-     - 189.6 to 189.8
-     - 155.6 to 155.8
+     - 245.6 to 245.9
+     - 183.3 to 183.5
+     - 148.2 to 148.4
 
 The constraints reference each port delay to the register nearest the mean
 over all registers of its clock, and the port registers stay close to that
@@ -219,9 +219,9 @@ every clock of the constraints:
    * - ``tce_top``
      - ``clk_core``
      - func
-     - 316.3
-     - 232.5
-     - 185.5
+     - 336.8
+     - 247.3
+     - 197.0
    * - ``tce_top``
      - ``clk_src0`` to ``clk_src3``
      - func
@@ -231,37 +231,37 @@ every clock of the constraints:
    * - ``tce_top``
      - ``clk_scan``
      - scan_shift, scan_capture
-     - 371.7
-     - 271.3
-     - 215.0
+     - 394.0
+     - 288.5
+     - 229.8
    * - ``tce_source``
      - ``clk_src``
      - func
-     - 229.4
-     - 170.2
-     - 137.0
+     - 227.7
+     - 168.4
+     - 135.1
    * - ``tce_source``
      - ``clk_core``
      - func
-     - 125.8
-     - 93.5
-     - 75.3
+     - 133.5
+     - 99.4
+     - 80.1
    * - ``tce_source``
      - ``clk_scan``
      - scan_shift, scan_capture
-     - 261.2
-     - 193.3
+     - 262.9
+     - 193.8
      - 155.1
    * - ``tce_source``
      - ``clk_scan_core``
      - scan_shift, scan_capture
-     - 125.8
-     - 93.5
-     - 75.3
+     - 133.5
+     - 99.4
+     - 80.1
 
-The top's figures are from run top_views3 and the partition's from run
-source_rebuild, both on the outlines before RTL freeze. They will be measured
-again on the frozen outlines.
+The top's figures are from run top_signoff and the partition's from run
+source_outline, both on the frozen outlines, as printed by ``make
+report-port-clock`` (run own_checks).
 
 Port budgets
 ------------
@@ -324,9 +324,8 @@ insertion, so crossings between the source and core flops are timed in
 capture with little skew.
 
 Each chain stays within one functional domain. The lengths below are those of
-the stitching logs and the scan shift simulation of runs source_rebuild and
-top_views3, and they will be taken again from the rebuilt partition and top. An
-inverted output gives the complement of the shifted bit.
+the scan shift simulation of runs source_outline and top_signoff (run
+own_checks). An inverted output gives the complement of the shifted bit.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +342,14 @@ inverted output gives the complement of the shifted bit.
      - inverted
    * - ``scan_in_core[1]``, ``scan_out_core[1]``
      - top ``clk_core``
-     - 1,161
+     - 1,174
      - 0
-     - inverted
+     - true
    * - ``scan_in_core[2]``, ``scan_out_core[2]``
      - top ``clk_core``
-     - 1,107
+     - 1,094
      - 0
-     - inverted
+     - true
    * - ``scan_in_core[3]``, ``scan_out_core[3]``
      - top ``clk_core``
      - 1,134
@@ -363,26 +362,26 @@ inverted output gives the complement of the shifted bit.
      - inverted
    * - ``scan_in_src<i>[0]``, ``scan_out_src<i>[0]``
      - ``clk_src<i>``
-     - 1,231
-     - 20
+     - 1,199
+     - 19
      - inverted
    * - ``scan_in_src<i>[1]``, ``scan_out_src<i>[1]``
      - ``clk_src<i>``
-     - 1,168
-     - 18
+     - 1,162
+     - 16
      - true
    * - ``scan_in_src<i>[2]``, ``scan_out_src<i>[2]``
      - ``clk_src<i>``
-     - 1,128
-     - 18
+     - 1,192
+     - 19
      - true
    * - ``scan_in_src<i>[3]``, ``scan_out_src<i>[3]``
      - ``clk_src<i>``
-     - 1,163
-     - 20
+     - 1,137
+     - 17
      - inverted
 
-The 24 chains hold 23,829 flops, and the longest takes 1,231 shift cycles.
+The 24 chains hold 23,829 flops, and the longest takes 1,199 shift cycles.
 
 Power
 -----
@@ -417,13 +416,13 @@ every power and IR figure that includes them is an estimate.
      - IR drop VDD / VSS
      - Run
    * - ``tce_top``, without the partitions
-     - 72.9 (estimate)
-     - 1.36% / 1.18% (estimate)
-     - top_views3, power; top_ir_grid, IR drop
+     - 91.0, of which 80.8 in the RAMs (estimate)
+     - 1.58% / 1.16% (estimate)
+     - top_signoff
    * - ``tce_source``, each copy
      - 4.6
-     - 0.54% / 0.31%
-     - source_rebuild
+     - 0.32% / 0.36%
+     - source_outline
 
 Floorplan
 ---------
@@ -440,10 +439,9 @@ Timing and hold buffers
 -----------------------
 
 Worst slack in ps from whole sign-off runs with extracted parasitics and 5%
-on-chip variation, the partition from run source_rebuild and the top, with
-the partitions as their views, from run top_views3. Both runs are on the
-outlines before RTL freeze, and every figure will be measured again on the
-frozen outlines.
+on-chip variation, the partition from run source_outline and the top, with
+the partitions as their views, from run top_signoff, both on the frozen
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -458,56 +456,58 @@ frozen outlines.
      - Hold FF
    * - ``tce_source``
      - func
-     - 14.9
-     - 171.4
-     - 214.2
-     - 28.5
-     - 16.2
-     - 8.2
+     - 23.6
+     - 155.0
+     - 215.0
+     - 30.1
+     - 15.7
+     - 7.3
    * - ``tce_source``
      - scan_shift
-     - 2,183.2
-     - 2,229.0
-     - 2,252.6
-     - 28.5
-     - 16.2
-     - 6.8
+     - 2,187.4
+     - 2,235.5
+     - 2,260.2
+     - 30.1
+     - 15.7
+     - 5.1
    * - ``tce_source``
      - scan_capture
-     - 2,183.2
-     - 2,229.0
-     - 2,252.6
-     - 28.5
-     - 16.2
-     - 6.8
+     - 2,187.4
+     - 2,235.5
+     - 2,260.1
+     - 30.1
+     - 15.7
+     - 5.1
    * - ``tce_top``
      - func
-     - 11.6
-     - 161.7
-     - 203.8
-     - 9.8
-     - 9.9
-     - 4.5
+     - 14.2
+     - 155.7
+     - 213.9
+     - 22.0
+     - 12.9
+     - 6.5
    * - ``tce_top``
      - scan_shift
-     - 3,453.5
-     - 3,567.1
-     - 3,620.5
-     - 3.9
-     - 9.9
-     - 4.5
+     - 3,443.9
+     - 3,560.7
+     - 3,619.9
+     - 22.0
+     - 12.9
+     - 6.5
    * - ``tce_top``
      - scan_capture
-     - 2,870.4
-     - 3,134.6
-     - 3,282.7
-     - 3.9
-     - 9.9
-     - 4.5
+     - 2,919.2
+     - 3,202.1
+     - 3,357.0
+     - 22.0
+     - 12.9
+     - 6.5
 
-Flat timing across the top and the partitions' netlists has not been met in
-the functional mode on these runs, and the scan modes have not been timed
-flat.
+Flat timing across the top and the four partitions' netlists, each copy with
+its own parasitics, agrees with these figures: functional setup +14.2 ps at
+SS, and hold +6.5 ps in the functional mode, +7.6 ps in scan shift and
++1.1 ps in scan capture at FF (run own_checks). The last is the removal check
+of ``rst_src3_n`` at the partition's source reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -519,20 +519,24 @@ flat.
      - Limit
      - Run
    * - ``tce_source``
-     - 1,069
-     - 77.9 of 3,302.3
-     - 2.36%
+     - 888
+     - 64.7 of 3,287.1
+     - 1.97%
      - under 8%
-     - source_rebuild
+     - source_outline
    * - ``tce_top``
-     - 1,064
-     - 77.6 of 3,275.9
-     - 2.37%
+     - 883
+     - 64.4 of 3,214.1
+     - 2.00%
      - under 8%
-     - top_views3
+     - top_signoff
 
 Open items
 ----------
 
-Neither level is signed off. Every item still open stands in
-``signoff/pending`` with its figure and cause.
+Both levels pass their whole sign-off (runs source_outline and top_signoff),
+and ``signoff/pending`` is empty. What sign-off and the own checks do not
+settle is listed in the README (section Closed and open): the RAMs'
+typical-only views, three top mutants judged equivalent by reasoning, the
++1.1 ps of flat scan capture hold on ``rst_src3_n``, and the flat checks'
+single extraction without crosstalk.
