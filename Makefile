@@ -6,6 +6,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_MODE ?= func
 
+# A level's settings are exported to the tools, so a make of another level,
+# started from a recipe or from a script that make runs, would find them in its
+# environment and keep them in place of its own. They are therefore never taken
+# from the environment; the command line still sets them.
+LEVEL_SETTINGS := BUILD RTL_FILES SYNTH_VT SYNTH_PERIOD_PS BLACKBOX_LIBS BLACKBOX_RTL FLOW_VT \
+  CORE_UTILIZATION PLACE_DENSITY_MARGIN MAX_UTILIZATION HOLD_MARGIN_PS SDC MACRO_LEFS \
+  MACRO_LIBS_SS MACRO_LIBS_FF SCAN_CHAINS FLOORPLAN_TCL FLOORPLAN_INPUTS PDN_TCL TOP
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
+
 BUILD = build/$(LEVEL)
 LIB_DIR = build/lib
 
