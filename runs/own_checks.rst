@@ -124,3 +124,16 @@ The flat checks use one extraction for SS and FF (ASAP7 has one set of RC
 rules), ground the coupling capacitance and compute no crosstalk delay. The
 typical corner was not run flat. The RAM paths rest on their typical-only
 views.
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` in a fresh clone first stopped at the top's
+floorplan, which had read ``constraints/tce_source.sdc``: the sub-make of the
+top inherited the partition's exported settings from its environment. After
+the fix at commit caf87c4 (a level's settings are never taken from the
+environment), the same clone gave ``SIGNOFF PASS`` on both levels, with the
+figures recorded in ``runs/signoff.csv``, and every own check above printed
+the same figure. The flat scan capture hold at FF and the scan shift and
+four-state simulations were still running when this record was written, so
+that rerun of them is not reported here.

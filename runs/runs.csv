@@ -41,3 +41,4 @@ top_outline,tce_top,c2eab9e,routed and whole signoff before ECO (swap ECO fixed 
 top_signoff_first,tce_top,8d22642,routed and whole signoff (4 slew pins over at SS),14.7,0,5.2,0,0,3213.9,17074,top_signoff.rst
 top_signoff,tce_top,60cb154,electrical ECO and whole signoff (SIGNOFF PASS),14.2,0,6.5,0,0,3214.1,17074,top_signoff.rst
 own_checks,tce_top+tce_source,60cb154,own scripts and flat timing all modes on source_outline and top_signoff (all pass),14.2,0,1.1,,,,,own_checks.rst
+clean_signoff,tce_top+tce_source,caf87c4,make signoff from a fresh clone (both SIGNOFF PASS; same figures; last flat and scan checks not seen),14.2,0,6.5,0,0,,,own_checks.rst
