@@ -39,3 +39,8 @@ ir_drop_pct = 0.75
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 71.604 x 71.820 um, the scan-inserted cell area at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5142.6

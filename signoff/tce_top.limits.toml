@@ -57,3 +57,8 @@ min = 1.0
 [[goal]]
 figure = "bench_literal_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 329.616 x 166.320 um, four partitions in a row with 8.64 um channels, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 54821.8
