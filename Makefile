@@ -284,7 +284,7 @@ check-slvt-share:
 	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_DATABASES)
 
 check-utilization:
-	$(CHECK_PYTHON) checks/utilization.py $(PLACED_PARTITION_DATABASE)
+	$(CHECK_PYTHON) checks/utilization.py $(PLACED_PARTITION_DATABASE) $(PARTITION_DATABASE)
 
 check-gray-pointers: $(LIB_DIR)/unpacked
 	env BUILD=build/tce_source FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc SIGNOFF_MODE=func \

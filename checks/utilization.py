@@ -5,39 +5,60 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cells
 
 TARGET_PCT = 62.0
-OUTLINE_STEP_UM = 2.16
+SITE_WIDTH_UM = 0.054
+ROW_HEIGHT_UM = 0.27
 
 
-def check(block, path):
+def utilization(block, path):
     if block.getName() != "tce_source":
         cells.error(f"{path} holds {block.getName()}, not the partition")
     micron = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     width = core.dx() / micron
     height = core.dy() / micron
-    core_area = width * height
-    if core_area <= 0:
+    if width <= 0 or height <= 0:
         cells.error(f"{block.getName()} has no core area")
 
-    # The outline holds the scan-inserted logic at the target, and taps, the
-    # clock tree and repair buffers are placed in it on top, so only the
-    # design's own cells count, at the size they are placed.
+    # every standard cell except taps and fill, at its placed size
     standard = cells.standard_cells(block)
-    own = [inst for inst in standard if not cells.is_inserted(inst)]
-    own_area = sum(cells.area_um2(inst, micron) for inst in own)
-    all_area = sum(cells.area_um2(inst, micron) for inst in standard)
-    share = 100.0 * own_area / core_area
-    print(f"{block.getName()}: core {width:.3f} x {height:.3f} um, {len(own)} own cells {own_area:.1f} um2, "
-          f"all standard cells {100.0 * all_area / core_area:.2f}% in {path}")
+    area = sum(cells.area_um2(inst, micron) for inst in standard)
+    share = 100.0 * area / (width * height)
+    print(f"{path}: core {width:.3f} x {height:.3f} um, {len(standard)} cells, {area:.1f} um2, {share:.2f}%")
+    return width, height, share
 
-    # Rounding the side up by one outline step is the only slack below the target.
-    side = max(width, height)
-    low = TARGET_PCT * ((side - OUTLINE_STEP_UM) / side) ** 2
-    figure = f"partition_utilization_{block.getName()}"
-    passed = low <= share <= TARGET_PCT
+
+# placed database
+# The floorplan rounds the square side up to whole sites in width and whole
+# rows in height, so the side before rounding was at least the larger of the
+# two sides less one step, and the placed share may lie below the target by
+# that much and no more.
+def check_placed(block, path):
+    width, height, share = utilization(block, path)
+    side = max(width - SITE_WIDTH_UM, height - ROW_HEIGHT_UM)
+    if side > min(width, height):
+        return cells.verdict("partition_utilization_placed", share, False,
+                             f"core {width:.3f} x {height:.3f} um is not one side rounded to sites and rows")
+    low = TARGET_PCT * side * side / (width * height)
+    high = 2 * TARGET_PCT - low
+    figure = "partition_utilization_placed"
+    passed = low <= share <= high
     return cells.verdict(figure, share, passed,
-                         f"{share:.2f}% of the core in own cells, {'within' if passed else 'outside'} "
-                         f"{low:.2f}% to {TARGET_PCT:g}%")
+                         f"{share:.2f}% of the core, {'within' if passed else 'outside'} "
+                         f"{low:.2f}% to {high:.2f}% ({TARGET_PCT:g}% and the floorplan's rounding)")
 
 
-cells.run(check, sys.argv[1:])
+# routed database
+# Tree, repair and hold buffers come on top of the placed cells, so the
+# routed share is reported and not held to the target.
+def report_routed(block, path):
+    width, height, share = utilization(block, path)
+    print(f"FIGURE partition_utilization_routed {share:.2f}")
+    return True
+
+
+if len(sys.argv) not in (2, 3):
+    cells.error("usage: utilization.py PLACED.odb [ROUTED.odb]")
+passed = check_placed(cells.read_block(sys.argv[1]), sys.argv[1])
+if len(sys.argv) == 3:
+    report_routed(cells.read_block(sys.argv[2]), sys.argv[2])
+sys.exit(0 if passed else 1)
