@@ -352,12 +352,19 @@ HANDOFF_CORNERS := SS TT FF
 
 handoff_source_spef = $(if $(HANDOFF_SOURCE_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_SIGNOFF)/parasitics/$(corner).spef),$(HANDOFF_SOURCE_BUILD)/final.spef)
 handoff_top_spef = $(if $(HANDOFF_TOP_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef))
-HANDOFF_INPUTS = $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_SOURCE_BUILD)/final.v \
+HANDOFF_INPUTS = $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_SOURCE_BUILD)/final.v $(HANDOFF_SOURCE_BUILD)/final.odb \
   $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
   $(handoff_source_spef) $(HANDOFF_TOP_BUILD)/swapped.odb $(HANDOFF_TOP_BUILD)/swapped.v \
   $(HANDOFF_TOP_BUILD)/tce_top.gds $(handoff_top_spef)
 
-.PHONY: handoff report-port-clock
+HANDOFF_MODES := func scan_shift scan_capture
+HANDOFF_SDC_tce_source ?= constraints/tce_source.sdc
+HANDOFF_SDC_tce_top ?= constraints/tce_top.sdc
+handoff_levels = tce_source tce_top
+handoff_sdc = $(foreach level,$(handoff_levels),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_OUT)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+.PHONY: handoff handoff-sdc check-handoff report-port-clock
 
 handoff: $(LIB_DIR)/unpacked
 	@missing=0; \
@@ -371,18 +378,14 @@ handoff: $(LIB_DIR)/unpacked
 	cp $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_OUT)/tce_source/tce_source.gds
 	cp $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
 	  $(HANDOFF_OUT)/tce_source/
-	cp $(HANDOFF_SOURCE_BUILD)/final.v $(HANDOFF_OUT)/tce_source/tce_source.v
 	$(if $(HANDOFF_SOURCE_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_SOURCE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_source/tce_source_$$corner.spef || exit 1; \
 	done,cp $(HANDOFF_SOURCE_BUILD)/final.spef $(HANDOFF_OUT)/tce_source/tce_source.spef)
-	cp constraints/tce_source.sdc $(HANDOFF_OUT)/tce_source/
 
 	cp $(HANDOFF_TOP_BUILD)/tce_top.gds $(HANDOFF_OUT)/tce_top/tce_top.gds
-	cp $(HANDOFF_TOP_BUILD)/swapped.v $(HANDOFF_OUT)/tce_top/tce_top.v
 	$(if $(HANDOFF_TOP_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_top/tce_top_$$corner.spef || exit 1; \
 	done)
-	cp constraints/tce_top.sdc $(HANDOFF_OUT)/tce_top/
 
 # the top's abstract and timing views, one openroad session for each corner
 	for corner in $(HANDOFF_CORNERS); do \
@@ -392,7 +395,77 @@ handoff: $(LIB_DIR)/unpacked
 	    $(OPENROAD) flow/top/handoff_views.tcl > $(HANDOFF_OUT)/logs/tce_top_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_OUT)/logs/tce_top_$$corner.log; exit 1; }; \
 	done
+
+# netlists with bused ports, and the parasitics renamed to match
+	env BUSED_MODULE=tce_source BUSED_NETLIST=$(HANDOFF_SOURCE_BUILD)/final.v BUSED_OUT=$(HANDOFF_OUT)/tce_source \
+	  BUSED_SPEF="$$(ls $(HANDOFF_OUT)/tce_source/*.spef)" $(HANDOFF_STA) flow/bused_netlist.tcl
+	env BUSED_MODULE=tce_top BUSED_NETLIST=$(HANDOFF_TOP_BUILD)/swapped.v BUSED_OUT=$(HANDOFF_OUT)/tce_top \
+	  BUSED_SPEF="$$(ls $(HANDOFF_OUT)/tce_top/*.spef)" $(HANDOFF_STA) flow/bused_netlist.tcl
+
+# plain constraints of every level, mode and corner
+	$(MAKE) --no-print-directory -j $(THREADS) handoff-sdc
 	ls -l $(HANDOFF_OUT)/tce_source $(HANDOFF_OUT)/tce_top
+	$(MAKE) --no-print-directory check-handoff
+
+# One openroad session for each file, with one thread, and as many sessions as
+# THREADS at once. A level without a sign-off run has one SPEF for every corner.
+HANDOFF_STA = timeout 1800 sta -no_init -no_splash -exit
+handoff_odb = $(if $(filter tce_top,$(1)),$(HANDOFF_TOP_BUILD)/swapped.odb,$(HANDOFF_SOURCE_BUILD)/final.odb)
+handoff_spef = $(firstword $(wildcard $(HANDOFF_OUT)/$(1)/$(1)_$(2).spef) $(HANDOFF_OUT)/$(1)/$(1).spef)
+
+handoff-sdc: $(handoff_sdc)
+
+$(handoff_sdc): level = $(notdir $(@D))
+$(handoff_sdc): corner = $(lastword $(subst _, ,$(basename $(@F))))
+$(handoff_sdc): mode = $(patsubst $(level)_%_$(corner).sdc,%,$(@F))
+$(handoff_sdc): $(LIB_DIR)/unpacked FORCE
+	env HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_SDC_$(level)) \
+	  HANDOFF_PLAIN_SDC=$@ HANDOFF_ODB=$(call handoff_odb,$(level)) HANDOFF_SPEF=$(call handoff_spef,$(level),$(corner)) \
+	  HANDOFF_PARTITION_VIEWS=$(HANDOFF_OUT)/tce_source HANDOFF_SCRATCH=$(HANDOFF_OUT)/logs THREADS=1 \
+	  timeout 1800 openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl \
+	  > $(HANDOFF_OUT)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/$(basename $(@F)).log; exit 1; }
+
+# The hand-off alone, with the kit's and the RAMs' Liberty, against the
+# slack of the sign-off runs
+check-handoff: $(LIB_DIR)/unpacked
+	timeout 3600 $(PYTHON) checks/handoff.py --handoff $(HANDOFF_OUT) --lib-dir $(LIB_DIR) --platform $(PLATFORM_DIR) \
+	  $(if $(HANDOFF_SOURCE_SIGNOFF),--signoff tce_source=$(HANDOFF_SOURCE_SIGNOFF)/report.json) \
+	  $(if $(HANDOFF_TOP_SIGNOFF),--signoff tce_top=$(HANDOFF_TOP_SIGNOFF)/report.json) \
+	  --scratch $(HANDOFF_OUT)/logs/check --jobs $(THREADS)
+
+# The check on altered copies of a hand-off, each of which must fail at the
+# named item: case, the start of the failing line, and the check's options.
+HANDOFF_BAD ?= $(HANDOFF_OUT)/bad
+handoff_bad_cases = \
+  lef_port_renamed:ports.tce_source:--only=ports,--level=tce_source \
+  liberty_direction:ports.tce_source:--only=ports,--level=tce_source \
+  escaped_ports:link.yosys:--only=link \
+  escaped_ports:link.sta:--only=link \
+  short_bus:link.sta:--only=link \
+  unknown_port:timing.tce_top.func.SS.constraints:--only=timing,--level=tce_top,--mode=func,--corner=SS \
+  unconstrained_outputs:timing.tce_top.func.FF.check_setup:--only=timing,--level=tce_top,--mode=func,--corner=FF \
+  uncertainty_raised:timing.tce_source.func.SS.setup:--only=timing,--level=tce_source,--mode=func,--corner=SS \
+  missing_parasitics:timing.tce_top.func.FF:--only=timing,--level=tce_top,--mode=func,--corner=FF
+
+.PHONY: check-handoff-bad
+check-handoff-bad: $(LIB_DIR)/unpacked
+	$(PYTHON) tests/checks/bad_handoff.py $(HANDOFF_OUT) $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/logs
+	status=0; \
+	for case in $(handoff_bad_cases); do \
+	  IFS=: read name item options <<< "$$case"; \
+	  timeout 1800 $(PYTHON) checks/handoff.py --handoff $(HANDOFF_BAD)/$$name --lib-dir $(LIB_DIR) \
+	    --platform $(PLATFORM_DIR) --scratch $(HANDOFF_BAD)/logs/$$name --jobs $(THREADS) $${options//,/ } \
+	    $(if $(HANDOFF_SOURCE_SIGNOFF),--signoff tce_source=$(HANDOFF_SOURCE_SIGNOFF)/report.json) \
+	    $(if $(HANDOFF_TOP_SIGNOFF),--signoff tce_top=$(HANDOFF_TOP_SIGNOFF)/report.json) > $(HANDOFF_BAD)/logs/$$name.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q -E "^FAIL $$item" $(HANDOFF_BAD)/logs/$$name.log; then \
+	    echo "PASS $$name fails at $$item: $$(grep -m1 -E "^FAIL $$item" $(HANDOFF_BAD)/logs/$$name.log)"; \
+	  else \
+	    echo "FAIL $$name does not fail at $$item (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # clock arrival at the port registers of both levels, from whole sign-off runs
 PORT_CLOCK_PARTITION_VIEWS ?= build/tce_source/views

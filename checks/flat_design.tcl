@@ -46,48 +46,12 @@ foreach library [get_libs *] {
 }
 
 # partition netlist with bused ports
-# write_verilog names every port bit of the partition on its own
-# (\fifo_data[0] ), while the top connects whole buses, so the bits are
-# gathered into buses again before the netlists are linked.
-set file [open $partition_out/layout/final.v]
-set text [read $file]
-close $file
-if {![regexp {module tce_source \(([^;]*)\);} $text -> header]} {
-  puts "ERROR no tce_source module in $partition_out/layout/final.v"
+source [file join [file dirname [info script]] .. flow bused_netlist.tcl]
+if {[catch {bused_netlist $partition_out/layout/final.v tce_source} result]} {
+  puts "ERROR $result"
   exit 2
 }
-set ports {}
-set widths {}
-foreach item [split $header ,] {
-  set item [string trim $item]
-  if {[regexp {^\\(\w+)\[(\d+)\]$} $item -> base bit]} {
-    if {![dict exists $widths $base] || $bit >= [dict get $widths $base]} {
-      dict set widths $base [expr {$bit + 1}]
-    }
-    set item $base
-  }
-  if {$item ni $ports} {
-    lappend ports $item
-  }
-}
-set body [string range $text [string first ";" $text [string first "module tce_source" $text]]+1 end]
-set alternation [join [dict keys $widths] |]
-if {[dict size $widths]} {
-  set declaration [format {\n\s*(input|output|inout) \\(%s)\[\d+\] ;} $alternation]
-  set directions {}
-  foreach {line direction base} [regexp -all -inline $declaration $body] {
-    dict set directions $base $direction
-  }
-  regsub -all $declaration $body "" body
-  regsub -all [format {\\(%s)\[(\d+)\] } $alternation] $body {\1[\2] } body
-  dict for {base width} $widths {
-    if {![dict exists $directions $base]} {
-      puts "ERROR no direction for port $base"
-      exit 2
-    }
-    set body "\n  [dict get $directions $base] \[[expr {$width - 1}]:0\] $base;$body"
-  }
-}
+lassign $result ports widths bused_text
 # A port that the top connects and the partition lacks is only a warning
 # when linking, and leaves that wire open.
 set file [open $top_out/layout/final.v]
@@ -112,7 +76,7 @@ proc write_file {path text} {
 }
 
 set bused [file join $reports tce_source_bused.v]
-write_file $bused "module tce_source ([join $ports {, }]);$body\n"
+write_file $bused $bused_text
 
 # the top linked with every copy of the partition
 read_verilog $bused
@@ -125,17 +89,12 @@ if {[llength $partitions] != 4} {
 }
 
 # parasitics
-# The partition's SPEF names its port nets as the netlist did (fifo_data\[0\]),
-# so they are renamed to the bus bits as well.
 foreach corner $corners {
   set file [open $partition_out/parasitics/[dict get $spef_names $corner].spef]
   set text [read $file]
   close $file
-  if {[dict size $widths]} {
-    regsub -all [format {(\s)(%s)\\\[(\d+)\\\](?=[\s:])} $alternation] $text {\1\2[\3]} text
-  }
   set partition_spef [file join $reports tce_source_$corner.spef]
-  write_file $partition_spef $text
+  write_file $partition_spef [bused_spef $text $widths]
 
   # Every file of a corner goes into one set of parasitics named after the
   # corner. read_spef -corner starts a new set for each file, so only the

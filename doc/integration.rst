@@ -42,16 +42,16 @@ from the kit's one rule set.
      - ``make top-views``
    * - ``tce_source.v``
      - partition
-     - routed netlist without fill and taps
-     - ``make LEVEL=tce_source finish``
+     - routed netlist without fill and taps, ports as buses
+     - ``make handoff``
    * - ``tce_source_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - partition
      - parasitics of the routed partition
      - ``make signoff-source`` (``tce_source.spef`` from ``make LEVEL=tce_source finish``)
-   * - ``tce_source.sdc``
+   * - ``tce_source_MODE_CORNER.sdc``
      - partition
-     - constraints of the three modes
-     - committed (``constraints/tce_source.sdc``)
+     - plain constraints, one file for each mode and corner
+     - ``make handoff``
    * - ``tce_top.gds``
      - top
      - layout with fill, the partitions' layout merged in
@@ -67,15 +67,15 @@ from the kit's one rule set.
    * - ``tce_top.v``
      - top
      - routed netlist without fill and taps, partitions and RAMs as cells
-     - ``make LEVEL=tce_top top-finish``
+     - ``make handoff``
    * - ``tce_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - top
      - parasitics of the routed top, partitions and RAMs as cells
      - ``make signoff-top`` (``tce_top.spef`` extracted by ``make handoff``)
-   * - ``tce_top.sdc``
+   * - ``tce_top_MODE_CORNER.sdc``
      - top
-     - constraints of the three modes
-     - committed (``constraints/tce_top.sdc``)
+     - plain constraints, one file for each mode and corner
+     - ``make handoff``
 
 Each timing view is written at one corner in its own OpenROAD session, from a
 copy of the level's SDC in the functional mode without ``set_driving_cell``,
@@ -84,20 +84,42 @@ and FF. The SRAM models of the kit have a typical view only, so the top's
 views at SS and FF rest on typical SRAM timing with the 10% derate of the
 constraints and are estimates for paths through the RAMs.
 
-Both SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
-for ``at_mean_arrival``, which references each port delay to the register
-whose clock arrives nearest the mean of its clock's registers. An integrator
-without that helper replaces ``{*}[at_mean_arrival CLOCK]`` by ``-clock
-CLOCK``, adds the clock's mean arrival at the corner being timed (Clocks
-section) to every input delay of that clock and subtracts it from every
-output delay. The mode is selected by the Tcl or environment variable
-``SIGNOFF_MODE`` (``func``, ``scan_shift`` or ``scan_capture``). In the
-functional mode the top's constraints tie ``scan_en`` low only when the
-variable ``SIGNOFF_CORNER`` is set, as it is in sign-off and in the views.
+The committed constraints (``constraints/tce_source.sdc`` and
+``tce_top.sdc``) drive the flow and sign-off. They source the sign-off
+command's helper for the reference of each port delay and select the mode by
+a variable, so they are not delivered. ``make handoff`` writes, for each
+level, mode (``func``, ``scan_shift``, ``scan_capture``) and corner (SS, TT,
+FF), a plain SDC that sources nothing and needs no variable, for example
+``tce_top_scan_capture_FF.sdc``. Every port delay in it counts from the edge
+at the clock's port. It includes the clock's arrival at the register that
+the committed file references, the late arrival in a ``-max`` delay and the
+early arrival in a ``-min`` delay, taken at that corner with the delivered
+parasitics, so the file differs by corner. The header of each file lists the
+reference registers and their arrivals. Adding the mean arrival instead
+would be off by half the early-to-late spread (up to 43 ps on the
+partition's ``scan_out_src``).
 
-The partition's netlist names each bit of a bus port as an escaped
-identifier (``\fifo_data[0]``), while the top's netlist connects whole buses.
-The bits must be gathered into buses before the two netlists are linked.
+Sign-off reads the kit's clock gates (``ICG*``) without the condition on
+their falling ``CLK`` to ``GCLK`` arc. With the stock Liberty and
+``scan_en`` tied high, OpenSTA disables that arc and the default one, so no
+clock passes a gate in scan shift and the gated registers are left
+unclocked. The integrator's timing of the scan shift mode needs the same
+change to the kit's Liberty.
+
+Both netlists connect whole buses, so the top's netlist links with four
+copies of the partition's netlist, the kit's cells and the RAM models as
+delivered. ``make handoff`` ends with ``make check-handoff``
+(``checks/handoff.py``), which reads only the hand-off folder, the kit's
+Liberty and the RAM models in fresh sessions. It links the top with the
+partitions in Yosys and in OpenSTA, compares the ports of each level across
+its netlist, LEF and Liberty views, and times every level, mode and corner
+with its plain SDC and SPEF against the sign-off run's worst setup and hold
+slack, within 0.05 ps. The partition's view carries no check on its reset
+pins, and in the scan modes none on its source-side pins, because it is
+written in the functional mode (section Timing). The check lists those
+endpoints at the top (8 in the functional mode, 548 in scan shift and 552 in
+scan capture) without failing on them, since the partition's own sign-off
+and the flat check time them.
 
 Instantiation
 -------------
@@ -130,82 +152,156 @@ Clocks
      - 150 / 8 ps
      - north edge, channel between partitions 1 and 2
 
-The five functional clocks are asynchronous to each other. Each source clock
-is buffered in the top's north strip and dropped straight to its partition's
-``clk_src`` pin, where the partition's clock mux is the root of its source
-tree. ``clk_core`` passes the top's clock mux at the south centre, whose tree
-reaches the top's flops, the 12 RAM clock pins and the four partitions'
-``clk_core`` pins. The targets are an insertion of 350 ps on each source tree
-and 595 ps on the core tree from the top pin.
+The five functional clocks are asynchronous to each other, and ``clk_scan``
+replaces all of them at their roots in test mode (section Test). Each
+``clk_src<i>`` pin is wired straight down to partition i's ``clk_src`` pin,
+with no buffer at the top, and the partition's clock mux at that pin is the
+root of its source tree. ``clk_core`` passes the top's clock mux beside its
+pin, and the core tree reaches the top's flops, the 12 RAM clock pins and the
+four partitions' ``clk_core`` pins. The tree balances each partition pin
+against the partition's own core latency as its timing views give it, so the
+read sides of the FIFOs are clocked with the top's flops.
 
-Every port budget counts from the mean clock arrival at the port's
-registers, so the SoC must balance the clock of the far end to that mean.
-The trace sink's ``clk_core`` flops are balanced to the mean arrival at the
-AXI port registers, and cluster i's trace clock at its launch flops to the
-mean arrival of ``clk_src<i>`` at partition i's trace input registers. The
-latter is the top's delay from the ``clk_src<i>`` pin to the partition pin
-plus the partition's own mean arrival, which is the same in every copy and
-is measured in the partition alone with its clock pin driven as its
-constraints state. The figures are the sign-off helper's latencies, midway
-between the early and late arrival with 5% on-chip variation, from the
-clock's pin. They are printed by ``make report-port-clock`` from whole
-sign-off runs.
+Insertion and skew were measured by the flat clock check in run own_checks,
+across the top and the four partition netlists with their parasitics, from
+each clock's top pin to every flop at the slow corner with the late derate.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arrival (ps)
-     - SS
-     - TT
-     - FF
-   * - ``clk_core`` at the 207 AXI port registers, mean
+   * - Clock
+     - Insertion (ps)
+     - Target (ps)
+     - Skew (ps)
+     - Target (ps)
+   * - ``clk_src0`` to ``clk_src2``
+     - 264.1
+     - 350
+     - 43.1
+     - 80
+   * - ``clk_src3``
+     - 264.4
+     - 350
+     - 43.1
+     - 80
+   * - ``clk_core``
+     - 379.9
+     - 595
+     - 48.3
+     - 100
+
+Arrivals to balance to
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the port's registers
+(Batuque-TCE specification, section Port budgets), so the SoC balances the
+clock at the far end of each port group to that mean. The trace sink's
+``clk_core`` flops are balanced to the mean arrival at the AXI port
+registers, cluster i's trace launch flops to the mean arrival of
+``clk_src<i>`` at partition i's trace input registers, and the tester's scan
+clock to the mean ``clk_scan`` arrival over the top's registers, to which the
+constraints refer every port in the scan modes. Each figure runs from the
+block's clock pin and lies midway between the early and late arrival with 5%
+on-chip variation. The first five rows were printed by ``make
+report-port-clock`` from the whole sign-off runs of source_outline and
+top_signoff (run own_checks), and the ``clk_scan`` row is the sign-off
+reference of run top_signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - ``axis_tdata``, ``axis_tvalid``, ``axis_tready``
+     - ``clk_core``
+     - the 207 AXI port registers
      - 340.0
      - 250.8
      - 200.3
+     - own_checks
+   * - ``trace0_valid``, ``trace0_data``
+     - ``clk_src0``
+     - the 129 trace input registers of ``u_source0``
+     - 245.6
+     - 183.3
+     - 148.2
+     - own_checks
+   * - ``trace1_valid``, ``trace1_data``
+     - ``clk_src1``
+     - the 129 trace input registers of ``u_source1``
+     - 245.6
+     - 183.3
+     - 148.2
+     - own_checks
+   * - ``trace2_valid``, ``trace2_data``
+     - ``clk_src2``
+     - the 129 trace input registers of ``u_source2``
+     - 245.6
+     - 183.3
+     - 148.2
+     - own_checks
+   * - ``trace3_valid``, ``trace3_data``
+     - ``clk_src3``
+     - the 129 trace input registers of ``u_source3``
+     - 245.9
+     - 183.5
+     - 148.4
+     - own_checks
+   * - ``scan_in_*``, ``scan_out_*``, and every timed port in the scan modes
+     - ``clk_scan``
+     - the top's registers
+     - 394.0
+     - 288.5
+     - 229.8
+     - top_signoff
+
+A trace row is the top's delay from the ``clk_src<i>`` pin to the partition
+pin plus the partition's own mean arrival, which is the same in every copy
+and is measured in the partition alone with its clock pin driven as its
+constraints state. The parts, and the spread of each group of port
+registers, come from the same report (run own_checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``clk_core`` at the AXI port registers, spread
      - 13.0
      - 12.2
      - 11.8
-   * - ``clk_core`` at the top's 4,537 registers, mean
-     - 336.8
-     - 247.3
-     - 197.0
-   * - ``clk_core`` at the top's registers, range
-     - 308.8 to 354.2
-     - 223.4 to 264.0
-     - 175.7 to 212.7
    * - ``clk_src<i>`` from the top pin to the partition pin
      - 10.4 to 10.7
      - 7.2 to 7.4
      - 5.2 to 5.4
-   * - ``clk_src`` at the partition's 129 trace input registers, mean
+   * - ``clk_src`` at the partition's trace input registers, mean from the
+       partition pin
      - 235.2
      - 176.1
      - 143.0
-   * - ``clk_src`` at the trace input registers, spread
+   * - ``clk_src`` at the partition's trace input registers, spread
      - 15.0
      - 11.9
      - 10.7
-   * - ``clk_src`` at the partition's 4,761 registers, mean
-     - 227.7
-     - 168.4
-     - 135.1
-   * - ``clk_src`` at the partition's registers, range
-     - 201.8 to 260.8
-     - 148.3 to 190.6
-     - 117.9 to 156.9
-   * - ``clk_src<i>`` at partition i's trace input registers, mean from the
-       top pin
-     - 245.6 to 245.9
-     - 183.3 to 183.5
-     - 148.2 to 148.4
 
-The constraints reference each port delay to the register nearest the mean
-over all registers of its clock, and the port registers stay close to that
-mean. At the top, no register is on a source clock, so the trace budgets
-count from the ``clk_src<i>`` pin there, and the partition's timing views
-carry its source tree as ideal. The sign-off helper gives these means for
-every clock of the constraints:
+References of the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints refer each port delay to the register nearest the mean
+arrival over all registers of its clock, and the port registers stay close
+to that mean. No register of the top is on a source clock, so the top's
+trace budgets count from the ``clk_src<i>`` pin, and the partition's views
+carry its source tree as ideal. The means below are those that
+``at_mean_arrival`` works from, as sign-off reported them in runs top_signoff
+(top) and source_outline (partition). The top's ``clk_scan`` reference is the
+``clk_scan`` row under Arrivals to balance to.
 
 .. list-table::
    :header-rows: 1
@@ -216,52 +312,49 @@ every clock of the constraints:
      - SS (ps)
      - TT (ps)
      - FF (ps)
+     - Run
    * - ``tce_top``
      - ``clk_core``
      - func
      - 336.8
      - 247.3
      - 197.0
+     - top_signoff
    * - ``tce_top``
      - ``clk_src0`` to ``clk_src3``
      - func
-     - 0
-     - 0
-     - 0
-   * - ``tce_top``
-     - ``clk_scan``
-     - scan_shift, scan_capture
-     - 394.0
-     - 288.5
-     - 229.8
+     - 0 (pin)
+     - 0 (pin)
+     - 0 (pin)
+     - none, no register
    * - ``tce_source``
      - ``clk_src``
      - func
      - 227.7
      - 168.4
      - 135.1
+     - source_outline
    * - ``tce_source``
      - ``clk_core``
      - func
      - 133.5
      - 99.4
      - 80.1
+     - source_outline
    * - ``tce_source``
      - ``clk_scan``
      - scan_shift, scan_capture
      - 262.9
      - 193.8
      - 155.1
+     - source_outline
    * - ``tce_source``
      - ``clk_scan_core``
      - scan_shift, scan_capture
      - 133.5
      - 99.4
      - 80.1
-
-The top's figures are from run top_signoff and the partition's from run
-source_outline, both on the frozen outlines, as printed by ``make
-report-port-clock`` (run own_checks).
+     - source_outline
 
 Port budgets
 ------------
@@ -292,11 +385,11 @@ Port budgets
 
 The outside figure is the SoC's share of the cycle. For an input it runs
 from the far end's clock edge to the top's pin, and for an output from the
-top's pin to the far end's capture, setup time included. The minimum delay of every
-functional port is 0. The block's own share is derived in the specification
-(Batuque-TCE specification, section Port budgets). The scan ports take
-400 ps in the functional mode, and every port takes 1,000 ps at ``clk_scan``
-in the scan modes.
+top's pin to the far end's capture, setup time included. The minimum delay
+of every functional port is 0. The block's own share is derived in the
+specification (Batuque-TCE specification, section Port budgets). The scan
+ports take 400 ps in the functional mode, and every port takes 1,000 ps at
+``clk_scan`` in the scan modes.
 
 Resets
 ------
@@ -305,95 +398,226 @@ Resets
 resets. A reset takes effect asynchronously, and the block's own reset
 synchronizers release it on the domain's own clock, so the SoC needs no
 synchronizer of its own. Each reset can be asserted alone, at any time and
-in mid-traffic, and the other domains keep running. What each reset
-clears and what follows its release is given in the specification
-(Batuque-TCE specification, section Resets). In the functional mode the
+in mid-traffic, and the other domains keep running. No port accepts a
+transfer while the logic behind it is in reset. In the functional mode the
 path from each reset pin to its synchronizers is bounded at 600 ps, and the
 release is timed only after the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Cleared
+     - Kept running
+     - Seen at the ports
+   * - ``rst_src<i>_n``
+     - partition i's write side (input register, encoders, byte queue, drop
+       count, last-context register, source registers) at once, and the
+       read side of FIFO i through the reset handshake
+     - the top, the other three partitions and partition i's ``clk_core``
+       side
+     - ``trace<i>`` records are ignored, and not counted, until the write
+       side leaves reset. Words of source i already in the top are still
+       merged. After the release, ``axis_tdata`` carries a restart token for
+       source i, and that source's context packet and records follow.
+   * - ``rst_core_n``
+     - the top, with its registers at their reset values, and the read
+       sides of all four FIFOs at once, then each write side's encoders and
+       pointer through the reset handshake
+     - the source clocks, the source registers and the last-context
+       registers
+     - ``axis_tvalid`` falls at the first ``clk_core`` edge, and a beat not
+       yet taken is lost, as is every word in the FIFOs and the top. Records
+       on every trace input are ignored while the write sides are cleared.
+       After the release the first beat holds a restart token for all four
+       sources.
+
+What each reset clears and what follows its release is given in the
+specification (Batuque-TCE specification, sections Resets, Reset handshake
+and Restart). The outcome wherever a reset meets traffic at a port is given
+in the interface manual (Batuque-TCE interface, section Where requests
+meet), and the cycles in which the trace inputs take records again in its
+section The first cycle after a reset.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+#. Hold all five resets low while the supply comes up, with ``test_mode``
+   and ``scan_en`` at 0 and ``clk_scan`` low.
+#. Start the functional clocks and release the resets. The order of the
+   releases is free. Each FIFO side leaves reset only after its own reset is
+   released and the other side has acknowledged, so FIFO i starts once both
+   ``clk_src<i>`` and ``clk_core`` have run, whichever was released or
+   started first.
+#. After ``rst_core_n`` is released, the top writes zeros to its bucket RAMs
+   for 128 ``clk_core`` cycles and pops no FIFO until then, so a source that
+   receives records meanwhile fills its FIFO and may drop. ``axis_tready``
+   may be 1 from the first cycle after the release, and the first beat is
+   held until it is taken.
+#. The registers start at their reset values, with tracing and compression
+   enabled. The top registers are written only by configuration records of
+   source 0, and each partition's registers by its own source's records
+   (Batuque-TCE interface, sections Source registers and Top registers). A
+   core reset returns the top registers to their reset values and leaves the
+   source registers as they were.
 
 Test
 ----
 
-``test_mode`` is static in a test. At 1 it selects ``clk_scan`` at all five
-clock roots, in place of the functional clocks, which must then be held low,
-and passes every reset port through its synchronizer. ``scan_en`` at 1 shifts
-every chain and opens every clock gate. During shift the resets are held
-released. In capture the tester drives the resets as data on ``clk_scan``.
-The top sends ``clk_scan`` to the partitions delayed by about the core tree's
-insertion, so crossings between the source and core flops are timed in
-capture with little skew.
+Every flop is scanned, synchronizer flops included, and each chain stays
+within one functional domain. ``test_mode`` selects ``clk_scan`` at the five
+clock roots and passes every reset port through its synchronizer. The root
+muxes are plain multiplexers, so ``test_mode`` is set before a test and
+changed only while every clock is held low. ``scan_en`` shifts every chain
+and opens every clock gate. Both are constants in the constraints of every
+mode, so no mode times a change of either. The tester therefore changes
+``scan_en`` only while ``clk_scan`` is low and lets its net settle before
+the next rising edge.
 
-Each chain stays within one functional domain. The lengths below are those of
-the scan shift simulation of runs source_outline and top_signoff (run
-own_checks). An inverted output gives the complement of the shifted bit.
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+     - Sign-off mode
+   * - functional
+     - 0
+     - 0
+     - functional
+     - functional clocks run, ``clk_scan`` low
+     - func
+   * - shift
+     - 1
+     - 1
+     - held at 1, or the flops with a clear lose their data
+     - ``clk_scan``, functional clocks low
+     - scan_shift
+   * - capture
+     - 1
+     - 0
+     - driven as data on ``clk_scan``
+     - ``clk_scan``, functional clocks low
+     - scan_capture
+
+In capture every clock gate follows its functional enable. The tester's
+timing at the ports in both scan modes is given under Port budgets, counted
+from the mean ``clk_scan`` arrival in section Clocks.
+
+Chains
+~~~~~~
+
+The chains below were traced and shifted by the scan shift simulation of
+run own_checks on the netlists of runs source_outline and top_signoff. An
+inverted output gives the complement of the shifted bit. Every chain is
+clocked by ``clk_scan`` in the scan modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain ports
      - Domain
+     - ``clk_scan`` reaches it through
      - Flops
      - Lockup latches
      - Output
    * - ``scan_in_core[0]``, ``scan_out_core[0]``
-     - top ``clk_core``
+     - top, ``clk_core``
+     - the core mux and tree
      - 1,135
      - 0
      - inverted
    * - ``scan_in_core[1]``, ``scan_out_core[1]``
-     - top ``clk_core``
+     - top, ``clk_core``
+     - the core mux and tree
      - 1,174
      - 0
      - true
    * - ``scan_in_core[2]``, ``scan_out_core[2]``
-     - top ``clk_core``
+     - top, ``clk_core``
+     - the core mux and tree
      - 1,094
      - 0
      - true
    * - ``scan_in_core[3]``, ``scan_out_core[3]``
-     - top ``clk_core``
+     - top, ``clk_core``
+     - the core mux and tree
      - 1,134
      - 0
      - true
    * - ``scan_in_core[4 + i]``, ``scan_out_core[4 + i]``
-     - partition i ``clk_core``
+     - partition i, ``clk_core``
+     - the core mux and tree, to the partition's ``clk_core`` pin
      - 133
      - 2
      - inverted
    * - ``scan_in_src<i>[0]``, ``scan_out_src<i>[0]``
-     - ``clk_src<i>``
+     - partition i, ``clk_src<i>``
+     - the partition's ``clk_scan`` pin and source mux
      - 1,199
      - 19
      - inverted
    * - ``scan_in_src<i>[1]``, ``scan_out_src<i>[1]``
-     - ``clk_src<i>``
+     - partition i, ``clk_src<i>``
+     - the partition's ``clk_scan`` pin and source mux
      - 1,162
      - 16
      - true
    * - ``scan_in_src<i>[2]``, ``scan_out_src<i>[2]``
-     - ``clk_src<i>``
+     - partition i, ``clk_src<i>``
+     - the partition's ``clk_scan`` pin and source mux
      - 1,192
      - 19
      - true
    * - ``scan_in_src<i>[3]``, ``scan_out_src<i>[3]``
-     - ``clk_src<i>``
+     - partition i, ``clk_src<i>``
+     - the partition's ``clk_scan`` pin and source mux
      - 1,137
      - 17
      - inverted
+   * - all 24 chains
+     -
+     -
+     - 23,829
+     - 292
+     -
 
-The 24 chains hold 23,829 flops, and the longest takes 1,199 shift cycles.
+Inside a partition a chain gets a lockup latch wherever it passes from one
+branch of the clock tree to another, that is from the flops of one clock
+gate to those of another or to ungated flops. The latch is clocked with the
+launching flop and is open while that clock is low, so the next flop takes
+the new bit half a cycle after the launch whatever the skew between the
+branches. The top's chains add a latch only where the clock root changes,
+and all their flops hang on the core tree, so they have none.
+
+Scan clock to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_scan`` enters between partitions 1 and 2 and takes two ways. It reaches
+the core mux at the south centre and, through the core tree, the top's flops,
+the RAMs and each partition's ``clk_core`` pin, which clocks the partition's
+read side and core chain. It also passes a chain of delay buffers beside its
+pin and one buffer above each partition's ``clk_scan`` pin, and the
+partition's source mux passes it on to the source tree. The clock tree stage
+lengthens the delay chain until the arrival at the partition pins reaches the
+mean arrival at the top's flops less the partition's source-tree insertion.
+The source flops are then clocked with the core flops, because every crossing
+between them is a timed path in capture.
 
 Power
 -----
 
-The supply is one rail pair, ``VDD`` and ``VSS``, at 0.7 V typical. The top's
-grid runs from M1 to M9, with M8 and M9 over the whole die and no signals on
-either. The SoC feeds it at bumps on the M9 straps (2.0 um wide, each rail at
-a pitch of 14.4 um). Each rail has one bump every 43.2 um in each direction,
-the VSS bumps stand half a pitch from the VDD bumps in both directions, and
-the array is centred on the bucket RAMs. A bump is taken as a square pad of
-10.8 um over the strap of its own rail. The specification derives the grid
-and the bump sites (Batuque-TCE specification, section Power).
+The supply is one rail pair, ``VDD`` and ``VSS``, at 0.7 V typical. The
+top's grid has M1 and M2 rails and straps on M5 to M9, with M8 and M9 over
+the whole die and no signals on either. The SoC feeds it at bumps on the M9
+straps (2.0 um wide, each rail at a pitch of 14.4 um). Each rail has one
+bump every 43.2 um in each direction, the VSS bumps stand half a pitch from
+the VDD bumps in both directions, and the array is centred on the bucket
+RAMs. A bump is taken as a square pad of 10.8 um over the strap of its own
+rail. The specification derives the grid and the bump sites (Batuque-TCE
+specification, section Power).
 
 The feed points that sign-off holds at the supply are listed in
 ``signoff/tce_top.power.toml``. The file is generated by the top's grid step
@@ -401,142 +625,403 @@ The feed points that sign-off holds at the supply are listed in
 and ``make LEVEL=tce_top top-feed-points`` copies it after the outline or the
 RAM placement changes. The SoC's bump map must match it.
 
-The static IR-drop limit of 3% per rail is shared between the levels because
-their drops add. The top takes 2.25% from the bumps down to its cells and RAM
-pins, and each partition 0.75% from its M6 pins down. Sign-off adds an assumed 4 mW for
-each ``fakeram_256x64`` and 3 mW for each ``fakeregfile_128x64`` to the power
-that their Liberty states. The RAM models are typical only and abstract, so
-every power and IR figure that includes them is an estimate.
+Sign-off computes power at the TT corner from the testbench's sustained
+workload, which carries one word per core cycle into the compressor with the
+sources at 1,200 MHz. The activity comes from a simulation without cell
+delays, so glitch power is left out. The top's figure counts each partition
+at the figure of the partition's own run, and adds an assumed 4 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeregfile_128x64`` to the power that
+their Liberty states. The RAM models are typical only and abstract, so every
+figure that includes them is an estimate. The figures are from runs
+top_signoff and source_outline.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Mode
+     - Part
      - Power (mW)
-     - IR drop VDD / VSS
      - Run
-   * - ``tce_top``, without the partitions
-     - 91.0, of which 80.8 in the RAMs (estimate)
-     - 1.58% / 1.16% (estimate)
+   * - func, workload
+     - ``tce_top`` whole, with the four partitions and the 12 RAMs
+     - 91.04 (estimate)
      - top_signoff
-   * - ``tce_source``, each copy
-     - 4.6
-     - 0.32% / 0.36%
+   * - func, workload
+     - the top's own cells
+     - 10.22
+     - top_signoff
+   * - func, workload
+     - the 12 RAMs, of which 44.00 assumed
+     - 62.60 (estimate)
+     - top_signoff
+   * - func, workload
+     - the four partitions
+     - 18.22
+     - source_outline, as counted in top_signoff
+   * - func, workload
+     - ``tce_source``, each copy
+     - 4.55
      - source_outline
+   * - scan_shift
+     - both levels
+     - not measured
+     -
+   * - scan_capture
+     - both levels
+     - not measured
+     -
+   * - idle, clocks running without records
+     - both levels
+     - not measured
+     -
 
-Floorplan
----------
+Static IR drop
+--------------
 
-The partition's die is 71.604 x 71.820 um and the top's 329.616 x 166.320 um.
-The pin edges and layers of both levels are given in the specification
-(Batuque-TCE specification, section Floorplan, and its Top pins table). The
-top routes signals on M1 to M7. Its pins at the north and south edges are on
-M5 and those at the west and east edges on M4, and its supply pins are the M9
-straps. The abstract obstructs every layer that the top uses over the whole
-die.
-
-Timing and hold buffers
------------------------
-
-Worst slack in ps from whole sign-off runs with extracted parasitics and 5%
-on-chip variation, the partition from run source_outline and the top, with
-the partitions as their views, from run top_signoff, both on the frozen
-outlines.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mode
-     - Setup SS
-     - Setup TT
-     - Setup FF
-     - Hold SS
-     - Hold TT
-     - Hold FF
-   * - ``tce_source``
-     - func
-     - 23.6
-     - 155.0
-     - 215.0
-     - 30.1
-     - 15.7
-     - 7.3
-   * - ``tce_source``
-     - scan_shift
-     - 2,187.4
-     - 2,235.5
-     - 2,260.2
-     - 30.1
-     - 15.7
-     - 5.1
-   * - ``tce_source``
-     - scan_capture
-     - 2,187.4
-     - 2,235.5
-     - 2,260.1
-     - 30.1
-     - 15.7
-     - 5.1
-   * - ``tce_top``
-     - func
-     - 14.2
-     - 155.7
-     - 213.9
-     - 22.0
-     - 12.9
-     - 6.5
-   * - ``tce_top``
-     - scan_shift
-     - 3,443.9
-     - 3,560.7
-     - 3,619.9
-     - 22.0
-     - 12.9
-     - 6.5
-   * - ``tce_top``
-     - scan_capture
-     - 2,919.2
-     - 3,202.1
-     - 3,357.0
-     - 22.0
-     - 12.9
-     - 6.5
-
-Flat timing across the top and the four partitions' netlists, each copy with
-its own parasitics, agrees with these figures: functional setup +14.2 ps at
-SS, and hold +6.5 ps in the functional mode, +7.6 ps in scan shift and
-+1.1 ps in scan capture at FF (run own_checks). The last is the removal check
-of ``rst_src3_n`` at the partition's source reset synchronizer.
+The static IR-drop limit is 3% of the supply per rail. It is divided between
+the levels because their drops add. The top takes 2.25% (15.75 mV at 0.7 V)
+from the bumps down to its cells and RAM pins, and each partition 0.75% (5.25
+mV) from its M6 pins down (Batuque-TCE specification, section Power). The
+top's check counts each partition as a load at the power of its own run. The
+figures below are the drops that sign-off read on the workload's power in
+runs source_outline and top_signoff, and the margin left to each level. The
+top's figures include the RAMs' power and are estimates. The last row adds
+the worst drops of the two levels, which lie at different places, so it
+bounds the drop at any cell of a partition.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Hold buffers
-     - Area (um2)
-     - Share of cell area
      - Limit
+     - VDD used
+     - VSS used
+     - VDD left
+     - VSS left
      - Run
    * - ``tce_source``
-     - 888
-     - 64.7 of 3,287.1
+     - 0.75%
+     - 0.32% (2.22 mV)
+     - 0.36% (2.52 mV)
+     - 0.43%
+     - 0.39%
+     - source_outline
+   * - ``tce_top``
+     - 2.25%
+     - 1.58% (11.0 mV, estimate)
+     - 1.16% (8.11 mV, estimate)
+     - 0.67%
+     - 1.09%
+     - top_signoff
+   * - both levels added
+     - 3%
+     - 1.90% (estimate)
+     - 1.52% (estimate)
+     - 1.10%
+     - 1.48%
+     - source_outline, top_signoff
+
+Outline and pins
+----------------
+
+The partition's die is 71.604 x 71.820 um and the top's 329.616 x
+166.320 um. The four partitions stand in a row along the top's north edge,
+``u_source0`` at the west, with channels of 8.64 um between them and a strip
+of 2.16 um above them for the top's port buffers (Batuque-TCE specification,
+section Floorplan). The pins of each edge are listed from west to east, or
+from south to north on the west and east edges, and every bus runs from bit
+0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins in order
+     - Count
+     - Layer
+   * - ``tce_source``
+     - north
+     - ``trace_data`` bits 0 to 63, ``scan_in_src``, ``trace_valid``,
+       ``rst_src_n``, ``clk_src``, ``clk_scan``, ``scan_out_src``,
+       ``trace_data`` bits 64 to 127
+     - 140
+     - M5
+   * - ``tce_source``
+     - south
+     - ``fifo_data`` bits 0 to 31, ``fifo_kind``, ``fifo_valid``,
+       ``fifo_pop``, ``scan_in_core``, ``test_mode``, ``clk_core``,
+       ``rst_core_n``, ``scan_en``, ``scan_out_core``, ``fifo_data`` bits 32
+       to 63
+     - 74
+     - M5
+   * - ``tce_source``
+     - supply
+     - ``VDD`` and ``VSS`` on the M6 straps across the whole core
+     -
+     - M6
+   * - ``tce_top``
+     - north, over partition i
+     - ``trace<i>_data`` bits 0 to 63, ``scan_in_src<i>``,
+       ``trace<i>_valid``, ``rst_src<i>_n``, ``clk_src<i>``,
+       ``scan_out_src<i>``, ``trace<i>_data`` bits 64 to 127, each straight
+       above the partition pin that it connects to
+     - 139 each
+     - M5
+   * - ``tce_top``
+     - north, channel between partitions 1 and 2
+     - ``clk_scan``
+     - 1
+     - M5
+   * - ``tce_top``
+     - south, centred on the die
+     - ``axis_tdata`` bits 0 to 63, ``axis_tvalid``, ``clk_core``,
+       ``rst_core_n``, ``axis_tready``, ``axis_tdata`` bits 64 to 127
+     - 132
+     - M5
+   * - ``tce_top``
+     - west, beside partition 0
+     - ``scan_en``, ``test_mode``, ``scan_in_core`` bits 0 to 5,
+       ``scan_out_core`` bits 0 to 5
+     - 14
+     - M4
+   * - ``tce_top``
+     - east, beside partition 3
+     - ``scan_in_core`` bits 6 and 7, ``scan_out_core`` bits 6 and 7
+     - 4
+     - M4
+   * - ``tce_top``
+     - supply
+     - ``VDD`` and ``VSS`` on the M9 straps
+     -
+     - M9
+
+The partition's signal pins are spread over their edge at least four tracks
+(0.192 um) apart, with the clock pins at the middle. The top's south pins
+stand at 0.384 um and its west and east pins at 0.768 um, the latter
+starting 2 um above the partitions' south edge. Bits 4 and 5 of the core
+chain ports (partitions 0 and 1) leave on the west edge and bits 6 and 7 on
+the east, so that no chain end crosses the die.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply grid
+     - Left above
+   * - ``tce_source``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps
+     - M7 to M9, all used by the top. Its M7 straps drop onto the
+       partition's M6 straps, its M7 signals may cross the partition, and M8
+       and M9 carry its mesh.
+   * - ``tce_top``
+     - M1 to M7
+     - M1 and M2 rails, straps on M5 to M9, M8 and M9 for power only
+     - None. The top's abstract obstructs M1 to M9 over the whole die.
+
+The partition's abstract obstructs M1 to M6 over its whole area, so the top
+routes nothing below M7 across a partition. Sign-off checks both limits on
+the routed databases: no net of the partition above M6, and no signal of
+the top above M7 (runs source_outline and top_signoff). The SoC reaches the
+block only at its pins and at the bumps on the M9 straps.
+
+Timing
+------
+
+Both levels are signed off with extracted parasitics and 5% on-chip
+variation in the three modes at SS, TT and FF. In the slack tables a cell
+gives the worst slack (WNS) and the total negative slack (TNS) in ps. TNS is
+0 wherever WNS is positive.
+
+Partition
+~~~~~~~~~
+
+The partition alone, from the whole sign-off of run source_outline. These
+figures rest on no abstract and no RAM model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+   * - func
+     - SS
+     - +23.6 / 0
+     - +30.1 / 0
+   * - func
+     - TT
+     - +155.0 / 0
+     - +15.7 / 0
+   * - func
+     - FF
+     - +215.0 / 0
+     - +7.3 / 0
+   * - scan_shift
+     - SS
+     - +2,187.4 / 0
+     - +30.1 / 0
+   * - scan_shift
+     - TT
+     - +2,235.5 / 0
+     - +15.7 / 0
+   * - scan_shift
+     - FF
+     - +2,260.2 / 0
+     - +5.1 / 0
+   * - scan_capture
+     - SS
+     - +2,187.4 / 0
+     - +30.1 / 0
+   * - scan_capture
+     - TT
+     - +2,235.5 / 0
+     - +15.7 / 0
+   * - scan_capture
+     - FF
+     - +2,260.1 / 0
+     - +5.1 / 0
+
+The hold buffers of the partition's final database, as counted by the
+hold-buffer check of run own_checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers
+     - Area (um2)
+     - Cell area (um2)
+     - Share
+     - Limit
+   * - 888
+     - 64.7
+     - 3,287.1
      - 1.97%
      - under 8%
-     - source_outline
-   * - ``tce_top``
-     - 883
-     - 64.4 of 3,214.1
+
+Top
+~~~
+
+The top's own sign-off in run top_signoff times the four partitions as their
+timing views and the RAMs on their typical-only views, with a 10% derate
+on the RAM cells in place of 5%. The flat check of run own_checks times the top's netlist with the
+four partition netlists, each copy with the parasitics of its own sign-off
+run, and its figures stand beside the top's. The top's figures rest on the
+partition's abstract and the RAM views, and the flat figures on the RAM
+views, so every figure in this table is an estimate. The flat check runs
+setup at SS and hold at SS and FF only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS / TNS, top_signoff
+     - Hold WNS / TNS, top_signoff
+     - Setup WNS / TNS, flat, own_checks
+     - Hold WNS / TNS, flat, own_checks
+   * - func
+     - SS
+     - +14.2 / 0
+     - +22.0 / 0
+     - +14.2 / 0
+     - +22.0 / 0
+   * - func
+     - TT
+     - +155.7 / 0
+     - +12.9 / 0
+     - not run
+     - not run
+   * - func
+     - FF
+     - +213.9 / 0
+     - +6.5 / 0
+     - not run
+     - +6.5 / 0
+   * - scan_shift
+     - SS
+     - +3,443.9 / 0
+     - +22.0 / 0
+     - +2,218.4 / 0
+     - +22.0 / 0
+   * - scan_shift
+     - TT
+     - +3,560.7 / 0
+     - +12.9 / 0
+     - not run
+     - not run
+   * - scan_shift
+     - FF
+     - +3,619.9 / 0
+     - +6.5 / 0
+     - not run
+     - +7.6 / 0
+   * - scan_capture
+     - SS
+     - +2,919.2 / 0
+     - +22.0 / 0
+     - +2,189.3 / 0
+     - +22.0 / 0
+   * - scan_capture
+     - TT
+     - +3,202.1 / 0
+     - +12.9 / 0
+     - not run
+     - not run
+   * - scan_capture
+     - FF
+     - +3,357.0 / 0
+     - +6.5 / 0
+     - not run
+     - +1.1 / 0
+
+The partition's timing views are written in the functional mode only. In
+scan_shift and scan_capture the top's sign-off therefore does not time the
+partition's source-side boundary on ``clk_scan``: the trace inputs,
+``rst_src_n`` and the source chain ports ``scan_in_src`` and
+``scan_out_src``. The partition's ``clk_core`` side is timed in every mode,
+because the scan clock reaches its ``clk_core`` pin through the top's core
+tree. In the functional mode the views carry the source clock as ideal, so
+the agreement of the two levels on the trace inputs also rests on the flat
+check. For the source-side boundary in the scan modes the check of record is
+the flat timing check (``checks/flat_timing.tcl``, run by ``make
+check-flat-timing``), whose scan-mode figures are the flat columns above.
+The thinnest of them, scan capture hold at FF, is the removal check of
+``rst_src3_n`` at the source reset synchronizer of ``u_source3``, a path
+that only the flat check times. The flat check uses one extraction for SS
+and FF and computes no crosstalk delay.
+
+The hold buffers of the top's final database, as counted by the hold-buffer
+check of run own_checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers
+     - Area (um2)
+     - Cell area (um2)
+     - Share
+     - Limit
+   * - 883
+     - 64.4
+     - 3,214.1
      - 2.00%
      - under 8%
-     - top_signoff
 
 Open items
 ----------
 
 Both levels pass their whole sign-off (runs source_outline and top_signoff),
-and ``signoff/pending`` is empty. What sign-off and the own checks do not
-settle is listed in the README (section Closed and open): the RAMs'
-typical-only views, three top mutants judged equivalent by reasoning, the
-+1.1 ps of flat scan capture hold on ``rst_src3_n``, and the flat checks'
-single extraction without crosstalk.
+and ``signoff/pending`` is empty. What sign-off and the project's own checks
+leave open is listed in the README (section Closed and open). For
+integration these are the figures that rest on the RAMs' typical-only views
+or on the partition's abstract, the thin flat hold margin of scan capture on
+the source reset inputs, the flat checks' single extraction without
+crosstalk or a typical corner, and the power of the scan modes, which was
+not measured.
