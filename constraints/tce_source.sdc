@@ -69,9 +69,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# hold allowance of the source-side inputs in the scan modes
+# The top times these ports from the mean clk_scan arrival at its own
+# registers, which comes up to 15 ps before the mean arrival at this
+# partition's source registers, and flat hold reads a few ps worse than the
+# partition alone. The partition therefore takes them 20 ps early in those modes.
+set source_hold [expr {$mode eq "func" ? 0 : -20}]
+
 # trace input, north edge
 set_input_delay {*}[at_mean_arrival $source_clock] -max 435 $trace_inputs
-set_input_delay {*}[at_mean_arrival $source_clock] -min 0 $trace_inputs
+set_input_delay {*}[at_mean_arrival $source_clock] -min $source_hold $trace_inputs
 
 # fifo read side, south edge
 set_output_delay {*}[at_mean_arrival $core_clock] -max 610 $fifo_outputs
@@ -84,7 +91,7 @@ set_input_delay {*}[at_mean_arrival $core_clock] -min 0 $fifo_inputs
 # the clock that runs its chain in the mode at hand.
 set scan_budget [expr {$mode eq "func" ? 400 : 1000}]
 set_input_delay {*}[at_mean_arrival $source_clock] -max $scan_budget [get_ports scan_in_src*]
-set_input_delay {*}[at_mean_arrival $source_clock] -min 0 [get_ports scan_in_src*]
+set_input_delay {*}[at_mean_arrival $source_clock] -min $source_hold [get_ports scan_in_src*]
 set_output_delay {*}[at_mean_arrival $source_clock] -max $scan_budget [get_ports scan_out_src*]
 set_output_delay {*}[at_mean_arrival $source_clock] -min 0 [get_ports scan_out_src*]
 set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_budget [get_ports scan_in_core]
@@ -95,7 +102,7 @@ set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports scan_out_cor
 # resets in scan capture
 if {$mode eq "scan_capture"} {
   set_input_delay {*}[at_mean_arrival $source_clock] -max 1000 [get_ports rst_src_n]
-  set_input_delay {*}[at_mean_arrival $source_clock] -min 0 [get_ports rst_src_n]
+  set_input_delay {*}[at_mean_arrival $source_clock] -min $source_hold [get_ports rst_src_n]
   set_input_delay {*}[at_mean_arrival $core_clock] -max 1000 [get_ports rst_core_n]
   set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports rst_core_n]
 }

@@ -91,7 +91,7 @@ Top ports
      - in
      - 8
      - ``clk_scan``
-     - west (bits 0 to 3 the top's chains), east (bits 4 to 7, partition i's core chain on bit 4 + i)
+     - bits 0 to 3 the top's chains and bit 4 + i partition i's core chain; bits 0 to 5 west, 6 and 7 east
    * - ``scan_out_core``
      - out
      - 8

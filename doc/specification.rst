@@ -849,18 +849,22 @@ Partition
 ~~~~~~~~~
 
 The partition is a square whose core area holds its scan-inserted cell area
-at 62% utilization. The scan-inserted area is the synthesized cell area with
-every flop counted at the size of its scan flop and every flop with a clear
-counted with its scan mux. The side is the square root of that area divided
-by 0.62, rounded up to whole sites (0.054 um) in width and whole rows
-(0.27 um) in height. Taps, the clock tree, lockup latches and repair buffers
-are placed inside the same outline.
+at 62% utilization. Utilization is the area of every standard cell except
+taps and fill (filler and decap cells), at the size at which it is placed,
+over the core area. The outline is derived on the netlist after the scan
+swap, in which every flop has its scan flop's size and every flop with a
+clear has its scan mux, so the derivation counts the cells that are then
+placed. The side is the square root of that area divided by 0.62, rounded up
+to whole sites (0.054 um) in width and whole rows (0.27 um) in height. The
+rounding leaves the share at most 0.3 points below 62% (61.71% for the
+partition's 69.444 x 69.660 um core).
 
-The project's utilization check counts the design's own cells at the size at
-which they are placed, over the core area, on the placed database with its
-scan chains stitched and before the clock tree. Repair after the tree sizes
-cells up and adds hold buffers, so the share of the core in all cells rises
-further by the end of routing.
+The utilization check holds the placed partition (the last database before
+the clock tree, with its scan chains and lockup latches) within 62% and the
+rounding, both ways. Placement removes synthesis buffers and adds repair
+buffers, and the chains add lockup latches, so the placed share is not
+exactly the derived one. The tree and repair after it add buffers inside the
+same outline, so the routed share is reported but not held to the target.
 
 Data flows north to south. The input register lies along the north edge under
 the trace pins, the encoders and the byte packer fill the middle, the FIFO
@@ -875,8 +879,8 @@ edge beside the ``fifo_*`` pins. Signals route on M1 to M6.
      - Pins
    * - north
      - ``trace_data[127:0]`` in bit order, ``trace_valid``, ``clk_src``,
-       ``rst_src_n``, ``clk_scan``, ``scan_in_src``, ``scan_out_src``
-       (141 pins)
+       ``rst_src_n``, ``clk_scan``, ``scan_in_src[3:0]``, ``scan_out_src[3:0]``
+       (140 pins)
    * - south
      - ``fifo_data[63:0]``, ``fifo_kind``, ``fifo_valid``, ``fifo_pop``,
        ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``,
@@ -1158,6 +1162,19 @@ The two levels then agree, and flat timing across both netlists, which
 counts from the mean arrival at the partition's registers, checks the
 agreement. ``clk_core`` stays propagated in the views because the top's core
 tree is balanced against the partition's core latency.
+
+The views are written in the functional mode, with ``test_mode`` and
+``scan_en`` low, so they carry no arc from ``clk_scan``. In the scan modes
+the top's own sign-off sees a partition's core side through ``clk_core`` but
+not its source side. The trace inputs, ``rst_src_n`` and the source scan
+ports are timed on ``clk_scan`` only by the flat timing check, which is the
+check of record for that boundary in ``scan_shift`` and ``scan_capture``.
+The top counts these ports from the mean ``clk_scan`` arrival over its
+registers, which comes up to 15 ps before the arrival at a partition's
+input registers, and flat hold reads a few ps worse than the partition
+alone. The partition therefore takes its source-side inputs with a hold
+allowance of 20 ps in the scan modes (an input delay of -20 ps), so that its
+own hold repair covers the boundary.
 
 Sizes
 -----
