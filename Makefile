@@ -333,10 +333,10 @@ signoff:
 	$(MAKE) -k signoff-source signoff-top signoff-scripts xcheck
 
 signoff-source:
-	signoff run signoff/tce_source.toml -j $(THREADS) --out build/signoff/tce_source
+	signoff run signoff/tce_source.toml -j $(THREADS) --record --out build/signoff/tce_source
 
 signoff-top:
-	signoff run signoff/tce_top.toml -j $(THREADS) --out build/signoff/tce_top
+	signoff run signoff/tce_top.toml -j $(THREADS) --record --out build/signoff/tce_top
 
 # hand-off views of both levels
 # The inputs are the flow's folders, and the parasitics are a sign-off run's
