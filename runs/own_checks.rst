@@ -73,9 +73,11 @@ now sits on the west edge beside partition 0; the top's sign-off reads the
 worst core chain output, ``u_source1/scan_out_core`` to ``scan_out_core[5]``,
 at +104 ps.
 
-The thinnest flat figure is scan capture hold at FF, +1.1 ps, on the
-removal checks of ``rst_src3_n`` at the source reset synchronizer of
-``u_source3``:
+The thinnest flat figure is scan capture hold at FF, +1.1 ps. This record
+first named the removal checks of ``rst_src3_n`` at the source reset
+synchronizer of ``u_source3``, shown below, which hold by 6.2 ps. The path at
++1.1 ps is ``scan_in_src3[0]`` to the first chain flop of ``u_source3``
+(``runs/scan_boundary_hold.rst``, where it is fixed).
 
 .. code-block:: text
 
@@ -89,10 +91,8 @@ removal checks of ``rst_src3_n`` at the source reset synchronizer of
                             18.07  282.63   library removal time
 
 The path already passes five hold buffers inside the partition. It counts
-from the mean ``clk_scan`` arrival at the top's registers (211.87 ps at FF),
-while the partition's scan clock reaches the synchronizer 44.7 ps later. It
-holds by 1.1 ps of the 8 ps hold uncertainty. Run flat_parasitics, on the
-earlier top, read -1.5 ps here.
+from the clock arrival at the top's reference register (211.87 ps at FF),
+while the partition's scan clock reaches the synchronizer 44.7 ps later.
 
 Port clocks
 -----------
