@@ -145,7 +145,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.hash
 
 # placement
 $(BUILD)/place.hash: $(BUILD)/scan.odb FORCE
-	$(call stamp,$(FLOW_VT) $(PLACE_DENSITY_MARGIN) $(MAX_UTILIZATION) $(SIGNOFF_MODE),$< flow/setup.tcl flow/place.tcl $(SDC))
+	$(call stamp,$(FLOW_VT) $(PLACE_DENSITY_MARGIN) $(MAX_UTILIZATION) $(SIGNOFF_MODE),$< flow/setup.tcl flow/place.tcl $(SDC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	rm -f $(BUILD)/place.log
@@ -153,7 +153,7 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 
 # placed checks and reports
 $(BUILD)/check_placed.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$(SIGNOFF_MODE),$< flow/setup.tcl flow/check_placed.tcl flow/check_supply.tcl $(SDC))
+	$(call stamp,$(SIGNOFF_MODE),$< flow/setup.tcl flow/check_placed.tcl flow/check_supply.tcl $(SDC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(BUILD)/check_placed.ok: $(BUILD)/check_placed.hash
 	rm -f $@ $(BUILD)/check_placed.log
@@ -162,7 +162,7 @@ $(BUILD)/check_placed.ok: $(BUILD)/check_placed.hash
 	touch $@
 
 $(BUILD)/report_placed.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$(SIGNOFF_MODE),$< flow/setup.tcl flow/report_placed.tcl $(SDC))
+	$(call stamp,$(SIGNOFF_MODE),$< flow/setup.tcl flow/report_placed.tcl $(SDC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(BUILD)/place_timing.rpt: $(BUILD)/report_placed.hash
 	rm -f $(BUILD)/report_placed.log
@@ -188,7 +188,7 @@ endif
 # scan chains stitched by location, the top's in flow/top.mk
 ifeq ($(LEVEL),tce_source)
 $(BUILD)/chains.hash: $(BUILD)/place.odb FORCE
-	$(call stamp,$(FLOW_VT) $(SCAN_CHAINS),$< flow/setup.tcl flow/check_supply.tcl flow/scan_chains.tcl $(SDC))
+	$(call stamp,$(FLOW_VT) $(SCAN_CHAINS),$< flow/setup.tcl flow/check_supply.tcl flow/scan_chains.tcl $(SDC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(BUILD)/chains.odb: $(BUILD)/chains.hash
 	rm -f $(BUILD)/chains.log

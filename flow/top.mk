@@ -89,7 +89,7 @@ top-gds: $(TOP_BUILD)/tce_top.gds
 
 # scan chains stitched by location
 $(TOP_BUILD)/chains.hash: $(TOP_BUILD)/place.odb FORCE
-	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/check_supply.tcl flow/top/scan_chains.tcl)
+	$(call stamp,$(FLOW_VT),$< flow/setup.tcl flow/check_supply.tcl flow/top/scan_chains.tcl $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(TOP_BUILD)/chains.odb: $(TOP_BUILD)/chains.hash
 	rm -f $(TOP_BUILD)/chains.log
@@ -107,7 +107,7 @@ $(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clocked.hash
 
 # global route and repair on its parasitics
 $(TOP_BUILD)/global_route.hash: $(TOP_BUILD)/clocked.odb FORCE
-	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(TOP_HOLD_MARGIN_PS),$< flow/setup.tcl flow/top/global_route.tcl $(SDC))
+	$(call stamp,$(FLOW_VT) $(MAX_UTILIZATION) $(TOP_HOLD_MARGIN_PS),$< flow/setup.tcl flow/top/global_route.tcl $(SDC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.hash
 	rm -f $(TOP_BUILD)/global_route.log

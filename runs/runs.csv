@@ -47,5 +47,5 @@ ci_empty,tce_source+tce_top,a4dfc6b,CI from an empty build folder twice (487.5 s
 handoff_views,tce_top+tce_source,429cfb1,hand-off of source_outline and top_signoff with plain SDC and bused netlists (95 items pass; 8 altered copies fail),14.2,0,5.1,,,,,handoff_views.rst
 flat_before,tce_top+tce_source,60cb154,flat timing all modes with endpoints under 3 ps listed (4 in scan capture FF; worst +1.1),14.2,0,1.1,,,,,scan_boundary_hold.rst
 source_scan_hold,tce_source,ba2e203,routed GDS and whole signoff with the scan-mode hold allowance (all pass but record: setup moved from +23.6),59.7,0,4.3,0,0,3303.7,19312,scan_boundary_hold.rst
-top_scan_hold,tce_top,ba2e203,routed GDS and whole signoff on the new partition views (all pass but levels: the partition run was not recorded),14.5,0,5.5,0,0,3214.1,20217,scan_boundary_hold.rst
+top_scan_hold,tce_top,ba2e203,routed GDS and whole signoff on the new partition views (all pass but levels; placement kept from the old views by a stamp that missed them),14.5,0,5.5,0,0,3214.1,20217,scan_boundary_hold.rst
 flat_after,tce_top+tce_source,ba2e203,flat timing all modes on source_scan_hold and top_scan_hold (no endpoint under 3 ps; worst hold +5.5),14.5,0,5.5,,,,,scan_boundary_hold.rst

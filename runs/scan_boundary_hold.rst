@@ -95,7 +95,7 @@ which covers the 15 ps and a few ps of difference between flat and
 partition timing. The functional mode is unchanged. The partition's hold
 repair in scan capture then found 152 endpoints and inserted 286 buffers,
 against 14 and 62 before. Only the partition and the views were rebuilt, from the working tree that became commit ba2e203 (which differs in one comment of the constraints).
-The top's flow ran again on the new views and gave the same cell count.
+The top's flow ran again on the new views, but only from its clock tree: the stamps of its placement and chain stages did not hash the partition's Liberty views, which timing-driven placement reads, so the working build kept a placement made on the old views. The clean rebuild of run release_1_0 placed the top afresh (18,298 cells placed against 18,307 here) and reads setup +5.0 ps and hold +3.2 ps at the top, against +14.5 ps and +5.5 ps below. The stamps now hash the views at every stage that reads them.
 
 .. list-table::
    :header-rows: 1
