@@ -6,11 +6,11 @@ alone, by working concrete cases through it: ordinary operation, limits and
 errors and mode changes, and the budgets. Each fault below was shown by a
 failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
-listed as C1 to C4. The last column names the testbench test (``+test=``) or
+listed as C1 to C6. The last column names the testbench test (``+test=``) or
 sign-off check that covers each row, and its result where it has been run.
 The testbench results are from the run of commit 7fdb60c, and the layout and
-sign-off results from runs source_outline (partition) and top_signoff (top),
-whose records are in the runs folder.
+sign-off results from the run each row names, whose records are in the runs
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,34 @@ whose records are in the runs folder.
        history position.
      - ``source_reset``: pass, a 28-word match of source 1 is sent before
        the restart token of a short source 1 reset
+   * - C5
+     - medium
+     - The partition's timing views are written in the functional mode,
+       with ``test_mode`` and ``scan_en`` low, so they carry no arc from
+       ``clk_scan``. In scan shift and scan capture the top's sign-off does
+       not time the partition's source-side pins (trace inputs,
+       ``rst_src_n``, ``scan_in_src``, ``scan_out_src``), and a hold miss
+       there would pass the sign-off of both levels.
+     - The flat timing check is the check of record for that boundary in
+       the scan modes (specification, section Port budgets). It times the
+       top's netlist with four partition netlists, each with its own
+       parasitics, and lists every endpoint under 3 ps. Views with scan-mode
+       arcs were not written.
+     - flat timing check: pass in all three modes, no endpoint under 3 ps
+       (release_1_0)
+   * - C6
+     - low
+     - In scan capture at FF, ``scan_in_src3[0]`` reached the first chain
+       flop of ``u_source3`` with 1.1 ps of hold slack, and
+       ``trace3_data[4]``, ``[6]`` and ``[7]`` their input registers with 2.6
+       to 2.9 ps (flat, run own_checks). The top times these ports from the
+       mean ``clk_scan`` arrival over its registers, which comes 12.4 ps
+       (``u_source0``) and 14.2 ps (``u_source3``) before the mean at their
+       input registers at FF, while the partition's repair counted from its
+       own mean.
+     - The partition takes its source-side inputs with a hold allowance of
+       20 ps in the scan modes, so that its own repair covers the boundary
+       (224 more hold buffers).
+     - flat timing check: scan capture hold at FF +3.2 ps, on a path of the
+       top, with every source-side input above 6.2 ps and no endpoint under
+       3 ps (release_1_0)

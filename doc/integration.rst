@@ -96,7 +96,7 @@ the committed file references, the late arrival in a ``-max`` delay and the
 early arrival in a ``-min`` delay, taken at that corner with the delivered
 parasitics, so the file differs by corner. The header of each file lists the
 reference registers and their arrivals. Adding the mean arrival instead
-would be off by half the early-to-late spread (up to 43 ps on the
+would be off by half the early-to-late spread (up to 24.9 ps on the
 partition's ``scan_out_src``).
 
 Sign-off reads the kit's clock gates (``ICG*``) without the condition on
@@ -162,7 +162,7 @@ four partitions' ``clk_core`` pins. The tree balances each partition pin
 against the partition's own core latency as its timing views give it, so the
 read sides of the FIFOs are clocked with the top's flops.
 
-Insertion and skew were measured by the flat clock check in run own_checks,
+Insertion and skew were measured by the flat clock check in run release_1_0,
 across the top and the four partition netlists with their parasitics, from
 each clock's top pin to every flop at the slow corner with the late derate.
 
@@ -175,19 +175,19 @@ each clock's top pin to every flop at the slow corner with the late derate.
      - Skew (ps)
      - Target (ps)
    * - ``clk_src0`` to ``clk_src2``
-     - 264.1
+     - 282.5
      - 350
-     - 43.1
+     - 61.6
      - 80
    * - ``clk_src3``
-     - 264.4
+     - 282.7
      - 350
-     - 43.1
+     - 61.6
      - 80
    * - ``clk_core``
-     - 379.9
+     - 371.8
      - 595
-     - 48.3
+     - 40.7
      - 100
 
 Arrivals to balance to
@@ -203,9 +203,9 @@ clock to the mean ``clk_scan`` arrival over the top's registers, to which the
 constraints refer every port in the scan modes. Each figure runs from the
 block's clock pin and lies midway between the early and late arrival with 5%
 on-chip variation. The first five rows were printed by ``make
-report-port-clock`` from the whole sign-off runs of source_outline and
-top_signoff (run own_checks), and the ``clk_scan`` row is the sign-off
-reference of run top_signoff.
+report-port-clock`` from the whole sign-off of both levels in run
+release_1_0, and the ``clk_scan`` row is the top's sign-off reference of the
+same run.
 
 .. list-table::
    :header-rows: 1
@@ -220,51 +220,51 @@ reference of run top_signoff.
    * - ``axis_tdata``, ``axis_tvalid``, ``axis_tready``
      - ``clk_core``
      - the 207 AXI port registers
-     - 340.0
-     - 250.8
-     - 200.3
-     - own_checks
+     - 322.6
+     - 238.5
+     - 190.7
+     - release_1_0
    * - ``trace0_valid``, ``trace0_data``
      - ``clk_src0``
      - the 129 trace input registers of ``u_source0``
-     - 245.6
-     - 183.3
-     - 148.2
-     - own_checks
+     - 244.5
+     - 182.6
+     - 147.6
+     - release_1_0
    * - ``trace1_valid``, ``trace1_data``
      - ``clk_src1``
      - the 129 trace input registers of ``u_source1``
-     - 245.6
-     - 183.3
-     - 148.2
-     - own_checks
+     - 244.5
+     - 182.6
+     - 147.6
+     - release_1_0
    * - ``trace2_valid``, ``trace2_data``
      - ``clk_src2``
      - the 129 trace input registers of ``u_source2``
-     - 245.6
-     - 183.3
-     - 148.2
-     - own_checks
+     - 244.5
+     - 182.6
+     - 147.6
+     - release_1_0
    * - ``trace3_valid``, ``trace3_data``
      - ``clk_src3``
      - the 129 trace input registers of ``u_source3``
-     - 245.9
-     - 183.5
-     - 148.4
-     - own_checks
+     - 244.7
+     - 182.9
+     - 147.8
+     - release_1_0
    * - ``scan_in_*``, ``scan_out_*``, and every timed port in the scan modes
      - ``clk_scan``
      - the top's registers
-     - 394.0
-     - 288.5
-     - 229.8
-     - top_signoff
+     - 376.7
+     - 276.9
+     - 220.4
+     - release_1_0
 
 A trace row is the top's delay from the ``clk_src<i>`` pin to the partition
 pin plus the partition's own mean arrival, which is the same in every copy
 and is measured in the partition alone with its clock pin driven as its
 constraints state. The parts, and the spread of each group of port
-registers, come from the same report (run own_checks).
+registers, come from the same report (run release_1_0).
 
 .. list-table::
    :header-rows: 1
@@ -274,22 +274,22 @@ registers, come from the same report (run own_checks).
      - TT (ps)
      - FF (ps)
    * - ``clk_core`` at the AXI port registers, spread
-     - 13.0
-     - 12.2
-     - 11.8
+     - 7.4
+     - 5.8
+     - 6.5
    * - ``clk_src<i>`` from the top pin to the partition pin
-     - 10.4 to 10.7
-     - 7.2 to 7.4
-     - 5.2 to 5.4
+     - 10.0 to 10.2
+     - 6.9 to 7.2
+     - 5.0 to 5.2
    * - ``clk_src`` at the partition's trace input registers, mean from the
        partition pin
-     - 235.2
-     - 176.1
-     - 143.0
+     - 234.5
+     - 175.7
+     - 142.6
    * - ``clk_src`` at the partition's trace input registers, spread
-     - 15.0
-     - 11.9
-     - 10.7
+     - 14.8
+     - 11.8
+     - 10.5
 
 References of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,8 +299,8 @@ arrival over all registers of its clock, and the port registers stay close
 to that mean. No register of the top is on a source clock, so the top's
 trace budgets count from the ``clk_src<i>`` pin, and the partition's views
 carry its source tree as ideal. The means below are those that
-``at_mean_arrival`` works from, as sign-off reported them in runs top_signoff
-(top) and source_outline (partition). The top's ``clk_scan`` reference is the
+``at_mean_arrival`` works from, as the sign-off of both levels reported them
+in run release_1_0. The top's ``clk_scan`` reference is the
 ``clk_scan`` row under Arrivals to balance to.
 
 .. list-table::
@@ -316,10 +316,10 @@ carry its source tree as ideal. The means below are those that
    * - ``tce_top``
      - ``clk_core``
      - func
-     - 336.8
-     - 247.3
-     - 197.0
-     - top_signoff
+     - 327.8
+     - 241.3
+     - 192.6
+     - release_1_0
    * - ``tce_top``
      - ``clk_src0`` to ``clk_src3``
      - func
@@ -330,31 +330,31 @@ carry its source tree as ideal. The means below are those that
    * - ``tce_source``
      - ``clk_src``
      - func
-     - 227.7
-     - 168.4
-     - 135.1
-     - source_outline
+     - 227.0
+     - 167.9
+     - 134.8
+     - release_1_0
    * - ``tce_source``
      - ``clk_core``
      - func
      - 133.5
      - 99.4
-     - 80.1
-     - source_outline
+     - 80.0
+     - release_1_0
    * - ``tce_source``
      - ``clk_scan``
      - scan_shift, scan_capture
-     - 262.9
-     - 193.8
-     - 155.1
-     - source_outline
+     - 264.4
+     - 194.9
+     - 155.9
+     - release_1_0
    * - ``tce_source``
      - ``clk_scan_core``
      - scan_shift, scan_capture
      - 133.5
      - 99.4
-     - 80.1
-     - source_outline
+     - 80.0
+     - release_1_0
 
 Port budgets
 ------------
@@ -510,7 +510,7 @@ Chains
 ~~~~~~
 
 The chains below were traced and shifted by the scan shift simulation of
-run own_checks on the netlists of runs source_outline and top_signoff. An
+run release_1_0 on the netlists of that run. An
 inverted output gives the complement of the shifted bit. Every chain is
 clocked by ``clk_scan`` in the scan modes.
 
@@ -532,15 +532,15 @@ clocked by ``clk_scan`` in the scan modes.
    * - ``scan_in_core[1]``, ``scan_out_core[1]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,174
+     - 1,149
      - 0
-     - true
+     - inverted
    * - ``scan_in_core[2]``, ``scan_out_core[2]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,094
+     - 1,119
      - 0
-     - true
+     - inverted
    * - ``scan_in_core[3]``, ``scan_out_core[3]``
      - top, ``clk_core``
      - the core mux and tree
@@ -632,8 +632,8 @@ delays, so glitch power is left out. The top's figure counts each partition
 at the figure of the partition's own run, and adds an assumed 4 mW for each
 ``fakeram_256x64`` and 3 mW for each ``fakeregfile_128x64`` to the power that
 their Liberty states. The RAM models are typical only and abstract, so every
-figure that includes them is an estimate. The figures are from runs
-top_signoff and source_outline.
+figure that includes them is an estimate. The figures are from run
+release_1_0.
 
 .. list-table::
    :header-rows: 1
@@ -644,24 +644,24 @@ top_signoff and source_outline.
      - Run
    * - func, workload
      - ``tce_top`` whole, with the four partitions and the 12 RAMs
-     - 91.04 (estimate)
-     - top_signoff
+     - 91.10 (estimate)
+     - release_1_0
    * - func, workload
      - the top's own cells
-     - 10.22
-     - top_signoff
+     - 10.24
+     - release_1_0
    * - func, workload
      - the 12 RAMs, of which 44.00 assumed
      - 62.60 (estimate)
-     - top_signoff
+     - release_1_0
    * - func, workload
      - the four partitions
-     - 18.22
-     - source_outline, as counted in top_signoff
+     - 18.27
+     - release_1_0, as counted at the top
    * - func, workload
      - ``tce_source``, each copy
-     - 4.55
-     - source_outline
+     - 4.567
+     - release_1_0
    * - scan_shift
      - both levels
      - not measured
@@ -684,7 +684,7 @@ from the bumps down to its cells and RAM pins, and each partition 0.75% (5.25
 mV) from its M6 pins down (Batuque-TCE specification, section Power). The
 top's check counts each partition as a load at the power of its own run. The
 figures below are the drops that sign-off read on the workload's power in
-runs source_outline and top_signoff, and the margin left to each level. The
+run release_1_0, and the margin left to each level. The
 top's figures include the RAMs' power and are estimates. The last row adds
 the worst drops of the two levels, which lie at different places, so it
 bounds the drop at any cell of a partition.
@@ -701,25 +701,25 @@ bounds the drop at any cell of a partition.
      - Run
    * - ``tce_source``
      - 0.75%
-     - 0.32% (2.22 mV)
+     - 0.31% (2.20 mV)
      - 0.36% (2.52 mV)
-     - 0.43%
+     - 0.44%
      - 0.39%
-     - source_outline
+     - release_1_0
    * - ``tce_top``
      - 2.25%
-     - 1.58% (11.0 mV, estimate)
-     - 1.16% (8.11 mV, estimate)
-     - 0.67%
+     - 1.41% (9.88 mV, estimate)
+     - 1.16% (8.12 mV, estimate)
+     - 0.84%
      - 1.09%
-     - top_signoff
+     - release_1_0
    * - both levels added
      - 3%
-     - 1.90% (estimate)
+     - 1.73% (estimate)
      - 1.52% (estimate)
-     - 1.10%
+     - 1.27%
      - 1.48%
-     - source_outline, top_signoff
+     - release_1_0
 
 Outline and pins
 ----------------
@@ -827,7 +827,7 @@ Routing layers
 The partition's abstract obstructs M1 to M6 over its whole area, so the top
 routes nothing below M7 across a partition. Sign-off checks both limits on
 the routed databases: no net of the partition above M6, and no signal of
-the top above M7 (runs source_outline and top_signoff). The SoC reaches the
+the top above M7 (run release_1_0). The SoC reaches the
 block only at its pins and at the bumps on the M9 straps.
 
 Timing
@@ -841,7 +841,7 @@ gives the worst slack (WNS) and the total negative slack (TNS) in ps. TNS is
 Partition
 ~~~~~~~~~
 
-The partition alone, from the whole sign-off of run source_outline. These
+The partition alone, from the whole sign-off of run release_1_0. These
 figures rest on no abstract and no RAM model.
 
 .. list-table::
@@ -853,43 +853,43 @@ figures rest on no abstract and no RAM model.
      - Hold WNS / TNS
    * - func
      - SS
-     - +23.6 / 0
-     - +30.1 / 0
+     - +59.7 / 0
+     - +30.9 / 0
    * - func
      - TT
-     - +155.0 / 0
-     - +15.7 / 0
+     - +160.6 / 0
+     - +16.6 / 0
    * - func
      - FF
-     - +215.0 / 0
+     - +218.6 / 0
+     - +9.0 / 0
+   * - scan_shift
+     - SS
+     - +2,186.2 / 0
+     - +30.9 / 0
+   * - scan_shift
+     - TT
+     - +2,234.4 / 0
+     - +16.6 / 0
+   * - scan_shift
+     - FF
+     - +2,259.4 / 0
      - +7.3 / 0
-   * - scan_shift
-     - SS
-     - +2,187.4 / 0
-     - +30.1 / 0
-   * - scan_shift
-     - TT
-     - +2,235.5 / 0
-     - +15.7 / 0
-   * - scan_shift
-     - FF
-     - +2,260.2 / 0
-     - +5.1 / 0
    * - scan_capture
      - SS
-     - +2,187.4 / 0
-     - +30.1 / 0
+     - +2,186.2 / 0
+     - +30.9 / 0
    * - scan_capture
      - TT
-     - +2,235.5 / 0
-     - +15.7 / 0
+     - +2,234.4 / 0
+     - +16.6 / 0
    * - scan_capture
      - FF
-     - +2,260.1 / 0
-     - +5.1 / 0
+     - +2,259.4 / 0
+     - +4.3 / 0
 
 The hold buffers of the partition's final database, as counted by the
-hold-buffer check of run own_checks:
+hold-buffer check of run release_1_0:
 
 .. list-table::
    :header-rows: 1
@@ -899,87 +899,87 @@ hold-buffer check of run own_checks:
      - Cell area (um2)
      - Share
      - Limit
-   * - 888
-     - 64.7
-     - 3,287.1
-     - 1.97%
+   * - 1,115
+     - 81.3
+     - 3,303.7
+     - 2.46%
      - under 8%
 
 Top
 ~~~
 
-The top's own sign-off in run top_signoff times the four partitions as their
-timing views and the RAMs on their typical-only views, with a 10% derate
-on the RAM cells in place of 5%. The flat check of run own_checks times the top's netlist with the
-four partition netlists, each copy with the parasitics of its own sign-off
-run, and its figures stand beside the top's. The top's figures rest on the
-partition's abstract and the RAM views, and the flat figures on the RAM
-views, so every figure in this table is an estimate. The flat check runs
-setup at SS and hold at SS and FF only.
+The top's own sign-off in run release_1_0 times the four partitions as their
+timing views and the RAMs on their typical-only views, with a 10% derate on
+the RAM cells in place of 5%. The flat check of the same run times the top's
+netlist with the four partition netlists, each copy with the parasitics of
+its own sign-off run, and its figures stand beside the top's. The top's
+figures rest on the partition's abstract and the RAM views, and the flat
+figures on the RAM views, so every figure in this table is an estimate. The
+flat check runs setup at SS and hold at SS and FF only.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup WNS / TNS, top_signoff
-     - Hold WNS / TNS, top_signoff
-     - Setup WNS / TNS, flat, own_checks
-     - Hold WNS / TNS, flat, own_checks
+     - Setup WNS / TNS, top
+     - Hold WNS / TNS, top
+     - Setup WNS / TNS, flat
+     - Hold WNS / TNS, flat
    * - func
      - SS
-     - +14.2 / 0
-     - +22.0 / 0
-     - +14.2 / 0
-     - +22.0 / 0
+     - +5.0 / 0
+     - +16.9 / 0
+     - +5.0 / 0
+     - +16.9 / 0
    * - func
      - TT
-     - +155.7 / 0
-     - +12.9 / 0
+     - +158.1 / 0
+     - +11.0 / 0
      - not run
      - not run
    * - func
      - FF
-     - +213.9 / 0
-     - +6.5 / 0
+     - +215.6 / 0
+     - +3.2 / 0
      - not run
-     - +6.5 / 0
+     - +3.2 / 0
    * - scan_shift
      - SS
-     - +3,443.9 / 0
-     - +22.0 / 0
+     - +3,427.1 / 0
+     - +16.9 / 0
      - +2,218.4 / 0
-     - +22.0 / 0
+     - +21.3 / 0
    * - scan_shift
      - TT
-     - +3,560.7 / 0
-     - +12.9 / 0
+     - +3,548.4 / 0
+     - +11.0 / 0
      - not run
      - not run
    * - scan_shift
      - FF
-     - +3,619.9 / 0
-     - +6.5 / 0
+     - +3,611.1 / 0
+     - +3.2 / 0
      - not run
-     - +7.6 / 0
+     - +8.1 / 0
    * - scan_capture
      - SS
-     - +2,919.2 / 0
-     - +22.0 / 0
-     - +2,189.3 / 0
-     - +22.0 / 0
+     - +2,886.0 / 0
+     - +16.9 / 0
+     - +2,188.0 / 0
+     - +16.9 / 0
    * - scan_capture
      - TT
-     - +3,202.1 / 0
-     - +12.9 / 0
+     - +3,198.7 / 0
+     - +11.0 / 0
      - not run
      - not run
    * - scan_capture
      - FF
-     - +3,357.0 / 0
-     - +6.5 / 0
+     - +3,341.8 / 0
+     - +3.2 / 0
      - not run
-     - +1.1 / 0
+     - +3.2 / 0
 
 The partition's timing views are written in the functional mode only. In
 scan_shift and scan_capture the top's sign-off therefore does not time the
@@ -992,13 +992,24 @@ the agreement of the two levels on the trace inputs also rests on the flat
 check. For the source-side boundary in the scan modes the check of record is
 the flat timing check (``checks/flat_timing.tcl``, run by ``make
 check-flat-timing``), whose scan-mode figures are the flat columns above.
-The thinnest of them, scan capture hold at FF, is the removal check of
-``rst_src3_n`` at the source reset synchronizer of ``u_source3``, a path
-that only the flat check times. The flat check uses one extraction for SS
-and FF and computes no crosstalk delay.
+
+The top counts the source-side ports from the mean ``clk_scan`` arrival over
+its own registers, which comes up to 19.7 ps before the arrival at a
+partition's input registers. In the scan modes the partition therefore takes
+its source-side inputs (the trace inputs, ``scan_in_src`` and ``rst_src_n``)
+with a hold allowance of 20 ps, an input delay of -20 ps in its constraints,
+so that its own hold repair covers the boundary (Batuque-TCE specification,
+section Port budgets). The functional mode has no such allowance. The
+thinnest flat figure, hold at FF in scan capture and in the functional mode,
+is then +3.2 ps on a path of the top, from
+``u_candidates.written_row[3]_reg`` to the RAM
+``u_buckets.g_way[1].u_ram.u_ram``. Every source-side input has more than
+6.2 ps of hold slack, and the flat check finds no endpoint under 3 ps in any
+mode or corner. The flat check uses one extraction for SS and FF and computes no
+crosstalk delay.
 
 The hold buffers of the top's final database, as counted by the hold-buffer
-check of run own_checks:
+check of run release_1_0:
 
 .. list-table::
    :header-rows: 1
@@ -1008,20 +1019,19 @@ check of run own_checks:
      - Cell area (um2)
      - Share
      - Limit
-   * - 883
-     - 64.4
-     - 3,214.1
-     - 2.00%
+   * - 876
+     - 63.9
+     - 3,221.7
+     - 1.98%
      - under 8%
 
 Open items
 ----------
 
-Both levels pass their whole sign-off (runs source_outline and top_signoff),
+Both levels pass their whole sign-off and the release bars (run release_1_0),
 and ``signoff/pending`` is empty. What sign-off and the project's own checks
 leave open is listed in the README (section Closed and open). For
 integration these are the figures that rest on the RAMs' typical-only views
-or on the partition's abstract, the thin flat hold margin of scan capture on
-the source reset inputs, the flat checks' single extraction without
+or on the partition's abstract, the flat checks' single extraction without
 crosstalk or a typical corner, and the power of the scan modes, which was
 not measured.

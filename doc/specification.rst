@@ -1170,7 +1170,7 @@ not its source side. The trace inputs, ``rst_src_n`` and the source scan
 ports are timed on ``clk_scan`` only by the flat timing check, which is the
 check of record for that boundary in ``scan_shift`` and ``scan_capture``.
 The top counts these ports from the mean ``clk_scan`` arrival over its
-registers, which comes up to 15 ps before the arrival at a partition's
+registers, which comes up to 20 ps before the arrival at a partition's
 input registers, and flat hold reads a few ps worse than the partition
 alone. The partition therefore takes its source-side inputs with a hold
 allowance of 20 ps in the scan modes (an input delay of -20 ps), so that its
@@ -1184,6 +1184,50 @@ top's own logic, 104,000 in all, with 12 SRAMs at the top. The locked cell
 ceilings are twice these estimates. Cells are counted at the first synthesis,
 FIFO_DEPTH is then set as described under the least depth, and the partition
 outline follows from the scan-inserted cell area at that depth.
+
+The design as placed is smaller than the estimate. The cells below are
+standard cells without taps and fill, from the databases of run release_1_0,
+placed (with scan chains, before the clock tree) and routed. The SRAMs are
+counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``tce_source``, each
+     - 22,000
+     - 17,335
+     - 17,001
+     - 19,312
+   * - ``tce_top``, own logic
+     - 16,000
+     - 17,090
+     - 18,298
+     - 20,204
+   * - whole block
+     - 104,000
+     - 86,430
+     - 86,302
+     - 97,452
+   * - SRAMs
+     - 12
+     - 12
+     - 12
+     - 12
+
+FIFO_DEPTH is already 24, the top of its accepted range, so the partition
+cannot approach 22,000 cells by its one sizing parameter, and no logic is
+added to reach a size. The partition synthesizes 21% under its estimate at
+that depth. The top's own logic synthesizes 7% over its estimate and gains
+about 1,900 cells of clock tree, hold and repair buffers after placement.
+The tree and the hold repair add about 2,300 cells to each partition. The
+planned size is
+therefore corrected to about 19,300 cells for each partition and 20,200 for
+the top's own logic, about 97,500 in all with 12 SRAMs, as routed.
 
 RTL freeze
 ~~~~~~~~~~

@@ -11,7 +11,7 @@ kit's Liberty and the RAM models in fresh sessions.
 The run used the databases and whole sign-off runs of source_outline and
 top_signoff, with the partition's constraints as committed at 429cfb1
 (``make handoff`` with ``HANDOFF_*`` pointing at a copy of that build). All
-95 items passed.
+94 checks passed.
 
 .. code-block:: text
 

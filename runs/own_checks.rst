@@ -1,5 +1,88 @@
-Own checks on the signed-off databases
-======================================
+Own checks
+==========
+
+Release 1.0
+-----------
+
+``make signoff`` of run release_1_0 ran the own scripts (``make -k
+signoff-scripts xcheck``) on its own databases and whole sign-off runs, and
+``make report-port-clock`` after it. Every script printed ``PASS``. The
+figures below are copied from their output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Figure
+   * - hold-buffer share of cell area
+     - under 8%
+     - partition 2.46% (1,115 buffers, 81.3 of 3,303.7 um2), top 1.98% (876,
+       63.9 of 3,221.7 um2)
+   * - SLVT share of cells
+     - at most 35%
+     - partition 10.54% (2,035 of 19,312), top 0%
+   * - partition utilization, placed with chains
+     - 62%, within the floorplan's rounding
+     - 61.91% (61.71% to 62.29%); 68.29% routed
+   * - Gray write and read pointer buses, delay and spread
+     - under 600 ps, under 150 ps
+     - write 134.4 and 7.6 ps, read 333.4 and 10.4 ps
+   * - flat insertion and skew, source clocks
+     - 350 ps, 80 ps
+     - 282.5 to 282.7 ps, 61.6 ps
+   * - flat insertion and skew, ``clk_core``
+     - 595 ps, 100 ps
+     - 371.8 ps, 40.7 ps
+   * - flat setup (SS) and hold (SS, FF), func
+     - met
+     - +5.0 ps; +16.9 ps, +3.2 ps
+   * - flat setup (SS) and hold (SS, FF), scan shift
+     - met
+     - +2,218.4 ps; +21.3 ps, +8.1 ps
+   * - flat setup (SS) and hold (SS, FF), scan capture
+     - met
+     - +2,188.0 ps; +16.9 ps, +3.2 ps
+   * - flat endpoints under 3 ps, every mode and corner
+     - listed
+     - none
+   * - scan shift simulation
+     - every chain shifts
+     - 5 of 5 chains in the partition, 24 of 24 through the top (23,829
+       flops, longest 1,199)
+   * - four-state simulation
+     - no unknown control output
+     - 0 unknown cycles
+
+The scan clock's arrival at each partition's 129 input registers, against
+the top's mean over its registers, in scan capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - SS
+     - FF
+   * - ``u_source0``
+     - +16.4 ps
+     - +14.3 ps
+   * - ``u_source1``
+     - +5.5 ps
+     - +3.0 ps
+   * - ``u_source2``
+     - +6.5 ps
+     - +4.2 ps
+   * - ``u_source3``
+     - +18.5 ps
+     - +16.2 ps
+
+In scan shift the largest is +19.7 ps (``u_source3``, SS). Mean
+``clk_core`` arrival at the 207 AXI port registers: 322.6, 238.5 and
+190.7 ps at SS, TT and FF. Mean ``clk_src`` arrival at a partition's 129
+trace registers: 234.5, 175.7 and 142.6 ps.
+
+Run own_checks (commit 60cb154)
+-------------------------------
 
 The project's own scripts (``make -k signoff-scripts xcheck``, with
 ``make report-port-clock`` and ``make handoff``) were run at commit 60cb154
@@ -63,7 +146,7 @@ output.
      - +22.0 ps, +1.1 ps
 
 Flat timing
------------
+~~~~~~~~~~~
 
 The flat figures now agree with the sign-off of each level. Functional setup
 is the top's own worst path (``u_candidates.plan_id[0]_reg`` to
@@ -95,7 +178,7 @@ from the clock arrival at the top's reference register (211.87 ps at FF),
 while the partition's scan clock reaches the synchronizer 44.7 ps later.
 
 Port clocks
------------
+~~~~~~~~~~~
 
 ``make report-port-clock`` on the two sign-off runs gives the mean arrivals
 that the SoC balances to (the integration notes, section Clocks):
@@ -110,7 +193,7 @@ that the SoC balances to (the integration notes, section Clocks):
    trace clk_src FF: 129 registers, mean 143.0 ps, 137.3 to 148.0 ps (spread 10.7 ps)
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source
 HANDOFF_TOP_SIGNOFF=build/signoff/tce_top`` wrote the GDS, LEF, Liberty at
@@ -118,7 +201,7 @@ SS, TT and FF (one session a corner), netlist, SPEF and SDC of both levels
 into ``build/handoff`` and ended with status 0.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The flat checks use one extraction for SS and FF (ASAP7 has one set of RC
 rules), ground the coupling capacitance and compute no crosstalk delay. The
@@ -126,7 +209,7 @@ typical corner was not run flat. The RAM paths rest on their typical-only
 views.
 
 Clean rebuild
--------------
+~~~~~~~~~~~~~
 
 ``make signoff THREADS=8`` in a fresh clone first stopped at the top's
 floorplan, which had read ``constraints/tce_source.sdc``: the sub-make of the

@@ -44,8 +44,9 @@ own_checks,tce_top+tce_source,60cb154,own scripts and flat timing all modes on s
 clean_signoff,tce_top+tce_source,caf87c4,make signoff from a fresh clone (both SIGNOFF PASS; same figures; last flat and scan checks not seen),14.2,0,6.5,0,0,,,own_checks.rst
 utilization_definition,tce_source,4674a98,placed and routed databases of source_outline (placed 61.91% in 61.71% to 62.29%; routed 67.95%; bad inputs fail),,,,,,2995.0,17001,utilization.rst
 ci_empty,tce_source+tce_top,a4dfc6b,CI from an empty build folder twice (487.5 s and 470.3 s; both pass),,,,,,,,ci_empty.rst
-handoff_views,tce_top+tce_source,429cfb1,hand-off of source_outline and top_signoff with plain SDC and bused netlists (95 items pass; 8 altered copies fail),14.2,0,5.1,,,,,handoff_views.rst
+handoff_views,tce_top+tce_source,429cfb1,hand-off of source_outline and top_signoff with plain SDC and bused netlists (94 checks pass; 8 altered copies fail),14.2,0,5.1,,,,,handoff_views.rst
 flat_before,tce_top+tce_source,60cb154,flat timing all modes with endpoints under 3 ps listed (4 in scan capture FF; worst +1.1),14.2,0,1.1,,,,,scan_boundary_hold.rst
 source_scan_hold,tce_source,ba2e203,routed GDS and whole signoff with the scan-mode hold allowance (all pass but record: setup moved from +23.6),59.7,0,4.3,0,0,3303.7,19312,scan_boundary_hold.rst
 top_scan_hold,tce_top,ba2e203,routed GDS and whole signoff on the new partition views (all pass but levels; placement kept from the old views by a stamp that missed them),14.5,0,5.5,0,0,3214.1,20217,scan_boundary_hold.rst
 flat_after,tce_top+tce_source,ba2e203,flat timing all modes on source_scan_hold and top_scan_hold (no endpoint under 3 ps; worst hold +5.5),14.5,0,5.5,,,,,scan_boundary_hold.rst
+release_1_0,tce_source+tce_top,fe35686,clean make signoff and release bars (SIGNOFF PASS at both levels; own checks pass; hand-off 94 of 94),5.0,0,3.2,0,0,3221.7,20204,release_1_0.rst

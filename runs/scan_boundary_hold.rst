@@ -82,7 +82,8 @@ arrival at each partition's 129 input registers against the top's mean:
      - +8.3 ps
 
 The top's mean is 394.4 ps (SS) and 228.1 ps (FF) in scan capture. The two
-outer partitions take the scan clock up to 15 ps later, and the partition
+outer partitions take the scan clock up to 15 ps later (up to 19.7 ps in the
+clean rebuild of run release_1_0), and the partition
 alone held the chain input by only 5.1 ps, so the flat figure was what was
 left.
 
