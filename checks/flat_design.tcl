@@ -4,14 +4,16 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set ::env(SIGNOFF_MODE) $mode
 set top_out [expr {[info exists ::env(CHECK_TOP_OUT)] ? $::env(CHECK_TOP_OUT) : "build/signoff/tce_top"}]
 set partition_out [expr {[info exists ::env(CHECK_PARTITION_OUT)] ? $::env(CHECK_PARTITION_OUT) : "build/signoff/tce_source"}]
-set corners {slow fast}
+set corners {slow typical fast}
 # sign-off names its parasitics after the kit's corners
-set spef_names {slow SS fast FF}
+set spef_names {slow SS typical TT fast FF}
 set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "build/checks"}]
 file mkdir $reports
-foreach file [list $top_out/layout/final.v $partition_out/layout/final.v \
-                $top_out/parasitics/SS.spef $top_out/parasitics/FF.spef \
-                $partition_out/parasitics/SS.spef $partition_out/parasitics/FF.spef] {
+set inputs [list $top_out/layout/final.v $partition_out/layout/final.v]
+foreach kit [dict values $spef_names] {
+  lappend inputs $top_out/parasitics/$kit.spef $partition_out/parasitics/$kit.spef
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "ERROR $file not found"
     exit 2
@@ -21,7 +23,7 @@ foreach file [list $top_out/layout/final.v $partition_out/layout/final.v \
 # libraries
 # Both kits are read into one session, and each scene is later given its
 # kit's libraries by name together with its parasitics.
-foreach kit {SS FF} {
+foreach kit [dict values $spef_names] {
   set cell_libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib]
   if {[llength $cell_libs] != 15} {
     puts "ERROR [llength $cell_libs] $kit cell libraries in $::env(LIB_DIR), 15 expected"
@@ -34,14 +36,15 @@ foreach kit {SS FF} {
 foreach ram {fakeram_256x64 fakeregfile_128x64} {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
 }
-set kit_libraries {SS {} FF {}}
+set kit_libraries {SS {} TT {} FF {}}
 foreach library [get_libs *] {
   set name [get_name $library]
-  if {[regexp {_(SS|FF)_nldm_} $name -> kit]} {
+  if {[regexp {_(SS|TT|FF)_nldm_} $name -> kit]} {
     dict lappend kit_libraries $kit $name
   } elseif {[string match fake* $name]} {
-    dict lappend kit_libraries SS $name
-    dict lappend kit_libraries FF $name
+    foreach kit [dict keys $kit_libraries] {
+      dict lappend kit_libraries $kit $name
+    }
   }
 }
 

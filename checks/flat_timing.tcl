@@ -1,7 +1,7 @@
 source checks/flat_design.tcl
 
 set failed 0
-foreach {check corner} {setup slow hold slow hold fast} {
+foreach {check corner} {setup slow setup typical setup fast hold slow hold typical hold fast} {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set wns [worst_slack -$side -corner $corner]
   set tns [total_negative_slack -$side -corner $corner]
@@ -35,7 +35,7 @@ foreach {check corner} {setup slow hold slow hold fast} {
 # The top times the source-side ports from the mean clk_scan arrival over its
 # registers, and the partition's input registers take the clock later.
 if {$mode ne "func"} {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set reference [mean_clock_arrival clk_scan $corner]
     foreach partition [lsort [lmap instance $partitions {get_full_name $instance}]] {
       set times {}
