@@ -910,12 +910,14 @@ Top
 
 The top's own sign-off in run release_1_0 times the four partitions as their
 timing views and the RAMs on their typical-only views, with a 10% derate on
-the RAM cells in place of 5%. The flat check of the same run times the top's
+the RAM cells in place of 5%. The flat check times the top's
 netlist with the four partition netlists, each copy with the parasitics of
-its own sign-off run, and its figures stand beside the top's. The top's
+its own sign-off run, and its figures stand beside the top's. The flat
+figures at SS are from run release_1_0, and those at TT and FF from run
+flat_all_corners, which ran the same check on the databases of release_1_0
+with setup and hold at every corner. The top's
 figures rest on the partition's abstract and the RAM views, and the flat
-figures on the RAM views, so every figure in this table is an estimate. The
-flat check runs setup at SS and hold at SS and FF only.
+figures on the RAM views, so every figure in this table is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -936,13 +938,13 @@ flat check runs setup at SS and hold at SS and FF only.
      - TT
      - +158.1 / 0
      - +11.0 / 0
-     - not run
-     - not run
+     - +158.4 / 0
+     - +11.0 / 0
    * - func
      - FF
      - +215.6 / 0
      - +3.2 / 0
-     - not run
+     - +215.2 / 0
      - +3.2 / 0
    * - scan_shift
      - SS
@@ -954,13 +956,13 @@ flat check runs setup at SS and hold at SS and FF only.
      - TT
      - +3,548.4 / 0
      - +11.0 / 0
-     - not run
-     - not run
+     - +2,254.8 / 0
+     - +12.0 / 0
    * - scan_shift
      - FF
      - +3,611.1 / 0
      - +3.2 / 0
-     - not run
+     - +2,273.2 / 0
      - +8.1 / 0
    * - scan_capture
      - SS
@@ -972,13 +974,13 @@ flat check runs setup at SS and hold at SS and FF only.
      - TT
      - +3,198.7 / 0
      - +11.0 / 0
-     - not run
-     - not run
+     - +2,233.0 / 0
+     - +11.0 / 0
    * - scan_capture
      - FF
      - +3,341.8 / 0
      - +3.2 / 0
-     - not run
+     - +2,256.9 / 0
      - +3.2 / 0
 
 The partition's timing views are written in the functional mode only. In
@@ -1004,9 +1006,9 @@ thinnest flat figure, hold at FF in scan capture and in the functional mode,
 is then +3.2 ps on a path of the top, from
 ``u_candidates.written_row[3]_reg`` to the RAM
 ``u_buckets.g_way[1].u_ram.u_ram``. Every source-side input has more than
-6.2 ps of hold slack, and the flat check finds no endpoint under 3 ps in any
-mode or corner. The flat check uses one extraction for SS and FF and computes no
-crosstalk delay.
+6.2 ps of hold slack at SS and FF (run release_1_0), and the flat check finds no endpoint under 3 ps in any
+mode or corner. The flat check uses one extraction for SS, TT and FF and
+computes no crosstalk delay.
 
 The hold buffers of the top's final database, as counted by the hold-buffer
 check of run release_1_0:
@@ -1033,5 +1035,5 @@ and ``signoff/pending`` is empty. What sign-off and the project's own checks
 leave open is listed in the README (section Closed and open). For
 integration these are the figures that rest on the RAMs' typical-only views
 or on the partition's abstract, the flat checks' single extraction without
-crosstalk or a typical corner, and the power of the scan modes, which was
+crosstalk, and the power of the scan modes, which was
 not measured.

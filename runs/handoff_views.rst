@@ -68,3 +68,28 @@ Not checked: the partition's routed netlist is already written with bused
 ports by this OpenROAD, so the bus conversion changed nothing on it and was
 exercised only on the altered copy. ``make handoff`` without sign-off runs
 fails at the slack items, since it has no figures to compare with.
+
+Altered copies of the release hand-off
+--------------------------------------
+
+Run handoff_bad_release repeated ``make check-handoff-bad`` on the hand-off
+of run release_1_0, with that run's sign-off reports as the reference and
+its own output folder::
+
+  make check-handoff-bad THREADS=4 HANDOFF_OUT=<release build>/handoff \
+    HANDOFF_BAD=<scratch>/handoff_bad \
+    HANDOFF_SOURCE_SIGNOFF=<release build>/signoff/tce_source \
+    HANDOFF_TOP_SIGNOFF=<release build>/signoff/tce_top
+
+All nine cases failed at their items, in 97 s. Lines from its output::
+
+  PASS lef_port_renamed fails at ports.tce_source: FAIL ports tce_source netlist, LEF and Liberty: 2 differences: LEF fifo_pop missing; LEF fifo_pull extra
+  PASS short_bus fails at link.sta: FAIL link sta tce_top with 4 tce_source: 4 copies, 0 cells without a Liberty view, 4 warnings (Warning 200: ... instance u_source0 port trace_data size 127 does not match net size 128.)
+  PASS unconstrained_outputs fails at timing.tce_top.func.FF.check_setup: FAIL timing tce_top func FF check_setup: 95 unconstrained endpoints, first axis_tdata[0] ...
+  PASS uncertainty_raised fails at timing.tce_source.func.SS.setup: FAIL timing tce_source func SS setup: 53.128 ps, sign-off 59.727 ps, difference -6.599 ps
+
+The raised uncertainty costs the release partition 6.6 ps rather than 20
+ps, because its worst functional path at SS (+59.7 ps, ``fifo_pop`` to
+``u_async_fifo.u_head_gate``) is timed on ``clk_core``. The worst
+``clk_src`` path (+73.1 ps, ``trace_data[105]`` to
+``u_record_decoder.record[105]_reg``) falls by the 20 ps to +53.1 ps.

@@ -205,7 +205,9 @@ Not checked
 
 The flat checks use one extraction for SS and FF (ASAP7 has one set of RC
 rules), ground the coupling capacitance and compute no crosstalk delay. The
-typical corner was not run flat. The RAM paths rest on their typical-only
+typical corner was not run flat in this run. The flat check at TT, and setup
+at FF, were run later on the same databases (run flat_all_corners, all
+pass). The RAM paths rest on their typical-only
 views.
 
 Clean rebuild

@@ -78,6 +78,6 @@ the plain SDC and delivered SPEF within 0.05 ps. At the top, check_setup
 listed endpoints at the partitions' pins that carry no check in their
 functional views, as in run handoff_views.
 
-Not checked in this run: the altered hand-offs of ``make
-check-handoff-bad`` were run only on the earlier build (run handoff_views),
-and CI was not run from this clone.
+Not checked in this run: CI was not run from this clone. The altered
+hand-offs of ``make check-handoff-bad`` were run on this run's hand-off
+afterwards (run handoff_bad_release, ``runs/handoff_views.rst``).

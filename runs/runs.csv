@@ -50,3 +50,5 @@ source_scan_hold,tce_source,ba2e203,routed GDS and whole signoff with the scan-m
 top_scan_hold,tce_top,ba2e203,routed GDS and whole signoff on the new partition views (all pass but levels; placement kept from the old views by a stamp that missed them),14.5,0,5.5,0,0,3214.1,20217,scan_boundary_hold.rst
 flat_after,tce_top+tce_source,ba2e203,flat timing all modes on source_scan_hold and top_scan_hold (no endpoint under 3 ps; worst hold +5.5),14.5,0,5.5,,,,,scan_boundary_hold.rst
 release_1_0,tce_source+tce_top,fe35686,clean make signoff and release bars (SIGNOFF PASS at both levels; own checks pass; hand-off 94 of 94),5.0,0,3.2,0,0,3221.7,20204,release_1_0.rst
+flat_all_corners,tce_top+tce_source,73c96e3,flat timing of release_1_0 at SS TT and FF in every mode (all pass; no endpoint under 3 ps),5.0,0,3.2,,,,,flat_all_corners.rst
+handoff_bad_release,tce_top+tce_source,6ef20dd,altered copies of the release_1_0 hand-off (9 of 9 fail at their items),,,,,,,,handoff_views.rst
