@@ -302,6 +302,23 @@ check-flat-timing: $(LIB_DIR)/unpacked
 	done; \
 	exit $$status
 
+# power of the flat design at TT in each scan mode, at idle and, as a
+# cross-check against sign-off, in func with a vectorless activity
+MODE_POWER_MODES ?= scan_shift scan_capture idle func
+MODE_POWER_REPORTS ?= build/checks
+
+.PHONY: check-mode-power
+check-mode-power: $(LIB_DIR)/unpacked
+	mkdir -p $(MODE_POWER_REPORTS)
+	status=0; \
+	for mode in $(MODE_POWER_MODES); do \
+	  env POWER_MODE=$$mode CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OUT_SOURCE) \
+	    CHECK_REPORTS=$(MODE_POWER_REPORTS) timeout 1800 sta -no_init -no_splash -exit checks/mode_power.tcl \
+	    > $(MODE_POWER_REPORTS)/mode_power_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|ERROR|Error)' $(MODE_POWER_REPORTS)/mode_power_$$mode.log; \
+	done; \
+	exit $$status
+
 # The top is simulated with the partition's netlist and the RAM models.
 check-scan-shift: $(LIB_DIR)/unpacked
 	status=0; \

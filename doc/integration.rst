@@ -662,18 +662,81 @@ release_1_0.
      - ``tce_source``, each copy
      - 4.567
      - release_1_0
-   * - scan_shift
-     - both levels
-     - not measured
-     -
-   * - scan_capture
-     - both levels
-     - not measured
-     -
+   * - scan_shift, 200 MHz
+     - ``tce_top`` whole, with the four partitions and the 12 RAMs
+     - 41.43 (estimate)
+     - mode_power
+   * - scan_shift, 200 MHz
+     - the top's own cells
+     - 5.69 (estimate)
+     - mode_power
+   * - scan_shift, 200 MHz
+     - the 12 RAMs
+     - 13.96, of which 3.78 assumed (estimate)
+     - mode_power
+   * - scan_shift, 200 MHz
+     - the four partitions
+     - 21.79 (estimate)
+     - mode_power
+   * - scan_shift, 200 MHz
+     - ``tce_source``, each copy
+     - 5.447 (estimate)
+     - mode_power
+   * - scan_capture, 200 MHz, upper figure
+     - ``tce_top`` whole, with the four partitions and the 12 RAMs
+     - 31.21 (estimate)
+     - mode_power
+   * - scan_capture, 200 MHz, upper figure
+     - the top's own cells
+     - 4.88 (estimate)
+     - mode_power
+   * - scan_capture, 200 MHz, upper figure
+     - the 12 RAMs
+     - 10.16, of which 3.78 assumed (estimate)
+     - mode_power
+   * - scan_capture, 200 MHz, upper figure
+     - the four partitions
+     - 16.16 (estimate)
+     - mode_power
+   * - scan_capture, 200 MHz, upper figure
+     - ``tce_source``, each copy
+     - 4.040 (estimate)
+     - mode_power
    * - idle, clocks running without records
-     - both levels
-     - not measured
-     -
+     - ``tce_top`` whole, with the four partitions and the 12 RAMs
+     - 18.95 (estimate)
+     - mode_power
+   * - idle, clocks running without records
+     - the top's own cells
+     - 6.73 (estimate)
+     - mode_power
+   * - idle, clocks running without records
+     - the 12 RAMs
+     - 1.55, leakage only (estimate)
+     - mode_power
+   * - idle, clocks running without records
+     - the four partitions
+     - 10.67 (estimate)
+     - mode_power
+   * - idle, clocks running without records
+     - ``tce_source``, each copy
+     - 2.668 (estimate)
+     - mode_power
+
+The scan-mode and idle figures are computed by ``make check-mode-power`` on
+the flat design of run release_1_0 at TT, with the partition netlist linked
+four times into the top and each level's TT parasitics. They rest on a
+vectorless activity, so every one is an estimate. In both scan modes every
+register toggles in half of the ``clk_scan`` cycles. In shift ``scan_en``
+opens every clock gate, and in capture the gates follow their enables. The
+capture figure counts every cycle as a capture cycle, so it is an upper
+figure for a test. At idle no register toggles and every clock gate is
+closed, because every gate's enable is a record, word or access term. The
+RAMs are not held off in test mode and are accessed at random in the scan
+modes, so their assumed access power is counted there at the rate of those
+accesses against one per cycle at 1,066 MHz. At idle their clocks are
+stopped and only their leakage is counted. The activity and its
+assumptions are given in run mode_power.
 
 Static IR drop
 --------------
@@ -1035,5 +1098,5 @@ and ``signoff/pending`` is empty. What sign-off and the project's own checks
 leave open is listed in the README (section Closed and open). For
 integration these are the figures that rest on the RAMs' typical-only views
 or on the partition's abstract, the flat checks' single extraction without
-crosstalk, and the power of the scan modes, which was
-not measured.
+crosstalk, and the power of the scan modes and at idle, which rests on a
+vectorless activity.
