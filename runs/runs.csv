@@ -52,3 +52,4 @@ flat_after,tce_top+tce_source,ba2e203,flat timing all modes on source_scan_hold 
 release_1_0,tce_source+tce_top,fe35686,clean make signoff and release bars (SIGNOFF PASS at both levels; own checks pass; hand-off 94 of 94),5.0,0,3.2,0,0,3221.7,20204,release_1_0.rst
 flat_all_corners,tce_top+tce_source,73c96e3,flat timing of release_1_0 at SS TT and FF in every mode (all pass; no endpoint under 3 ps),5.0,0,3.2,,,,,flat_all_corners.rst
 handoff_bad_release,tce_top+tce_source,6ef20dd,altered copies of the release_1_0 hand-off (9 of 9 fail at their items),,,,,,,,handoff_views.rst
+mode_power,tce_top+tce_source,d0c77aa,power at TT of release_1_0 flat in scan shift / scan capture / idle (41.43 / 31.21 / 18.95 mW whole; vectorless estimates),,,,,,,,mode_power.rst
