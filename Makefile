@@ -329,6 +329,13 @@ check-scan-shift: $(LIB_DIR)/unpacked
 	  --lib-dir $(LIB_DIR) --out $(SCAN_OUT)/tce_top || status=1; \
 	exit $$status
 
+# formal equivalence of the top's surviving mutants, outside CI
+MUTANT_EQUIVALENCE_OPTIONS ?=
+
+.PHONY: check-mutant-equivalence
+check-mutant-equivalence:
+	timeout 7200 $(PYTHON) checks/mutant_equivalence.py --out build/checks/mutants $(MUTANT_EQUIVALENCE_OPTIONS)
+
 # four-state simulation
 XCHECK_FILES ?=
 XCHECK_OUT ?= build/xcheck
