@@ -190,3 +190,15 @@ The equivalence of the top
 survivors 18, 27 and 95 rests on the reasoning here, because sign-off does not
 try survivors for differences that no output uses on a design of this size.
 Coverage and gate-level simulation were not run with the new checks.
+
+Formal equivalence
+------------------
+
+Survivors 18, 27 and 95 of the top are now proven equivalent to the RTL by
+formal equivalence on the partition (run mutant_equivalence,
+``make check-mutant-equivalence``). Each mutant is a patch in
+``tests/cases/mutants/``. The proofs leave every register without a reset
+value free in each design, so they do not rely on the reasoning above about
+power-up values. The equivalence of survivor 18 holds because the credit
+keeps the byte queue below 23 words, which is proven as well. No test can
+catch these three mutants, and none is needed.

@@ -1,0 +1,210 @@
+Mutant equivalence
+==================
+
+Run mutant_equivalence settles the top's three mutant survivors of run
+release_1_0 (18, 27 and 95) by formal equivalence. All three lie in
+``tce_source``, so each is proven on the partition's source side, on the
+smallest unit that holds the mutated logic. The top places four copies of the
+same partition, so a mutant that changes nothing at the partition's
+boundary changes nothing in the top, whichever copy carries it.
+
+``make check-mutant-equivalence`` runs ``checks/mutant_equivalence.py``. It
+copies ``rtl/`` twice into ``build/checks/mutants/NAME``, applies the
+mutant's patch from ``tests/cases/mutants/`` to the second copy, builds a
+miter of the two copies with Yosys (``read_slang``) and proves it with sby.
+It prints ``PASS``, ``FAIL`` or ``UNDECIDED`` for every mutant, and exits
+non-zero unless every mutant passes. The target is not part of ``make ci``.
+
+Model
+-----
+
+Every register without a reset value is left free in each copy, with its own
+power-up value, so no proof rests on equal power-up state. The clock gates,
+their latches and the mutated clock edge are modelled exactly with
+``multiclock on`` (``clk2fflogic``). One solver step is half a
+``clk_src`` cycle and the clock alternates. The unit's inputs, and the
+neighbours' outputs that feed it, change only in the step of a rising edge,
+because every one of them is launched by a flop on the same clock (the
+synchronized reset and the FIFO's clear are set asynchronously, and are
+modelled as changing at an edge). The reset port is held low for the first
+two edges, which is what the reset synchronizer gives after any assertion of
+``rst_src_n`` (specification, section Reset handshake). Outputs are compared
+from the third edge on, in the step before each rising edge, which is where
+the next stage samples them. Functional mode is proven: ``test_mode`` and
+``scan_en`` are 0.
+
+A proof is k-induction with Yices (``smtbmc yices``) that closes, or ABC's
+``pdr``. The miters assert, besides the outputs, the state relations that
+make the induction close (for example, that the two copies hold the same
+word in every occupied slot of the byte queue). These are proven with the
+outputs, never assumed. Every model also has a cover statement that must be
+reached within 40 steps, so contradictory assumptions would give
+``UNDECIDED`` rather than a vacuous pass. A proof that does not close is
+followed by a 40-step bounded search, which turns it into ``FAIL`` with a
+counterexample or leaves it ``UNDECIDED``.
+
+Boundaries and assumptions
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Patch
+     - Unit and compared outputs
+     - Assumptions, and where each is proven
+   * - 18
+     - ``top_18.patch``: ``tce_clock_gate`` gets a parameter
+       ``INVERT_CLOCK`` (default 0) that inverts ``clk`` in the AND term
+       only, and slot 5 of ``byte_packer`` sets it
+     - ``byte_packer``: ``write_valid``, ``write_kind`` and ``write_data``
+       while ``write_valid`` is 1, ``stream_word_written``, ``pack_refund``,
+       ``flush_due``, ``flush_done``
+     - clear while reset and reset timing (fifo_clear, source_ports); the
+       formatter's count and fill are 0 while ``stream_valid`` is 0
+       (source_ports); the byte queue never wraps onto an unread word
+       (queue_bound)
+   * - 27
+     - ``top_27.patch``: ``~reset_n`` becomes ``~1'b1`` in the enable of
+       ``u_value_gate``
+     - ``address_encoder`` with ``packet_formatter`` (the rest of
+       ``tce_source`` cut away, the reset synchronizer kept):
+       ``stream_valid``, ``stream_fill``, ``stream_count``,
+       ``format_refund``, and ``stream_bytes`` while ``stream_valid`` is 1
+     - clear while reset (fifo_clear); the byte packer never uses
+       ``stream_bytes`` while ``stream_valid`` is 0 (byte_packer_stream);
+       the command inputs are otherwise free
+   * - 95
+     - ``top_95.patch``: ``offset != '0`` becomes ``1'b1`` in the idle
+       count
+     - ``byte_packer``, as for 18
+     - as for 18, without the queue bound
+
+The parameter in the patch of mutant 18 leaves every other clock gate as it
+is, and the gate's latch still opens on the low phase of the true clock, as
+in the mutant that sign-off drew (``clk`` inverted in ``clk &
+enable_latched`` of that one instance). In the partition all four copies
+carry it, while sign-off mutated ``u_source1`` only. The partition is proven
+equivalent for every input sequence and power-up state, so the one-copy
+mutant of the top follows.
+
+Under mutant 18 the slot's clock also opens in reset, and the slot then
+loads at the falling edge while the original loads at the rising edge. The
+first proof attempt stopped there, on the asserted slot equality, not on an
+output: the FIFO's clear holds the write port idle in those cycles and empties
+the queue. The slot equality is therefore asserted only while the clear is 0.
+
+Each unit stops where its outputs enter identical, unmutated logic. The
+neighbours' outputs that the unit reads are free inputs, shared by the two
+copies, except for the properties listed. Those are proven on one copy of the
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Statement
+     - Model
+   * - fifo_clear
+     - ``async_fifo`` holds ``write_clear`` at 1 whenever ``write_reset_n`` is
+       0
+     - the FIFO alone, both clocks and both resets free
+   * - source_ports
+     - the synchronized source reset is low for the first two edges, and after
+       the first edge ``stream_count`` and ``stream_fill`` are 0 whenever
+       ``stream_valid`` is 0
+     - the source side of ``tce_source``, FIFO outputs free
+   * - queue_bound
+     - the words in the byte queue plus the words completed in the cycle never
+       exceed 23, so no slot is written while it holds an unread word
+     - the source side of ``tce_source``, FIFO outputs free; the proof also
+       asserts the byte balance of the queue credit below
+   * - byte_packer_stream
+     - the unmutated byte packer against itself, the second copy fed other
+       ``stream_bytes`` while ``stream_valid`` is 0
+     - the ``byte_packer`` miter with no patch
+
+The queue bound is the credit rule of the specification (section Record
+admission) at the byte packer. Its induction closes on a byte balance: the
+queue room, its pending refund, the reserved bytes of the command stage and
+of both formatter stages, the stream stage (its count and refund, or 7 bytes
+for a fill), the packer's refund, 8 bytes per word in the queue and in the
+byte window, the offset, and 7 bytes for a pending restart always add up to
+185 bytes (``8 * FIFO_DEPTH - 7``). With the room never below 10 bytes
+outside a drop episode (7 inside one), the balance leaves at most 23 words.
+ABC ``pdr`` on the queue bound alone did not finish in 1,500 s.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Result
+     - Time
+   * - mutant 18
+     - k-induction, 6 steps
+     - PASS
+     - 137 s
+   * - mutant 27
+     - k-induction, 12 steps
+     - PASS
+     - 5.4 s
+   * - mutant 95
+     - k-induction, 6 steps
+     - PASS
+     - 223 s
+   * - fifo_clear
+     - pdr
+     - PASS
+     - 0.5 s
+   * - source_ports
+     - pdr
+     - PASS
+     - 1.2 s
+   * - queue_bound
+     - k-induction, 16 steps
+     - PASS
+     - 501 s
+   * - byte_packer_stream
+     - k-induction, 6 steps
+     - PASS
+     - 174 s
+
+The proofs ran three at a time, and the whole target took 504 s. Every cover
+statement was reached. The driver's lines::
+
+  PASS lemma byte_packer_stream: smtbmc yices, induction of 6 steps, 173.8 s
+  PASS property fifo_clear: abc pdr, unbounded, 0.5 s
+  PASS property queue_bound: smtbmc yices, induction of 16 steps, 500.6 s
+  PASS property source_ports: abc pdr, unbounded, 1.2 s
+  PASS top_18: smtbmc yices, induction of 6 steps, 137.0 s
+  PASS top_27: smtbmc yices, induction of 12 steps, 5.4 s
+  PASS top_95: smtbmc yices, induction of 6 steps, 222.8 s
+
+Bad input
+---------
+
+``tests/cases/mutants/bad_flush_compare.patch`` flips the compare of
+``flush_due`` in ``byte_packer`` (``>=`` becomes ``<``), which is not
+equivalent. ``make check-mutant-equivalence
+MUTANT_EQUIVALENCE_OPTIONS="--patch
+bad_flush_compare=tests/cases/mutants/bad_flush_compare.patch=byte_packer"``
+gives a failed induction and then a counterexample from the bounded search
+at step 8 (the fourth ``clk_src`` cycle), and ``make`` exits with status 2::
+
+  FAIL bad_flush_compare: assert (gold_flush_due == gate_flush_due); (byte_packer_miter.sv:157) fails at step 8, trace search/engine_0/trace.vcd
+
+Not checked
+-----------
+
+The scan modes were not modelled (``test_mode`` and ``scan_en`` at 0), and
+neither was the read side of the FIFO, which sees the same write port in
+both designs. The model is zero-delay. Mutant 18 moves the capture of one
+slot to the falling edge of ``clk_src``, a half-cycle path that only timing
+analysis can judge, and no timing of the mutant was run. The asynchronous
+assertion of a reset is modelled at a clock edge. A single miter of the whole
+source side, with ``pdr``, did not finish within a few minutes and was
+dropped in favour of the units above.
