@@ -35,7 +35,7 @@ foreach line [split $changes \n] {
 
 # legalize with the other cells held
 # Only the resized cells and the cells that they push aside may move, so that
-# the rest of the routing stays as it is.
+# the placement that the timing was closed on stays as it is.
 set places {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
@@ -52,23 +52,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $touched] cells resized or moved"
 
-# new wiring for every net at a touched cell
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# every signal net routed again
+# On a routed database read back, the detailed router reworks every window of
+# the block whichever nets are changed, and with only the touched nets cleared
+# it stopped on a pin access error far from the change. With every signal net
+# cleared it converges as in the route stage, at about the same run time.
+set count 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: $count nets to route again"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 30 -verbose 1
 
