@@ -53,3 +53,5 @@ release_1_0,tce_source+tce_top,fe35686,clean make signoff and release bars (SIGN
 flat_all_corners,tce_top+tce_source,73c96e3,flat timing of release_1_0 at SS TT and FF in every mode (all pass; no endpoint under 3 ps),5.0,0,3.2,,,,,flat_all_corners.rst
 handoff_bad_release,tce_top+tce_source,6ef20dd,altered copies of the release_1_0 hand-off (9 of 9 fail at their items),,,,,,,,handoff_views.rst
 mode_power,tce_top+tce_source,d0c77aa,power at TT of release_1_0 flat in scan shift / scan capture / idle (41.43 / 31.21 / 18.95 mW whole; vectorless estimates),,,,,,,,mode_power.rst
+source_eco_setup,tce_source,fe35686,ECO of 12 setup resizes on the release_1_0 partition (incremental route stopped on DRT-1231; full re-route 0 violations; whole signoff all pass but record),75.7,0,5.1,,0,3303.9,19312,source_eco_setup.rst
+mutant_equivalence,tce_source,30c9181,formal equivalence of top mutant survivors 18 27 95 (all proven; 4 assumptions proven; bad patch fails at step 8),,,,,,,,mutant_equivalence.rst
