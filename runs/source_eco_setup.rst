@@ -231,15 +231,96 @@ The hold figures moved by up to 0.8 ps in both directions. The estimate
 showed no hold change from the resizes, so this is put down to the new
 wiring of every net.
 
-Fix and what stays open
------------------------
+Cause
+-----
 
-``flow/eco.tcl`` now removes the wires of every signal net, as the trial
-did, and its commands are the trial's. The committed script itself was not
-run again on this change, and the stage still reroutes the whole block for
-any change, at about the cost of the route stage. The incremental route was
-not repaired, and the shapes behind the 221 markers of the reloaded
-database were not located in this run. The whole sign-off verdict of this
-database is FAIL on the record check, and its figures were not recorded.
-The top was not rebuilt on this partition, and the flat checks, the own
-scripts and the hand-off were not run on it.
+The reload check was then run to its end with a marker file. Its second
+iteration again ended at 221 markers, all metal spacing on M1 (35) and M2
+(186), and left the wire length unchanged (121,550 um). 214 of the 221
+markers name a clock net, most of them a root net of a gated branch
+(``clknet_0_u_byte_packer.g_slot[19].slot_clock``) or of the core tree, and
+160 name ``VDD`` or ``VSS`` as the other shape::
+
+   violation type: Metal Spacing
+   	srcs: net:clknet_0_u_byte_packer.g_slot\[23\].slot_clock net:VDD
+   	bbox = (17.4550, 40.7790) - (18.2390, 40.8060) on Layer M2
+
+These are the 133 nets that carry the tree's double-spacing rule. On the
+database read back, the router holds their wiring to that rule and finds it
+too close to the rails, although the route stage ended with no marker. The
+markers spread the rework over the whole block, and the rework ended on the
+pin access error.
+
+Committed fix
+-------------
+
+``flow/eco.tcl`` routes again only the nets at touched cells, as before, and
+takes the rule off the 133 nets while the detailed router runs, then puts it
+back. A first trial in a copy of the script, with the rule taken off before
+global routing, converged in 480 s. The committed script itself was then run
+on the same change, with make's environment, in place of the full re-route::
+
+   eco: 19 cells resized or moved
+   eco: 48 nets to route again
+   eco: non-default rule off 133 nets while routing
+   [INFO DRT-0199]   Number of violations = 224.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   elapsed 453.87 s
+
+All 755 clock nets of ``eco.odb``, the 133 with the rule among them, have
+the same number of wire entries as in ``route.odb``, and the 133 carry the
+rule again. ``make LEVEL=tce_source THREADS=8 gds`` reran finish and GDS.
+The whole sign-off of the result, with ``runs/signoff.csv`` of the release
+in the clone so that the record check compares with the figures of
+release_1_0, passed (500 s)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tce_source: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_1_0
+     - full re-route
+     - committed ECO stage
+   * - setup, func SS (ps)
+     - +59.7
+     - +75.7
+     - +76.5
+   * - hold, func FF (ps)
+     - +9.0
+     - +9.0
+     - +9.0
+   * - hold, scan shift FF (ps)
+     - +7.3
+     - +6.9
+     - +7.4
+   * - hold, scan capture FF (ps)
+     - +4.3
+     - +5.1
+     - +4.5
+   * - wire length (um)
+     - 121,550
+     - 121,503
+     - 121,538
+   * - detailed route (s)
+     - 3,260 (route stage)
+     - 3,153
+     - 454
+   * - sign-off
+     - PASS
+     - FAIL on record only
+     - PASS
+
+Not checked
+-----------
+
+The change list was written by ``flow/eco_setup_changes.tcl`` and applied
+by running ``flow/eco.tcl`` alone, because make's ECO recipe takes its list
+from ``flow/eco_find.tcl``, which finds nothing on this database. The ECO'd
+partition is not part of any release: the top was not rebuilt on it, and the
+flat checks, the own scripts and the hand-off were not run on it. The top's
+ECO stage keeps its own routing, which converged on its changes.
