@@ -42,3 +42,22 @@ passed. Other builds ran on the machine at the same time (load 12 to 16 on
 The sign-off groups run beside the flow, and the top's mutants set the
 wall time. The script was not run under a CI runner of its own or on a new
 machine, where the apt installs would take longer.
+
+Later runs
+----------
+
+The same command, with ``HOME`` set to an empty folder, in fresh clones of
+later commits, each from an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Wall time (s)
+     - Result
+   * - cff7a85
+     - 458.3
+     - 7 passed, 0 failed
+   * - 49ddebd
+     - 400.1
+     - 7 passed, 0 failed
