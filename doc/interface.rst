@@ -319,6 +319,12 @@ next record.
      - [0] ``trace_enable``
      - 1
      - when 0, every record except configuration is ignored and not counted
+   * - 0
+     - ``control``
+     - [1] ``timestamp_enable`` (added in release 1.1)
+     - 1
+     - when 0, timestamp records are ignored like reserved types: not
+       encoded, not counted as dropped, and the previous timestamp is kept
    * - 1
      - ``flush_idle``
      - [7:0]
@@ -326,6 +332,12 @@ next record.
      - ``clk_src`` cycles without a new byte in the byte packer after which
        a fill is issued for a partial word, as the specification gives under
        partial words; 0 acts as 1
+
+A write of ``control`` sets both bits. A timestamp record in the cycle after
+a write that clears ``timestamp_enable`` is ignored, and one in the cycle
+after a write that sets it is encoded, because the new value applies from the
+next record. In release 1.0, ``control`` has bit [0] only and ignores bit [1]
+of the value, which behaves as ``timestamp_enable`` held at 1.
 
 Writes to other addresses are ignored. Value bits above those listed are
 ignored. The source registers are reset by ``rst_src_n`` only. A

@@ -94,6 +94,14 @@ most one record arrives per ``clk_src`` cycle, and a record is never stalled.
 Reserved types are ignored. They are neither encoded nor counted as dropped.
 Other bits are ignored.
 
+From release 1.1, a timestamp record that arrives while the source register
+bit ``timestamp_enable`` is 0 is ignored in the same way as a reserved type.
+Such an ignored timestamp record takes no admission decision, so it is never
+dropped or counted, flushes no atom packet, writes no byte and changes none
+of the encoders' state. Every rule below that speaks of a record holds for it
+as for a cycle in which no record arrives. The sections below give the
+consequences where they are not obvious.
+
 Packet format
 -------------
 
@@ -145,11 +153,21 @@ when the new value is below the previous one. After a restart or an overflow,
 the next address is sent with N = 8 and the next timestamp in full, so that a
 decoder needs no earlier state.
 
+The previous timestamp is the last one sent. Ignored timestamp records leave
+it unchanged, so the first timestamp sent after ``timestamp_enable`` is set
+again is a delta from the last one sent, or a full timestamp where the rules
+above call for one. A full timestamp that is due after a restart or an
+overflow stays due until a timestamp record is encoded, however many timestamp
+records are ignored in between.
+
 The branch encoder collects the atoms of consecutive atom records into one open
 atom packet of at most 16 atoms. The open packet is emitted when it holds 16
 atoms, when the next atom record would take it past 16 (the new atoms then
 start the next packet), and before any packet of a non-atom record. A pending
-atom packet is never held back by configuration records or reserved types.
+atom packet is never held back by configuration records, reserved types or
+ignored timestamp records, and none of them flushes it. Atom records on both
+sides of an ignored timestamp record therefore share one atom packet where
+they fit.
 
 In each ``clk_src`` cycle the encoders hand the byte packer at most 16 bytes:
 the packets of one record, with an atom packet flushed ahead of them (at most
@@ -243,7 +261,10 @@ every ``clk_src`` edge at which no byte enters. Once it has reached
 ``flush_idle``, the fill is issued in the first admission cycle that admits no
 record, starts or ends no episode and issues no restart word, and in which
 the FIFO credit and the byte queue have room for 7 bytes beyond what is held
-back. The fill travels behind every record admitted before it and pads
+back. A cycle whose record is ignored (a reserved type, an ignored timestamp
+record, or a data record while ``trace_enable`` is 0) admits no record, so
+the fill can be issued in it, and such a record neither advances nor restarts
+the idle count, which goes by the bytes that enter the byte window alone. The fill travels behind every record admitted before it and pads
 whatever partial word it finds in the packer, so it can pad a word that
 already holds bytes of a later record. Bytes of the fill that the word does
 not need are returned to both counts.
@@ -290,7 +311,8 @@ produce will fit. Two resources are counted.
 The largest output of a record counts the open atom packet that it may flush
 and a full address or timestamp where one is due. A record that fails either
 test is dropped whole and counted. Configuration records addressed to the
-source need no room and are never dropped.
+source need no room and are never dropped. An ignored timestamp record is not
+tested, so it takes no FIFO credit and no byte-queue room.
 
 A configuration record addressed to the top is tested against the FIFO credit
 alone, as a record whose largest output is 8 bytes, and needs no byte-queue
@@ -323,14 +345,18 @@ Drop and recovery
 The first dropped record of an episode flushes the open atom packet. While the
 episode lasts, every record that admission would test is dropped and counted,
 even when it would fit. These are the data records that arrive while
-``trace_enable`` is 1 and the configuration records addressed to the top. The
+``trace_enable`` is 1, less the timestamp records that arrive while
+``timestamp_enable`` is 0, and the configuration records addressed to the
+top. An ignored timestamp record starts no episode and is not counted in
+one. The
 episode ends one cycle after the FIFO credit has reached the low-water mark
 (FIFO_DEPTH / 2 words) with no more than 8 bytes in the encoders and the byte
-queue, because both tests are registered. In that cycle the record that
-arrives, if any, is dropped and counted too, and the encoders send the
+queue, because both tests are registered. In that cycle a record that
+admission would test is dropped and counted too, and the encoders send the
 overflow packet with the count and a context packet with the last context
-seen. The next target or waypoint address and the next timestamp are then
-sent in full.
+seen. An ignored record in that cycle, such as an ignored timestamp record,
+is not counted, and the overflow packet carries the count without it. The
+next target or waypoint address and the next timestamp are then sent in full.
 
 The last context seen is kept in a register that only ``rst_src_n`` clears. It
 is written by every context record that arrives while ``trace_enable`` is 1,
