@@ -37,6 +37,13 @@ for config in [root / "signoff" / "tce_source.toml", root / "signoff" / "tce_top
                       [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants,coverage",
                         "-j", "4", "--out", f"build/ci/{config.stem}"]]))
 
+# release 1.1: the partition's patched sources, with the same limits
+jobs.append(start("signoff lock,design,bench,mutants tce_source_eco", [
+    ["make", "eco-tree"],
+    ["signoff", "run", "signoff/tce_source_eco.toml", "--only", "lock,design,bench,mutants,coverage",
+     "-j", "4", "--out", "build/ci/tce_source_eco"],
+]))
+
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
 # on its netlist
