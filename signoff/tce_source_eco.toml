@@ -119,3 +119,28 @@ start = "build/tce_source/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_source_config.timestamp_enable_reg"]
 reason = "u_source_config.timestamp_enable_reg is the new control bit, a scan flop added on the clock net of u_source_config.trace_enable_reg"
+
+# eco targets
+# The patch adds six gates and the new register, with room for three repair
+# buffers, and moves, resizes or removes no release cell. The detailed router
+# also reroutes neighbours of the 20 nets that the patch touches, bounded at
+# 1% of the partition's nets.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200

@@ -98,3 +98,24 @@ reason = "flops are swapped for scan flops and the top's four core chains are st
 [frozen]
 start = "build/tce_top/swapped.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+# eco targets: the top's own cells and wires are those of release 1.0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
