@@ -18,10 +18,17 @@ $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting
 BUILD = build/$(LEVEL)
 LIB_DIR = build/lib
 
+# release 1.1: the partition changed by a functional eco, and its patched sources
+ECO_BUILD := build/tce_source_eco
+ECO_TREE := build/eco/tree
+
 # design files
 # The design file's list, less the RAM models, which are black boxes from
 # their Liberty. Before a level has a design file, the whole rtl/ folder is read.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' designs/$(1).json 2>/dev/null)
+ifeq ($(BUILD),$(ECO_BUILD))
+RTL_FILES ?= $(call design_files,tce_source_eco)
+endif
 RTL_FILES ?= $(or $(call design_files,$(LEVEL)),$(wildcard rtl/*.sv))
 
 # synthesis
@@ -220,7 +227,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # electrical eco on the routed database
 # Drivers of nets over a slew or capacitance limit in extracted parasitics are
-# resized, and their nets are routed again.
+# resized, and their nets are routed again. The functional eco of release 1.1
+# has its own rules for this stage, further down.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl $(SDC))
 
@@ -230,6 +239,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	grep -E '^eco:' $(BUILD)/eco_find.log
 	$(call timed,eco) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	grep -E '^eco:|DRT-0199' $(BUILD)/eco.log
+endif
 
 # fill and final views
 $(BUILD)/finish.hash: $(BUILD)/eco.odb FORCE
@@ -258,13 +268,14 @@ clean:
 # The flat checks read the layout/final.v and parasitics/CORNER.spef of a whole
 # signoff run of each level.
 SIGNOFF_OUT_SOURCE ?= build/signoff/tce_source
+CHECK_REPORTS ?= build/checks
 SIGNOFF_OUT_TOP ?= build/signoff/tce_top
 CHECK_DATABASES ?= build/tce_source/final.odb build/tce_top/swapped.odb
 PARTITION_DATABASE ?= build/tce_source/final.odb
 PLACED_PARTITION_DATABASE ?= build/tce_source/chains.odb
 CHECK_PYTHON = timeout 600 openroad -python -no_splash -exit
 FLAT_STA = env CHECK_TOP_OUT=$(SIGNOFF_OUT_TOP) CHECK_PARTITION_OUT=$(SIGNOFF_OUT_SOURCE) \
-  CHECK_REPORTS=build/checks timeout 3600 sta -no_init -no_splash -exit
+  CHECK_REPORTS=$(CHECK_REPORTS) timeout 3600 sta -no_init -no_splash -exit
 
 SCAN_PARTITION_NETLIST ?= build/tce_source/final.v
 SCAN_TOP_NETLIST ?= build/tce_top/swapped.v
@@ -293,12 +304,14 @@ check-gray-pointers: $(LIB_DIR)/unpacked
 	  timeout 1800 $(OPENROAD) checks/gray_pointers.tcl
 
 check-clock-tree: $(LIB_DIR)/unpacked
-	SIGNOFF_MODE=func $(FLAT_STA) checks/clock_tree.tcl
+	FLAT_CORNERS=slow SIGNOFF_MODE=func $(FLAT_STA) checks/clock_tree.tcl
 
 check-flat-timing: $(LIB_DIR)/unpacked
 	status=0; \
 	for mode in func scan_shift scan_capture; do \
-	  SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl || status=1; \
+	  for corner in slow typical fast; do \
+	    FLAT_CORNERS=$$corner SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -349,12 +362,24 @@ xcheck:
 # top is built, since their rule goes by the date of that database only.
 .PHONY: signoff signoff-source signoff-top
 
+# Release 1.0 is built and signed off as before. The eco of release 1.1 starts
+# from its routed partition and runs beside the top's build and sign-off.
 signoff:
 	$(MAKE) LEVEL=tce_source THREADS=$(THREADS) gds
 	rm -f build/tce_source/views/tce_source.lef
 	$(MAKE) THREADS=$(THREADS) top-views
+	$(MAKE) -j 2 THREADS=$(THREADS) signoff-top-build eco-partition
+	status=0; \
+	$(MAKE) -k -j 2 THREADS=$(THREADS) signoff-release-1-0 signoff-eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-top-build eco-partition signoff-release-1-0
+
+signoff-top-build:
 	$(MAKE) LEVEL=tce_top THREADS=$(THREADS) top-gds
-	$(MAKE) -k signoff-source signoff-top signoff-scripts xcheck
+
+signoff-release-1-0:
+	$(MAKE) -k THREADS=$(THREADS) signoff-source signoff-top signoff-scripts xcheck
 
 signoff-source:
 	signoff run signoff/tce_source.toml -j $(THREADS) --record --out build/signoff/tce_source
@@ -367,9 +392,13 @@ signoff-top:
 # where one is named (HANDOFF_SOURCE_SIGNOFF, HANDOFF_TOP_SIGNOFF). Nothing is
 # built here, so a missing input stops the target.
 HANDOFF_OUT ?= build/handoff
-HANDOFF_SOURCE_BUILD ?= build/tce_source
+# The hand-off is that of release 1.1, whose top database is release 1.0's with
+# the changed partition's layout merged in. Release 1.0's takes
+# HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_GDS=build/tce_top/tce_top.gds.
+HANDOFF_SOURCE_BUILD ?= $(ECO_BUILD)
 HANDOFF_SOURCE_VIEWS ?= $(HANDOFF_SOURCE_BUILD)/views
 HANDOFF_TOP_BUILD ?= build/tce_top
+HANDOFF_TOP_GDS ?= build/tce_top_eco/tce_top.gds
 HANDOFF_SOURCE_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF ?=
 HANDOFF_CORNERS := SS TT FF
@@ -379,7 +408,7 @@ handoff_top_spef = $(if $(HANDOFF_TOP_SIGNOFF),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_INPUTS = $(HANDOFF_SOURCE_BUILD)/final.gds $(HANDOFF_SOURCE_BUILD)/final.v $(HANDOFF_SOURCE_BUILD)/final.odb \
   $(HANDOFF_SOURCE_VIEWS)/tce_source.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_VIEWS)/tce_source_$(corner).lib) \
   $(handoff_source_spef) $(HANDOFF_TOP_BUILD)/swapped.odb $(HANDOFF_TOP_BUILD)/swapped.v \
-  $(HANDOFF_TOP_BUILD)/tce_top.gds $(handoff_top_spef)
+  $(HANDOFF_TOP_GDS) $(handoff_top_spef)
 
 HANDOFF_MODES := func scan_shift scan_capture
 HANDOFF_SDC_tce_source ?= constraints/tce_source.sdc
@@ -406,7 +435,7 @@ handoff: $(LIB_DIR)/unpacked
 	  cp $(HANDOFF_SOURCE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_source/tce_source_$$corner.spef || exit 1; \
 	done,cp $(HANDOFF_SOURCE_BUILD)/final.spef $(HANDOFF_OUT)/tce_source/tce_source.spef)
 
-	cp $(HANDOFF_TOP_BUILD)/tce_top.gds $(HANDOFF_OUT)/tce_top/tce_top.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF_OUT)/tce_top/tce_top.gds
 	$(if $(HANDOFF_TOP_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_top/tce_top_$$corner.spef || exit 1; \
 	done)
@@ -499,3 +528,121 @@ report-port-clock: $(LIB_DIR)/unpacked
 	set -o pipefail; env PORT_CLOCK_LEVEL=tce_top PORT_CLOCK_SIGNOFF=$(SIGNOFF_OUT_TOP) \
 	  PORT_CLOCK_PARTITION_VIEWS=$(PORT_CLOCK_PARTITION_VIEWS) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '
 	set -o pipefail; env PORT_CLOCK_LEVEL=tce_source PORT_CLOCK_SIGNOFF=$(SIGNOFF_OUT_SOURCE) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '
+
+# release 1.1
+# The timestamp enable is a functional eco on the routed partition of release
+# 1.0, whose RTL, bench and scripts stay as they are. The RTL, model and bench
+# changes are a patch, applied to a copy of the sources, and the routed
+# database is changed by script.
+ECO_PATCH := eco/timestamp_enable.patch
+ECO_START := build/tce_source/final.odb
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_TOP_BUILD := build/tce_top_eco
+ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
+
+.PHONY: eco-tree eco-views eco-top-gds signoff-eco signoff-source-eco signoff-top-eco signoff-scripts-eco xcheck-eco
+
+eco-tree: build/eco/tree.ok
+
+build/eco/tree.hash: FORCE
+	$(call stamp,$(ECO_PATCH),$(ECO_PATCH) $(ECO_SOURCES))
+
+build/eco/tree.ok: build/eco/tree.hash
+	rm -rf $(ECO_TREE) $@
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb model tests $(ECO_TREE)/
+	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
+	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > /dev/null
+	for file in tests/cases/*.hex; do \
+	  cmp -s $$file $(ECO_TREE)/$$file || { echo "eco: the patched model changes $$file"; exit 1; }; \
+	done
+	touch $@
+
+ifeq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/synth.hash: build/eco/tree.ok
+
+# netlist patch: the changed registers' cones, matched against the release database
+$(ECO_BUILD)/eco_patch.hash: $(ECO_BUILD)/synth.v FORCE
+	$(call stamp,$(ECO_START),$(ECO_BUILD)/synth.v $(ECO_START) flow/eco_patch.py)
+
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/eco_patch.hash | $(LIB_DIR)/unpacked
+	rm -f $(ECO_BUILD)/eco_patch.log
+	$(call timed,eco_patch) openroad -python -no_splash -exit flow/eco_patch.py --database $(ECO_START) \
+	  --netlist $(ECO_BUILD)/synth.v --lib-dir $(LIB_DIR) --release-state u_source_config.timestamp_enable_reg=1 \
+	  --inserted-port 'scan_out*' --out $@ > $(ECO_BUILD)/eco_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_patch.log; exit 1; }
+	grep -E '^eco patch: [0-9]' $(ECO_BUILD)/eco_patch.log
+
+# the patch placed, stitched, routed and repaired on the release database
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_patch.tcl FORCE
+	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS),$< $(ECO_START) flow/setup.tcl flow/eco_function.tcl $(SDC))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
+	rm -f $(ECO_BUILD)/eco.log
+	ECO_START=$(ECO_START) $(call timed,eco) $(OPENROAD) flow/eco_function.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	grep -E '^eco:|^worst slack|DRT-0199' $(ECO_BUILD)/eco.log
+endif
+
+# views of the changed partition, and the top's layout with it
+# The top's database is the release's. Its layout takes the changed
+# partition's.
+eco-views: $(ECO_VIEWS)/tce_source.lef
+
+$(ECO_VIEWS)/tce_source.lef: $(ECO_BUILD)/final.odb flow/top/partition_ports.tcl flow/top/partition_views.tcl constraints/tce_source.sdc
+	mkdir -p $(@D)
+	env BUILD=$(ECO_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
+	for corner in slow typical fast; do \
+	  env LEVEL=tce_source BUILD=$(ECO_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
+	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
+	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
+	done
+	if cmp -s build/tce_source/views/tce_source.lef $@; then echo "views: LEF as in release 1.0"; \
+	  else echo "views: LEF differs from release 1.0"; diff build/tce_source/views/tce_source.lef $@ | head -20; fi
+
+eco-top-gds: $(ECO_TOP_BUILD)/tce_top.gds
+
+$(ECO_TOP_BUILD)/tce_top.gds: build/tce_top/swapped.odb $(ECO_BUILD)/final.gds flow/top/gds.py
+	mkdir -p $(@D)
+	klayout -zz -rd definition=build/tce_top/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="L R" -rd macros="$(ECO_BUILD)/final.gds" \
+	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# the changed partition, its views, and sign-off of both changed configurations
+# with the own checks on the changed hierarchy
+.PHONY: eco-partition
+
+eco-partition:
+	$(MAKE) LEVEL=tce_source BUILD=$(ECO_BUILD) THREADS=$(THREADS) gds
+	$(MAKE) THREADS=$(THREADS) eco-views
+
+signoff-eco: eco-partition
+	$(MAKE) THREADS=$(THREADS) eco-top-gds
+	$(MAKE) -k THREADS=$(THREADS) signoff-source-eco signoff-top-eco signoff-scripts-eco xcheck-eco
+
+signoff-source-eco: eco-tree
+	signoff run signoff/tce_source_eco.toml -j $(THREADS) --record --out build/signoff/tce_source_eco
+
+signoff-top-eco: eco-tree
+	signoff run signoff/tce_top_eco.toml -j $(THREADS) --record --out build/signoff/tce_top_eco
+
+signoff-scripts-eco: eco-tree
+	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_eco \
+	  SIGNOFF_OUT_TOP=build/signoff/tce_top_eco CHECK_REPORTS=build/checks_eco \
+	  CHECK_DATABASES="$(ECO_BUILD)/final.odb build/tce_top/swapped.odb" \
+	  PARTITION_DATABASE=$(ECO_BUILD)/final.odb PLACED_PARTITION_DATABASE=build/tce_source/chains.odb \
+	  SCAN_PARTITION_NETLIST=$(ECO_BUILD)/final.v SCAN_OUT=build/checks_eco/scan_shift \
+	  SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
+
+xcheck-eco: eco-tree
+	mkdir -p build/eco
+	$(PYTHON) -c 'import json; print("\n".join("$(ECO_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
+	  > build/eco/xcheck_files.txt
+	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_eco --files build/eco/xcheck_files.txt
+
+# the changed partition with the eco's cells marked, for the documents
+.PHONY: eco-picture
+eco-picture: doc/images/tce_source_eco.png
+
+doc/images/tce_source_eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.py
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'eco_cell_*' u_source_config.timestamp_enable_reg

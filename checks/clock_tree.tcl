@@ -4,6 +4,10 @@ if {$mode ne "func"} {
   puts "ERROR the functional clocks run only in func mode"
   exit 2
 }
+if {"slow" ni $corners} {
+  puts "ERROR insertion and skew are measured at the slow corner, which FLAT_CORNERS leaves out"
+  exit 2
+}
 set limits {
   clk_src0 350 80
   clk_src1 350 80

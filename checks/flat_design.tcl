@@ -4,13 +4,24 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set ::env(SIGNOFF_MODE) $mode
 set top_out [expr {[info exists ::env(CHECK_TOP_OUT)] ? $::env(CHECK_TOP_OUT) : "build/signoff/tce_top"}]
 set partition_out [expr {[info exists ::env(CHECK_PARTITION_OUT)] ? $::env(CHECK_PARTITION_OUT) : "build/signoff/tce_source"}]
-set corners {slow typical fast}
 # sign-off names its parasitics after the kit's corners
 set spef_names {slow SS typical TT fast FF}
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : [dict keys $spef_names]}]
+if {![llength $corners]} {
+  puts "ERROR FLAT_CORNERS names no corner"
+  exit 2
+}
+foreach corner $corners {
+  if {![dict exists $spef_names $corner]} {
+    puts "ERROR unknown corner '$corner' in FLAT_CORNERS, expected some of [dict keys $spef_names]"
+    exit 2
+  }
+}
 set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "build/checks"}]
 file mkdir $reports
 set inputs [list $top_out/layout/final.v $partition_out/layout/final.v]
-foreach kit [dict values $spef_names] {
+foreach corner $corners {
+  set kit [dict get $spef_names $corner]
   lappend inputs $top_out/parasitics/$kit.spef $partition_out/parasitics/$kit.spef
 }
 foreach file $inputs {
@@ -21,21 +32,41 @@ foreach file $inputs {
 }
 
 # libraries
-# Both kits are read into one session, and each scene is later given its
-# kit's libraries by name together with its parasitics.
-foreach kit [dict values $spef_names] {
-  set cell_libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib]
-  if {[llength $cell_libs] != 15} {
-    puts "ERROR [llength $cell_libs] $kit cell libraries in $::env(LIB_DIR), 15 expected"
+# The timing graph holds the arcs of the cell read first under each name, and
+# a scene takes an arc's tables from its own library only where that library
+# has the same arc. An arc that only a later library has is left out, and one
+# that only the first library has keeps its tables at every scene. The kit's
+# FF RVT library gives its XOR, XNOR and half adder cells unconditional arcs
+# that the SS and TT libraries lack, so each corner is timed in a session of
+# its own, and a session whose libraries do not match fails.
+proc check_library_messages {messages} {
+  puts -nonewline $messages
+  set mismatches [regexp -all -inline -line {^(?:Warning|Error).* not found.*$} $messages]
+  if {[llength $mismatches]} {
+    puts "ERROR the libraries of $::corners do not match in [llength $mismatches] places, such as"
+    puts "  [lindex $mismatches 0]"
     exit 2
   }
-  foreach lib $cell_libs {
-    read_liberty $lib
+}
+
+set cell_libs {}
+foreach corner $corners {
+  set kit [dict get $spef_names $corner]
+  set kit_libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib]
+  if {[llength $kit_libs] != 15} {
+    puts "ERROR [llength $kit_libs] $kit cell libraries in $::env(LIB_DIR), 15 expected"
+    exit 2
   }
+  lappend cell_libs {*}$kit_libs
 }
 foreach ram {fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
+  lappend cell_libs $::env(PLATFORM_DIR)/lib/NLDM/$ram.lib
 }
+sta::redirect_string_begin
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+check_library_messages [sta::redirect_string_end]
 set kit_libraries {SS {} TT {} FF {}}
 foreach library [get_libs *] {
   set name [get_name $library]
@@ -119,9 +150,11 @@ foreach corner $corners {
 }
 
 # scenes
+sta::redirect_string_begin
 foreach corner $corners {
   define_scene $corner -liberty [dict get $kit_libraries [dict get $spef_names $corner]] -spef $corner
 }
+check_library_messages [sta::redirect_string_end]
 
 # annotation
 # A driver with no net (clkload cells that only load the clock tree) or whose

@@ -1,7 +1,14 @@
 source checks/flat_design.tcl
 
+set checks {}
+foreach check {setup hold} {
+  foreach corner $corners {
+    lappend checks $check $corner
+  }
+}
+
 set failed 0
-foreach {check corner} {setup slow setup typical setup fast hold slow hold typical hold fast} {
+foreach {check corner} $checks {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set wns [worst_slack -$side -corner $corner]
   set tns [total_negative_slack -$side -corner $corner]
