@@ -601,9 +601,15 @@ $(ECO_VIEWS)/tce_source.lef: $(ECO_BUILD)/final.odb flow/top/partition_ports.tcl
 
 eco-top-gds: $(ECO_TOP_BUILD)/tce_top.gds
 
-$(ECO_TOP_BUILD)/tce_top.gds: build/tce_top/swapped.odb $(ECO_BUILD)/final.gds flow/top/gds.py
+$(ECO_TOP_BUILD)/swapped.odb: build/tce_top/swapped.odb $(ECO_VIEWS)/tce_source.lef flow/top/eco_views.tcl
 	mkdir -p $(@D)
-	klayout -zz -rd definition=build/tce_top/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	env BUILD=$(ECO_TOP_BUILD) ECO_TOP_START=build/tce_top/swapped.odb $(OPENROAD) flow/top/eco_views.tcl \
+	  > $(@D)/swapped.log 2>&1 || { tail -20 $(@D)/swapped.log; exit 1; }
+	grep -E '^eco:' $(@D)/swapped.log
+
+$(ECO_TOP_BUILD)/tce_top.gds: $(ECO_TOP_BUILD)/swapped.odb $(ECO_BUILD)/final.gds flow/top/gds.py
+	mkdir -p $(@D)
+	klayout -zz -rd definition=$(ECO_TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd flavors="L R" -rd macros="$(ECO_BUILD)/final.gds" \
 	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	tail -1 $(@D)/gds.log

@@ -7,7 +7,7 @@ partition_gds = "build/tce_source_eco/final.gds"
 
 [files]
 synth = "build/tce_top/synth.v"
-odb = "build/tce_top/swapped.odb"
+odb = "build/tce_top_eco/swapped.odb"
 gds = "build/tce_top_eco/tce_top.gds"
 
 [[mode]]
@@ -94,9 +94,11 @@ stage = "layout"
 reason = "flops are swapped for scan flops and the top's four core chains are stitched after placement"
 
 # The top's own database is that of release 1.0, and only the partition's
-# views and layout change.
+# views and layout change. The start is the release's DEF, because sign-off
+# takes no start that is the final database file itself, and the database of
+# the eco stage is byte for byte the release's.
 [frozen]
-start = "build/tce_top/swapped.odb"
+start = "build/tce_top/swapped.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # eco targets: the top's own cells and wires are those of release 1.0
