@@ -1090,6 +1090,34 @@ check of run release_1_0:
      - 1.98%
      - under 8%
 
+Release 1.1
+-----------
+
+Release 1.1 adds bit [1] ``timestamp_enable`` to the source register
+``control`` (interface manual, section Source registers). It was made as a
+functional ECO on the routed partition of release 1.0, so the top's
+database, the partition's outline, pins, placement and clock tree, and every
+port are unchanged. The partition gains six gates and one scan flop
+(``u_source_config.timestamp_enable_reg``), and its LEF abstract equals
+release 1.0's. Its Liberty views differ from release 1.0's in the last
+digits of some arcs and pin capacitances, because the router moved some
+wires next to the new cells.
+
+Software that wrote 1 to ``control`` to turn tracing on must write 3 from
+release 1.1, or the source stops sending timestamps. A write of ``control``
+sets both bits, and bit [1] was ignored in release 1.0.
+
+The new flop sits in a source chain of each partition just ahead of
+``u_source_config.trace_enable_reg``, on the same clock net. That chain is
+one flop longer than in the table under Test, and its output polarity is the
+opposite.
+
+``make handoff`` writes the views of release 1.1 from
+``build/tce_source_eco`` (the changed partition) and ``build/tce_top_eco``
+(the top's database of release 1.0 with the changed partition's layout
+merged into its GDS). The views of release 1.0 are written with
+``HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_GDS=build/tce_top/tce_top.gds``.
+
 Open items
 ----------
 
