@@ -306,12 +306,18 @@ check-gray-pointers: $(LIB_DIR)/unpacked
 check-clock-tree: $(LIB_DIR)/unpacked
 	FLAT_CORNERS=slow SIGNOFF_MODE=func $(FLAT_STA) checks/clock_tree.tcl
 
+# The three corners of a mode run side by side, each in a session of its own.
 check-flat-timing: $(LIB_DIR)/unpacked
+	mkdir -p $(CHECK_REPORTS)
 	status=0; \
 	for mode in func scan_shift scan_capture; do \
+	  pids=""; \
 	  for corner in slow typical fast; do \
-	    FLAT_CORNERS=$$corner SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl || status=1; \
+	    FLAT_CORNERS=$$corner SIGNOFF_MODE=$$mode $(FLAT_STA) checks/flat_timing.tcl \
+	      > $(CHECK_REPORTS)/flat_timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in slow typical fast; do cat $(CHECK_REPORTS)/flat_timing_$${mode}_$$corner.log; done; \
 	done; \
 	exit $$status
 
