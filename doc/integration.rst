@@ -1107,10 +1107,12 @@ Software that wrote 1 to ``control`` to turn tracing on must write 3 from
 release 1.1, or the source stops sending timestamps. A write of ``control``
 sets both bits, and bit [1] was ignored in release 1.0.
 
-The new flop sits in a source chain of each partition just ahead of
-``u_source_config.trace_enable_reg``, on the same clock net. That chain is
-one flop longer than in the table under Test, and its output polarity is the
-opposite.
+The new flop sits in chain ``scan_in_src<i>[1]`` of each partition, just
+ahead of ``u_source_config.trace_enable_reg`` and on the same clock net. That
+chain holds 1,163 flops and 16 lockup latches in release 1.1, one flop more
+than in the table under Test, and its output is inverted instead of true.
+The scan shift simulation of run release_1_1 shifted all 24 chains of the
+changed hierarchy (23,833 flops).
 
 ``make handoff`` writes the views of release 1.1 from
 ``build/tce_source_eco`` (the changed partition) and ``build/tce_top_eco``
