@@ -61,3 +61,8 @@ later commits, each from an empty build folder:
    * - 49ddebd
      - 400.1
      - 7 passed, 0 failed
+   * - f8f1345
+     - 531
+     - 8 passed, 0 failed (with the changed partition's lock, design, bench,
+       mutants and coverage; two builds and two sign-off runs of 8 threads
+       ran on the machine at the same time)

@@ -15,6 +15,22 @@ tce_source,setup_slack_ns,0.059727
 tce_source,synth_cells,17335
 tce_source,timed_endpoints,29427
 tce_source,wire_length_um,121550
+tce_source_eco,bench_compression_ratio,4.691
+tce_source_eco,bench_compressor_words_per_cycle,1
+tce_source_eco,bench_literal_latency_cycles,11
+tce_source_eco,cell_area_um2,3304.57
+tce_source_eco,core_area_um2,4837.47
+tce_source_eco,die_area_um2,5142.6
+tce_source_eco,excepted_endpoints,176
+tce_source_eco,exceptions,19
+tce_source_eco,hold_slack_ns,0.004329
+tce_source_eco,max_delays_ns,0.6
+tce_source_eco,period_ns,0.938086
+tce_source_eco,power_mw,4.56961
+tce_source_eco,setup_slack_ns,0.059716
+tce_source_eco,synth_cells,17321
+tce_source_eco,timed_endpoints,29433
+tce_source_eco,wire_length_um,121596
 tce_top,bench_compression_ratio,4.691
 tce_top,bench_compressor_words_per_cycle,1
 tce_top,bench_literal_latency_cycles,11
@@ -31,3 +47,19 @@ tce_top,setup_slack_ns,0.005039
 tce_top,synth_cells,17074
 tce_top,timed_endpoints,30944
 tce_top,wire_length_um,231429
+tce_top_eco,bench_compression_ratio,4.691
+tce_top_eco,bench_compressor_words_per_cycle,1
+tce_top_eco,bench_literal_latency_cycles,11
+tce_top_eco,cell_area_um2,3221.68
+tce_top_eco,core_area_um2,54287.3
+tce_top_eco,die_area_um2,54821.7
+tce_top_eco,excepted_endpoints,22
+tce_top_eco,exceptions,11
+tce_top_eco,hold_slack_ns,0.003159
+tce_top_eco,max_delays_ns,0.6
+tce_top_eco,period_ns,0.938086
+tce_top_eco,power_mw,91.1163
+tce_top_eco,setup_slack_ns,0.005039
+tce_top_eco,synth_cells,17074
+tce_top_eco,timed_endpoints,30944
+tce_top_eco,wire_length_um,231429
