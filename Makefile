@@ -384,14 +384,46 @@ signoff:
 signoff-top-build:
 	$(MAKE) LEVEL=tce_top THREADS=$(THREADS) top-gds
 
+# A top's sign-off reads its partition's verdict (item levels), and the own
+# checks read both runs' parasitics. Each chain therefore runs the partition's
+# sign-off, then the top's only once the partition's has passed, then the own
+# checks: no hand-out of job slots can start a top's run beside its
+# partition's, whose folder a run empties first.
+# signoff_run: the configuration's whole run; NAME.pass beside its folder
+# stands only after SIGNOFF PASS of this run (it is removed at the start).
+define signoff_run
+	rm -f build/signoff/$(1).pass
+	mkdir -p build/signoff
+	set -o pipefail; signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1) 2>&1 \
+	  | tee build/signoff/$(1).log
+	grep -q '^SIGNOFF PASS' build/signoff/$(1).log
+	touch build/signoff/$(1).pass
+endef
+
+# signoff_after: stops a top's run unless its partition's run has passed
+define signoff_after
+	@test -f build/signoff/$(1).pass || { echo "signoff: $(2) not run, since $(1) has no passing sign-off in this build"; exit 1; }
+endef
+
+# signoff_chain: partition, then top, then the given own-check targets
+define signoff_chain
+	status=0; \
+	$(MAKE) THREADS=$(THREADS) signoff-$(1) || status=1; \
+	if test -f build/signoff/$(2).pass; then $(MAKE) THREADS=$(THREADS) signoff-$(3) || status=1; \
+	else echo "signoff: $(4) not run, since $(2) did not pass"; status=1; fi; \
+	$(MAKE) -k THREADS=$(THREADS) $(5) || status=1; \
+	exit $$status
+endef
+
 signoff-release-1-0:
-	$(MAKE) -k THREADS=$(THREADS) signoff-source signoff-top signoff-scripts xcheck
+	$(call signoff_chain,source,tce_source,top,tce_top,signoff-scripts xcheck)
 
 signoff-source:
-	signoff run signoff/tce_source.toml -j $(THREADS) --record --out build/signoff/tce_source
+	$(call signoff_run,tce_source)
 
 signoff-top:
-	signoff run signoff/tce_top.toml -j $(THREADS) --record --out build/signoff/tce_top
+	$(call signoff_after,tce_source,tce_top)
+	$(call signoff_run,tce_top)
 
 # hand-off views of both levels
 # The inputs are the flow's folders, and the parasitics are a sign-off run's
@@ -630,13 +662,14 @@ eco-partition:
 
 signoff-eco: eco-partition
 	$(MAKE) THREADS=$(THREADS) eco-top-gds
-	$(MAKE) -k THREADS=$(THREADS) signoff-source-eco signoff-top-eco signoff-scripts-eco xcheck-eco
+	$(call signoff_chain,source-eco,tce_source_eco,top-eco,tce_top_eco,signoff-scripts-eco xcheck-eco)
 
 signoff-source-eco: eco-tree
-	signoff run signoff/tce_source_eco.toml -j $(THREADS) --record --out build/signoff/tce_source_eco
+	$(call signoff_run,tce_source_eco)
 
 signoff-top-eco: eco-tree
-	signoff run signoff/tce_top_eco.toml -j $(THREADS) --record --out build/signoff/tce_top_eco
+	$(call signoff_after,tce_source_eco,tce_top_eco)
+	$(call signoff_run,tce_top_eco)
 
 signoff-scripts-eco: eco-tree
 	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_eco \
