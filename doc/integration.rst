@@ -1120,6 +1120,33 @@ changed hierarchy (23,833 flops).
 merged into its GDS). The views of release 1.0 are written with
 ``HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_GDS=build/tce_top/tce_top.gds``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later logic fix can be
+made in the metal and via layers alone (specification, section Spare cells).
+They were placed on the routed databases of release 1.1 with every release
+cell locked, and only their tie nets were routed, so the function, the ports,
+the pins, the outlines, the placement of every release cell and the clock
+trees are those of release 1.1. The partition's LEF abstract is unchanged.
+The base layers change where the spares and the new fill stand, so the GDS of
+both levels must be taken again.
+
+Each spare is named ``spare_gNN_ROLE``, for example ``spare_g04_nand2_0`` or
+``spare_g04_flop``, and each group's ties are ``spare_gNN_tie_lo`` and
+``spare_gNN_tie_hi`` with the tie net ``spare_gNN_lo``. The hand-off holds an
+inventory of each level's spares (``tce_source_spares.csv`` and
+``tce_top_spares.csv``) with every spare's cell, location, group, clock domain
+(for the flops), tied inputs and open outputs. The netlists of the hand-off
+contain the spares. They drive nothing, so the timing views and the SDC are
+unaffected.
+
+The spare flops are outside the scan chains, with ``CLK``, ``SE``, ``SI`` and
+``D`` tied low, so the chains of release 1.1 are unchanged. A fix that uses a
+spare flop joins its clock to a leaf net of its domain, which is a change of
+the clock tree, and either stitches it into a chain, which changes that
+chain's length, or leaves it outside the chains and untested by scan.
+
 Open items
 ----------
 

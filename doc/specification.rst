@@ -698,12 +698,12 @@ the next address with N = 8 and the next timestamp in full. A reset can also
 fall between an overflow packet and its context packet, and the context packet
 after the restart word then stands in for it.
 
-The restart word carries no data and takes no history position. It is a
-closing event for an open match of its source, as listed under closing a
-match, so its restart token is never absorbed into a match and never
-overtakes a word merged before it. Restart words that follow the restart of
-all four sources after a core reset give restart tokens of their own, which
-a decoder handles like any other restart.
+The 64 data bits of a restart word are all 0, and the top discards them. The
+word takes no history position. It is a closing event for an open match of
+its source, as listed under closing a match, so its restart token is never
+absorbed into a match and never overtakes a word merged before it. Restart
+words that follow the restart of all four sources after a core reset give
+restart tokens of their own, which a decoder handles like any other restart.
 
 Resets
 ------
@@ -1281,3 +1281,134 @@ failing test, and is then made as an ECO with the frozen outlines kept.
 The partition's core holds its scan-inserted cell area of 2,988.3 um2 at
 62%. The top's width is four partition widths, three channels and two edge
 margins of 8.64 um, and its height is half the width rounded up to 2.16 um.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a logic fix found
+after tape-out, on silicon or in the SoC's own verification, can be made in
+the metal and via layers alone. The cells, their places and the fill of the
+base layers then stay as taped out. The spares are added to the routed
+databases of release 1.1, with every release cell, wire and the clock trees
+kept. The RTL and its function do not change.
+
+Mix
+~~~
+
+The spares come in groups. Each group holds the cells below, all in LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1
+     - polarity, a long or loaded net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - a condition added or removed
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a select or a qualified enable in one cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare, a parity or a polarity under control
+   * - ``SDFHx1``
+     - 1
+     - a new state or control bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's ties
+
+The mix follows what a metal-only fix of this design would use. Release 1.1
+added one control bit as six gates (its decode and the changed enables) and a
+scan flop, and a fixed enable or condition needs two to four gates of the
+kinds above. One group of 15 logic spares therefore holds a change of that
+size, and the next group doubles it. A group's flop serves the clock domain of
+the logic around it. In the partition the groups of the south strip serve
+``clk_core`` and the others ``clk_src``. In the top every group serves
+``clk_core``.
+
+The spares are LVT, the flavour of most of the design's logic and of every
+flop, so that a fix on a path timed with LVT cells keeps its delay. Their
+drive is that of the design's common gates, with one ``BUFx4`` for a longer
+wire. With all inputs tied low the spares never switch, so they add leakage
+only (about 1% of a level's own, at LVT rates) and no dynamic current, and
+leave the IR drop as it was. They add no SLVT cell.
+
+Count
+~~~~~
+
+About 1% of a level's cells is the usual order for spares. The partition has
+19,319 cells as routed in release 1.1 and gets 11 groups, that is 187 cells
+(165 spare gates and flops and 22 tie cells, 0.97% of its cells). The top's
+own logic has 20,204 cells and gets one group for each tile of its logic
+regions, as below.
+
+The spares are counted apart from the design's cells. The cell count against
+the 104,000 estimate and the placed utilization of the partition (held by the
+utilization check on the placed database, before any spare) are those of the
+design's own cells. The spares' count and area, and the routed utilization
+with them, are given beside them.
+
+Places
+~~~~~~
+
+The groups lie on a regular grid over the standard-cell area. The area is cut
+into tiles of a fixed pitch, and every tile that holds enough of the level's
+logic gets one group at the centre of that logic, so that every logic cell has
+a group within the reach below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Groups
+     - Reach
+   * - ``tce_source``
+     - 23.2 x 23.2 um north of the ``clk_core`` strip (3 x 3), and the strip
+       (the extent of the ``clk_core`` registers) cut every 34.8 um in x
+     - 9 ``clk_src``, 2 ``clk_core``
+     - 30 um
+   * - ``tce_top``
+     - 41.2 x 46.0 um over the logic south of the partitions, a tile with at
+       least 200 logic cells
+     - one for each such tile
+     - 60 um
+
+The reach is the Manhattan distance from a logic cell's centre to the centre
+of the nearest group. The stage stops if any logic cell is farther. In the
+top the groups lie in the north strip of queues and merge, in the central
+column and in the south output strip, and never in the channels, in a RAM
+halo or between the banks, where no logic is and no row is cut. The top's
+north edge strip, which holds only the port buffers, gets no group.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a group's spares is tied to the output of the group's
+``TIELOx1``, and every output is left open. The ``TIEHIx1``'s output is left
+open as well, for a pin that a fix must tie high. A fix cuts a spare's input
+from the tie net and joins it to the design, or to the ``TIEHIx1``.
+
+The spare flop's ``CLK``, ``SE``, ``SI`` and ``D`` are tied low like the
+other inputs, and its ``QN`` is open. The flop is on no clock net and on no
+scan chain. A clock pin on a leaf net now would add a load to a signed-off
+tree, move the skew and the ``clk_scan`` offset at ``u_source3``'s input
+registers, which is within 0.2 ps of its 20 ps allowance in release 1.1,
+and spend clock power for a cell that may never be used. A fix that uses
+the flop joins its ``CLK`` to the nearest leaf net of its domain, which is
+then a change of the clock tree, listed as an exception of that release's
+frozen table, and either stitches the flop into the chain ahead of a flop on
+the same leaf net, as in release 1.1, or leaves it outside the chains and
+lists it. The spare gates are marked do-not-touch, so that no later repair
+removes them. The flops stay free, since a flop so marked stops the clock
+tree builder.
+
+A spare is in use once its output drives a net. ``flow/spares_near.py`` lists
+the unused spares of a cell type nearest a location, for example
+``openroad -python -exit flow/spares_near.py build/tce_source_spares/final.odb
+'NAND2x1*' 30 30``.
