@@ -578,6 +578,11 @@ ECO_VIEWS := $(ECO_BUILD)/views
 ECO_TOP_BUILD := build/tce_top_eco
 ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
 
+# The patched model rewrites the random runs' cases, whose control writes set
+# and clear timestamp_enable. Every other case file must stay as released.
+ECO_NEW_CASES := $(foreach seed,1 2,$(foreach source,0 1 2 3,tests/cases/random$(seed)_src$(source).hex))
+ECO_KEPT_CASES = $(filter-out $(ECO_NEW_CASES),$(wildcard tests/cases/*.hex))
+
 .PHONY: eco-tree eco-views eco-top-gds signoff-eco signoff-source-eco signoff-top-eco signoff-scripts-eco xcheck-eco
 
 eco-tree: build/eco/tree.ok
@@ -591,7 +596,7 @@ build/eco/tree.ok: build/eco/tree.hash
 	cp -r rtl tb model tests $(ECO_TREE)/
 	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
 	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > /dev/null
-	for file in tests/cases/*.hex; do \
+	for file in $(ECO_KEPT_CASES); do \
 	  cmp -s $$file $(ECO_TREE)/$$file || { echo "eco: the patched model changes $$file"; exit 1; }; \
 	done
 	touch $@
