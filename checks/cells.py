@@ -13,6 +13,10 @@ CLOCK_NAME = re.compile(r"(^|[./])(clkbuf_|clkload\d|clkinv_|delaybuf_)")
 REPAIR_NAME = re.compile(r"(^|[./])(input|output|load_slew|wire|place|rebuffer|split)\d+$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
+# Spares are placed at the top of their own level, so only a name that starts
+# with the pattern is taken as one.
+SPARE_NAME = re.compile(r"^spare_g\d+_")
+
 
 def error(message):
     print(f"ERROR {message}")
@@ -45,6 +49,19 @@ def standard_cells(block):
     if not cells:
         error(f"{block.getName()} has no standard cells")
     return cells
+
+
+def is_spare(inst):
+    return SPARE_NAME.match(inst.getName()) is not None
+
+
+def own_and_spare_cells(block):
+    standard = standard_cells(block)
+    own = [inst for inst in standard if not is_spare(inst)]
+    spares = [inst for inst in standard if is_spare(inst)]
+    if not own:
+        error(f"{block.getName()} has only spare cells")
+    return own, spares
 
 
 def is_hold_buffer(inst):

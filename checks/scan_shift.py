@@ -26,6 +26,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 MUXED_FLOP = re.compile(r"^DFFASRHQN")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 MUX = re.compile(r"^AO22x")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_NAME = re.compile(r"^spare_g\d+_")
+SPARE_TIED_PINS = ("CLK", "SE", "SI", "D")
 
 errors = []
 
@@ -259,6 +262,10 @@ class Design:
     def on_scan_enable(self, bit, parity=0):
         return self.resolve(bit) == ("scan_en", parity)
 
+    def on_tie(self, bit):
+        source = self.driver.get(bit)
+        return source is not None and source[0] == "pin" and TIE.match(self.module.instances[source[1]][0]) is not None
+
 
 class Chain:
     def __init__(self, output):
@@ -366,15 +373,25 @@ def trace_module(name, modules, cell_pins, traced):
             if chain.input is not None and chain.input != bit.replace("scan_out", "scan_in", 1):
                 error(f"{name}: chain {bit} starts at {chain.input}, not at its own scan input")
 
-    # every scan element on exactly one chain
+    # every scan element on exactly one chain, and every spare flop on none
     for chain in chains.values():
         for flop in chain.flops:
             if "/" not in flop:
                 count[flop] = count.get(flop, 0) + 1
     unchained = []
+    spares = []
     for instance, (cell, pins) in module.instances.items():
         if cell != "assign" and SEQUENTIAL.match(cell):
-            if not (SCAN_FLOP.match(cell) or MUXED_FLOP.match(cell) or LOCKUP.match(cell)):
+            if SPARE_NAME.match(instance):
+                untied = [pin for pin in SPARE_TIED_PINS if not design.on_tie(design.pin(instance, pin))]
+                if instance in count:
+                    error(f"{name}: spare flop {instance} is on a chain")
+                if untied:
+                    nets = ", ".join(f"{pin} on {design.pin(instance, pin) or 'no net'}" for pin in untied)
+                    error(f"{name}: spare flop {instance} has {nets}, which no tie cell drives")
+                if instance not in count and not untied:
+                    spares.append(instance)
+            elif not (SCAN_FLOP.match(cell) or MUXED_FLOP.match(cell) or LOCKUP.match(cell)):
                 error(f"{name}: {instance} ({cell}) is no scan flop")
             elif count.get(instance, 0) > 1:
                 error(f"{name}: {instance} is on {count[instance]} chains")
@@ -382,6 +399,12 @@ def trace_module(name, modules, cell_pins, traced):
                 unchained.append(instance)
     if unchained:
         error(f"{name}: {len(unchained)} scan flops and latches are on no chain, among them {', '.join(sorted(unchained)[:5])}")
+    if spares:
+        print(f"{name}: {len(spares)} spare flops outside the chains")
+    for instance in sorted(spares):
+        nets = sorted({design.pin(instance, pin) for pin in SPARE_TIED_PINS})
+        print(f"{name}: spare flop {instance} is kept outside the chains, with clock, scan enable and inputs "
+              f"tied ({', '.join(nets)})")
     used = {}
     for chain in chains.values():
         for segment in chain.segments:

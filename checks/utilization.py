@@ -9,7 +9,7 @@ SITE_WIDTH_UM = 0.054
 ROW_HEIGHT_UM = 0.27
 
 
-def utilization(block, path):
+def utilization(block, path, spares_apart=False):
     if block.getName() != "tce_source":
         cells.error(f"{path} holds {block.getName()}, not the partition")
     micron = block.getDbUnitsPerMicron()
@@ -20,11 +20,14 @@ def utilization(block, path):
         cells.error(f"{block.getName()} has no core area")
 
     # every standard cell except taps and fill, at its placed size
-    standard = cells.standard_cells(block)
+    if spares_apart:
+        standard, spares = cells.own_and_spare_cells(block)
+    else:
+        standard, spares = cells.standard_cells(block), []
     area = sum(cells.area_um2(inst, micron) for inst in standard)
     share = 100.0 * area / (width * height)
     print(f"{path}: core {width:.3f} x {height:.3f} um, {len(standard)} cells, {area:.1f} um2, {share:.2f}%")
-    return width, height, share
+    return width, height, share, spares
 
 
 # placed database
@@ -33,7 +36,7 @@ def utilization(block, path):
 # two sides less one step, and the placed share may lie below the target by
 # that much and no more.
 def check_placed(block, path):
-    width, height, share = utilization(block, path)
+    width, height, share, _ = utilization(block, path)
     side = max(width - SITE_WIDTH_UM, height - ROW_HEIGHT_UM)
     if side > min(width, height):
         return cells.verdict("partition_utilization_placed", share, False,
@@ -49,10 +52,18 @@ def check_placed(block, path):
 
 # routed database
 # Tree, repair and hold buffers come on top of the placed cells, so the
-# routed share is reported and not held to the target.
+# routed share is reported and not held to the target. Spare cells are
+# reported beside the design's own.
 def report_routed(block, path):
-    width, height, share = utilization(block, path)
+    width, height, share, spares = utilization(block, path, spares_apart=True)
     print(f"FIGURE partition_utilization_routed {share:.2f}")
+    if spares:
+        micron = block.getDbUnitsPerMicron()
+        spare_area = sum(cells.area_um2(inst, micron) for inst in spares)
+        with_spares = share + 100.0 * spare_area / (width * height)
+        print(f"{path}: {len(spares)} spare cells of {spare_area:.1f} um2 are not counted, "
+              f"and with them the routed share would be {with_spares:.2f}%")
+        print(f"FIGURE partition_utilization_routed_with_spares {with_spares:.2f}")
     return True
 
 
