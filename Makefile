@@ -22,11 +22,15 @@ LIB_DIR = build/lib
 ECO_BUILD := build/tce_source_eco
 ECO_TREE := build/eco/tree
 
+# release 1.2: spare cells on the routed databases of release 1.1
+SPARES_BUILD := build/tce_source_spares
+SPARES_TOP_BUILD := build/tce_top_spares
+
 # design files
 # The design file's list, less the RAM models, which are black boxes from
 # their Liberty. Before a level has a design file, the whole rtl/ folder is read.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' designs/$(1).json 2>/dev/null)
-ifeq ($(BUILD),$(ECO_BUILD))
+ifneq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD)),)
 RTL_FILES ?= $(call design_files,tce_source_eco)
 endif
 RTL_FILES ?= $(or $(call design_files,$(LEVEL)),$(wildcard rtl/*.sv))
@@ -229,7 +233,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # Drivers of nets over a slew or capacitance limit in extracted parasitics are
 # resized, and their nets are routed again. The functional eco of release 1.1
 # has its own rules for this stage, further down.
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD)),)
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl $(SDC))
 
@@ -368,16 +372,23 @@ xcheck:
 # top is built, since their rule goes by the date of that database only.
 .PHONY: signoff signoff-source signoff-top
 
-# Release 1.0 is built and signed off as before. The eco of release 1.1 starts
-# from its routed partition and runs beside the top's build and sign-off.
+# Release 1.0 is built as before, and the eco of release 1.1 starts from its
+# routed partition beside the top's build. The three releases are then signed
+# off side by side, each chain with its partition first, and release 1.2 adds
+# its spares before its own. make signoff runs the own checks on the release
+# 1.2 hierarchy, and make signoff-all on all three.
 signoff:
 	$(MAKE) LEVEL=tce_source THREADS=$(THREADS) gds
 	rm -f build/tce_source/views/tce_source.lef
 	$(MAKE) THREADS=$(THREADS) top-views
 	$(MAKE) -j 2 THREADS=$(THREADS) signoff-top-build eco-partition
 	status=0; \
-	$(MAKE) -k -j 2 THREADS=$(THREADS) signoff-release-1-0 signoff-eco || status=1; \
+	$(MAKE) -k -j 3 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-release-1-0 signoff-eco signoff-spares || status=1; \
 	exit $$status
+
+.PHONY: signoff-all
+signoff-all:
+	$(MAKE) THREADS=$(THREADS) OLDER_CHECKS=1 signoff
 
 .PHONY: signoff-top-build eco-partition signoff-release-1-0
 
@@ -411,12 +422,12 @@ define signoff_chain
 	$(MAKE) THREADS=$(THREADS) signoff-$(1) || status=1; \
 	if test -f build/signoff/$(2).pass; then $(MAKE) THREADS=$(THREADS) signoff-$(3) || status=1; \
 	else echo "signoff: $(4) not run, since $(2) did not pass"; status=1; fi; \
-	$(MAKE) -k THREADS=$(THREADS) $(5) || status=1; \
+	$(if $(strip $(5)),$(MAKE) -k THREADS=$(THREADS) $(5) || status=1;) \
 	exit $$status
 endef
 
 signoff-release-1-0:
-	$(call signoff_chain,source,tce_source,top,tce_top,signoff-scripts xcheck)
+	$(call signoff_chain,source,tce_source,top,tce_top,$(if $(OLDER_CHECKS),signoff-scripts xcheck))
 
 signoff-source:
 	$(call signoff_run,tce_source)
@@ -430,13 +441,15 @@ signoff-top:
 # where one is named (HANDOFF_SOURCE_SIGNOFF, HANDOFF_TOP_SIGNOFF). Nothing is
 # built here, so a missing input stops the target.
 HANDOFF_OUT ?= build/handoff
-# The hand-off is that of release 1.1, whose top database is release 1.0's with
-# the changed partition's layout merged in. Release 1.0's takes
-# HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_GDS=build/tce_top/tce_top.gds.
-HANDOFF_SOURCE_BUILD ?= $(ECO_BUILD)
+# The hand-off is that of release 1.2, with the spares' inventories. Release
+# 1.1's takes HANDOFF_SOURCE_BUILD=build/tce_source_eco HANDOFF_TOP_BUILD=build/tce_top
+# HANDOFF_TOP_GDS=build/tce_top_eco/tce_top.gds, and release 1.0's
+# HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_BUILD=build/tce_top
+# HANDOFF_TOP_GDS=build/tce_top/tce_top.gds.
+HANDOFF_SOURCE_BUILD ?= $(SPARES_BUILD)
 HANDOFF_SOURCE_VIEWS ?= $(HANDOFF_SOURCE_BUILD)/views
-HANDOFF_TOP_BUILD ?= build/tce_top
-HANDOFF_TOP_GDS ?= build/tce_top_eco/tce_top.gds
+HANDOFF_TOP_BUILD ?= $(SPARES_TOP_BUILD)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/tce_top.gds
 HANDOFF_SOURCE_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF ?=
 HANDOFF_CORNERS := SS TT FF
@@ -474,6 +487,9 @@ handoff: $(LIB_DIR)/unpacked
 	done,cp $(HANDOFF_SOURCE_BUILD)/final.spef $(HANDOFF_OUT)/tce_source/tce_source.spef)
 
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_OUT)/tce_top/tce_top.gds
+	for level in tce_source:$(HANDOFF_SOURCE_BUILD) tce_top:$(HANDOFF_TOP_BUILD); do \
+	  if test -f $${level#*:}/spares.csv; then cp $${level#*:}/spares.csv $(HANDOFF_OUT)/$${level%%:*}/$${level%%:*}_spares.csv; fi; \
+	done
 	$(if $(HANDOFF_TOP_SIGNOFF),for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/tce_top/tce_top_$$corner.spef || exit 1; \
 	done)
@@ -536,7 +552,8 @@ handoff_bad_cases = \
   unknown_port:timing.tce_top.func.SS.constraints:--only=timing,--level=tce_top,--mode=func,--corner=SS \
   unconstrained_outputs:timing.tce_top.func.FF.check_setup:--only=timing,--level=tce_top,--mode=func,--corner=FF \
   uncertainty_raised:timing.tce_source.func.SS.setup:--only=timing,--level=tce_source,--mode=func,--corner=SS \
-  missing_parasitics:timing.tce_top.func.FF:--only=timing,--level=tce_top,--mode=func,--corner=FF
+  missing_parasitics:timing.tce_top.func.FF:--only=timing,--level=tce_top,--mode=func,--corner=FF \
+  spare_not_listed:spares.tce_source:--only=spares,--level=tce_source
 
 .PHONY: check-handoff-bad
 check-handoff-bad: $(LIB_DIR)/unpacked
@@ -667,7 +684,7 @@ eco-partition:
 
 signoff-eco: eco-partition
 	$(MAKE) THREADS=$(THREADS) eco-top-gds
-	$(call signoff_chain,source-eco,tce_source_eco,top-eco,tce_top_eco,signoff-scripts-eco xcheck-eco)
+	$(call signoff_chain,source-eco,tce_source_eco,top-eco,tce_top_eco,$(if $(OLDER_CHECKS),signoff-scripts-eco xcheck-eco))
 
 signoff-source-eco: eco-tree
 	$(call signoff_run,tce_source_eco)
@@ -696,3 +713,117 @@ eco-picture: doc/images/tce_source_eco.png
 
 doc/images/tce_source_eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.py
 	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'eco_cell_*' u_source_config.timestamp_enable_reg
+
+# release 1.2: spare cells
+# The stage starts from the routed database of release 1.1 at each level,
+# places the groups with every release cell locked, routes their tie nets and
+# fills again. The partition's settings give 11 groups, the top's are set from
+# its logic regions.
+SPARES_VIEWS := $(SPARES_BUILD)/views
+SPARES_PARTITION_START := $(ECO_BUILD)/final.odb
+SPARES_TOP_START := build/tce_top_eco/swapped.odb
+SPARES_STAGE := flow/setup.tcl flow/check_supply.tcl flow/spares.tcl
+
+spares_source_settings = SPARES_ROUTING_LAYERS=M2-M6 SPARES_STRIP_DOMAIN=clk_core SPARES_PITCH="23.2 23.2" \
+  SPARES_STRIP_PITCH=34.8 SPARES_LEAST_CELLS=100 SPARES_VT=LVT SPARES_REACH=30
+spares_top_settings = SPARES_ROUTING_LAYERS=M2-M7 SPARES_STRIP_DOMAIN= SPARES_PITCH="41.2 46.0" \
+  SPARES_STRIP_PITCH=1 SPARES_LEAST_CELLS=200 SPARES_VT=LVT SPARES_REACH=70
+
+.PHONY: spares-partition spares-views spares-top-gds signoff-spares signoff-source-spares signoff-top-spares \
+  signoff-scripts-spares xcheck-spares spares-pictures
+
+ifeq ($(BUILD),$(SPARES_BUILD))
+$(SPARES_BUILD)/eco.hash: $(SPARES_PARTITION_START) FORCE
+	$(call stamp,$(FLOW_VT) $(spares_source_settings),$(SPARES_PARTITION_START) $(SPARES_STAGE) $(SDC))
+
+$(SPARES_BUILD)/eco.odb: $(SPARES_BUILD)/eco.hash
+	rm -f $(SPARES_BUILD)/spares.log
+	env SPARES_START=$(SPARES_PARTITION_START) SPARES_OUT=$@ $(spares_source_settings) \
+	  $(call timed,spares) $(OPENROAD) flow/spares.tcl > $(SPARES_BUILD)/spares.log 2>&1 || { tail -20 $(SPARES_BUILD)/spares.log; exit 1; }
+	grep -E '^spares:|DRT-0199' $(SPARES_BUILD)/spares.log
+endif
+
+spares-partition:
+	$(MAKE) LEVEL=tce_source BUILD=$(SPARES_BUILD) THREADS=$(THREADS) gds
+	$(MAKE) THREADS=$(THREADS) spares-views
+
+spares-views: $(SPARES_VIEWS)/tce_source.lef
+
+$(SPARES_VIEWS)/tce_source.lef: $(SPARES_BUILD)/final.odb flow/top/partition_ports.tcl flow/top/partition_views.tcl constraints/tce_source.sdc
+	mkdir -p $(@D)
+	env BUILD=$(SPARES_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
+	for corner in slow typical fast; do \
+	  env LEVEL=tce_source BUILD=$(SPARES_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
+	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
+	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
+	done
+	if cmp -s $(ECO_VIEWS)/tce_source.lef $@; then echo "views: LEF as in release 1.1"; \
+	  else echo "views: LEF differs from release 1.1"; diff $(ECO_VIEWS)/tce_source.lef $@ | head -20; fi
+
+# the top's spares, with the partition views of release 1.2
+# The top database holds the partition's abstract as read in release 1.1,
+# so the stage stops unless the new abstract is the same.
+spares_top_macros = $(TOP_RAM_LEFS) $(SPARES_VIEWS)/tce_source.lef
+spares_top_libs_ss = $(TOP_RAM_LIBS) $(SPARES_VIEWS)/tce_source_SS.lib
+spares_top_libs_ff = $(TOP_RAM_LIBS) $(SPARES_VIEWS)/tce_source_FF.lib
+
+$(SPARES_TOP_BUILD)/swapped.hash: $(SPARES_TOP_START) $(SPARES_VIEWS)/tce_source.lef FORCE
+	$(call stamp,$(spares_top_settings),$(SPARES_TOP_START) $(SPARES_VIEWS)/tce_source.lef $(spares_top_libs_ss) $(spares_top_libs_ff) $(SPARES_STAGE) constraints/tce_top.sdc)
+
+$(SPARES_TOP_BUILD)/swapped.odb: $(SPARES_TOP_BUILD)/swapped.hash
+	cmp -s $(ECO_VIEWS)/tce_source.lef $(SPARES_VIEWS)/tce_source.lef || { echo "spares: the partition abstract differs from release 1.1"; exit 1; }
+	rm -f $(SPARES_TOP_BUILD)/spares.log
+	env LEVEL=tce_top BUILD=$(SPARES_TOP_BUILD) FLOW_VT="LVT RVT" SDC=constraints/tce_top.sdc SIGNOFF_MODE=func \
+	  MACRO_LEFS="$(spares_top_macros)" MACRO_LIBS_SS="$(spares_top_libs_ss)" MACRO_LIBS_FF="$(spares_top_libs_ff)" \
+	  SPARES_START=$(SPARES_TOP_START) SPARES_OUT="$@ $(@D)/swapped.def $(@D)/swapped.v" $(spares_top_settings) \
+	  /usr/bin/time -f 'elapsed %e s' -a -o $(SPARES_TOP_BUILD)/spares.log $(OPENROAD) flow/spares.tcl \
+	  >> $(SPARES_TOP_BUILD)/spares.log 2>&1 || { tail -20 $(SPARES_TOP_BUILD)/spares.log; exit 1; }
+	grep -E '^spares:|DRT-0199' $(SPARES_TOP_BUILD)/spares.log
+
+spares-top-gds: $(SPARES_TOP_BUILD)/tce_top.gds
+
+$(SPARES_TOP_BUILD)/tce_top.gds: $(SPARES_TOP_BUILD)/swapped.odb $(SPARES_BUILD)/final.gds flow/top/gds.py
+	klayout -zz -rd definition=$(SPARES_TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="L R" -rd macros="$(SPARES_BUILD)/final.gds" \
+	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# the spares of both levels, sign-off of both release 1.2 configurations and
+# the own checks on the release 1.2 hierarchy
+signoff-spares:
+	$(MAKE) THREADS=$(THREADS) spares-partition
+	$(MAKE) THREADS=$(THREADS) spares-top-gds
+	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck-spares)
+
+signoff-source-spares: eco-tree
+	$(call signoff_run,tce_source_spares)
+
+signoff-top-spares: eco-tree
+	$(call signoff_after,tce_source_spares,tce_top_spares)
+	$(call signoff_run,tce_top_spares)
+
+signoff-scripts-spares: eco-tree
+	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_spares \
+	  SIGNOFF_OUT_TOP=build/signoff/tce_top_spares CHECK_REPORTS=build/checks_spares \
+	  CHECK_DATABASES="$(SPARES_BUILD)/final.odb $(SPARES_TOP_BUILD)/swapped.odb" \
+	  PARTITION_DATABASE=$(SPARES_BUILD)/final.odb PLACED_PARTITION_DATABASE=build/tce_source/chains.odb \
+	  SCAN_PARTITION_NETLIST=$(SPARES_BUILD)/final.v SCAN_TOP_NETLIST=$(SPARES_TOP_BUILD)/swapped.v \
+	  SCAN_OUT=build/checks_spares/scan_shift SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
+
+# The RTL of release 1.2 is that of release 1.1, simulated again in a folder
+# of its own.
+xcheck-spares: eco-tree
+	mkdir -p build/eco
+	$(PYTHON) -c 'import json; print("\n".join("$(ECO_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
+	  > build/eco/xcheck_spares_files.txt
+	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_spares --files build/eco/xcheck_spares_files.txt
+
+# both levels with their spare groups marked, for the documents
+spares-pictures: doc/images/tce_source_spares.png doc/images/tce_top_spares.png
+
+doc/images/tce_source_spares.png: $(SPARES_BUILD)/final.odb flow/eco_picture.py
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*'
+
+doc/images/tce_top_spares.png: $(SPARES_TOP_BUILD)/swapped.odb flow/eco_picture.py
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*'

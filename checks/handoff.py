@@ -26,7 +26,7 @@ parser.add_argument("--platform", required=True, type=pathlib.Path)
 parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT")
 parser.add_argument("--scratch", required=True, type=pathlib.Path)
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--only", action="append", choices=("link", "ports", "timing"))
+parser.add_argument("--only", action="append", choices=("link", "ports", "spares", "timing"))
 parser.add_argument("--level", action="append", choices=LEVELS)
 parser.add_argument("--mode", action="append", choices=MODES)
 parser.add_argument("--corner", action="append", choices=CORNERS)
@@ -321,6 +321,55 @@ def ports(level):
     report(f"ports {level} netlist, LEF and Liberty", not differences, detail)
 
 
+# spare cells
+# A netlist with spares comes with their inventory, which must name exactly
+# the netlist's spares, with their cells, and each tied pin on its group's tie
+# net. A netlist without spares has no inventory.
+SPARE = re.compile(r"^\s*(\w+)\s+(spare_g(\d+)_\w+)\s*\((.*?)\);", re.M | re.S)
+
+
+def spares(level):
+    netlist = level_file(level, f"{level}.v")
+    inventory = level_file(level, f"{level}_spares.csv")
+    require(netlist)
+    text = netlist.read_text()
+    module = re.search(rf"^module {level}\b.*?^endmodule", text, re.M | re.S)
+    if module is None:
+        raise RuntimeError(f"{netlist.name} has no module {level}")
+    found = {}
+    for cell, name, group, connections in SPARE.findall(module.group(0)):
+        found[name] = (cell, group, dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", connections)))
+    if not inventory.is_file():
+        detail = f"no spare cell in {netlist.name} and no inventory" if not found else \
+            f"{len(found)} spares in {netlist.name} and no {inventory.name}"
+        report(f"spares {level} inventory", not found, detail)
+        return
+    lines = inventory.read_text().splitlines()
+    if not lines or lines[0] != "instance,cell,x_um,y_um,group,domain,tied_low,open":
+        raise RuntimeError(f"{inventory.name} has no header line")
+    differences = []
+    listed = set()
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 8:
+            raise RuntimeError(f"{inventory.name}: unparsed line '{line}'")
+        name, cell, group, tied = fields[0], fields[1], fields[4], fields[6].split()
+        listed.add(name)
+        if name not in found:
+            differences.append(f"{name} not in the netlist")
+            continue
+        if found[name][0] != cell:
+            differences.append(f"{name} is {found[name][0]} in the netlist, {cell} in the inventory")
+        for pin in tied:
+            if found[name][2].get(pin) != f"{group}_lo":
+                differences.append(f"{name}/{pin} is on {found[name][2].get(pin)}, not {group}_lo")
+    differences += [f"{name} not in the inventory" for name in sorted(set(found) - listed)]
+    groups = len({group for _, group, _ in found.values()})
+    detail = (f"{len(found)} spares in {groups} groups, as the inventory lists them" if not differences
+              else f"{len(differences)} differences: " + "; ".join(differences[:4]))
+    report(f"spares {level} inventory", not differences, detail)
+
+
 # timing
 def signoff_figures(level):
     for item in args.signoff:
@@ -470,13 +519,16 @@ def timing(level, mode, corner):
     return lines
 
 
-items = args.only or ("link", "ports", "timing")
+items = args.only or ("link", "ports", "spares", "timing")
 if "link" in items:
     guarded("link yosys tce_top with 4 tce_source", link_yosys)
     guarded("link sta tce_top with 4 tce_source", link_sta)
 if "ports" in items:
     for level in levels:
         guarded(f"ports {level} netlist, LEF and Liberty", lambda level=level: ports(level))
+if "spares" in items:
+    for level in levels:
+        guarded(f"spares {level} inventory", lambda level=level: spares(level))
 if "timing" in items:
     runs = [(level, mode, corner) for level in levels for mode in (args.mode or MODES)
             for corner in (args.corner or CORNERS)]

@@ -1344,8 +1344,8 @@ Count
 About 1% of a level's cells is the usual order for spares. The partition has
 19,319 cells as routed in release 1.1 and gets 11 groups, that is 187 cells
 (165 spare gates and flops and 22 tie cells, 0.97% of its cells). The top's
-own logic has 20,204 cells and gets one group for each tile of its logic
-regions, as below.
+own logic has 20,204 cells and gets 11 groups as well, one for each tile of
+its logic regions below, that is 187 cells (0.93%).
 
 The spares are counted apart from the design's cells. The cell count against
 the 104,000 estimate and the placed utilization of the partition (held by the
@@ -1376,11 +1376,13 @@ a group within the reach below.
    * - ``tce_top``
      - 41.2 x 46.0 um over the logic south of the partitions, a tile with at
        least 200 logic cells
-     - one for each such tile
-     - 60 um
+     - 11, all ``clk_core``
+     - 70 um
 
 The reach is the Manhattan distance from a logic cell's centre to the centre
-of the nearest group. The stage stops if any logic cell is farther. In the
+of the nearest group. The stage stops if any logic cell is farther. The
+top's farthest cells are port buffers at the die's east and west edges, 66 um
+from a group. In the
 top the groups lie in the north strip of queues and merge, in the central
 column and in the south output strip, and never in the channels, in a RAM
 halo or between the banks, where no logic is and no row is cut. The top's

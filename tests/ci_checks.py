@@ -44,6 +44,11 @@ jobs.append(start("signoff lock,design,bench,mutants tce_source_eco", [
      "-j", "4", "--out", "build/ci/tce_source_eco"],
 ]))
 
+# release 1.2: the spares' configurations, whose sources are release 1.1's; the
+# layout that they judge needs the routed databases, which CI does not build
+for level in ("tce_source", "tce_top"):
+    run(f"configuration {level}_spares", ["signoff", "validate", f"signoff/{level}_spares.toml"])
+
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
 # on its netlist
@@ -60,6 +65,16 @@ jobs.append(start("synthesis and early sign-off tce_top", [
 
 for name, log, process in jobs:
     process.wait()
+    # the patched tree that these read is made by the release 1.1 job
+    if name.endswith("tce_source_eco"):
+        for level in ("tce_source", "tce_top"):
+            if process.returncode == 0:
+                run(f"signoff lock,design {level}_spares",
+                    ["signoff", "run", f"signoff/{level}_spares.toml", "--only", "lock,design", "-j", "4",
+                     "--out", f"build/ci/{level}_spares"])
+            else:
+                results.append((f"signoff lock,design {level}_spares", False))
+                print(f"FAIL signoff lock,design {level}_spares (not run: the patched tree was not made)")
     log.close()
     passed = process.returncode == 0
     results.append((name, passed))

@@ -95,3 +95,9 @@ print("uncertainty_raised: clk_src setup uncertainty 45 ps in tce_source_func_SS
 folder = copy("missing_parasitics")
 os.remove(os.path.join(folder, "tce_top", "tce_top_FF.spef"))
 print("missing_parasitics: no tce_top_FF.spef")
+
+# one spare of the partition left out of its inventory
+folder = copy("spare_not_listed")
+rewrite(folder, "tce_source", "tce_source_spares.csv",
+        lambda text: "\n".join(line for line in text.splitlines() if not line.startswith("spare_g00_nand2_0,")) + "\n")
+print("spare_not_listed: spare_g00_nand2_0 is missing from tce_source_spares.csv")
