@@ -71,9 +71,10 @@ set_load 3 [all_outputs]
 
 # hold allowance of the source-side inputs in the scan modes
 # The top times these ports from the mean clk_scan arrival at its own
-# registers, which comes up to 15 ps before the mean arrival at this
-# partition's source registers, and flat hold reads a few ps worse than the
-# partition alone. The partition therefore takes them 20 ps early in those modes.
+# registers, which comes up to 19.8 ps before the mean arrival at this
+# partition's input registers (u_source3, scan shift, SS, in flat timing of
+# release 1.1), and flat hold reads a few ps worse than the partition alone.
+# The partition therefore takes them 20 ps early in those modes.
 set source_hold [expr {$mode eq "func" ? 0 : -20}]
 
 # trace input, north edge
