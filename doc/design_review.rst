@@ -232,3 +232,12 @@ folder.
      - flat timing check: scan capture hold at FF +3.2 ps, on a path of the
        top, with every source-side input above 6.2 ps and no endpoint under
        3 ps (release_1_0)
+   * - C7
+     - medium
+     - Releases 1.0 and 1.1 carry no spare cells, so a logic fix found after
+       tape-out would need new base layers, a full mask set.
+     - Release 1.2 adds 11 groups of 17 spare and tie cells to each level on
+       the routed databases of release 1.1, with every release cell locked
+       (specification, section Spare cells).
+     - frozen tables of tce_source_spares and tce_top_spares; hand-off
+       inventory check (spares_insertion, trial)

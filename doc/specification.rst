@@ -1335,7 +1335,8 @@ The spares are LVT, the flavour of most of the design's logic and of every
 flop, so that a fix on a path timed with LVT cells keeps its delay. Their
 drive is that of the design's common gates, with one ``BUFx4`` for a longer
 wire. With all inputs tied low the spares never switch, so they add leakage
-only (about 1% of a level's own, at LVT rates) and no dynamic current, and
+only (about 1% of a level's own at most, at LVT rates; 0.4% in the
+partition's sign-off of run spares_insertion) and no dynamic current, and
 leave the IR drop as it was. They add no SLVT cell.
 
 Count
