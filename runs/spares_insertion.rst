@@ -78,7 +78,13 @@ The tool's own lines for the partition:
    [INFO DRT-0199]   Number of violations = 0.
    views: LEF as in release 1.1
 
-The partition's sign-off of the first try passed every item but two. The
+The whole sign-off of the partition with spares gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS tce_source_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its first try passed every item but two. The
 frozen item's clock tree counted each of the 11 spare flops as an added
 register, although their clocks are tied and on no clock net, so the flops
 are now listed under ``except`` with that reason. Sign-off counts 176 added
@@ -92,6 +98,29 @@ and +4.33 ps, since the router moved some neighbouring wires) and the
 leakage (0.05141 mW, +0.4% on release 1.1's 0.05121 mW). Total power reads
 4.570 mW in both and the IR drop 0.36% in both.
 
+The own checks that read the databases alone were run on the release 1.2
+databases, and count the spares apart:
+
+.. code-block:: text
+
+   FIGURE hold_buffer_share_tce_top 1.98 (1.97 with the spares)
+   FIGURE slvt_share_tce_source 10.54 (10.44 with the spares)
+   FIGURE slvt_share_tce_top 0.00
+   FIGURE partition_utilization_placed 61.91 (placed database, no spare)
+   FIGURE partition_utilization_routed 68.31
+   FIGURE partition_utilization_routed_with_spares 68.76
+
+The scan shift simulation (``make check-scan-shift`` on the release 1.2
+netlists) shifted every chain as in release 1.1 and kept the spare flops out
+of them, each with its clock, scan enable and inputs on its group's tie net:
+
+.. code-block:: text
+
+   tce_source: 11 spare flops outside the chains
+   PASS scan_shift_chains_tce_source 5 of 5 chains shift, 4824 flops, longest 1199, 0 errors, 36 s
+   tce_top: 11 spare flops outside the chains
+   PASS scan_shift_chains_tce_top 24 of 24 chains shift, 23833 flops, longest 1199, 0 errors, 194 s
+
 The first try of the stage stopped at its supply check, with 352 supply pins
 of the spares off their nets: ``global_connect`` skips a cell marked
 do-not-touch, and the mark was set before it. The mark now comes last.
@@ -103,9 +132,9 @@ port buffers at the die edges stand alone, so the reach of the top is 70 um.
 Not run, and weak points
 ------------------------
 
-- The sign-off of ``tce_top_spares``, the own checks on the release 1.2
-  hierarchy, the hand-off of release 1.2 and the release bars were not run
-  in this session, and release 1.2 has no clean release run yet (run
+- The flat timing, flat clock and Gray pointer checks and the four-state
+  simulation on the release 1.2 hierarchy, the hand-off of release 1.2 and
+  the release bars were not run, and release 1.2 has no clean release run yet (run
   release_1_2 is still to be made).
 - The count of added cells that sign-off gives (176) differs from the 187
   placed, for a reason not traced.
