@@ -355,9 +355,13 @@ check-scan-shift: $(LIB_DIR)/unpacked
 # formal equivalence of the top's surviving mutants, outside CI
 MUTANT_EQUIVALENCE_OPTIONS ?=
 
-.PHONY: check-mutant-equivalence
+.PHONY: check-mutant-equivalence check-mutant-equivalence-eco
 check-mutant-equivalence:
 	timeout 7200 $(PYTHON) checks/mutant_equivalence.py --out build/checks/mutants $(MUTANT_EQUIVALENCE_OPTIONS)
+
+# the survivors of release 1.1, on its patched sources
+check-mutant-equivalence-eco: eco-tree
+	timeout 7200 $(PYTHON) checks/mutant_equivalence.py --tree $(ECO_TREE) --out build/checks/mutants_eco $(MUTANT_EQUIVALENCE_OPTIONS)
 
 # four-state simulation
 XCHECK_FILES ?=

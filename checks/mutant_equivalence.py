@@ -12,6 +12,9 @@ import time
 root = pathlib.Path(__file__).resolve().parent.parent
 proofs = root / "checks" / "mutant_equivalence"
 
+# the copy whose rtl/ is proven, set by --tree
+sources = root
+
 source_files = ("rtl/tce_sync.sv rtl/tce_reset_sync.sv rtl/tce_clock_gate.sv rtl/tce_clock_mux.sv rtl/source_config.sv "
                 "rtl/record_decoder.sv rtl/branch_encoder.sv rtl/address_encoder.sv rtl/packet_formatter.sv "
                 "rtl/byte_packer.sv rtl/async_fifo.sv rtl/tce_source.sv").split()
@@ -41,6 +44,24 @@ units = {
                   "u_packet_formatter.high_difference_borrow u_packet_formatter.first_context",
         "miter": "formatter_miter.sv",
         "top": "formatter_miter",
+    },
+    "decoder": {
+        "read": "read_slang --top tce_source --blackboxed-module async_fifo --blackboxed-module byte_packer "
+                + " ".join(source_files),
+        "extra": "expose -evert t:async_fifo t:byte_packer",
+        "expose": "format_refund u_record_decoder.word_room u_record_decoder.queue_room u_record_decoder.word_delta "
+                  "u_record_decoder.queue_delta u_record_decoder.low_water u_record_decoder.queue_low "
+                  "u_record_decoder.episode u_record_decoder.drop_count u_record_decoder.flush_outstanding "
+                  "u_record_decoder.restart_pending last_context trace_enable timestamp_enable "
+                  "command_valid command_restart command_recovery command_flush_atoms command_type command_value "
+                  "command_reserved u_branch_encoder.open_count u_branch_encoder.open_bits atom_length atom_packet "
+                  "u_address_encoder.previous u_address_encoder.full u_packet_formatter.previous_time "
+                  "u_packet_formatter.time_full u_packet_formatter.low_difference u_packet_formatter.high_difference "
+                  "u_packet_formatter.high_difference_borrow u_packet_formatter.first_context "
+                  "u_packet_formatter.first_valid u_packet_formatter.first_type u_packet_formatter.first_full "
+                  "u_packet_formatter.second_valid held_value",
+        "miter": "decoder_miter.sv",
+        "top": "decoder_miter",
     },
 }
 
@@ -87,16 +108,23 @@ cases = {
     "top_95": ("tests/cases/mutants/top_95.patch", "byte_packer", "smtbmc yices", 6, []),
 }
 
+# mutants of release 1.1, whose patches apply to the patched sources only
+eco_cases = {
+    "source_eco_97": ("tests/cases/mutants/source_eco_97.patch", "decoder", "smtbmc yices", 12, []),
+}
+
 # the unmutated byte packer against itself, for the units that stop at its
 # stream port
 lemmas = {
     "byte_packer_stream": (None, "byte_packer", "smtbmc yices", 6, []),
+    "byte_packer_empty": (None, "byte_packer", "smtbmc yices", 6, ["EMPTY_BEATS"]),
 }
 
 # the neighbour properties behind each unit's assumptions
 needs = {
     "byte_packer": ["fifo_clear", "source_ports"],
     "formatter": ["fifo_clear", "byte_packer_stream"],
+    "decoder": ["fifo_clear", "source_ports", "byte_packer_empty"],
     "QUEUE_BOUND": ["queue_bound"],
 }
 
@@ -148,7 +176,7 @@ def run_case(name, patch, unit_name, engine, depth, defines, out, timeout, searc
     if folder.exists():
         shutil.rmtree(folder)
     for copy in ("gold", "gate"):
-        shutil.copytree(root / "rtl", folder / copy / "rtl")
+        shutil.copytree(sources / "rtl", folder / copy / "rtl")
     applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(folder / "gate"), "-i", str(root / patch)],
                              capture_output=True, text=True) if patch else None
     if applied and applied.returncode != 0:
@@ -237,7 +265,7 @@ def run_property(name, prop, out, timeout, search_depth=40):
     folder = out / f"property_{name}"
     if folder.exists():
         shutil.rmtree(folder)
-    shutil.copytree(root / "rtl", folder / "rtl")
+    shutil.copytree(sources / "rtl", folder / "rtl")
     top = prop["read"].split("--top ")[1].split()[0]
     lines = [prop["read"].replace(" rtl/", f" {folder}/rtl/"), f"hierarchy -top {top}", "proc"]
     if prop["extra"]:
@@ -274,28 +302,39 @@ def run_property(name, prop, out, timeout, search_depth=40):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--patch", action="append", default=[], help="name=patch=unit for a further case")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="name=patch=unit[=DEFINE,...] for a further case")
     parser.add_argument("--out", default="build/checks/mutants")
+    parser.add_argument("--tree", help="a patched copy of the sources, whose rtl/ is proven in place of rtl/")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--jobs", type=int, default=3)
     options = parser.parse_args()
     signal.signal(signal.SIGTERM, stop)
     signal.signal(signal.SIGINT, stop)
 
+    global sources
+    known = cases
+    if options.tree:
+        sources = (root / options.tree).resolve()
+        known = eco_cases
+        if not (sources / "rtl").is_dir():
+            print(f"FAIL no rtl/ in {sources}")
+            return 1
+
     out = (root / options.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    names = options.names or ([] if options.patch else sorted(cases))
-    chosen = {name: cases[name] for name in names if name in cases}
-    unknown = [name for name in names if name not in cases]
+    names = options.names or ([] if options.patch else sorted(known))
+    chosen = {name: known[name] for name in names if name in known}
+    unknown = [name for name in names if name not in known]
     for item in options.patch:
-        name, patch, unit_name = item.split("=")
-        chosen[name] = (patch, unit_name, "smtbmc yices", 6, [])
+        name, patch, unit_name, *defines = item.split("=")
+        chosen[name] = (patch, unit_name, "smtbmc yices", 6, defines[0].split(",") if defines else [])
     if unknown:
-        print(f"FAIL unknown cases: {' '.join(unknown)}")
+        print(f"FAIL unknown cases for {sources / 'rtl'}: {' '.join(unknown)}")
         return 1
 
     wanted = sorted({prop for (_, unit_name, _, _, defines) in chosen.values()
-                     for prop in needs[unit_name] + [p for define in defines for p in needs[define]]})
+                     for prop in needs[unit_name] + [p for define in defines for p in needs.get(define, [])]})
 
     def settle(prop):
         if prop in lemmas:
@@ -317,7 +356,7 @@ def main():
     status = 0
     for name, (patch, unit_name, engine, depth, defines) in chosen.items():
         verdict, detail = results[name]
-        relied = needs[unit_name] + [p for define in defines for p in needs[define]]
+        relied = needs[unit_name] + [p for define in defines for p in needs.get(define, [])]
         open_properties = [prop for prop in relied if settled[prop][0] != "PASS"]
         if verdict == "PASS" and open_properties:
             verdict = "UNDECIDED"

@@ -208,3 +208,153 @@ analysis can judge, and no timing of the mutant was run. The asynchronous
 assertion of a reset is modelled at a clock edge. A single miter of the whole
 source side, with ``pdr``, did not finish within a few minutes and was
 dropped in favour of the units above.
+
+Release 1.1 survivor 97
+-----------------------
+
+A second mutant draw on the changed partition (the mutants item of
+``signoff/tce_source_eco.toml`` with ``--seed 2``) leaves one survivor, 97
+in ``record_decoder``. It holds ``accept_data | drop_start`` at 1 in
+``command_load``, so the clock gate of the command registers stays open and
+``command_valid`` is asserted in every cycle without a clear. The extra
+commands have type NONE, 0 reserved bytes and no restart, recovery or atom
+flush, and the formatter passes each of them on as a stream beat of 0
+bytes. ``command_value``, ``held_value``, ``held_differ`` and
+``address_packet`` differ inside the partition.
+
+``make check-mutant-equivalence-eco`` makes the patched sources of release
+1.1 (``make eco-tree``) and runs the driver with ``--tree build/eco/tree``.
+Every unit, property and lemma is then read from the RTL of that copy, and
+the mutants of release 1.1 are run in place of the top's three. The driver
+refuses ``source_eco_97`` without ``--tree``, since its patch also applies
+to release 1.0's ``record_decoder.sv`` with an offset. The model is the one
+described above, with one difference: outputs are compared from the third
+edge and the state relations from the fourth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Patch
+     - Unit and compared outputs
+     - Assumptions, and where each is proven
+   * - 97 of the seed 2 draw
+     - ``source_eco_97.patch``: ``accept_data | drop_start`` becomes
+       ``1'b1`` in ``command_load``
+     - ``tce_source`` without ``byte_packer`` and ``async_fifo``
+       (``decoder``): the synchronized reset, ``direct_valid``,
+       ``direct_kind``, ``direct_data``, ``flush_idle``, ``stream_fill``,
+       ``stream_count`` and ``format_refund`` in every cycle,
+       ``stream_valid`` of the mutant wherever the original's is 1, and
+       ``stream_bytes`` while the original's ``stream_valid`` is 1
+     - clear while reset (fifo_clear); reset timing, and no count or fill
+       while ``stream_valid`` is 0 (source_ports); the byte packer takes a
+       beat of 0 bytes as an idle cycle and never uses ``stream_bytes``
+       while ``stream_valid`` is 0 (byte_packer_empty). The packer's other
+       outputs and the FIFO's ``freed_words`` and ``pad_due`` are free
+
+The lemma byte_packer_empty is the ``byte_packer`` miter with the define
+``EMPTY_BEATS`` and no patch. Its second copy also gets ``stream_valid`` in
+cycles where the first is idle, with count and fill at 0 and other bytes,
+and its ``window_valid`` may then be 1 where the first copy's is 0. Every
+other relation is that of byte_packer_stream. The unit's outputs meet
+exactly the lemma's inputs, and the byte packer's outputs are the FIFO's
+write port, so the partition's ports are the same under the mutant.
+
+The first proof attempt failed in its base case, on the timestamp
+differences at the third edge. The decoder's input register has no reset,
+and the timestamp registers load in reset from the copies' own power-up
+values, so the state relations were moved to the fourth edge. The bounded
+search of the second attempt then gave a real trace on
+``u_address_encoder.previous``, with a source reset asserted again after the
+first one. The mutant loads ``command_value`` while the clear is set, and
+``previous`` and ``previous_time`` load it in reset. A clear also sets
+``full`` and ``time_full``, so the next address and the next timestamp go
+out whole and the stale values are never read. ``previous`` is therefore
+compared while ``full`` is 0, ``previous_time`` while ``time_full`` is 0, and
+the three differences in the first stage of a timestamp that is not sent
+whole. ``command_value`` and ``held_value`` are compared behind a valid
+command of the original. These relations are proven with the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Result
+     - Time
+   * - source_eco_97
+     - k-induction, 12 steps
+     - PASS
+     - 25.7 s
+   * - byte_packer_empty
+     - k-induction, 6 steps
+     - PASS
+     - 205.3 s
+   * - fifo_clear
+     - pdr
+     - PASS
+     - 0.6 s
+   * - source_ports
+     - pdr
+     - PASS
+     - 1.7 s
+
+The target ran from an empty build folder, beside other builds, and took
+213 s with ``make eco-tree``. Every cover statement was reached, the
+mutant's own beat of 0 bytes among them. The driver's lines::
+
+  PASS lemma byte_packer_empty: smtbmc yices, induction of 6 steps, 205.3 s
+  PASS property fifo_clear: abc pdr, unbounded, 0.6 s
+  PASS property source_ports: abc pdr, unbounded, 1.7 s
+  PASS source_eco_97: smtbmc yices, induction of 12 steps, 25.7 s
+
+The top's three proofs were run again with the changed driver and the
+changed ``byte_packer`` miter, on ``rtl/``, and all pass as before. They ran
+beside other builds, so the times are longer than those above::
+
+  PASS lemma byte_packer_stream: smtbmc yices, induction of 6 steps, 229.4 s
+  PASS property fifo_clear: abc pdr, unbounded, 0.5 s
+  PASS property queue_bound: smtbmc yices, induction of 16 steps, 692.1 s
+  PASS property source_ports: abc pdr, unbounded, 1.7 s
+  PASS top_18: smtbmc yices, induction of 6 steps, 180.9 s
+  PASS top_27: smtbmc yices, induction of 12 steps, 6.1 s
+  PASS top_95: smtbmc yices, induction of 6 steps, 315.5 s
+
+The whole run took 696 s. ``bad_flush_compare`` still fails at step 8, now
+reported at line 183 of the miter.
+
+Bad input of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/mutants/bad_command_load.patch`` holds the same term at 0, so
+no accepted record loads a command, which is not equivalent. A fourth field
+of ``--patch`` names the defines of a case. ``make
+check-mutant-equivalence-eco MUTANT_EQUIVALENCE_OPTIONS="--patch
+bad_command_load=tests/cases/mutants/bad_command_load.patch=decoder"``
+gives a failed induction and a counterexample from the bounded search at
+step 12, and ``make`` exits with status 2::
+
+  FAIL bad_command_load: assert (!gold_command_valid || gate_command_valid); (decoder_miter.sv:277) fails at step 12, trace search/engine_0/trace.vcd
+
+The first failing assertion is a state relation. With the state relations
+taken out of a copy of the miter, the same search fails at step 18 on
+``stream_valid``, ``stream_count``, ``format_refund`` and ``stream_bytes``,
+the byte packer's port.
+
+``tests/cases/mutants/bad_empty_beat.patch`` makes the byte packer restart
+its idle count on every ``stream_valid``, so a beat of 0 bytes delays the
+flush of a partial word. With ``--patch
+bad_empty_beat=tests/cases/mutants/bad_empty_beat.patch=byte_packer=EMPTY_BEATS``
+the lemma's miter fails at step 8, the fourth ``clk_src`` cycle::
+
+  FAIL bad_empty_beat: assert (gold_idle_cycles == gate_idle_cycles); (byte_packer_miter.sv:204) fails at step 8, trace search/engine_0/trace.vcd
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for the top's survivors, the scan modes were not modelled and the model
+is zero-delay. The proof covers survivor 97 only. The draw was made outside
+the sign-off configuration, and sign-off's own proof of the mutant, which
+cuts out instances, ends with ``Networks are not equivalent``, so sign-off
+still lists it as a survivor.

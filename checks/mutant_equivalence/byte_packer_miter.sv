@@ -7,6 +7,9 @@ module byte_packer_miter (
   input logic [127:0] stream_bytes,
   input logic [127:0] idle_bytes,
   input logic [7:0]   flush_idle,
+`ifdef EMPTY_BEATS
+  input logic         empty_valid,
+`endif
   input logic         direct_valid,
   input logic [1:0]   direct_kind,
   input logic [63:0]  direct_data
@@ -35,6 +38,29 @@ module byte_packer_miter (
   logic [127:0] gate_stream_bytes;
 
   assign gate_stream_bytes = stream_valid ? stream_bytes : idle_bytes;
+
+  // With EMPTY_BEATS the second copy also gets beats of no bytes in cycles
+  // where the first is idle, so the proof shows that such a beat is an idle
+  // cycle to the packer.
+  logic gate_stream_valid;
+
+`ifdef EMPTY_BEATS
+  reg last_empty_valid;
+
+  always @($global_clock) begin
+    last_empty_valid <= empty_valid;
+  end
+
+  always @* begin
+    if (edges != 2'd0 && !clk) begin
+      assume (empty_valid == last_empty_valid);
+    end
+  end
+
+  assign gate_stream_valid = stream_valid | empty_valid;
+`else
+  assign gate_stream_valid = stream_valid;
+`endif
 
   always @($global_clock) begin
     last_inputs <= inputs;
@@ -94,7 +120,7 @@ module byte_packer_miter (
 
   gate u_gate (
     .clk(clk), .reset_n(reset_n), .clear(clear), .scan_en(1'b0),
-    .stream_valid(stream_valid), .stream_fill(stream_fill), .stream_count(stream_count),
+    .stream_valid(gate_stream_valid), .stream_fill(stream_fill), .stream_count(stream_count),
     .stream_bytes(gate_stream_bytes), .flush_idle(flush_idle),
     .direct_valid(direct_valid), .direct_kind(direct_kind), .direct_data(direct_data),
     .write_valid(gate_write_valid), .write_kind(gate_write_kind), .write_data(gate_write_data),
@@ -162,7 +188,11 @@ module byte_packer_miter (
       assert (gold_read_slot == gate_read_slot);
       assert ($onehot(gold_filled_slot));
       assert ($onehot(gold_read_slot));
+`ifdef EMPTY_BEATS
+      assert (!gold_window_valid || gate_window_valid);
+`else
       assert (gold_window_valid == gate_window_valid);
+`endif
       assert (gold_window_enable == gate_window_enable);
       assert (gold_window_steps == gate_window_steps);
       if (!gold_window_valid) begin
@@ -191,6 +221,9 @@ module byte_packer_miter (
   // a word from slot 5 reaches the port, so the assumptions leave traces
   always @* begin
     cover (edges == 2'd3 && !clk && gold_write_valid && !direct_valid && gold_read_slot[5]);
+`ifdef EMPTY_BEATS
+    cover (edges == 2'd3 && !clk && gate_window_valid && !gold_window_valid && gold_offset != '0);
+`endif
   end
 
 endmodule
