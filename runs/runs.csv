@@ -60,5 +60,5 @@ ci_later,tce_source+tce_top,49ddebd,CI from an empty build folder in fresh clone
 source_eco_timestamp,tce_source,fa308fb,functional ECO for timestamp_enable on the release_1_0 partition (7 cells added; 0 removed/resized/moved; 153 nets rerouted; 0 violations; whole signoff PASS),59.7,0,4.3,,0,3304.6,19319,source_eco_timestamp.rst
 flat_corner_sessions,tce_top+tce_source,2b47436,flat timing of release_1_0 with one OpenSTA session per mode and corner (all pass; no endpoint under 3 ps; a shared session leaves out 14 FF RVT XOR/XNOR/HA timing groups),5.0,0,3.2,,,,,flat_corner_sessions.rst
 release_1_1,tce_top+tce_source,f8f1345,clean make signoff of release 1.0 and the release 1.1 ECO (four configurations SIGNOFF PASS; release bars pass on both changed ones; hand-off 94 of 94; 9523 s),5.0,0,3.2,,0,3304.6,97480,release_1_1.rst
-spares_insertion,tce_top+tce_source,e2f1f05,spare cells on the routed release_1_1 databases (11 groups and 187 cells a level; reach 23.9 and 65.9 um; 0 route violations; partition LEF unchanged; trial),59.8,0,4.5,,0,,187,spares_insertion.rst
+spares_insertion,tce_top+tce_source,e2f1f05,spare cells on the routed release_1_1 databases (11 groups and 187 cells a level; reach 23.9 and 65.9 um; 0 route violations; partition LEF unchanged; both configurations SIGNOFF PASS; trial),3.9,0,3.1,,0,,187,spares_insertion.rst
 mutant_equivalence_eco,tce_source,0b6012c,formal equivalence of survivor 97 of the seed-2 draw on the release 1.1 partition (PASS by 12-step induction; two bad patches fail),,,,,,,,mutant_equivalence.rst

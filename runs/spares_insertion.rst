@@ -56,7 +56,7 @@ Results
      - 11 ``clk_core``
    * - largest placement move of a spare
      - 4.6 um
-     - 
+     - not read
    * - route violations, first and last pass
      - 154, 0
      - 136, 0
@@ -65,7 +65,7 @@ Results
      - 231,428 and 231,540 um
    * - LEF abstract of the partition
      - as in release 1.1
-     - 
+     - not applicable
 
 The tool's own lines for the partition:
 
@@ -84,7 +84,22 @@ The whole sign-off of the partition with spares gives:
 
    SIGNOFF PASS tce_source_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
-Its first try passed every item but two. The
+The top with spares, and the partition views and layout with spares, gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS tce_top_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its frozen figures are 176 cells added, 0 removed, resized or moved, and 92
+nets rerouted (bound 200), with ports, pins, pin order, outline, placement
+and the clock tree unchanged. Against the top of release 1.1 (same build),
+setup reads +3.9 ps where it read +5.0 ps, hold +3.15 ps where it read
++3.16 ps, power 91.119 mW where it read 91.116 mW (leakage 1.5702 against
+1.5700 mW), IR drop 1.41% in both, and wire length 231,541 um against
+231,429 um. The 1.1 ps of setup lost at the top is within the wires that
+the router moved beside the tie nets; the path was not compared in this run.
+
+The partition's first try passed every item but two. The
 frozen item's clock tree counted each of the 11 spare flops as an added
 register, although their clocks are tied and on no clock net, so the flops
 are now listed under ``except`` with that reason. Sign-off counts 176 added
@@ -133,8 +148,9 @@ Not run, and weak points
 ------------------------
 
 - The flat timing, flat clock and Gray pointer checks and the four-state
-  simulation on the release 1.2 hierarchy, the hand-off of release 1.2 and
-  the release bars were not run, and release 1.2 has no clean release run yet (run
+  simulation on the release 1.2 hierarchy (so the ``clk_scan`` offset at
+  ``u_source3`` was not measured with the spares), the hand-off of release
+  1.2 and the release bars were not run, and release 1.2 has no clean release run yet (run
   release_1_2 is still to be made).
 - The count of added cells that sign-off gives (176) differs from the 187
   placed, for a reason not traced.
