@@ -734,7 +734,7 @@ spares_top_settings = SPARES_ROUTING_LAYERS=M2-M7 SPARES_STRIP_DOMAIN= SPARES_PI
   SPARES_STRIP_PITCH=1 SPARES_LEAST_CELLS=200 SPARES_VT=LVT SPARES_REACH=70
 
 .PHONY: spares-partition spares-views spares-top-gds signoff-spares signoff-source-spares signoff-top-spares \
-  signoff-scripts-spares xcheck-spares spares-pictures
+  signoff-scripts-spares xcheck-spares spares-pictures spares-route-changes
 
 ifeq ($(BUILD),$(SPARES_BUILD))
 $(SPARES_BUILD)/eco.hash: $(SPARES_PARTITION_START) FORCE
@@ -822,6 +822,17 @@ xcheck-spares: eco-tree
 	$(PYTHON) -c 'import json; print("\n".join("$(ECO_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
 	  > build/eco/xcheck_spares_files.txt
 	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_spares --files build/eco/xcheck_spares_files.txt
+
+# routes that the spare stage changed at each level, against release 1.1
+# (a report for the run record; --near names nets of a path to explain)
+SPARES_NEAR ?=
+spares-route-changes:
+	mkdir -p build/spares_routes
+	$(PYTHON) flow/route_changes.py $(ECO_BUILD)/final.def $(SPARES_BUILD)/final.def \
+	  > build/spares_routes/tce_source.txt
+	$(PYTHON) flow/route_changes.py build/tce_top_eco/swapped.def $(SPARES_TOP_BUILD)/swapped.def \
+	  $(foreach net,$(SPARES_NEAR),--near '$(net)') > build/spares_routes/tce_top.txt
+	grep -hE '^(read|changed|clock|near|  )' build/spares_routes/tce_source.txt build/spares_routes/tce_top.txt
 
 # both levels with their spare groups marked, for the documents
 spares-pictures: doc/images/tce_source_spares.png doc/images/tce_top_spares.png

@@ -96,15 +96,32 @@ and the clock tree unchanged. Against the top of release 1.1 (same build),
 setup reads +3.9 ps where it read +5.0 ps, hold +3.15 ps where it read
 +3.16 ps, power 91.119 mW where it read 91.116 mW (leakage 1.5702 against
 1.5700 mW), IR drop 1.41% in both, and wire length 231,541 um against
-231,429 um. The 1.1 ps of setup lost at the top is within the wires that
-the router moved beside the tie nets; the path was not compared in this run.
+231,429 um. The worst setup path is the same in both: ``u_history.compare_word[43]_reg`` to
+``u_lanes.distance[27]_reg`` (func, SS), with the same cells and the same
+capture clock. Its arrival is 1.2 ps later with the spares. Two nets of the
+path carry the change, though neither was rerouted: the flop's ``QN`` net
+reads 5.692 fF where it read 5.662 fF, and the output of the ``NOR3x1`` at
+``u_lanes.live[3]``'s input cone 5.798 fF where it read 5.689 fF. Group 4's tie
+net ``spare_g04_lo`` now runs on M2 one track (36 nm) beside both, and the
+rerouted neighbour ``u_history.compare_distance[32]_reg_QN`` runs 36 nm
+from the first on M3 and 48 nm from the second on M4
+(``flow/route_changes.py``, ``make spares-route-changes``), so the extra
+load is coupling to wires that the stage added or moved beside the path.
 
 The partition's first try passed every item but two. The
 frozen item's clock tree counted each of the 11 spare flops as an added
 register, although their clocks are tied and on no clock net, so the flops
 are now listed under ``except`` with that reason. Sign-off counts 176 added
-cells where 187 were placed. Which 11 it leaves out was not traced in this
-run, so the goal on ``cells_added`` is bounded by both counts. The other
+cells where 187 were placed. A comparison of the netlists that sign-off
+wrote for its frozen check (start and final) finds all 187 new instances at the top:
+22 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1`` and 11 of every other type,
+the ties included. The 11 cells left out are therefore one a group. The spare flops are listed under ``except``,
+but release 1.1's ECO flop was under ``except`` too and was counted among its
+7 added cells, so ``except`` alone does not explain the count. The
+``TIEHIx1`` cells are the only spares with no pin connected (written as
+``spare_gNN_tie_hi ();``), and they are 11. That is the likely cause; how
+sign-off counts added cells was not examined further, so the goal on
+``cells_added`` is still bounded by both counts. The other
 frozen figures were 0 cells removed, resized or moved, and 65 nets rerouted
 against the bound of 200. The partition's figures that move from release 1.1
 are the wire length (+132 um, the tie nets and the neighbours moved aside)
@@ -153,7 +170,15 @@ Not run, and weak points
   1.2 and the release bars were not run, and release 1.2 has no clean release run yet (run
   release_1_2 is still to be made).
 - The count of added cells that sign-off gives (176) differs from the 187
-  placed, for a reason not traced.
+  placed. The 11 unconnected ``TIEHIx1`` cells are the likely difference;
+  that is inferred from the counts, not traced inside sign-off.
+- The detailed router moved wires of clock nets that run through the
+  spares' rows: 6 clock nets in the partition (M1 to M6) and 3 leaf nets of
+  ``core_clock_regs`` at the top (M1 to M4), among the 54 and 82 changed
+  nets that a text comparison of the DEFs finds (with 11 new tie nets at
+  each level; sign-off counts 65 and 92 nets rerouted). The clock cells,
+  places and sinks are unchanged (frozen item ``clock_tree``), and timing is
+  met in every mode and corner, but those wires are not as released.
 - The specification's estimate of about 1% more leakage from the spares
   read +0.4% in the partition (sign-off's power at its default corner). The
   top's figure was not measured.
