@@ -557,7 +557,8 @@ handoff_bad_cases = \
   unconstrained_outputs:timing.tce_top.func.FF.check_setup:--only=timing,--level=tce_top,--mode=func,--corner=FF \
   uncertainty_raised:timing.tce_source.func.SS.setup:--only=timing,--level=tce_source,--mode=func,--corner=SS \
   missing_parasitics:timing.tce_top.func.FF:--only=timing,--level=tce_top,--mode=func,--corner=FF \
-  spare_not_listed:spares.tce_source:--only=spares,--level=tce_source
+  spare_not_listed:spares.tce_source:--only=spares,--level=tce_source \
+  spare_clock_open:timing.tce_source.func.FF.check_setup:--only=timing,--level=tce_source,--mode=func,--corner=FF
 
 .PHONY: check-handoff-bad
 check-handoff-bad: $(LIB_DIR)/unpacked

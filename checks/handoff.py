@@ -419,6 +419,11 @@ puts "STAGE setup"
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+puts "STAGE spares"
+foreach pin [get_pins -quiet spare_g*/CLK] {{
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  puts "SPARE_CLOCK [get_full_name $pin] [join [lmap driver $drivers {{get_property [get_cells -of_objects $driver] ref_name}}] ,]"
+}}
 puts "STAGE macros"
 foreach instance [sta::network_leaf_instances] {{
   if {{[$instance liberty_cell] ne "NULL" && [[$instance liberty_cell] name] in {{{" ".join(MACROS)}}}}} {{
@@ -439,8 +444,26 @@ puts "STAGE end"
 # that only a macro drives. The partition's view is written in the functional
 # mode, so in the scan modes its checks and its scan outputs have no clock at
 # the top, and its reset pins carry no check in any mode.
-def setup_findings(lines, macro_lines):
+# A spare flop's clock pin is held low by its group's tie cell and is on no
+# clock (specification, section Spare cells), so it is unclocked by design:
+# such a pin is counted apart only when its one driver is a TIELO cell. Any
+# other unclocked pin, a spare's on a net without that driver included, fails.
+SPARE_CLOCK = re.compile(r"^spare_g\d+_\w+/CLK$")
+
+
+def tied_spare_clocks(spare_lines):
+    tied = set()
+    for line in spare_lines:
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "SPARE_CLOCK" and SPARE_CLOCK.match(fields[1]) \
+                and re.fullmatch(r"TIELO\w*", fields[2]):
+            tied.add(fields[1])
+    return tied
+
+
+def setup_findings(lines, macro_lines, spare_lines=()):
     macros = {line.split()[1] for line in macro_lines if line.startswith("MACRO ")}
+    tied = tied_spare_clocks(spare_lines)
     driven = set()
     for line in macro_lines:
         if line.startswith("FANIN "):
@@ -455,12 +478,16 @@ def setup_findings(lines, macro_lines):
     def close():
         if heading is None:
             return
-        local = [pin for pin in members if pin not in driven and ("/" not in pin or pin.rsplit("/", 1)[0] not in macros)]
         kind = re.sub(r"^Warning: There (are|is) \d+ ", "", heading).rstrip(".")
+        spares = [pin for pin in members if "unclocked" in kind and pin in tied]
+        rest = [pin for pin in members if pin not in spares]
+        local = [pin for pin in rest if pin not in driven and ("/" not in pin or pin.rsplit("/", 1)[0] not in macros)]
         if local or not members:
             own.append(f"{len(local) if members else '?'} {kind}" + (f", first {local[0]}" if local else ""))
-        if len(members) > len(local):
-            inside.append(f"{len(members) - len(local)} {kind}")
+        if len(rest) > len(local):
+            inside.append(f"{len(rest) - len(local)} {kind} at macro pins or driven by them alone, left to the macros' own timing")
+        if spares:
+            inside.append(f"{len(spares)} spare flop clocks tied low by their groups' TIELO cells, on no clock")
 
     for line in lines:
         if not line.strip():
@@ -500,10 +527,10 @@ def timing(level, mode, corner):
     problems = messages(found.get("constraints", []))
     lines.append((f"{name} constraints", not problems,
                   f"{len(problems)} warnings: {problems[0].strip()}" if problems else "every object matched"))
-    own, inside = setup_findings(found.get("setup", []), found.get("macros", []))
-    detail = "; ".join(own[:3]) if own else "no unconstrained endpoint or unclocked register"
+    own, inside = setup_findings(found.get("setup", []), found.get("macros", []), found.get("spares", []))
+    detail = "; ".join(own[:3]) if own else "no unconstrained endpoint or unclocked register in the design's own logic"
     if inside:
-        detail += f" ({', '.join(inside)} at macro pins or driven by them alone, left to the macros' own timing)"
+        detail += f" ({'; '.join(inside)})"
     lines.append((f"{name} check_setup", not own, detail))
     slacks = dict(re.findall(r"^SLACK (max|min) (\S+)$", text, re.M))
     for side, word in (("max", "setup"), ("min", "hold")):

@@ -101,3 +101,10 @@ folder = copy("spare_not_listed")
 rewrite(folder, "tce_source", "tce_source_spares.csv",
         lambda text: "\n".join(line for line in text.splitlines() if not line.startswith("spare_g00_nand2_0,")) + "\n")
 print("spare_not_listed: spare_g00_nand2_0 is missing from tce_source_spares.csv")
+
+# one spare flop's clock pin taken off its tie net and left open
+folder = copy("spare_clock_open")
+rewrite(folder, "tce_source", "tce_source.v",
+        lambda text: text.replace("wire spare_g00_lo;", "wire spare_g00_lo;\n wire spare_g00_open;", 1)
+        .replace("spare_g00_flop (.CLK(spare_g00_lo),", "spare_g00_flop (.CLK(spare_g00_open),", 1))
+print("spare_clock_open: spare_g00_flop/CLK is on an undriven net in tce_source.v")
