@@ -1128,7 +1128,7 @@ made in the metal and via layers alone (specification, section Spare cells).
 They were placed on the routed databases of release 1.1 with every release
 cell locked, and only their tie nets were routed, so the function, the ports,
 the pins, the outlines, the placement of every release cell and the clock
-trees are those of release 1.1. The partition's LEF abstract is unchanged.
+trees' cells and sinks are those of release 1.1. The partition's LEF abstract is unchanged.
 The base layers change where the spares and the new fill stand, so the GDS of
 both levels must be taken again.
 
@@ -1147,11 +1147,26 @@ spare flop joins its clock to a leaf net of its domain, which is a change of
 the clock tree, and either stitches it into a chain, which changes that
 chain's length, or leaves it outside the chains and untested by scan.
 
+Since their clocks are tied, the spare flops' ``CLK`` pins show in a static
+timing tool's check of the constraints as unclocked register pins: 11 at
+each level, so 55 in the SoC's view of the block (11 in the top and 11 in
+each of the four partitions). Each is driven by its group's ``TIELOx1``.
+``make check-handoff`` counts these apart and fails on any other unclocked
+pin.
+
+The spare stage's router moved some wires next to the new cells and tie
+nets: 54 nets in the partition and 82 at the top, besides the 11 new tie
+nets of each, among them the local wiring of 6 clock nets in the partition
+and 3 leaf nets of the core tree at the top (run spares_insertion). The
+clock cells, their places and their sinks are unchanged, and the timing of
+release 1.2 is in run release_1_2.
+
 Open items
 ----------
 
-Both levels pass their whole sign-off and the release bars (run release_1_0),
-and ``signoff/pending`` is empty. What sign-off and the project's own checks
+Both levels pass their whole sign-off and the release bars in each release
+(runs release_1_0, release_1_1 and release_1_2), and ``signoff/pending`` is
+empty. What sign-off and the project's own checks
 leave open is listed in the README (section Closed and open). For
 integration these are the figures that rest on the RAMs' typical-only views
 or on the partition's abstract, the flat checks' single extraction without

@@ -31,6 +31,22 @@ tce_source_eco,setup_slack_ns,0.059716
 tce_source_eco,synth_cells,17321
 tce_source_eco,timed_endpoints,29433
 tce_source_eco,wire_length_um,121596
+tce_source_spares,bench_compression_ratio,4.691
+tce_source_spares,bench_compressor_words_per_cycle,1
+tce_source_spares,bench_literal_latency_cycles,11
+tce_source_spares,cell_area_um2,3326.22
+tce_source_spares,core_area_um2,4837.47
+tce_source_spares,die_area_um2,5142.6
+tce_source_spares,excepted_endpoints,176
+tce_source_spares,exceptions,19
+tce_source_spares,hold_slack_ns,0.004473
+tce_source_spares,max_delays_ns,0.6
+tce_source_spares,period_ns,0.938086
+tce_source_spares,power_mw,4.57015
+tce_source_spares,setup_slack_ns,0.059804
+tce_source_spares,synth_cells,17321
+tce_source_spares,timed_endpoints,29433
+tce_source_spares,wire_length_um,121727
 tce_top,bench_compression_ratio,4.691
 tce_top,bench_compressor_words_per_cycle,1
 tce_top,bench_literal_latency_cycles,11
@@ -63,3 +79,19 @@ tce_top_eco,setup_slack_ns,0.005039
 tce_top_eco,synth_cells,17074
 tce_top_eco,timed_endpoints,30944
 tce_top_eco,wire_length_um,231429
+tce_top_spares,bench_compression_ratio,4.691
+tce_top_spares,bench_compressor_words_per_cycle,1
+tce_top_spares,bench_literal_latency_cycles,11
+tce_top_spares,cell_area_um2,3243.34
+tce_top_spares,core_area_um2,54287.3
+tce_top_spares,die_area_um2,54821.7
+tce_top_spares,excepted_endpoints,22
+tce_top_spares,exceptions,11
+tce_top_spares,hold_slack_ns,0.003145
+tce_top_spares,max_delays_ns,0.6
+tce_top_spares,period_ns,0.938086
+tce_top_spares,power_mw,91.1193
+tce_top_spares,setup_slack_ns,0.003881
+tce_top_spares,synth_cells,17074
+tce_top_spares,timed_endpoints,30944
+tce_top_spares,wire_length_um,231541

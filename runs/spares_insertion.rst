@@ -164,11 +164,12 @@ port buffers at the die edges stand alone, so the reach of the top is 70 um.
 Not run, and weak points
 ------------------------
 
-- The flat timing, flat clock and Gray pointer checks and the four-state
-  simulation on the release 1.2 hierarchy (so the ``clk_scan`` offset at
-  ``u_source3`` was not measured with the spares), the hand-off of release
-  1.2 and the release bars were not run, and release 1.2 has no clean release run yet (run
-  release_1_2 is still to be made).
+- In this trial the flat timing, flat clock and Gray pointer checks, the
+  four-state simulation, the hand-off and the release bars were not run on
+  the release 1.2 hierarchy. Run release_1_2 ran them all from one commit:
+  each passes, and the ``clk_scan`` offset at ``u_source3`` reads +19.7 ps.
+  The hand-off check first read the spare flops' tied clock pins as
+  unclocked registers; run release_1_2 says how that was mended.
 - The count of added cells that sign-off gives (176) differs from the 187
   placed. The 11 unconnected ``TIEHIx1`` cells are the likely difference;
   that is inferred from the counts, not traced inside sign-off.
@@ -180,5 +181,5 @@ Not run, and weak points
   places and sinks are unchanged (frozen item ``clock_tree``), and timing is
   met in every mode and corner, but those wires are not as released.
 - The specification's estimate of about 1% more leakage from the spares
-  read +0.4% in the partition (sign-off's power at its default corner). The
-  top's figure was not measured.
+  read +0.4% in the partition and +0.013% at the top (1.5700 to 1.5702 mW),
+  0.2 uW of spares at each level (sign-off's power at its default corner).
