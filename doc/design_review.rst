@@ -6,11 +6,15 @@ alone, by working concrete cases through it: ordinary operation, limits and
 errors and mode changes, and the budgets. Each fault below was shown by a
 failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
-listed as C1 to C6. The last column names the testbench test (``+test=``) or
-sign-off check that covers each row, and its result where it has been run.
-The testbench results are from the run of commit 7fdb60c, and the layout and
-sign-off results from the run each row names, whose records are in the runs
-folder.
+listed as C1 to C12, of which C8 to C12 are those of release 1.3 (bit [2]
+``address_full`` of the source register ``control``). The last column names
+the testbench test (``+test=``) or sign-off check that covers each row, and
+its result where it has been run. The testbench results of the rows before
+C8 are from the run of commit 7fdb60c, and the layout and sign-off results
+from the run each row names, whose records are in the runs folder. Rows C8
+to C12 are covered by the bench run ``address_full`` and by runs
+metal_address_full (the metal-only change on the partition of release 1.2)
+and release_1_3, whose records give the results.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +245,87 @@ folder.
        (specification, section Spare cells).
      - frozen tables of tce_source_spares and tce_top_spares; hand-off
        inventory check (spares_insertion, trial)
+   * - C8
+     - none
+     - A configuration record that writes ``control`` arrives in the cycle
+       right before a target, or right after one. ``trace_enable`` and
+       ``timestamp_enable`` act at admission, but ``address_full`` is read by
+       the address encoder a stage later, so a target admitted before the
+       write could take the new value, or one admitted after it the old.
+     - Not a fault. ``control`` is written at the ``clk_src`` edge that ends
+       the configuration record's admission cycle. The encoder loads the bit
+       into its held full-address flop at the edge that ends a target's
+       command cycle, one edge after its admission. For the target right
+       before the write both fall on the same edge, and the flop takes the
+       old value. For the target right after it the load is two edges later
+       and takes the new value. The bit therefore applies from the next
+       record exactly, as the other bits of ``control`` do (interface
+       manual, section Source registers).
+     - ``address_full``: writes that set and clear the bit in the cycle
+       right before and right after a target and a waypoint
+   * - C9
+     - low
+     - A decoder joins a source's stream partway, with the bit at 1, and
+       expects to decode from there. It cannot see where the bit was set,
+       because a source register write sends no packet, and it still has no
+       packet boundary in the byte stream before the next restart token, no
+       previous timestamp, no context and no history for the top's match
+       tokens.
+     - No change. Every address packet gives its byte count N in its
+       header, so a decoder needs no knowledge of the bit, and with the bit
+       at 1 an address needs no earlier address. The bit removes the address
+       base and nothing else, and the specification (section Packet format)
+       says that a decoder still starts at a restart token.
+     - ``address_full``: every target and waypoint packet sent while the bit
+       is 1 has N = 8, the first after a write that clears it is a delta
+       against the last address sent, and the first after an overflow or a
+       restart is whole at either value
+   * - C10
+     - medium
+     - A source sends a target in every ``clk_src`` cycle, each changing
+       only its lowest byte. At 0 each takes 2 bytes, 2,400 MB/s against
+       the 8,528 MB/s (one 64-bit word per core cycle) that the top drains
+       from a source alone, with no drop. At 1 each takes 9 bytes and the
+       stream asks for 10,800 MB/s, so at least 21% of the targets are
+       dropped where release 1.2 dropped none.
+     - No change in the design. The partition drops and counts records
+       under overload rather than stall the cluster (R1, R5), and admission
+       counts a target at 12 bytes at either value, so the admission rules,
+       the low-water mark and FIFO_DEPTH 24 stand. The specification
+       (section Sustained target streams) gives the target rate that a
+       source takes with no drop at each value, 947.6 M/s with the bit at 1
+       against every ``clk_src`` cycle for the 2-byte targets at 0, so that
+       the bit is set only where the trace rate allows.
+     - ``address_full``: a sustained target stream with the bit at 1, every
+       dropped record counted by an overflow packet and the decoder in step,
+       with the number dropped reported
+   * - C11
+     - medium
+     - The new register is a spare ``SDFHx1`` whose ``CLK``, ``SE``, ``SI``
+       and ``D`` are tied low. On a gated leaf it would miss a write made
+       while its gate is closed. On any leaf its clock pin adds a load to a
+       signed-off tree, and the ``clk_scan`` arrival at ``u_source3``'s
+       input registers stands 19.7 ps after the top's mean in release 1.2
+       (scan shift, SS), within 0.3 ps of the partition's 20 ps hold allowance. If the join
+       delays those registers by more than 0.3 ps, the partition's own hold
+       repair no longer covers the boundary in the scan modes.
+     - The flop joins an ungated ``clk_src`` leaf net, like the control
+       register's own flops, which hold their value by a feedback mux on a
+       free-running clock. The net is one that clocks none of the input
+       registers, and the join is listed as the clock-tree exception of the
+       release's frozen table (specification, section Spare cells). The
+       offset at ``u_source3``'s input registers is measured again and must
+       stay within the allowance, with no flat endpoint under 3 ps.
+     - metal_address_full: the frozen table with its exception, the offset
+       at ``u_source3``; release_1_3: flat timing in all modes and corners
+   * - C12
+     - low
+     - Left off the chains, the new flop and the gates that feed it are
+       untested by scan. Stitched behind a flop on another leaf net, its
+       shift path crosses clock branches and needs a lockup latch, which no
+       spare group holds.
+     - The flop goes into a source chain just ahead of a flop on the same
+       leaf net, through its ``SE`` and ``SI`` in metal, as release 1.1's
+       flop went ahead of ``u_source_config.trace_enable_reg``. That chain
+       grows by one flop and keeps its domain.
+     - metal_address_full and release_1_3: scan shift through every chain

@@ -325,6 +325,13 @@ next record.
      - 1
      - when 0, timestamp records are ignored like reserved types: not
        encoded, not counted as dropped, and the previous timestamp is kept
+   * - 0
+     - ``control``
+     - [2] ``address_full`` (added in release 1.3)
+     - 0
+     - when 1, every target and waypoint packet carries all 8 address bytes
+       (header byte count 8), as after an overflow or a restart, and when 0,
+       addresses are coded against the previous address as in release 1.2
    * - 1
      - ``flush_idle``
      - [7:0]
@@ -333,11 +340,20 @@ next record.
        a fill is issued for a partial word, as the specification gives under
        partial words; 0 acts as 1
 
-A write of ``control`` sets both bits. A timestamp record in the cycle after
-a write that clears ``timestamp_enable`` is ignored, and one in the cycle
-after a write that sets it is encoded, because the new value applies from the
-next record. In release 1.0, ``control`` has bit [0] only and ignores bit [1]
-of the value, which behaves as ``timestamp_enable`` held at 1.
+A write of ``control`` sets all three bits, so a write of 1 or 3 leaves
+``address_full`` at 0. A timestamp record in the cycle after a write that
+clears ``timestamp_enable`` is ignored, and one in the cycle after a write
+that sets it is encoded, because the new value applies from the next record.
+``address_full`` follows the same rule exactly, with no other bound in cycles.
+A target or waypoint in the cycle after a write takes the new value, and one
+in the cycle before the write takes the old value. The first target or
+waypoint after a write that sets the bit is therefore sent with all 8 bytes,
+and one in the cycle before a write that clears it is still sent whole. Once
+the bit is cleared, the next target or waypoint is coded against the last
+address sent, whole or not. In release 1.0, ``control`` has bit [0] only and
+ignores bit [1] of the value, which behaves as ``timestamp_enable`` held at 1.
+Releases 1.0 to 1.2 ignore bit [2] of the value, which behaves as
+``address_full`` held at 0.
 
 Writes to other addresses are ignored. Value bits above those listed are
 ignored. The source registers are reset by ``rst_src_n`` only. A

@@ -153,6 +153,24 @@ when the new value is below the previous one. After a restart or an overflow,
 the next address is sent with N = 8 and the next timestamp in full, so that a
 decoder needs no earlier state.
 
+From release 1.3, while the source register bit ``address_full`` is 1, every
+target and waypoint packet is sent with N = 8 (9 bytes), as after a restart
+or an overflow. While it is 0, its reset value, addresses are coded as above.
+The previous address is updated by every address packet, whole or not, so
+the first address after the bit is cleared is coded against the last address
+sent. The first address after a restart or an overflow is sent whole whatever
+the bit. No other packet changes, and timestamps follow ``timestamp_enable``
+and the rules above alone. While ``trace_enable`` is 0 no address packet is
+sent, and ``address_full`` keeps the value written with it.
+
+A write of a source register sends no packet, so a decoder cannot see where
+the bit changes. It does not need to, because every address packet gives N
+in its header. With the bit at 1 an address decodes without the previous
+address. Every other state that a decoder keeps is as before (the packet
+boundaries of the byte stream, the previous timestamp, the last context and
+the top's history for match tokens), so a decoder still starts at a restart
+token.
+
 The previous timestamp is the last one sent. Ignored timestamp records leave
 it unchanged, so the first timestamp sent after ``timestamp_enable`` is set
 again is a delta from the last one sent, or a full timestamp where the rules
@@ -314,6 +332,15 @@ test is dropped whole and counted. Configuration records addressed to the
 source need no room and are never dropped. An ignored timestamp record is not
 tested, so it takes no FIFO credit and no byte-queue room.
 
+A target or waypoint is always counted at 12 bytes, the largest atom packet
+(3 bytes) and a full address packet (9 bytes), whether a full address is due
+or not. Its count therefore does not depend on ``address_full``, and records
+are admitted, dropped and counted by the same rules with the bit at 0 or 1.
+The bit changes only the size to which a target's count falls once its packet
+is formed, 9 bytes in place of 1 + N. Under a sustained overload the credit
+then comes back more slowly and more records are dropped, as given under
+sustained target streams below.
+
 A configuration record addressed to the top is tested against the FIFO credit
 alone, as a record whose largest output is 8 bytes, and needs no byte-queue
 room. It does not use the held-back words, so it is admitted only when the
@@ -357,6 +384,9 @@ overflow packet with the count and a context packet with the last context
 seen. An ignored record in that cycle, such as an ignored timestamp record,
 is not counted, and the overflow packet carries the count without it. The
 next target or waypoint address and the next timestamp are then sent in full.
+With ``address_full`` at 1 that address is whole like every other, and the
+recovery adds only its overflow and context packets to what the bit already
+spends.
 
 The last context seen is kept in a register that only ``rst_src_n`` clears. It
 is written by every context record that arrives while ``trace_enable`` is 1,
@@ -483,6 +513,77 @@ The depth must be even, so the least FIFO_DEPTH that carries the stated rate
 with no drop is 24, the largest that the requirements accept, and FIFO_DEPTH
 is 24. At lower depths the partition works the same way, but a single source
 at the full core rate drops records while the top has spare cycles.
+
+Sustained target streams
+------------------------
+
+A source alone drains at most one 64-bit word per ``clk_core`` cycle. The
+merge grants one word a cycle over all four sources, every word gives at most
+one 128-bit beat, and the output buffer's credit carries one word a cycle with
+``axis_tready`` held at 1, so neither the merge nor the AXI4-Stream output
+takes less. The FIFO's write side, at one word a ``clk_src`` cycle
+(9,600 MB/s), and the packer, at 16 bytes a cycle in, are faster still. The
+drain is therefore 8 bytes x 1,066 MHz = 8,528 MB/s, or 8 x 1,066 / 1,200 =
+7.11 bytes a ``clk_src`` cycle. That is the stated rate of the least depth
+above, which FIFO_DEPTH 24 carries with no drop. At most one record arrives a
+cycle, 1,200 M records/s. In a stream without a gap of ``flush_idle`` cycles
+every word is full of packet bytes, and a source alone drops records only when
+its bytes come faster than the drain for longer than its credit covers.
+
+A target coded with N bytes takes 1 + N bytes with ``address_full`` at 0, and
+9 bytes with the bit at 1 whatever N is. For a stream of targets alone, with
+each rate taken over ``clk_src`` cycles at 1,200 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target packets
+     - Bytes each
+     - Most targets a second with no drop
+     - Share of ``clk_src`` cycles
+     - Words a ``clk_core`` cycle at one target a cycle
+   * - ``address_full`` 0, N = 0 to 6
+     - 1 to 7
+     - 1,200 M, one every cycle
+     - 100%
+     - 0.14 to 0.98
+   * - ``address_full`` 0, N = 7
+     - 8
+     - 8,528 / 8 = 1,066 M
+     - 88.8%
+     - 1.13
+   * - ``address_full`` 0, N = 8, or ``address_full`` 1
+     - 9
+     - 8,528 / 9 = 947.6 M
+     - 79.0%
+     - 1.27
+
+With the bit at 1 every target stream thus costs what a stream of targets that
+all differ in their top byte costs at 0. Take targets that each change only
+their lowest byte (N = 1). At 0 each takes 2 bytes, and a source sends one in
+every ``clk_src`` cycle, 2,400 MB/s or 0.28 word a core cycle, with no drop.
+At 1 each takes 9 bytes. One target every cycle then asks for 10,800 MB/s,
+1.27 words a core cycle, and the source begins to drop above
+947.6 M targets/s, 0.79 of a target per ``clk_src`` cycle. At one target every
+cycle at least 1 - 8,528 / 10,800 = 21% of the targets are dropped, and more
+once the overflow and context packets of each episode are counted. The number
+dropped for a given stream is measured in the bench run ``address_full``.
+
+Admission counts every target at 12 bytes at either value, so at the bit's
+9 bytes a target is counted 3 bytes above its real size for five cycles. At
+0.79 of a target a cycle, 11.8 bytes are then counted above their real size,
+less than the 24.5 bytes that the least depth allows, so FIFO_DEPTH 24 still
+carries the stated rate with no drop. The rate into the compressor stays one
+word per core cycle. The bit changes only how many records a word carries,
+8 / 9 = 0.89 of a target at 1 against 4 targets at 0 in the example.
+
+These rates are those of a source alone. Busy sources share the one word per
+core cycle through the merge, and four sources loaded alike at one priority
+class drain a quarter each in the mean, 2,132 MB/s or 1.78 bytes a ``clk_src``
+cycle. That is at most 236.9 M targets/s for each source with the bit at 1,
+against 1,066 M/s for the 2-byte targets of the example at 0. Four sources
+that each send a 2-byte target every cycle ask for 9,600 MB/s and drop at
+either value.
 
 Top pipeline
 ------------
