@@ -26,12 +26,20 @@ ECO_TREE := build/eco/tree
 SPARES_BUILD := build/tce_source_spares
 SPARES_TOP_BUILD := build/tce_top_spares
 
+# release 1.3: a metal-only eco on the routed partition of release 1.2
+METAL_TREE := build/metal/tree
+METAL_BUILD := build/tce_source_metal
+METAL_TOP_BUILD := build/tce_top_metal
+
 # design files
 # The design file's list, less the RAM models, which are black boxes from
 # their Liberty. Before a level has a design file, the whole rtl/ folder is read.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' designs/$(1).json 2>/dev/null)
 ifneq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD)),)
 RTL_FILES ?= $(call design_files,tce_source_eco)
+endif
+ifeq ($(BUILD),$(METAL_BUILD))
+RTL_FILES ?= $(call design_files,tce_source_metal)
 endif
 RTL_FILES ?= $(or $(call design_files,$(LEVEL)),$(wildcard rtl/*.sv))
 
@@ -352,6 +360,23 @@ check-scan-shift: $(LIB_DIR)/unpacked
 	  --lib-dir $(LIB_DIR) --out $(SCAN_OUT)/tce_top || status=1; \
 	exit $$status
 
+# The used spare flop of release 1.3 left off its chain with its clock still
+# joined, which the check must name.
+SCAN_BAD_NETLIST ?= $(METAL_BUILD)/final.v
+SCAN_BAD ?= build/checks/scan_shift_bad
+
+.PHONY: check-scan-shift-bad
+check-scan-shift-bad: $(LIB_DIR)/unpacked
+	$(PYTHON) tests/checks/used_spare_flop.py $(SCAN_BAD_NETLIST) $(SCAN_BAD)
+	timeout 900 $(PYTHON) checks/scan_shift.py --top tce_source --netlist $(SCAN_BAD)/spare_off_chain.v \
+	  --lib-dir $(LIB_DIR) --out $(SCAN_BAD)/spare_off_chain > $(SCAN_BAD)/spare_off_chain.log 2>&1; \
+	code=$$?; \
+	if [ $$code -ne 0 ] && grep -q -E '^ERROR tce_source: spare flop spare_g[0-9]+_flop .* and SI still tied' $(SCAN_BAD)/spare_off_chain.log; then \
+	  echo "PASS spare_off_chain fails: $$(grep -m1 -E '^ERROR tce_source: spare flop' $(SCAN_BAD)/spare_off_chain.log)"; \
+	else \
+	  echo "FAIL spare_off_chain does not fail at the spare flop (exit $$code)"; exit 1; \
+	fi
+
 # formal equivalence of the top's surviving mutants, outside CI
 MUTANT_EQUIVALENCE_OPTIONS ?=
 
@@ -377,18 +402,28 @@ xcheck:
 .PHONY: signoff signoff-source signoff-top
 
 # Release 1.0 is built as before, and the eco of release 1.1 starts from its
-# routed partition beside the top's build. The three releases are then signed
-# off side by side, each chain with its partition first, and release 1.2 adds
-# its spares before its own. make signoff runs the own checks on the release
-# 1.2 hierarchy, and make signoff-all on all three.
+# routed partition beside the top's build. The releases are then signed off
+# side by side, each chain with its partition first; release 1.2 adds its
+# spares, and release 1.3 its metal-only change, before their own. make
+# signoff runs the own checks on the release 1.3 hierarchy, and make
+# signoff-all on all four.
 signoff:
 	$(MAKE) LEVEL=tce_source THREADS=$(THREADS) gds
 	rm -f build/tce_source/views/tce_source.lef
 	$(MAKE) THREADS=$(THREADS) top-views
 	$(MAKE) -j 2 THREADS=$(THREADS) signoff-top-build eco-partition
 	status=0; \
-	$(MAKE) -k -j 3 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-release-1-0 signoff-eco signoff-spares || status=1; \
+	$(MAKE) -k -j 3 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-release-1-0 signoff-eco \
+	  signoff-spares-metal || status=1; \
 	exit $$status
+
+# Release 1.3 starts from both routed databases of release 1.2, so they are
+# built before either chain starts.
+.PHONY: signoff-spares-metal
+signoff-spares-metal:
+	$(MAKE) THREADS=$(THREADS) spares-partition
+	$(MAKE) THREADS=$(THREADS) spares-top-gds
+	$(MAKE) -k -j 2 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-spares signoff-metal
 
 .PHONY: signoff-all
 signoff-all:
@@ -445,14 +480,16 @@ signoff-top:
 # where one is named (HANDOFF_SOURCE_SIGNOFF, HANDOFF_TOP_SIGNOFF). Nothing is
 # built here, so a missing input stops the target.
 HANDOFF_OUT ?= build/handoff
-# The hand-off is that of release 1.2, with the spares' inventories. Release
-# 1.1's takes HANDOFF_SOURCE_BUILD=build/tce_source_eco HANDOFF_TOP_BUILD=build/tce_top
+# The hand-off is that of release 1.3, with the spares' inventories, the
+# partition's with its used spares marked. Release 1.2's takes
+# HANDOFF_SOURCE_BUILD=build/tce_source_spares HANDOFF_TOP_BUILD=build/tce_top_spares, release
+# 1.1's HANDOFF_SOURCE_BUILD=build/tce_source_eco HANDOFF_TOP_BUILD=build/tce_top
 # HANDOFF_TOP_GDS=build/tce_top_eco/tce_top.gds, and release 1.0's
 # HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_BUILD=build/tce_top
 # HANDOFF_TOP_GDS=build/tce_top/tce_top.gds.
-HANDOFF_SOURCE_BUILD ?= $(SPARES_BUILD)
+HANDOFF_SOURCE_BUILD ?= $(METAL_BUILD)
 HANDOFF_SOURCE_VIEWS ?= $(HANDOFF_SOURCE_BUILD)/views
-HANDOFF_TOP_BUILD ?= $(SPARES_TOP_BUILD)
+HANDOFF_TOP_BUILD ?= $(METAL_TOP_BUILD)
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/tce_top.gds
 HANDOFF_SOURCE_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF ?=
@@ -558,7 +595,8 @@ handoff_bad_cases = \
   uncertainty_raised:timing.tce_source.func.SS.setup:--only=timing,--level=tce_source,--mode=func,--corner=SS \
   missing_parasitics:timing.tce_top.func.FF:--only=timing,--level=tce_top,--mode=func,--corner=FF \
   spare_not_listed:spares.tce_source:--only=spares,--level=tce_source \
-  spare_clock_open:timing.tce_source.func.FF.check_setup:--only=timing,--level=tce_source,--mode=func,--corner=FF
+  spare_clock_open:timing.tce_source.func.FF.check_setup:--only=timing,--level=tce_source,--mode=func,--corner=FF \
+  used_spare_tied:spares.tce_source:--only=spares,--level=tce_source
 
 .PHONY: check-handoff-bad
 check-handoff-bad: $(LIB_DIR)/unpacked
@@ -717,7 +755,7 @@ xcheck-eco: eco-tree
 eco-picture: doc/images/tce_source_eco.png
 
 doc/images/tce_source_eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.py
-	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'eco_cell_*' u_source_config.timestamp_enable_reg
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'eco_cell_*' u_source_config.timestamp_enable_reg --width 1000
 
 # release 1.2: spare cells
 # The stage starts from the routed database of release 1.1 at each level,
@@ -799,7 +837,7 @@ $(SPARES_TOP_BUILD)/tce_top.gds: $(SPARES_TOP_BUILD)/swapped.odb $(SPARES_BUILD)
 signoff-spares:
 	$(MAKE) THREADS=$(THREADS) spares-partition
 	$(MAKE) THREADS=$(THREADS) spares-top-gds
-	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck-spares)
+	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,$(if $(OLDER_CHECKS),signoff-scripts-spares xcheck-spares))
 
 signoff-source-spares: eco-tree
 	$(call signoff_run,tce_source_spares)
@@ -839,7 +877,194 @@ spares-route-changes:
 spares-pictures: doc/images/tce_source_spares.png doc/images/tce_top_spares.png
 
 doc/images/tce_source_spares.png: $(SPARES_BUILD)/final.odb flow/eco_picture.py
-	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*'
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*' --width 1000
 
 doc/images/tce_top_spares.png: $(SPARES_TOP_BUILD)/swapped.odb flow/eco_picture.py
-	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*'
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*' --width 1200
+
+# release 1.3: bit [2] of the source register control, made by a metal-only
+# eco on the routed partition of release 1.2
+METAL_PATCH := eco/address_full.patch
+
+# The patched model rewrites the random runs' cases, whose control writes now
+# set and clear address_full too, and writes the new run's cases. Every other
+# case file must stay as in release 1.1.
+METAL_NEW_CASES := $(ECO_NEW_CASES) $(foreach source,0 1 2 3,tests/cases/address_full_src$(source).hex)
+
+.PHONY: metal-tree
+
+metal-tree: build/metal/tree.ok
+
+build/metal/tree.hash: FORCE
+	$(call stamp,$(ECO_PATCH) $(METAL_PATCH),$(ECO_PATCH) $(METAL_PATCH) $(ECO_SOURCES))
+
+build/metal/tree.ok: build/metal/tree.hash
+	rm -rf $(METAL_TREE) $@
+	mkdir -p $(METAL_TREE)
+	cp -r rtl tb model tests $(METAL_TREE)/
+	patch -p1 -s -d $(METAL_TREE) < $(ECO_PATCH)
+	patch -p1 -s -d $(METAL_TREE) < $(METAL_PATCH)
+	cd $(METAL_TREE) && $(PYTHON) model/make_cases.py > /dev/null
+	for file in $(filter-out $(METAL_NEW_CASES),$(wildcard tests/cases/*.hex)); do \
+	  cmp -s $$file $(METAL_TREE)/$$file || { echo "metal: the patched model changes $$file"; exit 1; }; \
+	done
+	touch $@
+
+ifeq ($(BUILD),$(METAL_BUILD))
+$(METAL_BUILD)/synth.hash: build/metal/tree.ok
+endif
+
+# The metal-only stage. The patch is mapped onto the unused spares of release
+# 1.2, the changed nets are routed in a scratch copy in which every other net is
+# fixed special wiring, and their wiring is put back into the patched database.
+METAL_START := $(SPARES_BUILD)/final.odb
+METAL_PATCH_STAGE := flow/metal_patch.py flow/eco_patch.py
+# The spare flop joins an ungated clk_src leaf, as the control register's own
+# flops are clocked, but none that clocks the trace input registers, whose
+# clk_scan arrival sets the partition's hold allowance.
+METAL_LEAVES := clknet_leaf_[0-9]+_source_clock_regs
+METAL_AVOID := u_record_decoder\.record
+metal_settings = METAL_ROUTING_LAYERS=M2-M6
+metal_env = env LEVEL=tce_source BUILD=$(METAL_BUILD) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
+  MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func THREADS=$(THREADS)
+metal_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: metal-partition metal-views metal-top-gds
+
+ifneq ($(BUILD),$(METAL_BUILD))
+$(METAL_BUILD)/metal.hash: $(METAL_START) FORCE
+	$(call stamp,$(metal_settings) '$(METAL_LEAVES)' '$(METAL_AVOID)',$(METAL_START) $(SPARES_BUILD)/spares.csv $(METAL_BUILD)/synth.v $(METAL_PATCH_STAGE))
+
+$(METAL_BUILD)/synth.v: build/metal/tree.ok
+	$(MAKE) LEVEL=tce_source BUILD=$(METAL_BUILD) THREADS=$(THREADS) synth
+
+$(METAL_BUILD)/metal.odb: $(METAL_BUILD)/metal.hash | $(LIB_DIR)/unpacked
+	rm -f $(METAL_BUILD)/metal_patch.log
+	openroad -python -no_splash -exit flow/metal_patch.py --database $(METAL_START) \
+	  --netlist $(METAL_BUILD)/synth.v --lib-dir $(LIB_DIR) --spares $(SPARES_BUILD)/spares.csv \
+	  --release-state u_source_config.address_full_reg=0 --inserted-port 'scan_out*' \
+	  --leaf-pattern '$(METAL_LEAVES)' --avoid-sinks '$(METAL_AVOID)' --work $(METAL_BUILD)/metal_logic \
+	  --out $@ --def-out $(METAL_BUILD)/metal.def --nets-out $(METAL_BUILD)/metal_nets.txt \
+	  --plan-out $(METAL_BUILD)/metal_plan.json --inventory-out $(METAL_BUILD)/spares.csv \
+	  > $(METAL_BUILD)/metal_patch.log 2>&1 || { tail -20 $(METAL_BUILD)/metal_patch.log; exit 1; }
+	grep -E '^metal patch: (all|choice [0-9]+ kept|spare flop|spare_g|[0-9]+ nets)' $(METAL_BUILD)/metal_patch.log
+
+$(METAL_BUILD)/metal_final.def: $(METAL_BUILD)/metal.odb flow/metal_route.py flow/metal_route.tcl flow/metal_special.py \
+  flow/metal_wires.py flow/metal_splice.py flow/metal_corners.py
+	$(metal_env) $(metal_settings) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/metal_route.py \
+	  $(foreach lef,$(metal_lefs),--lef $(lef)) --def $(METAL_BUILD)/metal.def --nets $(METAL_BUILD)/metal_nets.txt \
+	  --work $(METAL_BUILD) --out $@.new > $(METAL_BUILD)/metal_rounds.log 2>&1 || { cat $(METAL_BUILD)/metal_rounds.log; exit 1; }
+	cat $(METAL_BUILD)/metal_rounds.log
+	mv $@.new $@
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_final.def flow/metal_finish.tcl flow/setup.tcl flow/check_supply.tcl
+	rm -f $(METAL_BUILD)/finish.log
+	$(metal_env) $(OPENROAD) flow/metal_finish.tcl > $(METAL_BUILD)/finish.log 2>&1 || { tail -20 $(METAL_BUILD)/finish.log; exit 1; }
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py
+	klayout -zz -rd definition=$(METAL_BUILD)/final.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="L R SL" -r flow/gds.py > $(METAL_BUILD)/gds.log 2>&1 || { tail -20 $(METAL_BUILD)/gds.log; exit 1; }
+	tail -1 $(METAL_BUILD)/gds.log
+endif
+
+metal-partition: $(METAL_BUILD)/final.gds
+	$(MAKE) THREADS=$(THREADS) metal-views
+
+# views of the changed partition, each corner in a session of its own
+METAL_VIEWS := $(METAL_BUILD)/views
+
+metal-views: $(METAL_VIEWS)/tce_source.lef
+
+$(METAL_VIEWS)/tce_source.lef: $(METAL_BUILD)/final.odb flow/top/partition_ports.tcl flow/top/partition_views.tcl constraints/tce_source.sdc
+	mkdir -p $(@D)
+	env BUILD=$(METAL_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
+	for corner in slow typical fast; do \
+	  env LEVEL=tce_source BUILD=$(METAL_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
+	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
+	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
+	done
+	if cmp -s $(SPARES_VIEWS)/tce_source.lef $@; then echo "views: LEF as in release 1.2"; \
+	  else echo "views: LEF differs from release 1.2 in its text"; $(PYTHON) flow/lef_same.py $(SPARES_VIEWS)/tce_source.lef $@; fi
+
+# the top of release 1.2, unchanged, with the changed partition's views and
+# layout; its abstract must be that of release 1.2
+metal-top-gds: $(METAL_TOP_BUILD)/tce_top.gds
+
+# The partition's database is read back from DEF, which puts its supply pins
+# first, so the abstract is compared block by block.
+$(METAL_TOP_BUILD)/swapped.odb: $(SPARES_TOP_BUILD)/swapped.odb $(METAL_VIEWS)/tce_source.lef flow/lef_same.py
+	$(PYTHON) flow/lef_same.py $(SPARES_VIEWS)/tce_source.lef $(METAL_VIEWS)/tce_source.lef || \
+	  { echo "metal: the partition abstract differs from release 1.2"; exit 1; }
+	mkdir -p $(@D)
+	for file in swapped.odb swapped.def swapped.v spares.csv; do cp $(SPARES_TOP_BUILD)/$$file $(@D)/$$file.new && mv $(@D)/$$file.new $(@D)/$$file; done
+
+$(METAL_TOP_BUILD)/tce_top.gds: $(METAL_TOP_BUILD)/swapped.odb $(METAL_BUILD)/final.gds flow/top/gds.py
+	klayout -zz -rd definition=$(METAL_TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd flavors="L R" -rd macros="$(METAL_BUILD)/final.gds" \
+	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# sign-off of both release 1.3 configurations, and the own checks on the
+# release 1.3 hierarchy
+.PHONY: signoff-metal signoff-source-metal signoff-top-metal signoff-scripts-metal xcheck-metal
+
+signoff-metal:
+	$(MAKE) THREADS=$(THREADS) metal-partition
+	$(MAKE) THREADS=$(THREADS) metal-top-gds
+	$(call signoff_chain,source-metal,tce_source_metal,top-metal,tce_top_metal,signoff-scripts-metal xcheck-metal \
+	  check-address-full-release-1-2 check-scan-shift-bad)
+
+signoff-source-metal: metal-tree
+	$(call signoff_run,tce_source_metal)
+
+signoff-top-metal: metal-tree
+	$(call signoff_after,tce_source_metal,tce_top_metal)
+	$(call signoff_run,tce_top_metal)
+
+signoff-scripts-metal: metal-tree
+	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_metal \
+	  SIGNOFF_OUT_TOP=build/signoff/tce_top_metal CHECK_REPORTS=build/checks_metal \
+	  CHECK_DATABASES="$(METAL_BUILD)/final.odb $(METAL_TOP_BUILD)/swapped.odb" \
+	  PARTITION_DATABASE=$(METAL_BUILD)/final.odb PLACED_PARTITION_DATABASE=build/tce_source/chains.odb \
+	  SCAN_PARTITION_NETLIST=$(METAL_BUILD)/final.v SCAN_TOP_NETLIST=$(METAL_TOP_BUILD)/swapped.v \
+	  SCAN_OUT=build/checks_metal/scan_shift SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
+
+# The new bench run must fail on release 1.2, as RTL and as its routed
+# netlist, at the byte count of an address sent while address_full is 1.
+.PHONY: check-address-full-release-1-2
+check-address-full-release-1-2: $(LIB_DIR)/unpacked
+	timeout 1800 $(PYTHON) tests/address_full_on_release_1_2.py build/checks_metal/address_full_release_1_2 \
+	  --netlist $(SPARES_BUILD)/final.v
+
+xcheck-metal: metal-tree
+	mkdir -p build/metal
+	$(PYTHON) -c 'import json; print("\n".join("$(METAL_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
+	  > build/metal/xcheck_files.txt
+	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_metal --files build/metal/xcheck_files.txt
+
+# the changed partition with its used spares marked and their nets drawn, and
+# the new paths' slack in both releases at each corner, for the run record
+.PHONY: metal-picture metal-paths metal-route-changes
+metal-picture: doc/images/tce_source_metal.png
+
+doc/images/tce_source_metal.png: $(METAL_BUILD)/final.odb flow/eco_picture.py
+	openroad -python -no_splash -exit flow/eco_picture.py $< $@ \
+	  $$($(PYTHON) -c 'import csv, sys; print(" ".join(r["instance"] for r in csv.DictReader(open(sys.argv[1])) if r["used_by"]))' $(METAL_BUILD)/spares.csv) \
+	  --width 1000
+
+METAL_PATH_PINS = $$($(PYTHON) -c 'import csv, sys; print(" ".join(r["instance"] + "/" + ("QN" if r["cell"].startswith("SDF") else "Y") for r in csv.DictReader(open(sys.argv[1])) if r["used_by"]))' $(METAL_BUILD)/spares.csv) \
+  u_address_encoder.held_full_reg/D
+
+metal-paths: $(LIB_DIR)/unpacked
+	for release in spares:1.2 metal:1.3; do for corner in slow fast; do \
+	  env THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" \
+	    SDC=constraints/tce_source.sdc SIGNOFF_MODE=func PATH_CORNER=$$corner \
+	    PATH_DB=build/tce_source_$${release%:*}/final.odb PATH_SPEF=build/tce_source_$${release%:*}/final.spef \
+	    PATH_PINS="$(METAL_PATH_PINS)" PATH_CLOCK_NET=clknet_leaf_28_source_clock_regs $(OPENROAD) flow/metal_paths.tcl 2>&1 | grep -E '^paths:|^Error' \
+	    | sed "s/^/release $${release#*:} /"; \
+	done; done | tee $(METAL_BUILD)/metal_paths.txt
+
+# routes that the metal-only stage changed, against release 1.2
+metal-route-changes:
+	$(PYTHON) flow/route_changes.py $(SPARES_BUILD)/final.def $(METAL_BUILD)/final.def | tee $(METAL_BUILD)/route_changes.txt
