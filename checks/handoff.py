@@ -324,8 +324,36 @@ def ports(level):
 # spare cells
 # A netlist with spares comes with their inventory, which must name exactly
 # the netlist's spares, with their cells, and each tied pin on its group's tie
-# net. A netlist without spares has no inventory.
+# net. A netlist without spares has no inventory. An unused spare lists every
+# input of its cell as tied and its open outputs are on no net. From release
+# 1.3 the inventory has a used_by column, and a spare used there must have
+# every pin on a net other than a spare tie net, and each output read by
+# another pin or a port.
 SPARE = re.compile(r"^\s*(\w+)\s+(spare_g(\d+)_\w+)\s*\((.*?)\);", re.M | re.S)
+INVENTORY = "instance,cell,x_um,y_um,group,domain,tied_low,open"
+SPARE_TIE = re.compile(r"^spare_g\d+_lo$")
+
+
+def cell_pins(cells):
+    flavours = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+    found = {}
+    texts = {}
+    for cell in cells:
+        flavour = flavours.get(cell.rsplit("_", 1)[-1])
+        if flavour is None:
+            raise RuntimeError(f"{cell} is no cell of the kit's three flavours")
+        for path in sorted(args.lib_dir.glob(f"asap7sc7p5t_*_{flavour}_SS_nldm_2[12]*.lib")):
+            text = texts.setdefault(path, path.read_text())
+            start = re.search(rf"\bcell \({cell}\)\s*\{{", text)
+            if start is None:
+                continue
+            following = re.search(r"\bcell \(", text[start.end():])
+            body = text[start.end():start.end() + following.start()] if following else text[start.end():]
+            found[cell] = dict(re.findall(r"\bpin \((\w+)\)\s*\{[^{}]*?direction : (\w+)", body))
+            break
+        if not found.get(cell):
+            raise RuntimeError(f"no SS Liberty pins for {cell} in {args.lib_dir}")
+    return found
 
 
 def spares(level):
@@ -345,28 +373,62 @@ def spares(level):
         report(f"spares {level} inventory", not found, detail)
         return
     lines = inventory.read_text().splitlines()
-    if not lines or lines[0] != "instance,cell,x_um,y_um,group,domain,tied_low,open":
+    if not lines or lines[0] not in (INVENTORY, INVENTORY + ",used_by"):
         raise RuntimeError(f"{inventory.name} has no header line")
-    differences = []
-    listed = set()
+    columns = lines[0].count(",") + 1
+    rows = []
     for line in lines[1:]:
         fields = line.split(",")
-        if len(fields) != 8:
+        if len(fields) != columns:
             raise RuntimeError(f"{inventory.name}: unparsed line '{line}'")
-        name, cell, group, tied = fields[0], fields[1], fields[4], fields[6].split()
+        rows.append(fields + [""] * (9 - columns))
+
+    # loads of every net in the module, ports included
+    loads = {}
+    for net in re.findall(r"\.\w+\(\s*([^()\s]*)\s*\)", module.group(0)):
+        loads[net] = loads.get(net, 0) + 1
+    for net in re.findall(r"^\s*assign\s+\S+\s*=\s*([^;\s]+)\s*;", module.group(0), re.M):
+        loads[net] = loads.get(net, 0) + 1
+    ports = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", module.group(0), re.M))
+    pins = cell_pins(sorted({found[fields[0]][0] for fields in rows if fields[0] in found}))
+
+    differences = []
+    listed = set()
+    used = 0
+    for name, cell, _, _, group, _, tied, unconnected, used_by in rows:
         listed.add(name)
         if name not in found:
             differences.append(f"{name} not in the netlist")
             continue
         if found[name][0] != cell:
             differences.append(f"{name} is {found[name][0]} in the netlist, {cell} in the inventory")
-        for pin in tied:
-            if found[name][2].get(pin) != f"{group}_lo":
-                differences.append(f"{name}/{pin} is on {found[name][2].get(pin)}, not {group}_lo")
+        connections = found[name][2]
+        cell_inputs = [pin for pin, direction in pins[found[name][0]].items() if direction == "input"]
+        if not used_by:
+            for pin in tied.split():
+                if connections.get(pin) != f"{group}_lo":
+                    differences.append(f"{name}/{pin} is on {connections.get(pin)}, not {group}_lo")
+            for pin in sorted(set(cell_inputs) - set(tied.split())):
+                differences.append(f"{name}/{pin} is an input left out of tied_low, while {name} is unused")
+            for pin in unconnected.split():
+                if connections.get(pin):
+                    differences.append(f"{name}/{pin} is listed open and is on {connections[pin]}")
+            continue
+        used += 1
+        if tied or unconnected:
+            differences.append(f"{name} is used by {used_by} and still lists tied or open pins")
+        for pin, direction in sorted(pins[found[name][0]].items()):
+            net = connections.get(pin) or None
+            if net is None:
+                differences.append(f"{name}/{pin} is unconnected, while {name} is used by {used_by}")
+            elif SPARE_TIE.match(net):
+                differences.append(f"{name}/{pin} is on {net}, while {name} is used by {used_by}")
+            elif direction == "output" and loads.get(net, 0) < 2 and net.split("[")[0] not in ports:
+                differences.append(f"{name}/{pin} drives {net}, which nothing reads")
     differences += [f"{name} not in the inventory" for name in sorted(set(found) - listed)]
     groups = len({group for _, group, _ in found.values()})
-    detail = (f"{len(found)} spares in {groups} groups, as the inventory lists them" if not differences
-              else f"{len(differences)} differences: " + "; ".join(differences[:4]))
+    detail = (f"{len(found)} spares in {groups} groups, {used} of them used, as the inventory lists them"
+              if not differences else f"{len(differences)} differences: " + "; ".join(differences[:4]))
     report(f"spares {level} inventory", not differences, detail)
 
 

@@ -373,25 +373,37 @@ def trace_module(name, modules, cell_pins, traced):
             if chain.input is not None and chain.input != bit.replace("scan_out", "scan_in", 1):
                 error(f"{name}: chain {bit} starts at {chain.input}, not at its own scan input")
 
-    # every scan element on exactly one chain, and every spare flop on none
-    for chain in chains.values():
-        for flop in chain.flops:
+    # every scan element on exactly one chain, and every unused spare flop on none
+    # A spare flop with clock, scan enable and inputs all tied is unused, and one
+    # with none of them tied is in use and is scanned like any other flop. The
+    # netlist decides, not the inventory, and a mix of the two is an error.
+    place = {}
+    for bit, chain in chains.items():
+        for position, flop in enumerate(chain.flops):
             if "/" not in flop:
                 count[flop] = count.get(flop, 0) + 1
+                place[flop] = (bit, position + 1, len(chain.flops))
     unchained = []
     spares = []
+    used_spares = []
     for instance, (cell, pins) in module.instances.items():
         if cell != "assign" and SEQUENTIAL.match(cell):
             if SPARE_NAME.match(instance):
-                untied = [pin for pin in SPARE_TIED_PINS if not design.on_tie(design.pin(instance, pin))]
-                if instance in count:
-                    error(f"{name}: spare flop {instance} is on a chain")
-                if untied:
+                tied = [pin for pin in SPARE_TIED_PINS if design.on_tie(design.pin(instance, pin))]
+                untied = [pin for pin in SPARE_TIED_PINS if pin not in tied]
+                if not untied:
+                    if instance in count:
+                        error(f"{name}: spare flop {instance} is on a chain with clock, scan enable and inputs tied")
+                    else:
+                        spares.append(instance)
+                    continue
+                if tied:
                     nets = ", ".join(f"{pin} on {design.pin(instance, pin) or 'no net'}" for pin in untied)
-                    error(f"{name}: spare flop {instance} has {nets}, which no tie cell drives")
-                if instance not in count and not untied:
-                    spares.append(instance)
-            elif not (SCAN_FLOP.match(cell) or MUXED_FLOP.match(cell) or LOCKUP.match(cell)):
+                    error(f"{name}: spare flop {instance} has {nets}, which no tie cell drives, "
+                          f"and {', '.join(tied)} still tied")
+                elif instance in count:
+                    used_spares.append(instance)
+            if not (SCAN_FLOP.match(cell) or MUXED_FLOP.match(cell) or LOCKUP.match(cell)):
                 error(f"{name}: {instance} ({cell}) is no scan flop")
             elif count.get(instance, 0) > 1:
                 error(f"{name}: {instance} is on {count[instance]} chains")
@@ -405,6 +417,12 @@ def trace_module(name, modules, cell_pins, traced):
         nets = sorted({design.pin(instance, pin) for pin in SPARE_TIED_PINS})
         print(f"{name}: spare flop {instance} is kept outside the chains, with clock, scan enable and inputs "
               f"tied ({', '.join(nets)})")
+    if spares or used_spares:
+        print(f"{name}: {len(used_spares)} used spare flops on the chains")
+    for instance in sorted(used_spares):
+        bit, position, length = place[instance]
+        print(f"{name}: used spare flop {instance} is element {position} of {length} from the input of chain {bit}, "
+              f"clocked from {design.pin(instance, 'CLK')}")
     used = {}
     for chain in chains.values():
         for segment in chain.segments:

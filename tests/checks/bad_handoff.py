@@ -108,3 +108,41 @@ rewrite(folder, "tce_source", "tce_source.v",
         lambda text: text.replace("wire spare_g00_lo;", "wire spare_g00_lo;\n wire spare_g00_open;", 1)
         .replace("spare_g00_flop (.CLK(spare_g00_lo),", "spare_g00_flop (.CLK(spare_g00_open),", 1))
 print("spare_clock_open: spare_g00_flop/CLK is on an undriven net in tce_source.v")
+
+# A spare that the inventory marks used, with an input on its group's tie net.
+# In a hand-off without a used spare, one is marked used in the inventory and
+# its netlist connections are left tied.
+folder = copy("used_spare_tied")
+with open(os.path.join(source_dir, "tce_source", "tce_source_spares.csv")) as stream:
+    rows = [line.split(",") for line in stream.read().splitlines()]
+used = [row for row in rows[1:] if len(row) == 9 and row[8]]
+if used:
+    name, group, used_by = used[0][0], used[0][4], used[0][8]
+
+    def tie_input(text):
+        block = re.search(rf"\n\s*\w+\s+{name}\s*\(.*?\);", text, re.S)
+        if block is None:
+            raise SystemExit(f"tce_source.v: no {name}")
+        pin = next(pin for pin in re.findall(r"\.(\w+)\(", block.group(0)) if pin not in ("Y", "QN", "Q"))
+        tied = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({group}_lo)", block.group(0))
+        print(f"used_spare_tied: {name}/{pin} is on {group}_lo in tce_source.v, used by {used_by} in the inventory")
+        return text[:block.start()] + tied + text[block.end():]
+
+    rewrite(folder, "tce_source", "tce_source.v", tie_input)
+else:
+    name = "spare_g05_aoi21"
+
+    def mark_used(text):
+        lines = text.splitlines()
+        marked = [",".join(lines[0].split(",")[:8] + ["used_by"])]
+        for line in lines[1:]:
+            fields = line.split(",")[:8] + [""]
+            if fields[0] == name:
+                fields[6:9] = ["", "", "u_source_config.address_full_reg/D"]
+            marked.append(",".join(fields))
+        if not any(line.startswith(f"{name},") for line in lines):
+            raise SystemExit(f"tce_source_spares.csv: no {name}")
+        return "\n".join(marked) + "\n"
+
+    rewrite(folder, "tce_source", "tce_source_spares.csv", mark_used)
+    print(f"used_spare_tied: {name} is used in tce_source_spares.csv, with its inputs still on its tie net")
