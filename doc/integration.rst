@@ -1161,6 +1161,85 @@ and 3 leaf nets of the core tree at the top (run spares_insertion). The
 clock cells, their places and their sinks are unchanged, and the timing of
 release 1.2 is in run release_1_2.
 
+Release 1.3
+-----------
+
+Release 1.3 adds bit [2] ``address_full`` to the source register
+``control``, with which every target and waypoint address is sent whole
+(interface manual, section Source registers). It was made as a metal-only
+ECO on the routed partition of release 1.2: four of its spare cells carry the
+change, and only metal and via layers differ from release 1.2. Every cell,
+its place and the fill are those of release 1.2, so the partition's base
+layers are unchanged, and the top's database is release 1.2's. Both GDS files
+must be taken again, since the partition's metal changed and the top's GDS
+holds the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Place (um)
+     - Carries
+   * - ``spare_g05_flop``
+     - ``SDFHx1``
+     - 34.07, 59.94
+     - ``address_full`` itself
+   * - ``spare_g02_oai21``
+     - ``OAI21x1``
+     - 12.26, 60.21
+     - the register's next state: the value written, and the reset
+   * - ``spare_g05_aoi21``
+     - ``AOI21x1``
+     - 36.02, 60.21
+     - the register's next state: the written value or the held one
+   * - ``spare_g08_nand2_0``
+     - ``NAND2x1``
+     - 59.51, 59.13
+     - the full-address input of the address encoder
+
+The inventory of the hand-off (``tce_source_spares.csv``) gains a column
+``used_by`` that names, for each used spare, the register or register input
+whose logic it carries. The other 183 cells of the partition's spare groups
+stay tied as in release 1.2, and ``flow/spares_near.py`` no longer offers the
+used ones.
+
+The register is clocked like the control register's other flops, from an
+ungated ``clk_src`` leaf (``clknet_leaf_28_source_clock_regs``), and holds its
+value between writes through its own feedback in the two spare gates. That
+leaf clocks none of the trace input registers, whose ``clk_scan`` arrival
+sets the partition's hold allowance, so the offset measured at ``u_source3``
+is not moved by the join. The leaf net's wiring was routed again. To keep
+the kit's corner spacing beside the new wiring, the router also moved 7 held
+nets, among them 3 segments of the gated leaf
+``clknet_3_5__leaf_u_byte_packer.g_slot[23].slot_clock``, so two clock nets
+changed their wiring, with no clock cell, place or sink changed (run
+metal_address_full).
+
+The flop is stitched into chain ``scan_in_src<i>[1]`` of each partition,
+just ahead of ``u_packet_formatter.second_reserved[0]_reg`` on the same leaf,
+so no lockup latch is needed. That chain holds 1,164 flops and 16 lockup
+latches in release 1.3, one flop more than in release 1.2, and its output is
+true instead of inverted. The other chains are unchanged. With one spare flop
+clocked, a static timing tool's check of the constraints shows 10 tied spare
+clock pins in each partition, so 51 in the SoC's view of the block.
+
+Software that wants whole addresses writes ``control`` with bit [2] set, for
+example 7 with tracing and timestamps on. Writes of 1 and 3 leave the bit at
+0, so software written for release 1.2 behaves as before.
+
+The partition's LEF abstract holds the same pins, shapes and obstructions as
+release 1.2's. Its file lists the supply pins first, because the metal-only
+database is read back from DEF, and for the same reason the Liberty views
+list ``VDD`` and ``VSS`` as pins with no capacitance. The views' clock arcs
+read up to about 3 ps earlier than release 1.2's, from the flow's extraction
+of the clock roots once read from DEF (run metal_address_full), while
+sign-off reads the partition's and the top's slack exactly as in release
+1.2. ``make handoff`` writes the views of release
+1.3 from ``build/tce_source_metal`` and ``build/tce_top_metal``; those of
+release 1.2 are written with ``HANDOFF_SOURCE_BUILD=build/tce_source_spares
+HANDOFF_TOP_BUILD=build/tce_top_spares``.
+
 Open items
 ----------
 

@@ -63,3 +63,4 @@ release_1_1,tce_top+tce_source,f8f1345,clean make signoff of release 1.0 and the
 spares_insertion,tce_top+tce_source,e2f1f05,spare cells on the routed release_1_1 databases (11 groups and 187 cells a level; reach 23.9 and 65.9 um; 0 route violations; partition LEF unchanged; both configurations SIGNOFF PASS; trial),3.9,0,3.1,,0,,187,spares_insertion.rst
 mutant_equivalence_eco,tce_source,0b6012c,formal equivalence of survivor 97 of the seed-2 draw on the release 1.1 partition (PASS by 12-step induction; two bad patches fail),,,,,,,,mutant_equivalence.rst
 release_1_2,tce_top+tce_source,79d60d5,clean make signoff of releases 1.0 and 1.1 and the release 1.2 spares (six configurations SIGNOFF PASS; release bars pass on both release 1.2 ones; hand-off 96 of 96; 11 of 11 altered hand-offs fail; 13223 s),3.9,0,3.1,,0,3326.2,98415,release_1_2.rst
+metal_address_full,tce_source,f7f96da,metal-only ECO of address_full on the routed release_1_2 partition (3 spare gates and 1 spare flop; 15 own nets and 7 moved held nets rerouted; 0 cells added/removed/resized/moved; base layers kept; SIGNOFF PASS 28; the top unchanged with the new views SIGNOFF PASS 30; development run),59.8,0,4.5,,0,3326.2,,metal_address_full.rst

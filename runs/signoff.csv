@@ -31,6 +31,22 @@ tce_source_eco,setup_slack_ns,0.059716
 tce_source_eco,synth_cells,17321
 tce_source_eco,timed_endpoints,29433
 tce_source_eco,wire_length_um,121596
+tce_source_metal,bench_compression_ratio,4.691
+tce_source_metal,bench_compressor_words_per_cycle,1
+tce_source_metal,bench_literal_latency_cycles,11
+tce_source_metal,cell_area_um2,3326.22
+tce_source_metal,core_area_um2,4837.47
+tce_source_metal,die_area_um2,5142.6
+tce_source_metal,excepted_endpoints,176
+tce_source_metal,exceptions,19
+tce_source_metal,hold_slack_ns,0.004476
+tce_source_metal,max_delays_ns,0.6
+tce_source_metal,period_ns,0.938086
+tce_source_metal,power_mw,4.5723
+tce_source_metal,setup_slack_ns,0.059804
+tce_source_metal,synth_cells,17327
+tce_source_metal,timed_endpoints,29439
+tce_source_metal,wire_length_um,121832
 tce_source_spares,bench_compression_ratio,4.691
 tce_source_spares,bench_compressor_words_per_cycle,1
 tce_source_spares,bench_literal_latency_cycles,11
@@ -79,6 +95,22 @@ tce_top_eco,setup_slack_ns,0.005039
 tce_top_eco,synth_cells,17074
 tce_top_eco,timed_endpoints,30944
 tce_top_eco,wire_length_um,231429
+tce_top_metal,bench_compression_ratio,4.691
+tce_top_metal,bench_compressor_words_per_cycle,1
+tce_top_metal,bench_literal_latency_cycles,11
+tce_top_metal,cell_area_um2,3243.34
+tce_top_metal,core_area_um2,54287.3
+tce_top_metal,die_area_um2,54821.7
+tce_top_metal,excepted_endpoints,22
+tce_top_metal,exceptions,11
+tce_top_metal,hold_slack_ns,0.003145
+tce_top_metal,max_delays_ns,0.6
+tce_top_metal,period_ns,0.938086
+tce_top_metal,power_mw,91.1279
+tce_top_metal,setup_slack_ns,0.003881
+tce_top_metal,synth_cells,17074
+tce_top_metal,timed_endpoints,30944
+tce_top_metal,wire_length_um,231541
 tce_top_spares,bench_compression_ratio,4.691
 tce_top_spares,bench_compressor_words_per_cycle,1
 tce_top_spares,bench_literal_latency_cycles,11
