@@ -93,10 +93,12 @@ ports = ["scan_in_core*", "scan_out_core*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the top's four core chains are stitched after placement"
 
-# release 1.3 changes only the partition's metal, so the top's database is
-# release 1.2's
+# release 1.3 changes only the partition's metal, so the top's database is a
+# copy of release 1.2's. The start is that database as written to DEF by
+# release 1.2's spare stage, since sign-off refuses a start that is the final
+# layout's own file.
 [frozen]
-start = "build/tce_top_spares/swapped.odb"
+start = "build/tce_top_spares/swapped.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "the top is unchanged in release 1.3"
 
