@@ -272,10 +272,10 @@ shifts 5 of 5 partition chains (4,825 flops) and 24 of 24 top chains
 unknown cycles. ``make check-scan-shift-bad`` fails at the spare flop left off
 its chain, as it must.
 
-``signoff run signoff/tce_source_metal.toml --release`` gave ``SIGNOFF
-PASS``, 29 checks passed, with the record check reading the committed
-figures. This shows the release bars of the partition on this build; the
-release run must give them again from its own commit.
+``signoff run --release`` gave ``SIGNOFF PASS`` on both configurations,
+29 checks for the partition and 31 for the top, with the record check
+reading the committed figures. This shows the release bars on this build;
+the release run must give them again from its own commit.
 
 ``make handoff`` with both release 1.3 sign-off folders writes the views of
 release 1.3 and passes 96 of 96 checks. Its timing matches sign-off's at
