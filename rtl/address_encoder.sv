@@ -6,6 +6,7 @@ module address_encoder (
   input  logic        command_valid,
   input  logic [2:0]  command_type,
   input  logic        command_recovery,
+  input  logic        address_full,
   input  logic [63:0] command_value,
   input  logic [63:0] held_value,
   output logic [3:0]  address_length,
@@ -63,7 +64,10 @@ module address_encoder (
       held_address <= address;
     end
     held_waypoint <= (command_type == COMMAND_WAYPOINT);
-    held_full <= full;
+    // While address_full is set, every address goes out whole. The encoder
+    // samples it one cycle after the record's admission, before the next
+    // record's write can land, so it applies from the record after the write.
+    held_full <= full | address_full;
     held_differ <= differ;
   end
 

@@ -11,6 +11,7 @@ module record_decoder #(
   input  logic [127:0]  trace_data,
 
   input  logic          trace_enable,
+  input  logic          timestamp_enable,
   output logic          config_write,
   output logic [3:0]    config_address,
   output logic [7:0]    config_value,
@@ -90,6 +91,7 @@ module record_decoder #(
   logic [3:0] record_type;
   logic is_atoms;
   logic is_context;
+  logic is_timestamp;
   logic is_config;
   logic is_data;
   logic to_top;
@@ -100,8 +102,12 @@ module record_decoder #(
   assign record_type = record[3:0];
   assign is_atoms = (record_type == TYPE_ATOMS);
   assign is_context = (record_type == TYPE_CONTEXT);
+  assign is_timestamp = (record_type == TYPE_TIMESTAMP);
   assign is_config = (record_type == TYPE_CONFIG);
-  assign is_data = (record_type >= TYPE_ATOMS) & (record_type <= TYPE_TIMESTAMP);
+
+  // a timestamp record is ignored like a reserved type while timestamps are off
+  assign is_data = (record_type >= TYPE_ATOMS) & (record_type <= TYPE_TIMESTAMP)
+                 & ~(is_timestamp & ~timestamp_enable);
   assign to_top = record[8];
   assign live = record_valid & ~clear;
   assign top_config = is_config & to_top;

@@ -62,6 +62,8 @@ module tce_source #(
   // source side
   logic write_clear;
   logic trace_enable;
+  logic timestamp_enable;
+  logic address_full;
   logic [7:0] flush_idle;
   logic config_write;
   logic [3:0] config_address;
@@ -113,6 +115,7 @@ module tce_source #(
     .trace_valid(trace_valid),
     .trace_data(trace_data),
     .trace_enable(trace_enable),
+    .timestamp_enable(timestamp_enable),
     .config_write(config_write),
     .config_address(config_address),
     .config_value(config_value),
@@ -143,6 +146,8 @@ module tce_source #(
     .config_address(config_address),
     .config_value(config_value),
     .trace_enable(trace_enable),
+    .timestamp_enable(timestamp_enable),
+    .address_full(address_full),
     .flush_idle(flush_idle)
   );
 
@@ -165,6 +170,7 @@ module tce_source #(
     .command_valid(command_valid),
     .command_type(command_type),
     .command_recovery(command_recovery),
+    .address_full(address_full),
     .command_value(command_value),
     .held_value(held_value),
     .address_length(address_length),

@@ -6,8 +6,9 @@
 // ports) states for that case: a core reset clears fifo_valid and sets
 // fifo_kind to 0 at its first clk_core edge, a source reset changes neither
 // fifo_kind nor fifo_data, and the first word written after a reset of either
-// FIFO side is a restart word (kind 3). fifo_pop is held at 0 except where a
-// word is taken, so the head register keeps each restart word.
+// FIFO side is a restart word (kind 3) whose data is 0. fifo_pop is held at 0
+// except where a word is taken, so the head register keeps each restart
+// word.
 `timescale 1ps / 1ps
 
 module source_fifo_tb;
@@ -22,6 +23,7 @@ module source_fifo_tb;
   logic         rst_src_n;
   logic         rst_core_n;
   logic         fifo_pop;
+  logic [127:0] trace_data;
   logic         fifo_valid;
   logic [1:0]   fifo_kind;
   logic [63:0]  fifo_data;
@@ -34,7 +36,7 @@ module source_fifo_tb;
     .clk_src       (clk_src),
     .rst_src_n     (rst_src_n),
     .trace_valid   (1'b0),
-    .trace_data    (128'd0),
+    .trace_data    (trace_data),
     .clk_scan      (1'b0),
     .scan_in_src   (4'd0),
     .scan_out_src  (scan_out_src),
@@ -68,6 +70,17 @@ module source_fifo_tb;
     forever #(core_period_ps / 2.0) clk_core = ~clk_core;
   end
 
+  // The input register loads trace_data in every cycle, valid or not. A new
+  // pattern each cycle with trace_valid at 0 makes any of its bits that leak
+  // into a restart word show in fifo_data.
+  initial begin
+    trace_data = {4{32'h9e3779b9}};
+    forever begin
+      @(posedge clk_src);
+      trace_data <= {trace_data[126:0], trace_data[127] ^ trace_data[125] ^ trace_data[100] ^ trace_data[98]};
+    end
+  end
+
   initial begin
     #(WATCHDOG_PS);
     $display("BENCH FAIL watchdog: the run has not finished after %0d ps", WATCHDOG_PS);
@@ -87,6 +100,8 @@ module source_fifo_tb;
       fail($sformatf("no word reaches the head register within %0d core cycles after %s", WAIT_CYCLES, after));
     end else if (fifo_kind !== 2'd3) begin
       fail($sformatf("the first word after %s has kind %0d, not a restart word (3)", after, fifo_kind));
+    end else if (fifo_data !== 64'd0) begin
+      fail($sformatf("the restart word after %s carries data %016h, not 0", after, fifo_data));
     end
   endtask
 

@@ -22,6 +22,10 @@ package tce_tb_pkg;
     longint    time_ps;
     int        first_word;
     int        last_word;
+    int        last_byte;
+    int        packet;
+    bit [3:0]  address_bytes;
+    bit [3:0]  delta_bytes;
   } decoded_event;
 
   typedef struct packed {
@@ -37,6 +41,8 @@ package tce_tb_pkg;
     bit [127:0] data;
     longint     time_ps;
     bit         enabled;
+    bit         timestamps;
+    bit         address_full;
     bit         ignored;
     bit [7:0]   flush_idle;
     bit [47:0]  context_before;
@@ -96,7 +102,8 @@ package tce_tb_pkg;
     if (!record.enabled) return 0;
     case (record.data[3:0])
       4'd1: return int'(record.data[11:8]) + 1;
-      4'd2, 4'd3, 4'd4, 4'd5: return 1;
+      4'd2, 4'd3, 4'd4: return 1;
+      4'd5: return record.timestamps ? 1 : 0;
       default: return 0;
     endcase
   endfunction
@@ -104,7 +111,8 @@ package tce_tb_pkg;
   function automatic bit droppable(sent_record record);
     if (record.ignored) return 0;
     case (record.data[3:0])
-      4'd1, 4'd2, 4'd3, 4'd4, 4'd5: return record.enabled;
+      4'd1, 4'd2, 4'd3, 4'd4: return record.enabled;
+      4'd5: return record.enabled & record.timestamps;
       4'd6: return record.data[8];
       default: return 0;
     endcase
@@ -146,6 +154,8 @@ package tce_tb_pkg;
     bit           full_time_due[4];
     bit           out_of_step[4];
     bit           match_in_beat[4];
+    int           packet_count;
+    int           packet_end_byte;
     decoded_event events[$];
     restored_word words[$];
     int           beat_words[$];
@@ -163,6 +173,7 @@ package tce_tb_pkg;
       history_next = 0;
       match_tokens = 0;
       longest_match = 0;
+      packet_count = 0;
       for (int source = 0; source < 4; source++) begin
         restart_source(source);
         match_in_beat[source] = 0;
@@ -286,6 +297,7 @@ package tce_tb_pkg;
         pending[source][pending_count[source]] = value;
         pending_count[source]++;
         if (pending_count[source] == packet_length(pending[source][0])) begin
+          packet_end_byte = index;
           packet(source, serial);
           pending_count[source] = 0;
         end
@@ -293,7 +305,8 @@ package tce_tb_pkg;
       words[serial].pads = 4'(trailing_pads[source]);
     endfunction
 
-    function void emit(int source, int kind, bit [63:0] value, bit full, int last_word);
+    function void emit(int source, int kind, bit [63:0] value, bit full, int last_word, int address_bytes = 0,
+                       int delta_bytes = 0);
       decoded_event entry;
       entry = '0;
       entry.kind = 4'(kind);
@@ -305,6 +318,10 @@ package tce_tb_pkg;
       entry.time_ps = now_ps;
       entry.first_word = pending_first_word[source];
       entry.last_word = last_word;
+      entry.last_byte = packet_end_byte;
+      entry.packet = packet_count;
+      entry.address_bytes = 4'(address_bytes);
+      entry.delta_bytes = 4'(delta_bytes);
       events.push_back(entry);
     endfunction
 
@@ -316,6 +333,7 @@ package tce_tb_pkg;
       header = pending[source][0];
       length = packet_length(header);
       count = int'(header[3:0]);
+      packet_count++;
       body = '0;
       for (int index = 1; index < length && index <= 8; index++) body[8 * (index - 1) +: 8] = pending[source][index];
 
@@ -333,15 +351,16 @@ package tce_tb_pkg;
           address = (previous_address[source] & keep) | body;
           least = 0;
           while (least < 8 && ((address ^ previous_address[source]) >> (8 * least)) != '0) least++;
+          // The fewest bytes are due unless the address follows a restart or an overflow. Whether
+          // address_full asks for all eight depends on the record, so the scoreboard judges the count.
           if (full_address_due[source] && count != 8) begin
             note(source, $sformatf("address %016h sent with N = %0d where a full address is due", address, count));
-          end else if (!full_address_due[source] && count != least) begin
-            note(source, $sformatf("address %016h sent with N = %0d, not the fewest (%0d)", address, count, least));
           end
+          emit(source, header[7:4] == 4'h2 ? EVENT_TARGET : EVENT_WAYPOINT, address, count == 8, last_word, count,
+               full_address_due[source] ? 8 : least);
           previous_address[source] = address;
           address_known[source] = 1;
           full_address_due[source] = 0;
-          emit(source, header[7:4] == 4'h2 ? EVENT_TARGET : EVENT_WAYPOINT, address, count == 8, last_word);
         end
 
         4'h4: emit(source, EVENT_CONTEXT, {16'd0, body[47:0]}, 0, last_word);
@@ -386,6 +405,8 @@ package tce_tb_pkg;
     top_write     top_writes[$];
     context_change context_changes[4][$];
     bit           trace_enable[4];
+    bit           timestamp_enable[4];
+    bit           address_full[4];
     bit [7:0]     flush_idle[4];
     bit [47:0]    last_context[4];
     bit [47:0]    last_context_taken[4];
@@ -393,11 +414,16 @@ package tce_tb_pkg;
     string        errors[$];
     int           overflow_packets[4];
     longint       dropped_records[4];
+    int           overflow_first[4][$];
+    int           overflow_finish[4][$];
+    int           overflow_count[4][$];
 
     function new(longint window);
       window_ps = window;
       for (int source = 0; source < 4; source++) begin
         trace_enable[source] = 1;
+        timestamp_enable[source] = 1;
+        address_full[source] = 0;
         flush_idle[source] = 8'd8;
         last_context[source] = '0;
         last_context_taken[source] = '0;
@@ -416,6 +442,8 @@ package tce_tb_pkg;
       record.data = data;
       record.time_ps = time_ps;
       record.enabled = trace_enable[source];
+      record.timestamps = timestamp_enable[source];
+      record.address_full = address_full[source];
       record.ignored = ignored;
       record.flush_idle = flush_idle[source];
       record.context_before = last_context[source];
@@ -429,7 +457,11 @@ package tce_tb_pkg;
       end
       if (ignored || data[3:0] != 4'd6) return;
       if (!data[8]) begin
-        if (data[15:12] == 4'd0) trace_enable[source] = data[32];
+        if (data[15:12] == 4'd0) begin
+          trace_enable[source] = data[32];
+          timestamp_enable[source] = data[33];
+          address_full[source] = data[34];
+        end
         if (data[15:12] == 4'd1) flush_idle[source] = data[39:32] == 8'd0 ? 8'd1 : data[39:32];
       end else if (source == 0) begin
         top_writes.push_back('{time_ps, data[15:12], data[63:32]});
@@ -440,6 +472,8 @@ package tce_tb_pkg;
       episodes[source].push_back('{time_ps, -1, -1, core, 1'b0});
       if (!core) begin
         trace_enable[source] = 1;
+        timestamp_enable[source] = 1;
+        address_full[source] = 0;
         flush_idle[source] = 8'd8;
         last_context[source] = '0;
         last_context_taken[source] = '0;
@@ -480,9 +514,11 @@ package tce_tb_pkg;
       return $sformatf("%s %0h (beat %0d, core cycle %0d)", event_name(int'(entry.kind)), entry.value, entry.beat, entry.cycle);
     endfunction
 
-    // greedy match of one stretch of events, up to the next restart or overflow
+    // Greedy match of one stretch of events, up to the next restart or overflow. The first address in
+    // it whose byte count differs from the one due for its record is returned on its own, so that a
+    // wrong count never changes which records the events are taken to be.
     function bit follow(int source, ref decoded_event seen[$], input int start, int first_seen,
-                        output int finish, output int stop, output string why);
+                        output int finish, output int stop, output string why, output string length_fault);
       int record_index;
       int sub;
       int seen_index;
@@ -490,6 +526,7 @@ package tce_tb_pkg;
       sub = 0;
       seen_index = first_seen;
       why = "";
+      length_fault = "";
       while (seen_index < seen.size() && seen[seen_index].kind != 4'(EVENT_RESTART) && seen[seen_index].kind != 4'(EVENT_OVERFLOW)) begin
         int kind;
         bit [63:0] value;
@@ -503,6 +540,15 @@ package tce_tb_pkg;
           why = $sformatf("source %0d: got %s, expected %s %0h of %s", source, event_text(seen[seen_index]),
                           event_name(kind), value, record_text(source, record_index));
           return 0;
+        end
+        if ((kind == EVENT_TARGET || kind == EVENT_WAYPOINT) && length_fault == "") begin
+          int due;
+          due = records[source][record_index].address_full ? 8 : int'(seen[seen_index].delta_bytes);
+          if (int'(seen[seen_index].address_bytes) != due) begin
+            length_fault = $sformatf("source %0d: %s is sent with N = %0d, where address_full %0d gives %0d, for %s", source,
+                                     event_text(seen[seen_index]), seen[seen_index].address_bytes,
+                                     records[source][record_index].address_full, due, record_text(source, record_index));
+          end
         end
         sub++;
         if (sub == event_count(records[source][record_index])) begin
@@ -520,22 +566,30 @@ package tce_tb_pkg;
       return 1;
     endfunction
 
+    // an address length fault counts only when every reading of the stretch has one
     function void follow_all(int source, ref decoded_event seen[$], ref int candidates[$], ref int position, output string why);
       int survivors[$];
       int stop;
       string first_why;
+      string first_fault;
+      bit lengths_fit;
       stop = position;
       first_why = "";
+      first_fault = "";
+      lengths_fit = 0;
       foreach (candidates[index]) begin
         int finish;
         int end_seen;
         string reason;
-        if (follow(source, seen, candidates[index], position, finish, end_seen, reason)) begin
+        string fault;
+        if (follow(source, seen, candidates[index], position, finish, end_seen, reason, fault)) begin
           bit known;
           known = 0;
           foreach (survivors[other]) if (survivors[other] == finish) known = 1;
           if (!known) survivors.push_back(finish);
           stop = end_seen;
+          if (fault == "") lengths_fit = 1;
+          else if (first_fault == "") first_fault = fault;
         end else if (first_why == "") begin
           first_why = reason;
         end
@@ -543,6 +597,7 @@ package tce_tb_pkg;
       candidates = survivors;
       why = first_why;
       if (survivors.size() > 0) position = stop;
+      if (survivors.size() > 0 && !lengths_fit) error(first_fault);
     endfunction
 
     function int first_sent_at(int source, longint time_ps);
@@ -715,6 +770,9 @@ package tce_tb_pkg;
                             record_text(source, candidates.size() > 0 ? candidates[0] : 0)));
             return;
           end
+          overflow_first[source].push_back(candidates.size() > 0 ? candidates[0] : 0);
+          overflow_finish[source].push_back(resumed[0]);
+          overflow_count[source].push_back(count);
           candidates = resumed;
           position += 2;
           follow_all(source, seen, candidates, position, why);

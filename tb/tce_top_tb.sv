@@ -610,6 +610,32 @@ module tce_top_tb;
     core_reset_pulse(12.9);
   endtask
 
+  // The timestamp_enable case files turn timestamps off on every source at the start of the reset
+  // phase and on again about 1,300 cycles later. In between, a core reset must leave them off and a
+  // reset of source 0 or 2 alone must turn them on for that source. No configuration record comes
+  // within 300 cycles of a reset, because one in the clear state of the handshake is lost unseen.
+  localparam int TIMESTAMP_PHASE_CYCLES = 4000;
+  localparam int TIMESTAMP_CORE_RESET_CYCLES = 300;
+  localparam int TIMESTAMP_SOURCE0_RESET_CYCLES = 600;
+  localparam int TIMESTAMP_SOURCE2_RESET_CYCLES = 900;
+  longint timestamp_phase_ps;
+  longint timestamp_core_reset_ps;
+
+  function automatic longint source_cycles_ps(int cycles);
+    return longint'(real'(cycles) * source_period_ps());
+  endfunction
+
+  task automatic run_timestamp_resets();
+    timestamp_phase_ps = now_ps() + source_cycles_ps(TIMESTAMP_PHASE_CYCLES - 1);
+    wait_until_ps(timestamp_phase_ps + source_cycles_ps(TIMESTAMP_CORE_RESET_CYCLES));
+    timestamp_core_reset_ps = now_ps();
+    core_reset_pulse(13.7);
+    wait_until_ps(timestamp_phase_ps + source_cycles_ps(TIMESTAMP_SOURCE0_RESET_CYCLES));
+    source_reset_pulse(0, 5.3);
+    wait_until_ps(timestamp_phase_ps + source_cycles_ps(TIMESTAMP_SOURCE2_RESET_CYCLES));
+    source_reset_pulse(2, 9.1);
+  endtask
+
   // the first event of a source after the given event that is not a restart
   function automatic int next_after_restart(int source, int index);
     for (int later = index + 1; later < decoder.events.size(); later++) begin
@@ -1175,6 +1201,605 @@ module tce_top_tb;
     end
   endfunction
 
+  // timestamp_enable checks
+  int timestamp_deltas;
+  int timestamp_full_below;
+  int timestamp_full_overflow;
+  int timestamp_full_restart;
+
+  function automatic bit ignored_timestamp(sent_record record);
+    return record.data[3:0] == 4'd5 && record.enabled && !record.ignored && !record.timestamps;
+  endfunction
+
+  function automatic void source_events(int source, ref decoded_event seen[$]);
+    foreach (decoder.events[index]) if (decoder.events[index].source == 2'(source)) seen.push_back(decoder.events[index]);
+  endfunction
+
+  // Timestamps decoded against those sent: none sent while timestamp_enable was 0 may appear, and the
+  // first one after ignored ones is a delta from the last one sent, unless a full one is due.
+  function automatic void check_timestamps_sent(int source);
+    bit ignored_values[bit [63:0]];
+    int sent_index[bit [63:0]];
+    decoded_event seen[$];
+    bit [63:0] last_time;
+    int last_index;
+    int due;
+    int decoded;
+    int phase_sent;
+    int phase_decoded;
+    int on_between;
+    int off_between;
+    int ignored_decoded;
+    longint enable_ps;
+
+    enable_ps = -1;
+    phase_sent = 0;
+    off_between = 0;
+    foreach (board.records[source][index]) begin
+      sent_record record;
+      record = board.records[source][index];
+      if (record.time_ps > timestamp_phase_ps && enable_ps < 0 && record.data[3:0] == 4'd6 && !record.data[8] &&
+          record.data[15:12] == 4'd0 && record.data[33]) enable_ps = record.time_ps;
+      if (record.data[3:0] != 4'd5 || !record.enabled || record.ignored) continue;
+      if (record.timestamps) begin
+        sent_index[record.data[127:64]] = index;
+        if (record.time_ps < timestamp_phase_ps) phase_sent++;
+      end else begin
+        ignored_values[record.data[127:64]] = 1;
+        if (record.time_ps > timestamp_core_reset_ps && enable_ps < 0) off_between++;
+      end
+    end
+
+    source_events(source, seen);
+    last_time = '0;
+    last_index = -1;
+    due = 2;
+    decoded = 0;
+    phase_decoded = 0;
+    on_between = 0;
+    ignored_decoded = 0;
+    foreach (seen[position]) begin
+      decoded_event entry;
+      bit [63:0] value;
+      int between;
+      int index;
+      entry = seen[position];
+      if (entry.kind == 4'(EVENT_RESTART)) due = 2;
+      if (entry.kind == 4'(EVENT_OVERFLOW)) due = 1;
+      if (entry.kind != 4'(EVENT_TIMESTAMP)) continue;
+      value = entry.value;
+      decoded++;
+      if (ignored_values.exists(value)) begin
+        ignored_decoded++;
+        fail($sformatf("timestamp_enable: source %0d: timestamp %h is decoded, though it was sent while timestamp_enable was 0",
+                       source, value));
+        continue;
+      end
+      if (!sent_index.exists(value)) begin
+        fail($sformatf("timestamp_enable: source %0d: timestamp %h is decoded, though no such timestamp was sent", source, value));
+        continue;
+      end
+      index = sent_index[value];
+      if (board.records[source][index].time_ps < timestamp_phase_ps) phase_decoded++;
+      if (board.records[source][index].time_ps > timestamp_core_reset_ps && board.records[source][index].time_ps < enable_ps) on_between++;
+
+      between = 0;
+      for (int earlier = last_index + 1; earlier < index; earlier++) if (ignored_timestamp(board.records[source][earlier])) between++;
+      if (between > 0) begin
+        bit full_due;
+        full_due = due != 0 || value < last_time;
+        if (entry.full != full_due) begin
+          fail($sformatf("timestamp_enable: source %0d: timestamp %h, the first sent after %0d ignored ones, is sent %s where %s is due",
+                         source, value, between, entry.full ? "in full" : "as a delta", full_due ? "a full timestamp" : "a delta"));
+        end else if (due == 2) timestamp_full_restart++;
+        else if (due == 1) timestamp_full_overflow++;
+        else if (full_due) timestamp_full_below++;
+        else timestamp_deltas++;
+      end
+      last_index = index;
+      last_time = value;
+      due = 0;
+    end
+
+    // The core reset leaves timestamps off on all four sources, and the later resets of sources 0 and
+    // 2 alone turn them on for those two. Ignored ones must then have been sent after the core reset.
+    if (enable_ps < 0) fail($sformatf("timestamp_enable: source %0d: the reset phase never turns timestamps on", source));
+    if (off_between == 0) begin
+      fail($sformatf("timestamp_enable: source %0d: no timestamp sent with timestamp_enable at 0 after the core reset", source));
+    end
+    if ((source == 0 || source == 2) && on_between == 0) begin
+      fail($sformatf("timestamp_enable: source %0d: no timestamp is encoded after its reset and before it turns timestamps on", source));
+    end
+    if (source != 1 && phase_decoded != phase_sent) begin
+      fail($sformatf("timestamp_enable: source %0d: %0d timestamps decoded before the reset phase, %0d sent with timestamp_enable at 1",
+                     source, phase_decoded, phase_sent));
+    end
+    $display("timestamp_enable: source %0d, %0d timestamps decoded, %0d of %0d ignored ones; after the core reset and before the write that turns them on, %0d encoded and %0d ignored",
+             source, decoded, ignored_decoded, ignored_values.num(), on_between, off_between);
+  endfunction
+
+  // The atom packets that the records before the reset phase give, and for each record whether it
+  // writes bytes in its own cycle (its packets, or an atom packet that it completes or pushes out)
+  function automatic void atom_packets(int source, ref int expected_count[$], ref bit [15:0] expected_bits[$], ref bit writes[$]);
+    int open;
+    bit [31:0] bits;
+    open = 0;
+    bits = '0;
+    foreach (board.records[source][index]) begin
+      sent_record record;
+      int count;
+      record = board.records[source][index];
+      writes.push_back(0);
+      if (record.time_ps >= timestamp_phase_ps) break;
+      if (event_count(record) == 0) continue;
+      count = record.data[3:0] == 4'd1 ? int'(record.data[11:8]) + 1 : 0;
+      writes[index] = count == 0;
+      if (open > 0 && (count == 0 || open + count > 16)) begin
+        expected_count.push_back(open);
+        expected_bits.push_back(bits[15:0]);
+        writes[index] = 1;
+        open = 0;
+        bits = '0;
+      end
+      if (count == 0) continue;
+      bits |= (32'(record.data[31:16]) & ((32'd1 << count) - 1)) << open;
+      open += count;
+      if (open == 16) begin
+        expected_count.push_back(open);
+        expected_bits.push_back(bits[15:0]);
+        writes[index] = 1;
+        open = 0;
+        bits = '0;
+      end
+    end
+    if (open != 0) expected_count.push_back(-open);
+  endfunction
+
+  // Atom packets decoded before the reset phase, where nothing is dropped: ignored records of any
+  // kind neither flush the open packet nor split it.
+  function automatic void check_atom_packets(int source);
+    int expected_count[$];
+    bit [15:0] expected_bits[$];
+    bit writes[$];
+    int seen_count[$];
+    bit [15:0] seen_bits[$];
+    decoded_event seen[$];
+    int last_packet;
+
+    atom_packets(source, expected_count, expected_bits, writes);
+    if (expected_count.size() == 0 || expected_count[expected_count.size() - 1] < 0) begin
+      fail($sformatf("timestamp_enable: source %0d: the records before the reset phase give no atom packet or leave atoms open", source));
+      return;
+    end
+
+    source_events(source, seen);
+    last_packet = -1;
+    foreach (seen[position]) begin
+      if (seen[position].kind != 4'(EVENT_ATOM)) continue;
+      if (seen[position].packet != last_packet) begin
+        if (seen_count.size() == expected_count.size()) break;
+        seen_count.push_back(0);
+        seen_bits.push_back('0);
+        last_packet = seen[position].packet;
+      end
+      seen_bits[seen_bits.size() - 1][seen_count[seen_count.size() - 1]] = seen[position].value[0];
+      seen_count[seen_count.size() - 1]++;
+    end
+
+    foreach (expected_count[index]) begin
+      if (index >= seen_count.size() || seen_count[index] != expected_count[index] || seen_bits[index] != expected_bits[index]) begin
+        fail($sformatf("timestamp_enable: source %0d: atom packet %0d holds %0d atoms %h, expected %0d atoms %h", source, index,
+                       index < seen_count.size() ? seen_count[index] : 0, index < seen_bits.size() ? seen_bits[index] : 16'd0,
+                       expected_count[index], expected_bits[index]));
+        return;
+      end
+    end
+    $display("timestamp_enable: source %0d, %0d atom packets before the reset phase as the records give them", source,
+             expected_count.size());
+  endfunction
+
+  // Partial words before the reset phase, where ignored records count as idle cycles. A word is padded
+  // right after a record followed by flush_idle + 5 cycles without a record that writes bytes, and
+  // continued by a next record within flush_idle cycles. The second holds only when no fill is due
+  // between the two admissions: the idle count starts five edges after the input edge of the last
+  // record that wrote bytes, so a fill can still be due from a record before, and it pads behind
+  // every record admitted ahead of it.
+  function automatic void check_fills(int source, output int padded_through);
+    int expected_count[$];
+    bit [15:0] expected_bits[$];
+    bit writes[$];
+    int edge_of[$];
+    decoded_event seen[$];
+    int first_event[$];
+    int position;
+    int padded_count;
+    int kept_count;
+
+    padded_through = 0;
+    padded_count = 0;
+    kept_count = 0;
+    atom_packets(source, expected_count, expected_bits, writes);
+    foreach (board.records[source][index]) begin
+      edge_of.push_back(int'(real'(board.records[source][index].time_ps - board.records[source][0].time_ps) / source_period_ps()));
+    end
+
+    source_events(source, seen);
+    position = 0;
+    while (position < seen.size() && seen[position].kind == 4'(EVENT_RESTART)) position++;
+    if (position >= seen.size() || seen[position].kind != 4'(EVENT_CONTEXT)) begin
+      fail($sformatf("timestamp_enable: source %0d: no context packet after the first restart", source));
+      return;
+    end
+    position++;
+    foreach (board.records[source][index]) begin
+      first_event.push_back(position);
+      if (board.records[source][index].time_ps < timestamp_phase_ps) position += event_count(board.records[source][index]);
+    end
+    if (position > seen.size()) begin
+      fail($sformatf("timestamp_enable: source %0d: fewer events decoded than the records before the reset phase give", source));
+      return;
+    end
+
+    foreach (board.records[source][index]) begin
+      sent_record record;
+      decoded_event last;
+      int next;
+      int gap;
+      bit through;
+      bit changed;
+      bit padded;
+      bit due;
+      record = board.records[source][index];
+      if (record.time_ps >= timestamp_phase_ps) break;
+      if (event_count(record) == 0 || record.data[3:0] == 4'd1) continue;
+      last = seen[first_event[index] + event_count(record) - 1];
+      if (int'(last.kind) != int'(record.data[3:0])) begin
+        fail($sformatf("timestamp_enable: source %0d: events out of step with %s", source, board.record_text(source, index)));
+        return;
+      end
+      if (last.last_byte >= 7) continue;
+
+      through = 0;
+      changed = 0;
+      next = index + 1;
+      while (next < board.records[source].size() && event_count(board.records[source][next]) == 0) begin
+        if (ignored_timestamp(board.records[source][next])) through = 1;
+        if (board.records[source][next].data[3:0] == 4'd6 && !board.records[source][next].data[8] &&
+            board.records[source][next].data[15:12] == 4'd1) changed = 1;
+        next++;
+      end
+      if (changed) continue;
+      gap = next < board.records[source].size() ? edge_of[next] - edge_of[index] - 1 : 1 << 20;
+      padded = decoder.words[last.last_word].pads == 4'(7 - last.last_byte);
+
+      if (gap >= int'(record.flush_idle) + FLUSH_PIPELINE) begin
+        if (!padded) begin
+          fail($sformatf("timestamp_enable: source %0d: the word of %s is not padded after %0d cycles without a record that writes bytes",
+                         source, board.record_text(source, index), gap));
+        end
+        padded_count++;
+        if (through) padded_through++;
+        continue;
+      end
+      if (gap >= int'(record.flush_idle) || !writes[next]) continue;
+
+      due = 0;
+      for (int admission = edge_of[index] + 2; admission <= edge_of[next] && admission <= edge_of[index] + 5; admission++) begin
+        for (int earlier = index - 1; earlier >= 0; earlier--) begin
+          if (!writes[earlier] || edge_of[earlier] > admission - 6) continue;
+          if (admission >= edge_of[earlier] + int'(record.flush_idle) + 6) due = 1;
+          break;
+        end
+      end
+      if (due) continue;
+      if (padded) begin
+        fail($sformatf("timestamp_enable: source %0d: the word of %s is padded, though the next record came %0d cycles later",
+                       source, board.record_text(source, index), gap));
+      end
+      kept_count++;
+    end
+    $display("timestamp_enable: source %0d, %0d words padded after a record (%0d through ignored timestamps), %0d continued",
+             source, padded_count, padded_through, kept_count);
+  endfunction
+
+  function automatic void check_timestamp_enable();
+    int through;
+    int in_episodes;
+    int ended_in_run;
+
+    timestamp_deltas = 0;
+    timestamp_full_below = 0;
+    timestamp_full_overflow = 0;
+    timestamp_full_restart = 0;
+    for (int source = 0; source < 4; source++) check_timestamps_sent(source);
+    for (int source = 0; source < 4; source++) begin
+      if (!source_clean(source)) return;
+    end
+
+    // a core reset holds every source through the bucket clear, so only drops before it are judged
+    for (int source = 0; source < 4; source++) begin
+      int dropped;
+      if (source == 1) continue;
+      dropped = 0;
+      foreach (decoder.events[index]) begin
+        if (decoder.events[index].source != 2'(source)) continue;
+        if (decoder.events[index].kind == 4'(EVENT_RESTART) && decoder.events[index].time_ps > timestamp_core_reset_ps) break;
+        if (decoder.events[index].kind == 4'(EVENT_OVERFLOW)) dropped += int'(decoder.events[index].value[15:0]);
+      end
+      if (dropped != 0) begin
+        fail($sformatf("timestamp_enable: source %0d: %0d records dropped before the core reset, with its load within the stated rate",
+                       source, dropped));
+        continue;
+      end
+      check_atom_packets(source);
+      check_fills(source, through);
+      if (source != 3 && through == 0) fail($sformatf("timestamp_enable: source %0d: no word padded through a run of ignored timestamps", source));
+    end
+
+    // Source 1: ignored timestamps between the first and the last record that an episode drops, and
+    // episodes whose last dropped record is followed by a run of ignored timestamps, one cycle apart.
+    // The episode ends in that run, in the cycle after its last dropped record or later.
+    in_episodes = 0;
+    ended_in_run = 0;
+    foreach (board.overflow_finish[1][episode]) begin
+      int first;
+      int finish;
+      int run;
+      first = board.overflow_first[1][episode];
+      finish = board.overflow_finish[1][episode];
+      while (first < finish && !droppable(board.records[1][first])) first++;
+      for (int index = first; index < finish; index++) if (ignored_timestamp(board.records[1][index])) in_episodes++;
+      run = 0;
+      for (int index = finish; index < board.records[1].size() && run < 20; index++) begin
+        if (!ignored_timestamp(board.records[1][index])) break;
+        if (board.records[1][index].time_ps - board.records[1][index - 1].time_ps > longint'(1.5 * source_period_ps())) break;
+        run++;
+      end
+      if (finish > 0 && run == 20) ended_in_run++;
+    end
+    $display("timestamp_enable: source 1, %0d overflow packets for %0d records, %0d ignored timestamps inside episodes, %0d episodes end in a run of ignored timestamps",
+             board.overflow_packets[1], board.dropped_records[1], in_episodes, ended_in_run);
+    if (board.overflow_packets[1] < 2 || in_episodes == 0 || ended_in_run < 2) begin
+      fail("timestamp_enable: source 1 did not reach ignored timestamps inside drop episodes and at their ends");
+    end
+
+    $display("timestamp_enable: first timestamps after ignored ones: %0d deltas, %0d full below the last one sent, %0d full after an overflow, %0d full after a restart",
+             timestamp_deltas, timestamp_full_below, timestamp_full_overflow, timestamp_full_restart);
+    if (timestamp_deltas < 8 || timestamp_full_below == 0 || timestamp_full_overflow == 0 || timestamp_full_restart < 4) begin
+      fail("timestamp_enable: too few first timestamps after ignored ones of each kind");
+    end
+  endfunction
+
+  // The address_full case files set the bit on sources 0 and 2 and clear it on 1 and 3 at the start of
+  // the reset phase, and set it on all four 1,500 cycles later. In between, a core reset must leave
+  // the bit as it was and a reset of source 0 or 2 alone must clear it for that source. No
+  // configuration record comes within 300 cycles of a reset.
+  localparam int ADDRESS_PHASE_CYCLES = 3400;
+  localparam int ADDRESS_CORE_RESET_CYCLES = 300;
+  localparam int ADDRESS_SOURCE0_RESET_CYCLES = 600;
+  localparam int ADDRESS_SOURCE2_RESET_CYCLES = 900;
+  longint address_phase_ps;
+  longint address_core_reset_ps;
+  longint address_source_reset_ps[4];
+
+  task automatic run_address_resets();
+    address_phase_ps = now_ps() + source_cycles_ps(ADDRESS_PHASE_CYCLES - 1);
+    wait_until_ps(address_phase_ps + source_cycles_ps(ADDRESS_CORE_RESET_CYCLES));
+    address_core_reset_ps = now_ps();
+    core_reset_pulse(11.9);
+    wait_until_ps(address_phase_ps + source_cycles_ps(ADDRESS_SOURCE0_RESET_CYCLES));
+    address_source_reset_ps[0] = now_ps();
+    source_reset_pulse(0, 6.1);
+    wait_until_ps(address_phase_ps + source_cycles_ps(ADDRESS_SOURCE2_RESET_CYCLES));
+    address_source_reset_ps[2] = now_ps();
+    source_reset_pulse(2, 8.3);
+  endtask
+
+  // context records that open the parts of the overload on source 1, in their order
+  localparam int OVERLOAD_PARTS = 7;
+  localparam logic [47:0] OVERLOAD_MARKS[OVERLOAD_PARTS] = '{48'hb1a00, 48'hb1a01, 48'hb1a02, 48'hb1b00, 48'hb1b01, 48'hb1b02,
+                                                            48'hb1c00};
+  localparam int LIGHT_DELTA = 0;
+  localparam int LIGHT_WHOLE = 1;
+  localparam int HEAVY_DELTA = 3;
+  localparam int HEAVY_WHOLE = 4;
+
+  function automatic bit holds_address(sent_record record);
+    return record.data[3:0] == 4'd2 || record.data[3:0] == 4'd3;
+  endfunction
+
+  function automatic bit writes_control(sent_record record);
+    return !record.ignored && record.data[3:0] == 4'd6 && !record.data[8] && record.data[15:12] == 4'd0;
+  endfunction
+
+  function automatic bit decodes_address(decoded_event entry);
+    return entry.kind == 4'(EVENT_TARGET) || entry.kind == 4'(EVENT_WAYPOINT);
+  endfunction
+
+  // Addresses of a source decoded after from_ps and before to_ps: whole where a delta of fewer bytes
+  // was due, and deltas. Those that the delta rules send whole as well are left out.
+  function automatic void count_addresses(int source, longint from_ps, longint to_ps, output int whole, output int deltas);
+    whole = 0;
+    deltas = 0;
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].source != 2'(source) || !decodes_address(decoder.events[index])) continue;
+      if (decoder.events[index].time_ps <= from_ps || decoder.events[index].time_ps >= to_ps) continue;
+      if (decoder.events[index].delta_bytes == 4'd8) continue;
+      if (decoder.events[index].address_bytes == 4'd8) whole++;
+      else deltas++;
+    end
+  endfunction
+
+  // Control writes with tracing on that have an address record in the cycle before or after them.
+  // check_source holds each of those addresses to the bit as it stood for its own record.
+  function automatic void check_adjacent_writes();
+    int adjacent[2][2];
+    longint cycle_ps;
+    cycle_ps = longint'(1.5 * source_period_ps());
+    adjacent = '{'{0, 0}, '{0, 0}};
+    for (int source = 0; source < 4; source++) begin
+      foreach (board.records[source][index]) begin
+        sent_record record;
+        int set;
+        record = board.records[source][index];
+        if (!writes_control(record) || !record.data[32]) continue;
+        set = int'(record.data[34]);
+        if (index > 0 && holds_address(board.records[source][index - 1]) &&
+            record.time_ps - board.records[source][index - 1].time_ps < cycle_ps) adjacent[set][0]++;
+        if (index + 1 < board.records[source].size() && holds_address(board.records[source][index + 1]) &&
+            board.records[source][index + 1].time_ps - record.time_ps < cycle_ps) adjacent[set][1]++;
+      end
+    end
+    $display("address_full: addresses in the cycle before and after writes that set the bit %0d and %0d, that clear it %0d and %0d",
+             adjacent[1][0], adjacent[1][1], adjacent[0][0], adjacent[0][1]);
+    if (adjacent[0][0] == 0 || adjacent[0][1] == 0 || adjacent[1][0] == 0 || adjacent[1][1] == 0) begin
+      fail("address_full: an address next to a write of each kind was not sent");
+    end
+  endfunction
+
+  // The reset phase: a core reset keeps the bit and a source reset clears it. Between two restart
+  // tokens of a source, every address decoded comes from a record sent between the two resets, and
+  // every address decoded before the last write that sets the bit comes from a record sent before it.
+  // The records after a reset go out back to back for a while, so that write is found by its record.
+  function automatic void check_address_resets();
+    for (int source = 0; source < 4; source++) begin
+      int core_restart;
+      int whole;
+      int deltas;
+      longint cleared_ps;
+      longint again_ps;
+      again_ps = -1;
+      foreach (board.records[source][index]) begin
+        if (writes_control(board.records[source][index]) && board.records[source][index].data[34]) again_ps = board.records[source][index].time_ps;
+      end
+      if (again_ps < address_core_reset_ps) begin
+        fail($sformatf("address_full: source %0d sets the bit no more after the core reset", source));
+        continue;
+      end
+      core_restart = first_restart(source, address_core_reset_ps);
+      if (core_restart < 0) begin
+        fail($sformatf("address_full: no restart token of source %0d after the core reset", source));
+        continue;
+      end
+      cleared_ps = decoder.events[core_restart].time_ps;
+      if (source == 0 || source == 2) begin
+        int source_restart;
+        source_restart = first_restart(source, address_source_reset_ps[source]);
+        if (source_restart < 0) begin
+          fail($sformatf("address_full: no restart token of source %0d after its own reset", source));
+          continue;
+        end
+        count_addresses(source, cleared_ps, decoder.events[source_restart].time_ps, whole, deltas);
+        $display("address_full: source %0d, between the core reset and its own, %0d addresses whole and %0d as deltas",
+                 source, whole, deltas);
+        if (deltas != 0) fail($sformatf("address_full: source %0d does not keep the bit through the core reset", source));
+        if (whole < 5) fail($sformatf("address_full: source %0d sends too few addresses between the core reset and its own", source));
+        cleared_ps = decoder.events[source_restart].time_ps;
+      end
+      count_addresses(source, cleared_ps, again_ps, whole, deltas);
+      $display("address_full: source %0d, from its last reset to the write that sets the bit, %0d addresses whole and %0d as deltas",
+               source, whole, deltas);
+      if (whole != 0) fail($sformatf("address_full: source %0d sends whole addresses with the bit clear after its last reset", source));
+      if (deltas < 5) fail($sformatf("address_full: source %0d sends too few addresses after its last reset", source));
+    end
+  endfunction
+
+  // Records dropped in each part of the overload on source 1, and writes that come between two
+  // records dropped in one episode. An overflow packet counts the droppable records just before the
+  // one that its stream resumes with.
+  function automatic void check_address_overload();
+    int part_of[$];
+    int dropped[OVERLOAD_PARTS];
+    int targets[OVERLOAD_PARTS];
+    int part;
+    int in_episode[2];
+    part = -1;
+    in_episode = '{0, 0};
+    dropped = '{default: 0};
+    targets = '{default: 0};
+    foreach (board.records[1][index]) begin
+      sent_record record;
+      record = board.records[1][index];
+      for (int mark = 0; mark < OVERLOAD_PARTS; mark++) begin
+        if (record.data[3:0] == 4'd4 && record.data[111:64] == OVERLOAD_MARKS[mark]) part = mark;
+      end
+      part_of.push_back(part);
+      if (part >= 0 && record.data[3:0] == 4'd2) targets[part]++;
+    end
+    foreach (board.overflow_finish[1][episode]) begin
+      int remaining;
+      int index;
+      int last;
+      remaining = board.overflow_count[1][episode];
+      index = board.overflow_finish[1][episode] - 1;
+      last = -1;
+      while (remaining > 0 && index >= 0) begin
+        if (droppable(board.records[1][index])) begin
+          if (part_of[index] >= 0) dropped[part_of[index]]++;
+          if (last < 0) last = index;
+          remaining--;
+        end
+        index--;
+      end
+      for (int write = index + 2; write < last; write++) begin
+        if (writes_control(board.records[1][write])) in_episode[board.records[1][write].data[34]]++;
+      end
+    end
+    $display("address_full: source 1, targets of 1 or 2 changed bytes: %0d of %0d dropped with the bit at 0, %0d of %0d at 1",
+             dropped[LIGHT_DELTA], targets[LIGHT_DELTA], dropped[LIGHT_WHOLE], targets[LIGHT_WHOLE]);
+    $display("address_full: source 1, targets of 7 changed bytes: %0d of %0d dropped with the bit at 0, %0d of %0d at 1",
+             dropped[HEAVY_DELTA], targets[HEAVY_DELTA], dropped[HEAVY_WHOLE], targets[HEAVY_WHOLE]);
+    if (dropped[LIGHT_DELTA] != 0 || dropped[LIGHT_WHOLE] == 0) begin
+      fail("address_full: source 1 must drop the light overload with the bit at 1 and none of it at 0");
+    end
+    $display("address_full: source 1, %0d writes that set the bit and %0d that clear it come inside an episode", in_episode[1], in_episode[0]);
+    if (in_episode[0] == 0 || in_episode[1] == 0) fail("address_full: source 1 writes the bit inside no episode");
+
+    // The bit adds only one byte to each packet of the heavy overload, so its drops are printed and
+    // only required at both values.
+    if (dropped[HEAVY_DELTA] == 0 || dropped[HEAVY_WHOLE] == 0) fail("address_full: source 1 must drop some of the heavy overload at either value");
+  endfunction
+
+  function automatic void check_address_full();
+    int whole;
+    int whole_due;
+    int deltas;
+    for (int source = 0; source < 4; source++) if (!source_clean(source)) return;
+
+    // only the overloaded source drops before the core reset
+    for (int source = 0; source < 4; source++) begin
+      int dropped;
+      if (source == 1) continue;
+      dropped = 0;
+      foreach (decoder.events[index]) begin
+        if (decoder.events[index].source != 2'(source)) continue;
+        if (decoder.events[index].kind == 4'(EVENT_RESTART) && decoder.events[index].time_ps > address_core_reset_ps) break;
+        if (decoder.events[index].kind == 4'(EVENT_OVERFLOW)) dropped += int'(decoder.events[index].value[15:0]);
+      end
+      if (dropped != 0) begin
+        fail($sformatf("address_full: source %0d: %0d records dropped before the core reset, with its load within the stated rate",
+                       source, dropped));
+      end
+    end
+
+    whole = 0;
+    whole_due = 0;
+    deltas = 0;
+    foreach (decoder.events[index]) begin
+      if (!decodes_address(decoder.events[index])) continue;
+      if (decoder.events[index].delta_bytes == 4'd8) whole_due++;
+      else if (decoder.events[index].address_bytes == 4'd8) whole++;
+      else deltas++;
+    end
+    $display("address_full: %0d addresses whole where a delta of fewer bytes was due, %0d whole by the delta rules too, %0d deltas",
+             whole, whole_due, deltas);
+    if (whole < 200 || deltas < 200) fail("address_full: too few whole addresses and deltas");
+
+    check_adjacent_writes();
+    check_address_resets();
+    check_address_overload();
+  endfunction
+
   // run
   initial begin
     int loaded;
@@ -1263,6 +1888,8 @@ module tce_top_tb;
       "burst": run_bursts();
       "random": run_random_resets();
       "test_mode": run_scan_resets();
+      "timestamp_enable": run_timestamp_resets();
+      "address_full": run_address_resets();
       default: ;
     endcase
 
@@ -1284,6 +1911,8 @@ module tce_top_tb;
       check_edge_resets();
       check_open_match_restart();
     end
+    if (test_name == "timestamp_enable") check_timestamp_enable();
+    if (test_name == "address_full") check_address_full();
 
     for (int index = 0; index < 4; index++) begin
       int seen;

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 from . import packets
 from .records import (
     ATOMS, TARGET, WAYPOINT, CONTEXT, TIMESTAMP, CONFIG, DATA_TYPES, TO_SOURCE,
-    SOURCE_CONTROL, SOURCE_FLUSH_IDLE, Reset,
+    SOURCE_CONTROL, SOURCE_FLUSH_IDLE, TRACE_ENABLE, TIMESTAMP_ENABLE, ADDRESS_FULL, Reset,
     EV_ATOM, EV_TARGET, EV_WAYPOINT, EV_CONTEXT, EV_TIMESTAMP, EV_OVERFLOW, EV_RESTART,
 )
 
@@ -145,6 +145,8 @@ class SourceEncoder:
         self.pad_words = pad_words
         self.flush_idle = flush_idle
         self.trace_enable = 1
+        self.timestamp_enable = 1
+        self.address_full = 0
         self.cycle = 0
         self.words = []
         self.packets = []
@@ -212,7 +214,8 @@ class SourceEncoder:
         if kind in (TARGET, WAYPOINT):
             header = packets.TARGET_HEADER if kind == TARGET else packets.WAYPOINT_HEADER
             event = EV_TARGET if kind == TARGET else EV_WAYPOINT
-            self._emit(packets.address_packet(header, record.address, self.previous_address, self.full_address),
+            full = self.full_address or self.address_full
+            self._emit(packets.address_packet(header, record.address, self.previous_address, full),
                        [(event, record.address)])
             self.previous_address = record.address
             self.full_address = False
@@ -229,10 +232,15 @@ class SourceEncoder:
             return 0
         return LARGEST[record.kind]
 
+    def _taken(self, record):
+        if record.kind == TIMESTAMP and not self.timestamp_enable:
+            return False
+        return record.kind in DATA_TYPES and self.trace_enable
+
     def _counted(self, record):
         if record.kind == CONFIG:
             return record.destination != TO_SOURCE
-        return record.kind in DATA_TYPES and self.trace_enable
+        return self._taken(record)
 
     def _count_drop(self, index, record):
         self.drop_count += 1
@@ -251,12 +259,15 @@ class SourceEncoder:
         kind = record.kind
         if kind == CONFIG and record.destination == TO_SOURCE:
             if record.register == SOURCE_CONTROL:
-                self.trace_enable = record.value & 1
+                self.trace_enable = int(bool(record.value & TRACE_ENABLE))
+                self.timestamp_enable = int(bool(record.value & TIMESTAMP_ENABLE))
+                self.address_full = int(bool(record.value & ADDRESS_FULL))
             elif record.register == SOURCE_FLUSH_IDLE:
                 self.flush_idle = record.value & 0xFF
             self.log.append(("source_config", index))
             return
-        if (not self.trace_enable and kind != CONFIG) or (kind not in DATA_TYPES and kind != CONFIG):
+        # reserved types, data while trace_enable is 0 and timestamps while timestamp_enable is 0
+        if kind != CONFIG and not self._taken(record):
             self.log.append(("ignored", index))
             return
 
@@ -331,6 +342,8 @@ class SourceEncoder:
         if source:
             self.last_context = 0
             self.trace_enable = 1
+            self.timestamp_enable = 1
+            self.address_full = 0
             self.flush_idle = 8
         self._clear()
         if not source:
