@@ -81,7 +81,7 @@
       "+test=config",
       "+test=matches",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=address_full",
       "+test=test_mode"
     ]
   },

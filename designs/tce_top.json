@@ -109,8 +109,8 @@
       "+test=backpressure",
       "+test=config",
       "+test=matches",
-      "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=timestamp_enable",
       "+test=test_mode"
     ]
   },
