@@ -18,29 +18,14 @@ $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting
 BUILD = build/$(LEVEL)
 LIB_DIR = build/lib
 
-# release 1.1: the partition changed by a functional eco, and its patched sources
-ECO_BUILD := build/tce_source_eco
-ECO_TREE := build/eco/tree
-
-# release 1.2: spare cells on the routed databases of release 1.1
+# spare cells on the routed databases of both levels
 SPARES_BUILD := build/tce_source_spares
 SPARES_TOP_BUILD := build/tce_top_spares
-
-# release 1.3: a metal-only eco on the routed partition of release 1.2
-METAL_TREE := build/metal/tree
-METAL_BUILD := build/tce_source_metal
-METAL_TOP_BUILD := build/tce_top_metal
 
 # design files
 # The design file's list, less the RAM models, which are black boxes from
 # their Liberty. Before a level has a design file, the whole rtl/ folder is read.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' designs/$(1).json 2>/dev/null)
-ifneq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD)),)
-RTL_FILES ?= $(call design_files,tce_source_eco)
-endif
-ifeq ($(BUILD),$(METAL_BUILD))
-RTL_FILES ?= $(call design_files,tce_source_metal)
-endif
 RTL_FILES ?= $(or $(call design_files,$(LEVEL)),$(wildcard rtl/*.sv))
 
 # synthesis
@@ -239,9 +224,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # electrical eco on the routed database
 # Drivers of nets over a slew or capacitance limit in extracted parasitics are
-# resized, and their nets are routed again. The functional eco of release 1.1
-# has its own rules for this stage, further down.
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD)),)
+# resized, and their nets are routed again. The spare stage has its own rule
+# for this step, further down.
+ifneq ($(BUILD),$(SPARES_BUILD))
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl $(SDC))
 
@@ -360,33 +345,13 @@ check-scan-shift: $(LIB_DIR)/unpacked
 	  --lib-dir $(LIB_DIR) --out $(SCAN_OUT)/tce_top || status=1; \
 	exit $$status
 
-# The used spare flop of release 1.3 left off its chain with its clock still
-# joined, which the check must name.
-SCAN_BAD_NETLIST ?= $(METAL_BUILD)/final.v
-SCAN_BAD ?= build/checks/scan_shift_bad
-
-.PHONY: check-scan-shift-bad
-check-scan-shift-bad: $(LIB_DIR)/unpacked
-	$(PYTHON) tests/checks/used_spare_flop.py $(SCAN_BAD_NETLIST) $(SCAN_BAD)
-	timeout 900 $(PYTHON) checks/scan_shift.py --top tce_source --netlist $(SCAN_BAD)/spare_off_chain.v \
-	  --lib-dir $(LIB_DIR) --out $(SCAN_BAD)/spare_off_chain > $(SCAN_BAD)/spare_off_chain.log 2>&1; \
-	code=$$?; \
-	if [ $$code -ne 0 ] && grep -q -E '^ERROR tce_source: spare flop spare_g[0-9]+_flop .* and SI still tied' $(SCAN_BAD)/spare_off_chain.log; then \
-	  echo "PASS spare_off_chain fails: $$(grep -m1 -E '^ERROR tce_source: spare flop' $(SCAN_BAD)/spare_off_chain.log)"; \
-	else \
-	  echo "FAIL spare_off_chain does not fail at the spare flop (exit $$code)"; exit 1; \
-	fi
-
 # formal equivalence of the top's surviving mutants, outside CI
 MUTANT_EQUIVALENCE_OPTIONS ?=
 
-.PHONY: check-mutant-equivalence check-mutant-equivalence-eco
+.PHONY: check-mutant-equivalence
 check-mutant-equivalence:
 	timeout 7200 $(PYTHON) checks/mutant_equivalence.py --out build/checks/mutants $(MUTANT_EQUIVALENCE_OPTIONS)
 
-# the survivors of release 1.1, on its patched sources
-check-mutant-equivalence-eco: eco-tree
-	timeout 7200 $(PYTHON) checks/mutant_equivalence.py --tree $(ECO_TREE) --out build/checks/mutants_eco $(MUTANT_EQUIVALENCE_OPTIONS)
 
 # four-state simulation
 XCHECK_FILES ?=
@@ -399,37 +364,23 @@ xcheck:
 # whole sign-off from a clean checkout
 # The partition's views are written again from its final database before the
 # top is built, since their rule goes by the date of that database only.
-.PHONY: signoff signoff-source signoff-top
+.PHONY: signoff signoff-source signoff-top signoff-base
 
-# Release 1.0 is built as before, and the eco of release 1.1 starts from its
-# routed partition beside the top's build. The releases are then signed off
-# side by side, each chain with its partition first; release 1.2 adds its
-# spares, and release 1.3 its metal-only change, before their own. make
-# signoff runs the own checks on the release 1.3 hierarchy, and make
-# signoff-all on all four.
+# Both levels are built, and the spares are added to the routed partition
+# beside the top's build. The layouts without and with spares are then signed
+# off side by side, each chain with its partition first, and the own checks
+# run on the hierarchy with spares, which is the release.
 signoff:
 	$(MAKE) LEVEL=tce_source THREADS=$(THREADS) gds
 	rm -f build/tce_source/views/tce_source.lef
 	$(MAKE) THREADS=$(THREADS) top-views
-	$(MAKE) -j 2 THREADS=$(THREADS) signoff-top-build eco-partition
+	$(MAKE) -j 2 THREADS=$(THREADS) signoff-top-build spares-partition
+	$(MAKE) THREADS=$(THREADS) spares-top-gds
 	status=0; \
-	$(MAKE) -k -j 3 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-release-1-0 signoff-eco \
-	  signoff-spares-metal || status=1; \
+	$(MAKE) -k -j 2 THREADS=$(THREADS) signoff-base signoff-spares || status=1; \
 	exit $$status
 
-# Release 1.3 starts from both routed databases of release 1.2, so they are
-# built before either chain starts.
-.PHONY: signoff-spares-metal
-signoff-spares-metal:
-	$(MAKE) THREADS=$(THREADS) spares-partition
-	$(MAKE) THREADS=$(THREADS) spares-top-gds
-	$(MAKE) -k -j 2 THREADS=$(THREADS) OLDER_CHECKS=$(OLDER_CHECKS) signoff-spares signoff-metal
-
-.PHONY: signoff-all
-signoff-all:
-	$(MAKE) THREADS=$(THREADS) OLDER_CHECKS=1 signoff
-
-.PHONY: signoff-top-build eco-partition signoff-release-1-0
+.PHONY: signoff-top-build
 
 signoff-top-build:
 	$(MAKE) LEVEL=tce_top THREADS=$(THREADS) top-gds
@@ -465,8 +416,8 @@ define signoff_chain
 	exit $$status
 endef
 
-signoff-release-1-0:
-	$(call signoff_chain,source,tce_source,top,tce_top,$(if $(OLDER_CHECKS),signoff-scripts xcheck))
+signoff-base:
+	$(call signoff_chain,source,tce_source,top,tce_top,$(if $(BASE_CHECKS),signoff-scripts))
 
 signoff-source:
 	$(call signoff_run,tce_source)
@@ -480,16 +431,12 @@ signoff-top:
 # where one is named (HANDOFF_SOURCE_SIGNOFF, HANDOFF_TOP_SIGNOFF). Nothing is
 # built here, so a missing input stops the target.
 HANDOFF_OUT ?= build/handoff
-# The hand-off is that of release 1.3, with the spares' inventories, the
-# partition's with its used spares marked. Release 1.2's takes
-# HANDOFF_SOURCE_BUILD=build/tce_source_spares HANDOFF_TOP_BUILD=build/tce_top_spares, release
-# 1.1's HANDOFF_SOURCE_BUILD=build/tce_source_eco HANDOFF_TOP_BUILD=build/tce_top
-# HANDOFF_TOP_GDS=build/tce_top_eco/tce_top.gds, and release 1.0's
-# HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_BUILD=build/tce_top
-# HANDOFF_TOP_GDS=build/tce_top/tce_top.gds.
-HANDOFF_SOURCE_BUILD ?= $(METAL_BUILD)
+# The hand-off is that of the hierarchy with spares, with each level's
+# inventory of spare cells. HANDOFF_SOURCE_BUILD=build/tce_source
+# HANDOFF_TOP_BUILD=build/tce_top writes the one without spares.
+HANDOFF_SOURCE_BUILD ?= $(SPARES_BUILD)
 HANDOFF_SOURCE_VIEWS ?= $(HANDOFF_SOURCE_BUILD)/views
-HANDOFF_TOP_BUILD ?= $(METAL_TOP_BUILD)
+HANDOFF_TOP_BUILD ?= $(SPARES_TOP_BUILD)
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/tce_top.gds
 HANDOFF_SOURCE_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF ?=
@@ -627,144 +574,14 @@ report-port-clock: $(LIB_DIR)/unpacked
 	  PORT_CLOCK_PARTITION_VIEWS=$(PORT_CLOCK_PARTITION_VIEWS) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '
 	set -o pipefail; env PORT_CLOCK_LEVEL=tce_source PORT_CLOCK_SIGNOFF=$(SIGNOFF_OUT_SOURCE) $(PORT_CLOCK) | grep -v -E '^\[(WARNING|INFO)|^  '
 
-# release 1.1
-# The timestamp enable is a functional eco on the routed partition of release
-# 1.0, whose RTL, bench and scripts stay as they are. The RTL, model and bench
-# changes are a patch, applied to a copy of the sources, and the routed
-# database is changed by script.
-ECO_PATCH := eco/timestamp_enable.patch
-ECO_START := build/tce_source/final.odb
-ECO_VIEWS := $(ECO_BUILD)/views
-ECO_TOP_BUILD := build/tce_top_eco
-ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
-
-# The patched model rewrites the random runs' cases, whose control writes set
-# and clear timestamp_enable. Every other case file must stay as released.
-ECO_NEW_CASES := $(foreach seed,1 2,$(foreach source,0 1 2 3,tests/cases/random$(seed)_src$(source).hex))
-ECO_KEPT_CASES = $(filter-out $(ECO_NEW_CASES),$(wildcard tests/cases/*.hex))
-
-.PHONY: eco-tree eco-views eco-top-gds signoff-eco signoff-source-eco signoff-top-eco signoff-scripts-eco xcheck-eco
-
-eco-tree: build/eco/tree.ok
-
-build/eco/tree.hash: FORCE
-	$(call stamp,$(ECO_PATCH),$(ECO_PATCH) $(ECO_SOURCES))
-
-build/eco/tree.ok: build/eco/tree.hash
-	rm -rf $(ECO_TREE) $@
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb model tests $(ECO_TREE)/
-	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
-	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > /dev/null
-	for file in $(ECO_KEPT_CASES); do \
-	  cmp -s $$file $(ECO_TREE)/$$file || { echo "eco: the patched model changes $$file"; exit 1; }; \
-	done
-	touch $@
-
-ifeq ($(BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/synth.hash: build/eco/tree.ok
-
-# netlist patch: the changed registers' cones, matched against the release database
-$(ECO_BUILD)/eco_patch.hash: $(ECO_BUILD)/synth.v FORCE
-	$(call stamp,$(ECO_START),$(ECO_BUILD)/synth.v $(ECO_START) flow/eco_patch.py)
-
-$(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/eco_patch.hash | $(LIB_DIR)/unpacked
-	rm -f $(ECO_BUILD)/eco_patch.log
-	$(call timed,eco_patch) openroad -python -no_splash -exit flow/eco_patch.py --database $(ECO_START) \
-	  --netlist $(ECO_BUILD)/synth.v --lib-dir $(LIB_DIR) --release-state u_source_config.timestamp_enable_reg=1 \
-	  --inserted-port 'scan_out*' --out $@ > $(ECO_BUILD)/eco_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_patch.log; exit 1; }
-	grep -E '^eco patch: [0-9]' $(ECO_BUILD)/eco_patch.log
-
-# the patch placed, stitched, routed and repaired on the release database
-$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_patch.tcl FORCE
-	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE) $(MAX_UTILIZATION) $(HOLD_MARGIN_PS),$< $(ECO_START) flow/setup.tcl flow/eco_function.tcl $(SDC))
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
-	rm -f $(ECO_BUILD)/eco.log
-	ECO_START=$(ECO_START) $(call timed,eco) $(OPENROAD) flow/eco_function.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	grep -E '^eco:|^worst slack|DRT-0199' $(ECO_BUILD)/eco.log
-endif
-
-# views of the changed partition, and the top's layout with it
-# The top's database is the release's. Its layout takes the changed
-# partition's.
-eco-views: $(ECO_VIEWS)/tce_source.lef
-
-$(ECO_VIEWS)/tce_source.lef: $(ECO_BUILD)/final.odb flow/top/partition_ports.tcl flow/top/partition_views.tcl constraints/tce_source.sdc
-	mkdir -p $(@D)
-	env BUILD=$(ECO_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
-	for corner in slow typical fast; do \
-	  env LEVEL=tce_source BUILD=$(ECO_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
-	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
-	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
-	done
-	if cmp -s build/tce_source/views/tce_source.lef $@; then echo "views: LEF as in release 1.0"; \
-	  else echo "views: LEF differs from release 1.0"; diff build/tce_source/views/tce_source.lef $@ | head -20; fi
-
-eco-top-gds: $(ECO_TOP_BUILD)/tce_top.gds
-
-$(ECO_TOP_BUILD)/swapped.odb: build/tce_top/swapped.odb $(ECO_VIEWS)/tce_source.lef flow/top/eco_views.tcl
-	mkdir -p $(@D)
-	env BUILD=$(ECO_TOP_BUILD) ECO_TOP_START=build/tce_top/swapped.odb $(OPENROAD) flow/top/eco_views.tcl \
-	  > $(@D)/swapped.log 2>&1 || { tail -20 $(@D)/swapped.log; exit 1; }
-	grep -E '^eco:' $(@D)/swapped.log
-
-$(ECO_TOP_BUILD)/tce_top.gds: $(ECO_TOP_BUILD)/swapped.odb $(ECO_BUILD)/final.gds flow/top/gds.py
-	mkdir -p $(@D)
-	klayout -zz -rd definition=$(ECO_TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd flavors="L R" -rd macros="$(ECO_BUILD)/final.gds" \
-	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	tail -1 $(@D)/gds.log
-
-# the changed partition, its views, and sign-off of both changed configurations
-# with the own checks on the changed hierarchy
-.PHONY: eco-partition
-
-eco-partition:
-	$(MAKE) LEVEL=tce_source BUILD=$(ECO_BUILD) THREADS=$(THREADS) gds
-	$(MAKE) THREADS=$(THREADS) eco-views
-
-signoff-eco: eco-partition
-	$(MAKE) THREADS=$(THREADS) eco-top-gds
-	$(call signoff_chain,source-eco,tce_source_eco,top-eco,tce_top_eco,$(if $(OLDER_CHECKS),signoff-scripts-eco xcheck-eco))
-
-signoff-source-eco: eco-tree
-	$(call signoff_run,tce_source_eco)
-
-signoff-top-eco: eco-tree
-	$(call signoff_after,tce_source_eco,tce_top_eco)
-	$(call signoff_run,tce_top_eco)
-
-signoff-scripts-eco: eco-tree
-	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_eco \
-	  SIGNOFF_OUT_TOP=build/signoff/tce_top_eco CHECK_REPORTS=build/checks_eco \
-	  CHECK_DATABASES="$(ECO_BUILD)/final.odb build/tce_top/swapped.odb" \
-	  PARTITION_DATABASE=$(ECO_BUILD)/final.odb PLACED_PARTITION_DATABASE=build/tce_source/chains.odb \
-	  SCAN_PARTITION_NETLIST=$(ECO_BUILD)/final.v SCAN_OUT=build/checks_eco/scan_shift \
-	  SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
-
-xcheck-eco: eco-tree
-	mkdir -p build/eco
-	$(PYTHON) -c 'import json; print("\n".join("$(ECO_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
-	  > build/eco/xcheck_files.txt
-	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_eco --files build/eco/xcheck_files.txt
-
-# the changed partition with the eco's cells marked, for the documents
-.PHONY: eco-picture
-eco-picture: doc/images/tce_source_eco.png
-
-doc/images/tce_source_eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.py
-	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'eco_cell_*' u_source_config.timestamp_enable_reg --width 1000
-
-# release 1.2: spare cells
-# The stage starts from the routed database of release 1.1 at each level,
-# places the groups with every release cell locked, routes their tie nets and
-# fills again. The partition's settings give 11 groups, the top's are set from
-# its logic regions.
+# spare cells
+# The stage starts from the routed database of each level, places the groups
+# with every cell of that database locked, routes their tie nets and fills
+# again. The partition's settings give 11 groups, the top's are set from its
+# logic regions.
 SPARES_VIEWS := $(SPARES_BUILD)/views
-SPARES_PARTITION_START := $(ECO_BUILD)/final.odb
-SPARES_TOP_START := build/tce_top_eco/swapped.odb
+SPARES_PARTITION_START := build/tce_source/final.odb
+SPARES_TOP_START := build/tce_top/swapped.odb
 SPARES_STAGE := flow/setup.tcl flow/check_supply.tcl flow/spares.tcl
 
 spares_source_settings = SPARES_ROUTING_LAYERS=M2-M6 SPARES_STRIP_DOMAIN=clk_core SPARES_PITCH="23.2 23.2" \
@@ -773,7 +590,7 @@ spares_top_settings = SPARES_ROUTING_LAYERS=M2-M7 SPARES_STRIP_DOMAIN= SPARES_PI
   SPARES_STRIP_PITCH=1 SPARES_LEAST_CELLS=200 SPARES_VT=LVT SPARES_REACH=70
 
 .PHONY: spares-partition spares-views spares-top-gds signoff-spares signoff-source-spares signoff-top-spares \
-  signoff-scripts-spares xcheck-spares spares-pictures spares-route-changes
+  signoff-scripts-spares spares-pictures spares-route-changes
 
 ifeq ($(BUILD),$(SPARES_BUILD))
 $(SPARES_BUILD)/eco.hash: $(SPARES_PARTITION_START) FORCE
@@ -801,12 +618,12 @@ $(SPARES_VIEWS)/tce_source.lef: $(SPARES_BUILD)/final.odb flow/top/partition_por
 	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
 	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
 	done
-	if cmp -s $(ECO_VIEWS)/tce_source.lef $@; then echo "views: LEF as in release 1.1"; \
-	  else echo "views: LEF differs from release 1.1"; diff $(ECO_VIEWS)/tce_source.lef $@ | head -20; fi
+	if cmp -s build/tce_source/views/tce_source.lef $@; then echo "views: LEF as without spares"; \
+	  else echo "views: LEF differs from the one without spares"; diff build/tce_source/views/tce_source.lef $@ | head -20; fi
 
-# the top's spares, with the partition views of release 1.2
-# The top database holds the partition's abstract as read in release 1.1,
-# so the stage stops unless the new abstract is the same.
+# the top's spares, with the partition's views with spares
+# The top database holds the partition's abstract as read without spares, so
+# the stage stops unless the new abstract is the same.
 spares_top_macros = $(TOP_RAM_LEFS) $(SPARES_VIEWS)/tce_source.lef
 spares_top_libs_ss = $(TOP_RAM_LIBS) $(SPARES_VIEWS)/tce_source_SS.lib
 spares_top_libs_ff = $(TOP_RAM_LIBS) $(SPARES_VIEWS)/tce_source_FF.lib
@@ -815,7 +632,7 @@ $(SPARES_TOP_BUILD)/swapped.hash: $(SPARES_TOP_START) $(SPARES_VIEWS)/tce_source
 	$(call stamp,$(spares_top_settings),$(SPARES_TOP_START) $(SPARES_VIEWS)/tce_source.lef $(spares_top_libs_ss) $(spares_top_libs_ff) $(SPARES_STAGE) constraints/tce_top.sdc)
 
 $(SPARES_TOP_BUILD)/swapped.odb: $(SPARES_TOP_BUILD)/swapped.hash
-	cmp -s $(ECO_VIEWS)/tce_source.lef $(SPARES_VIEWS)/tce_source.lef || { echo "spares: the partition abstract differs from release 1.1"; exit 1; }
+	cmp -s build/tce_source/views/tce_source.lef $(SPARES_VIEWS)/tce_source.lef || { echo "spares: the partition abstract differs from the one without spares"; exit 1; }
 	rm -f $(SPARES_TOP_BUILD)/spares.log
 	env LEVEL=tce_top BUILD=$(SPARES_TOP_BUILD) FLOW_VT="LVT RVT" SDC=constraints/tce_top.sdc SIGNOFF_MODE=func \
 	  MACRO_LEFS="$(spares_top_macros)" MACRO_LIBS_SS="$(spares_top_libs_ss)" MACRO_LIBS_FF="$(spares_top_libs_ff)" \
@@ -832,21 +649,21 @@ $(SPARES_TOP_BUILD)/tce_top.gds: $(SPARES_TOP_BUILD)/swapped.odb $(SPARES_BUILD)
 	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	tail -1 $(@D)/gds.log
 
-# the spares of both levels, sign-off of both release 1.2 configurations and
-# the own checks on the release 1.2 hierarchy
+# the spares of both levels, sign-off of both configurations with spares and
+# the own checks on that hierarchy
 signoff-spares:
 	$(MAKE) THREADS=$(THREADS) spares-partition
 	$(MAKE) THREADS=$(THREADS) spares-top-gds
-	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,$(if $(OLDER_CHECKS),signoff-scripts-spares xcheck-spares))
+	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck)
 
-signoff-source-spares: eco-tree
+signoff-source-spares:
 	$(call signoff_run,tce_source_spares)
 
-signoff-top-spares: eco-tree
+signoff-top-spares:
 	$(call signoff_after,tce_source_spares,tce_top_spares)
 	$(call signoff_run,tce_top_spares)
 
-signoff-scripts-spares: eco-tree
+signoff-scripts-spares:
 	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_spares \
 	  SIGNOFF_OUT_TOP=build/signoff/tce_top_spares CHECK_REPORTS=build/checks_spares \
 	  CHECK_DATABASES="$(SPARES_BUILD)/final.odb $(SPARES_TOP_BUILD)/swapped.odb" \
@@ -854,22 +671,14 @@ signoff-scripts-spares: eco-tree
 	  SCAN_PARTITION_NETLIST=$(SPARES_BUILD)/final.v SCAN_TOP_NETLIST=$(SPARES_TOP_BUILD)/swapped.v \
 	  SCAN_OUT=build/checks_spares/scan_shift SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
 
-# The RTL of release 1.2 is that of release 1.1, simulated again in a folder
-# of its own.
-xcheck-spares: eco-tree
-	mkdir -p build/eco
-	$(PYTHON) -c 'import json; print("\n".join("$(ECO_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
-	  > build/eco/xcheck_spares_files.txt
-	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_spares --files build/eco/xcheck_spares_files.txt
-
-# routes that the spare stage changed at each level, against release 1.1
+# routes that the spare stage changed at each level
 # (a report for the run record; --near names nets of a path to explain)
 SPARES_NEAR ?=
 spares-route-changes:
 	mkdir -p build/spares_routes
-	$(PYTHON) flow/route_changes.py $(ECO_BUILD)/final.def $(SPARES_BUILD)/final.def \
+	$(PYTHON) flow/route_changes.py build/tce_source/final.def $(SPARES_BUILD)/final.def \
 	  > build/spares_routes/tce_source.txt
-	$(PYTHON) flow/route_changes.py build/tce_top_eco/swapped.def $(SPARES_TOP_BUILD)/swapped.def \
+	$(PYTHON) flow/route_changes.py build/tce_top/swapped.def $(SPARES_TOP_BUILD)/swapped.def \
 	  $(foreach net,$(SPARES_NEAR),--near '$(net)') > build/spares_routes/tce_top.txt
 	grep -hE '^(read|changed|clock|near|  )' build/spares_routes/tce_source.txt build/spares_routes/tce_top.txt
 
@@ -881,190 +690,3 @@ doc/images/tce_source_spares.png: $(SPARES_BUILD)/final.odb flow/eco_picture.py
 
 doc/images/tce_top_spares.png: $(SPARES_TOP_BUILD)/swapped.odb flow/eco_picture.py
 	openroad -python -no_splash -exit flow/eco_picture.py $< $@ 'spare_g*' --width 1200
-
-# release 1.3: bit [2] of the source register control, made by a metal-only
-# eco on the routed partition of release 1.2
-METAL_PATCH := eco/address_full.patch
-
-# The patched model rewrites the random runs' cases, whose control writes now
-# set and clear address_full too, and writes the new run's cases. Every other
-# case file must stay as in release 1.1.
-METAL_NEW_CASES := $(ECO_NEW_CASES) $(foreach source,0 1 2 3,tests/cases/address_full_src$(source).hex)
-
-.PHONY: metal-tree
-
-metal-tree: build/metal/tree.ok
-
-build/metal/tree.hash: FORCE
-	$(call stamp,$(ECO_PATCH) $(METAL_PATCH),$(ECO_PATCH) $(METAL_PATCH) $(ECO_SOURCES))
-
-build/metal/tree.ok: build/metal/tree.hash
-	rm -rf $(METAL_TREE) $@
-	mkdir -p $(METAL_TREE)
-	cp -r rtl tb model tests $(METAL_TREE)/
-	patch -p1 -s -d $(METAL_TREE) < $(ECO_PATCH)
-	patch -p1 -s -d $(METAL_TREE) < $(METAL_PATCH)
-	cd $(METAL_TREE) && $(PYTHON) model/make_cases.py > /dev/null
-	for file in $(filter-out $(METAL_NEW_CASES),$(wildcard tests/cases/*.hex)); do \
-	  cmp -s $$file $(METAL_TREE)/$$file || { echo "metal: the patched model changes $$file"; exit 1; }; \
-	done
-	touch $@
-
-ifeq ($(BUILD),$(METAL_BUILD))
-$(METAL_BUILD)/synth.hash: build/metal/tree.ok
-endif
-
-# The metal-only stage. The patch is mapped onto the unused spares of release
-# 1.2, the changed nets are routed in a scratch copy in which every other net is
-# fixed special wiring, and their wiring is put back into the patched database.
-METAL_START := $(SPARES_BUILD)/final.odb
-METAL_PATCH_STAGE := flow/metal_patch.py flow/eco_patch.py
-# The spare flop joins an ungated clk_src leaf, as the control register's own
-# flops are clocked, but none that clocks the trace input registers, whose
-# clk_scan arrival sets the partition's hold allowance.
-METAL_LEAVES := clknet_leaf_[0-9]+_source_clock_regs
-METAL_AVOID := u_record_decoder\.record
-metal_settings = METAL_ROUTING_LAYERS=M2-M6
-metal_env = env LEVEL=tce_source BUILD=$(METAL_BUILD) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
-  MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func THREADS=$(THREADS)
-metal_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-.PHONY: metal-partition metal-views metal-top-gds
-
-ifneq ($(BUILD),$(METAL_BUILD))
-$(METAL_BUILD)/metal.hash: $(METAL_START) FORCE
-	$(call stamp,$(metal_settings) '$(METAL_LEAVES)' '$(METAL_AVOID)',$(METAL_START) $(SPARES_BUILD)/spares.csv $(METAL_BUILD)/synth.v $(METAL_PATCH_STAGE))
-
-$(METAL_BUILD)/synth.v: build/metal/tree.ok
-	$(MAKE) LEVEL=tce_source BUILD=$(METAL_BUILD) THREADS=$(THREADS) synth
-
-$(METAL_BUILD)/metal.odb: $(METAL_BUILD)/metal.hash | $(LIB_DIR)/unpacked
-	rm -f $(METAL_BUILD)/metal_patch.log
-	openroad -python -no_splash -exit flow/metal_patch.py --database $(METAL_START) \
-	  --netlist $(METAL_BUILD)/synth.v --lib-dir $(LIB_DIR) --spares $(SPARES_BUILD)/spares.csv \
-	  --release-state u_source_config.address_full_reg=0 --inserted-port 'scan_out*' \
-	  --leaf-pattern '$(METAL_LEAVES)' --avoid-sinks '$(METAL_AVOID)' --work $(METAL_BUILD)/metal_logic \
-	  --out $@ --def-out $(METAL_BUILD)/metal.def --nets-out $(METAL_BUILD)/metal_nets.txt \
-	  --plan-out $(METAL_BUILD)/metal_plan.json --inventory-out $(METAL_BUILD)/spares.csv \
-	  > $(METAL_BUILD)/metal_patch.log 2>&1 || { tail -20 $(METAL_BUILD)/metal_patch.log; exit 1; }
-	grep -E '^metal patch: (all|choice [0-9]+ kept|spare flop|spare_g|[0-9]+ nets)' $(METAL_BUILD)/metal_patch.log
-
-$(METAL_BUILD)/metal_final.def: $(METAL_BUILD)/metal.odb flow/metal_route.py flow/metal_route.tcl flow/metal_special.py \
-  flow/metal_wires.py flow/metal_splice.py flow/metal_corners.py
-	$(metal_env) $(metal_settings) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/metal_route.py \
-	  $(foreach lef,$(metal_lefs),--lef $(lef)) --def $(METAL_BUILD)/metal.def --nets $(METAL_BUILD)/metal_nets.txt \
-	  --work $(METAL_BUILD) --out $@.new > $(METAL_BUILD)/metal_rounds.log 2>&1 || { cat $(METAL_BUILD)/metal_rounds.log; exit 1; }
-	cat $(METAL_BUILD)/metal_rounds.log
-	mv $@.new $@
-
-$(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_final.def flow/metal_finish.tcl flow/setup.tcl flow/check_supply.tcl
-	rm -f $(METAL_BUILD)/finish.log
-	$(metal_env) $(OPENROAD) flow/metal_finish.tcl > $(METAL_BUILD)/finish.log 2>&1 || { tail -20 $(METAL_BUILD)/finish.log; exit 1; }
-
-$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py
-	klayout -zz -rd definition=$(METAL_BUILD)/final.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd flavors="L R SL" -r flow/gds.py > $(METAL_BUILD)/gds.log 2>&1 || { tail -20 $(METAL_BUILD)/gds.log; exit 1; }
-	tail -1 $(METAL_BUILD)/gds.log
-endif
-
-metal-partition: $(METAL_BUILD)/final.gds
-	$(MAKE) THREADS=$(THREADS) metal-views
-
-# views of the changed partition, each corner in a session of its own
-METAL_VIEWS := $(METAL_BUILD)/views
-
-metal-views: $(METAL_VIEWS)/tce_source.lef
-
-$(METAL_VIEWS)/tce_source.lef: $(METAL_BUILD)/final.odb flow/top/partition_ports.tcl flow/top/partition_views.tcl constraints/tce_source.sdc
-	mkdir -p $(@D)
-	env BUILD=$(METAL_BUILD) $(OPENROAD) flow/top/partition_ports.tcl > $(@D)/views_ports.log 2>&1 || exit 1
-	for corner in slow typical fast; do \
-	  env LEVEL=tce_source BUILD=$(METAL_BUILD) VIEW_CORNER=$$corner THREADS=$(THREADS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" SDC=constraints/tce_source.sdc \
-	    MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_FF= SIGNOFF_MODE=func \
-	    $(OPENROAD) flow/top/partition_views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1 ; \
-	done
-	if cmp -s $(SPARES_VIEWS)/tce_source.lef $@; then echo "views: LEF as in release 1.2"; \
-	  else echo "views: LEF differs from release 1.2 in its text"; $(PYTHON) flow/lef_same.py $(SPARES_VIEWS)/tce_source.lef $@; fi
-
-# the top of release 1.2, unchanged, with the changed partition's views and
-# layout; its abstract must be that of release 1.2
-metal-top-gds: $(METAL_TOP_BUILD)/tce_top.gds
-
-# The partition's database is read back from DEF, which puts its supply pins
-# first, so the abstract is compared block by block.
-$(METAL_TOP_BUILD)/swapped.odb: $(SPARES_TOP_BUILD)/swapped.odb $(METAL_VIEWS)/tce_source.lef flow/lef_same.py
-	$(PYTHON) flow/lef_same.py $(SPARES_VIEWS)/tce_source.lef $(METAL_VIEWS)/tce_source.lef || \
-	  { echo "metal: the partition abstract differs from release 1.2"; exit 1; }
-	mkdir -p $(@D)
-	for file in swapped.odb swapped.def swapped.v spares.csv; do cp $(SPARES_TOP_BUILD)/$$file $(@D)/$$file.new && mv $(@D)/$$file.new $(@D)/$$file; done
-
-$(METAL_TOP_BUILD)/tce_top.gds: $(METAL_TOP_BUILD)/swapped.odb $(METAL_BUILD)/final.gds flow/top/gds.py
-	klayout -zz -rd definition=$(METAL_TOP_BUILD)/swapped.def -rd output=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd flavors="L R" -rd macros="$(METAL_BUILD)/final.gds" \
-	  -rd allow_empty="fake.*" -r flow/top/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	tail -1 $(@D)/gds.log
-
-# sign-off of both release 1.3 configurations, and the own checks on the
-# release 1.3 hierarchy
-.PHONY: signoff-metal signoff-source-metal signoff-top-metal signoff-scripts-metal xcheck-metal
-
-signoff-metal:
-	$(MAKE) THREADS=$(THREADS) metal-partition
-	$(MAKE) THREADS=$(THREADS) metal-top-gds
-	$(call signoff_chain,source-metal,tce_source_metal,top-metal,tce_top_metal,signoff-scripts-metal xcheck-metal \
-	  check-address-full-release-1-2 check-scan-shift-bad)
-
-signoff-source-metal: metal-tree
-	$(call signoff_run,tce_source_metal)
-
-signoff-top-metal: metal-tree
-	$(call signoff_after,tce_source_metal,tce_top_metal)
-	$(call signoff_run,tce_top_metal)
-
-signoff-scripts-metal: metal-tree
-	$(MAKE) -k THREADS=$(THREADS) signoff-scripts SIGNOFF_OUT_SOURCE=build/signoff/tce_source_metal \
-	  SIGNOFF_OUT_TOP=build/signoff/tce_top_metal CHECK_REPORTS=build/checks_metal \
-	  CHECK_DATABASES="$(METAL_BUILD)/final.odb $(METAL_TOP_BUILD)/swapped.odb" \
-	  PARTITION_DATABASE=$(METAL_BUILD)/final.odb PLACED_PARTITION_DATABASE=build/tce_source/chains.odb \
-	  SCAN_PARTITION_NETLIST=$(METAL_BUILD)/final.v SCAN_TOP_NETLIST=$(METAL_TOP_BUILD)/swapped.v \
-	  SCAN_OUT=build/checks_metal/scan_shift SCAN_RAM_MODELS="$(wildcard rtl/macros/*.sv)"
-
-# The new bench run must fail on release 1.2, as RTL and as its routed
-# netlist, at the byte count of an address sent while address_full is 1.
-.PHONY: check-address-full-release-1-2
-check-address-full-release-1-2: $(LIB_DIR)/unpacked
-	timeout 1800 $(PYTHON) tests/address_full_on_release_1_2.py build/checks_metal/address_full_release_1_2 \
-	  --netlist $(SPARES_BUILD)/final.v
-
-xcheck-metal: metal-tree
-	mkdir -p build/metal
-	$(PYTHON) -c 'import json; print("\n".join("$(METAL_TREE)/" + name for name in json.load(open("designs/tce_top.json"))["files"]))' \
-	  > build/metal/xcheck_files.txt
-	$(PYTHON) tests/xcheck/xcheck.py --out build/xcheck_metal --files build/metal/xcheck_files.txt
-
-# the changed partition with its used spares marked and their nets drawn, and
-# the new paths' slack in both releases at each corner, for the run record
-.PHONY: metal-picture metal-paths metal-route-changes
-metal-picture: doc/images/tce_source_metal.png
-
-doc/images/tce_source_metal.png: $(METAL_BUILD)/final.odb flow/eco_picture.py
-	openroad -python -no_splash -exit flow/eco_picture.py $< $@ \
-	  $$($(PYTHON) -c 'import csv, sys; print(" ".join(r["instance"] for r in csv.DictReader(open(sys.argv[1])) if r["used_by"]))' $(METAL_BUILD)/spares.csv) \
-	  --width 1000
-
-METAL_PATH_PINS = $$($(PYTHON) -c 'import csv, sys; print(" ".join(r["instance"] + "/" + ("QN" if r["cell"].startswith("SDF") else "Y") for r in csv.DictReader(open(sys.argv[1])) if r["used_by"]))' $(METAL_BUILD)/spares.csv) \
-  u_address_encoder.held_full_reg/D
-
-metal-paths: $(LIB_DIR)/unpacked
-	for release in spares:1.2 metal:1.3; do for corner in slow fast; do \
-	  env THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FLOW_VT="LVT RVT SLVT" \
-	    SDC=constraints/tce_source.sdc SIGNOFF_MODE=func PATH_CORNER=$$corner \
-	    PATH_DB=build/tce_source_$${release%:*}/final.odb PATH_SPEF=build/tce_source_$${release%:*}/final.spef \
-	    PATH_PINS="$(METAL_PATH_PINS)" PATH_CLOCK_NET=clknet_leaf_28_source_clock_regs $(OPENROAD) flow/metal_paths.tcl 2>&1 | grep -E '^paths:|^Error' \
-	    | sed "s/^/release $${release#*:} /"; \
-	done; done | tee $(METAL_BUILD)/metal_paths.txt
-
-# routes that the metal-only stage changed, against release 1.2
-metal-route-changes:
-	$(PYTHON) flow/route_changes.py $(SPARES_BUILD)/final.def $(METAL_BUILD)/final.def | tee $(METAL_BUILD)/route_changes.txt

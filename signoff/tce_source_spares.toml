@@ -1,5 +1,5 @@
 include = "signoff/tce_source.limits.toml"
-design = "designs/tce_source_eco.json"
+design = "designs/tce_source.json"
 
 # In both scan modes the tester clock reaches clk_scan and, through the top's
 # core tree, clk_core. The two are one clock with a fixed phase.
@@ -20,10 +20,10 @@ sdc = ["constraints/tce_source.sdc"]
 [vars]
 build = "build/tce_source_spares"
 
-# release 1.2 adds spare cells to the layout of release 1.1, whose RTL and
-# synthesis it keeps
+# the spare stage adds cells to the routed partition, and keeps its RTL and
+# synthesis
 [files]
-synth = "build/tce_source_eco/synth.v"
+synth = "build/tce_source/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
@@ -112,12 +112,12 @@ output_ns = [0.0, 1.0]
 # the partition alone around resets: what the top ignores while fifo_valid is 0
 [[extra_bench]]
 top = "source_fifo_tb"
-files = ["build/eco/tree/tb/source_fifo_tb.sv"]
+files = ["tb/source_fifo_tb.sv"]
 plusargs = ["+test=resets"]
 
-# release 1.2 adds spare cells to the routed partition of release 1.1
+# the spare stage adds its cells to the routed partition
 [frozen]
-start = "build/tce_source_eco/final.odb"
+start = "build/tce_source/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_g*_flop"]
 reason = "the spare flops have their clocks tied low and are on no clock net, but the clock tree check counts every added register"

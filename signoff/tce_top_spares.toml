@@ -1,5 +1,5 @@
 include = ["signoff/tce_top.limits.toml", "signoff/tce_top.power.toml"]
-design = "designs/tce_top_eco.json"
+design = "designs/tce_top.json"
 
 [vars]
 partition_views = "build/tce_source_spares/views"
@@ -93,9 +93,9 @@ ports = ["scan_in_core*", "scan_out_core*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the top's four core chains are stitched after placement"
 
-# release 1.2 adds spare cells to the top's routed database of release 1.1
+# the spare stage adds its cells to the top's routed database
 [frozen]
-start = "build/tce_top_eco/swapped.odb"
+start = "build/tce_top/swapped.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["spare_g*_flop"]
 reason = "the spare flops have their clocks tied low and are on no clock net, but the clock tree check counts every added register"

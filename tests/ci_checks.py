@@ -37,25 +37,10 @@ for config in [root / "signoff" / "tce_source.toml", root / "signoff" / "tce_top
                       [["signoff", "run", str(config.relative_to(root)), "--only", "lock,design,bench,mutants,coverage",
                         "-j", "4", "--out", f"build/ci/{config.stem}"]]))
 
-# release 1.1: the partition's patched sources, with the same limits
-jobs.append(start("signoff lock,design,bench,mutants tce_source_eco", [
-    ["make", "eco-tree"],
-    ["signoff", "run", "signoff/tce_source_eco.toml", "--only", "lock,design,bench,mutants,coverage",
-     "-j", "4", "--out", "build/ci/tce_source_eco"],
-]))
-
-# release 1.3: the partition's sources patched again, with the same limits
-jobs.append(start("signoff lock,design,bench,mutants tce_source_metal", [
-    ["make", "metal-tree"],
-    ["signoff", "run", "signoff/tce_source_metal.toml", "--only", "lock,design,bench,mutants,coverage",
-     "-j", "4", "--out", "build/ci/tce_source_metal"],
-]))
-
-# releases 1.2 and 1.3: the configurations of spares and metal change; the
-# layout that they judge needs the routed databases, which CI does not build
+# the configurations with spares; the layout that they judge needs the
+# routed databases, which CI does not build
 for level in ("tce_source", "tce_top"):
-    for release in ("spares", "metal"):
-        run(f"configuration {level}_{release}", ["signoff", "validate", f"signoff/{level}_{release}.toml"])
+    run(f"configuration {level}_spares", ["signoff", "validate", f"signoff/{level}_spares.toml"])
 
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
@@ -73,17 +58,6 @@ jobs.append(start("synthesis and early sign-off tce_top", [
 
 for name, log, process in jobs:
     process.wait()
-    # the patched trees that these read are made by the jobs of releases 1.1
-    # and 1.3
-    followers = {"tce_source_eco": ["tce_source_spares", "tce_top_spares"], "tce_source_metal": ["tce_top_metal"]}
-    for config in followers.get(name.split()[-1], []):
-        if process.returncode == 0:
-            run(f"signoff lock,design {config}",
-                ["signoff", "run", f"signoff/{config}.toml", "--only", "lock,design", "-j", "4",
-                 "--out", f"build/ci/{config}"])
-        else:
-            results.append((f"signoff lock,design {config}", False))
-            print(f"FAIL signoff lock,design {config} (not run: the patched tree was not made)")
     log.close()
     passed = process.returncode == 0
     results.append((name, passed))

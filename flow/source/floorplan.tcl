@@ -4,9 +4,13 @@ read_physical
 read_verilog $build/synth.v
 link_design tce_source
 
-# outline from the cell area after the scan swap
-# Scan flops are larger than the flops that synthesis maps, and flops with a
-# clear gain a scan mux, so the outline is sized for the netlist that is placed.
+# outline
+# The outline was derived from the scan-swapped cell area at 62% and frozen
+# with the top's floorplan: 1,286 sites by 258 rows inside a 1.08 um margin.
+# It is kept whatever the netlist, and the share that the cells take of it
+# is printed beside the side that the derivation would give now. Scan flops
+# are larger than the flops that synthesis maps, and flops with a clear gain a
+# scan mux, so the share counts the netlist that is placed.
 set utilization $::env(CORE_UTILIZATION)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -24,14 +28,15 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_side [expr {sqrt($cell_area / ($utilization / 100.0))}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+set core_width [expr {1286 * $site_width}]
+set core_height [expr {258 * $row_height}]
+set derived_side [expr {sqrt($cell_area / ($utilization / 100.0))}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cell area %.1f um2, %.2f%% of the core %.3f x %.3f um (derived side %.3f um), die %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $core_height $derived_side \
+  $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
