@@ -24,8 +24,13 @@ module merge_arbiter (
 
   logic [3:0][6:0] head_index;
   logic [3:0][9:0] rank;
-  logic [3:0]      eligible;
+  logic [3:0]      aged_valid;
   logic [3:0]      aged;
+  logic [3:0]      aged_next;
+  logic            any_aged;
+  logic            limit_write;
+  logic [7:0]      limit_next;
+  logic [3:0]      pool;
   logic [3:0]      best;
   logic [3:0]      last_onehot;
   logic [3:0][3:0] beats;
@@ -47,26 +52,40 @@ module merge_arbiter (
       .index (head_index[i])
     );
 
-    assign rank[i] = {source_priority[2*i +: 2], head_age[i]};
-    assign aged[i] = head_valid[i] & (head_age[i] >= age_limit);
+    // aged heads rank by their wait first, so that none is passed over for ever
+    assign rank[i] = any_aged ? {head_age[i], source_priority[2*i +: 2]} : {source_priority[2*i +: 2], head_age[i]};
   end
 
   // the first word after the bucket clear is the restart of every source
   assign inject = restart_pending & clear_done & admit;
   assign open_to_queues = clear_done & admit & !config_bubble & !restart_pending;
-  assign eligible = head_valid & {4{open_to_queues}};
 
-  // class, then age, then lowest index
+  // aged flags, one cycle ahead
+  // an age_limit write held in the merge register reaches top_config only at the end of this
+  // cycle, so its value is taken here for the flags of the next grant
+  assign limit_write = config_bubble & (merge_word[15:12] == 4'd2);
+  assign limit_next = limit_write ? merge_word[39:32] : age_limit;
+
+  for (genvar i = 0; i < 4; i++) begin : g_aged
+    assign aged_next[i] = head_valid[i] & !grant[i] & ({1'b0, head_age[i]} + 9'd1 >= {1'b0, limit_next});
+  end
+
+  // once a head has aged only aged heads compete
+  assign aged_valid = aged & head_valid;
+  assign any_aged = |aged_valid;
+  assign pool = any_aged ? aged_valid : head_valid;
+
+  // class then age, or age then class among aged heads, then lowest index
   always_comb begin
     beats = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        beats[i][j] = !eligible[j] | (rank[i] >= rank[j]);
-        beats[j][i] = !eligible[i] | (rank[i] < rank[j]);
+        beats[i][j] = !pool[j] | (rank[i] >= rank[j]);
+        beats[j][i] = !pool[i] | (rank[i] < rank[j]);
       end
     end
     for (int i = 0; i < 4; i++) begin
-      best[i] = eligible[i];
+      best[i] = pool[i];
       for (int j = 0; j < 4; j++) begin
         if (j != i) begin
           best[i] = best[i] & beats[i][j];
@@ -75,10 +94,10 @@ module merge_arbiter (
     end
   end
 
-  // burst on the last source unless another head has aged out
+  // burst on the last source while no head has aged
   assign last_onehot = 4'b0001 << last_source;
-  assign stay = |(eligible & last_onehot) & (burst_count < burst_limit) & !(|(aged & ~last_onehot));
-  assign grant = stay ? last_onehot : best;
+  assign stay = |(head_valid & last_onehot) & (burst_count < burst_limit) & !any_aged;
+  assign grant = {4{open_to_queues}} & (stay ? last_onehot : best);
 
   always_comb begin
     grant_kind = 2'd0;
@@ -100,10 +119,12 @@ module merge_arbiter (
       burst_count <= 8'd0;
       restart_pending <= 1'b1;
       config_bubble <= 1'b0;
+      aged <= 4'd0;
     end else begin
+      aged <= aged_next;
       if (|grant) begin
         last_source <= grant_source;
-        if (grant_source != last_source || burst_count == 8'd0) begin
+        if (any_aged || grant_source != last_source || burst_count == 8'd0) begin
           burst_count <= 8'd1;
         end else if (burst_count != 8'hff) begin
           burst_count <= burst_count + 8'd1;

@@ -13,8 +13,8 @@ module packet_formatter (
   input  logic [47:0]  last_context,
 
   output logic [63:0]  held_value,
-  input  logic [1:0]   atom_length,
-  input  logic [23:0]  atom_packet,
+  input  logic [2:0]   atom_length,
+  input  logic [47:0]  atom_packet,
   input  logic [3:0]   address_length,
   input  logic [71:0]  address_packet,
 
@@ -215,13 +215,13 @@ module packet_formatter (
     atom_placed = '0;
     record_placed = '0;
     if (second_restart) begin
-      atom_placed[56 +: 24] = atom_packet;
+      atom_placed[56 +: 48] = atom_packet;
       record_placed[56 +: 72] = record_packet;
     end else begin
-      atom_placed[0 +: 24] = atom_packet;
+      atom_placed[0 +: 48] = atom_packet;
       case (atom_length)
-        2'd2: record_placed[16 +: 72] = record_packet;
-        2'd3: record_placed[24 +: 72] = record_packet;
+        3'd2: record_placed[16 +: 72] = record_packet;
+        3'd3: record_placed[24 +: 72] = record_packet;
         default: record_placed[0 +: 72] = record_packet;
       endcase
     end

@@ -58,8 +58,13 @@ module record_decoder #(
   localparam int ROOM_BITS = $clog2(8 * DEPTH + 1);
   localparam logic [ROOM_BITS-1:0] WORD_ROOM_START = ROOM_BITS'(8 * (DEPTH - 1) - 7);
   localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_START = ROOM_BITS'(8 * DEPTH - 7);
-  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(8 * (DEPTH / 2 + 2));
-  localparam logic [ROOM_BITS-1:0] QUEUE_LOW = QUEUE_ROOM_START - ROOM_BITS'(8);
+
+  // An episode ends once the credit is back at 40 bytes, at every depth. That
+  // covers the recovery, the two held-back words and a 12-byte record, and
+  // stays within the 41 bytes that depth 8 reaches while a pad word waits
+  // behind the empty margin. A higher mark lets the FIFO run empty before the
+  // first word after the recovery is written.
+  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(40);
 
   // the restart word and its context packet follow every clear
   localparam logic [ROOM_BITS-1:0] WORD_ROOM_CLEAR = WORD_ROOM_START - ROOM_BITS'(15);
@@ -123,7 +128,7 @@ module record_decoder #(
 
   always_comb begin
     case (record_type)
-      TYPE_ATOMS: record_bytes = 5'd3;
+      TYPE_ATOMS: record_bytes = 5'd6;
       TYPE_TARGET: record_bytes = 5'd12;
       TYPE_WAYPOINT: record_bytes = 5'd12;
       TYPE_CONTEXT: record_bytes = 5'd10;
@@ -140,7 +145,6 @@ module record_decoder #(
   logic [ROOM_BITS-1:0] word_delta;
   logic [ROOM_BITS-1:0] queue_delta;
   logic low_water;
-  logic queue_low;
   logic episode;
   logic [15:0] drop_count;
   logic flush_outstanding;
@@ -160,7 +164,7 @@ module record_decoder #(
               & (is_config | (queue_room >= ROOM_BITS'(record_bytes) + QUEUE_HOLD));
   assign accept = candidate & ~episode & fits;
   assign drop_start = candidate & ~episode & ~fits;
-  assign resume = episode & low_water & queue_low;
+  assign resume = episode & low_water;
   assign restart_now = restart_pending & ~clear;
   assign slot_free = ~clear & ~(candidate & ~episode) & ~resume & ~restart_now;
   assign pad_pending = direct_valid & (direct_kind == KIND_PAD);
@@ -211,14 +215,12 @@ module record_decoder #(
       word_delta <= '0;
       queue_delta <= '0;
       low_water <= 1'b0;
-      queue_low <= 1'b0;
     end else begin
       word_room <= accept ? word_room_accept : word_room_other;
       queue_room <= accept ? queue_room_accept : queue_room_other;
       word_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({freed_words, 3'b000});
       queue_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({stream_word_written, 3'b000});
       low_water <= (word_room >= LOW_WATER);
-      queue_low <= (queue_room >= QUEUE_LOW);
     end
   end
 

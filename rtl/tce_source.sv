@@ -91,8 +91,8 @@ module tce_source #(
   logic [47:0] last_context;
 
   logic [63:0] held_value;
-  logic [1:0] atom_length;
-  logic [23:0] atom_packet;
+  logic [2:0] atom_length;
+  logic [47:0] atom_packet;
   logic [3:0] address_length;
   logic [71:0] address_packet;
 
