@@ -79,8 +79,8 @@ and release_1_3, whose records give the results.
        source closed the match and made the words past cycle 4 literals, and
        a single source at 0.9 word a cycle closed its match at every empty
        cycle, so almost nothing was compressed at normal load.
-     - The merge keeps the grant on the current source while it has a word,
-       up to ``burst_limit``, unless another head passes ``age_limit``.
+     - The merge keeps the grant on the current source, up to
+       ``burst_limit`` grants, while no head has waited ``age_limit`` cycles.
        Empty cycles take no position and leave the lanes open, and
        ``idle_close`` empty cycles close the match.
      - ``matches``: pass, both streams restored, ``compression_ratio``

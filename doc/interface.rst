@@ -105,7 +105,10 @@ Top ports
      - Function
    * - ``clk_src<i>``
      - trace clock of cluster i, 1,200 MHz; may be stopped at any time,
-       including across a reset of either domain
+       including across a reset of either domain; the last word written
+       before it stops can stay in FIFO i until it runs again, because the
+       pad word that pushes that word past the empty margin is written on
+       ``clk_src<i>``
    * - ``rst_src<i>_n``
      - reset of partition i's source domain; takes effect at once and is
        released on ``clk_src<i>`` after two edges and the reset handshake
@@ -262,11 +265,13 @@ connected to the chains when scan is inserted.
        source chains, ``scan_in_core`` and ``scan_out_core`` the core chain
 
 While ``fifo_valid`` is 0, ``fifo_kind`` and ``fifo_data`` carry no word and the
-top ignores them. The head register then holds the last word loaded into it,
-whether that word was transferred or discarded by a reset. A core reset sets
-``fifo_kind`` to 0 at its first ``clk_core`` edge and leaves ``fifo_data``
-unchanged, so ``fifo_data`` is unknown until the first word is loaded after
-power-up. A source reset changes neither.
+top ignores them. Until a core reset, the head register then holds the last
+word loaded into it, whether that word was transferred or discarded by a
+source reset. A core reset sets ``fifo_kind`` to 0 at its first ``clk_core``
+edge and can change ``fifo_data``, which takes the data of FIFO entry 0 at
+every ``clk_core`` edge of the reset and keeps it until the next word is
+loaded. ``fifo_data`` is therefore unknown until the first word is loaded
+after power-up. A source reset changes neither.
 
 Transfers
 ---------
@@ -384,7 +389,9 @@ discarded.
      - ``control``
      - [0] ``compress_enable``
      - 1
-     - when 0, every word is sent as a literal
+     - when 0, every word merged is sent as a literal, and still takes a
+       history position, is written to its history bank and updates its
+       bucket
    * - 1
      - ``priority``
      - [7:0]
@@ -394,7 +401,9 @@ discarded.
      - ``age_limit``
      - [7:0]
      - 16
-     - cycles a head may wait before it takes the grant from a burst; 0 acts as 1
+     - cycles of waiting after which a head has aged; an aged head is
+       granted ahead of every head that has not aged, of any class and
+       against a burst; 0 acts as 1
    * - 3
      - ``burst_limit``
      - [7:0]
@@ -429,11 +438,16 @@ Where requests meet
    * - Requests
      - Outcome
    * - heads of the four source queues at the merge
-     - the source granted last keeps the grant while its queue has a word
-       and fewer than ``burst_limit`` consecutive grants have been made,
-       unless another head has waited ``age_limit`` cycles or more; otherwise
-       the highest priority class wins, then the head that has waited
-       longest, then the lowest source number
+     - a head that has waited ``age_limit`` cycles or more has aged. An aged
+       head wins over every head that has not aged, and among aged heads the
+       highest priority class wins, then the longest wait, then the lowest
+       source number. That grant ends the burst of the source granted last and
+       is the first of a new burst. Without an aged head, the source granted
+       last keeps the grant while its queue has a word, up to ``burst_limit``
+       consecutive grants, even against a higher class. That source and its
+       count are kept through cycles without a grant, so its burst goes on when
+       its queue has a word again. Otherwise the highest priority class wins,
+       then the head that has waited longest, then the lowest source number
    * - two lanes on one history bank
      - the candidate of the lower way is kept and the other is dropped when
        the lanes open; the distance between lanes is then fixed for the
@@ -459,7 +473,7 @@ Where requests meet
      - a new ``max_match``, ``idle_close`` or ``compress_enable`` applies to
        the words merged after it; a word merged with ``compress_enable`` at
        0 closes the match and is sent as a literal
-   * - a restart word during an open match of its source
+   * - a restart word of any source during an open match
      - the match closes and its match token precedes the restart token in
        the same beat; the restart takes no history position
    * - trace input while the write side is in reset
@@ -497,7 +511,9 @@ write side leaves the clear state of the reset handshake. That cycle is not
 visible at the ports, and its place depends on the phase of ``clk_core``.
 With ``clk_core`` running at 1,066 MHz and a reset long enough for the
 acknowledgement to have been raised, it falls within the bounds below, and a
-record presented at or after the later bound is always taken.
+record presented at or after the later bound is always taken. Cycle n after
+an event ends at the (n + 1)th ``clk_src`` edge after the event, and a record
+presented in that cycle is registered at that edge.
 
 .. list-table::
    :header-rows: 1

@@ -181,11 +181,15 @@ records are ignored in between.
 The branch encoder collects the atoms of consecutive atom records into one open
 atom packet of at most 16 atoms. The open packet is emitted when it holds 16
 atoms, when the next atom record would take it past 16 (the new atoms then
-start the next packet), and before any packet of a non-atom record. A pending
-atom packet is never held back by configuration records, reserved types or
-ignored timestamp records, and none of them flushes it. Atom records on both
-sides of an ignored timestamp record therefore share one atom packet where
-they fit.
+start the next packet), and before any packet of a non-atom record. When an
+atom record of 16 atoms finds the open packet not empty, the open packet and a
+packet of the 16 new atoms are both emitted in that cycle. The first record
+dropped in an episode also emits the open packet, as given under drop and
+recovery. Nothing else emits it, and a fill pads the partial word and leaves
+the open packet open. A pending atom packet is never held back by configuration
+records, reserved types or ignored timestamp records, and none of them flushes
+it. Atom records on both sides of an ignored timestamp record therefore share
+one atom packet where they fit.
 
 In each ``clk_src`` cycle the encoders hand the byte packer at most 16 bytes:
 the packets of one record, with an atom packet flushed ahead of them (at most
@@ -327,19 +331,21 @@ produce will fit. Two resources are counted.
   recovery, must fit in the queue of FIFO_DEPTH words.
 
 The largest output of a record counts the open atom packet that it may flush
-and a full address or timestamp where one is due. A record that fails either
-test is dropped whole and counted. Configuration records addressed to the
-source need no room and are never dropped. An ignored timestamp record is not
-tested, so it takes no FIFO credit and no byte-queue room.
+and a full address or timestamp where one is due. For an atom record it is 6
+bytes, the flushed open packet and one full packet of 16 atoms (3 bytes each).
+A record that fails either test is dropped whole and counted. Configuration
+records addressed to the source need no room and are never dropped. An ignored
+timestamp record is not tested, so it takes no FIFO credit and no byte-queue
+room.
 
-A target or waypoint is always counted at 12 bytes, the largest atom packet
-(3 bytes) and a full address packet (9 bytes), whether a full address is due
-or not. Its count therefore does not depend on ``address_full``, and records
-are admitted, dropped and counted by the same rules with the bit at 0 or 1.
-The bit changes only the size to which a target's count falls once its packet
-is formed, 9 bytes in place of 1 + N. Under a sustained overload the credit
-then comes back more slowly and more records are dropped, as given under
-sustained target streams below.
+A target or waypoint is always counted at 12 bytes, the largest open atom
+packet that it flushes (3 bytes) and a full address packet (9 bytes), whether a
+full address is due or not. Its count therefore does not depend on
+``address_full``, and records are admitted, dropped and counted by the same
+rules with the bit at 0 or 1. The bit changes only the size to which a target's
+count falls once its packet is formed, 9 bytes in place of 1 + N. Under a
+sustained overload the credit then comes back more slowly and more records are
+dropped, as given under sustained target streams below.
 
 A configuration record addressed to the top is tested against the FIFO credit
 alone, as a record whose largest output is 8 bytes, and needs no byte-queue
@@ -381,9 +387,11 @@ episode ends one cycle after the FIFO credit has reached the low-water mark
 queue, because both tests are registered. In that cycle a record that
 admission would test is dropped and counted too, and the encoders send the
 overflow packet with the count and a context packet with the last context
-seen. An ignored record in that cycle, such as an ignored timestamp record,
-is not counted, and the overflow packet carries the count without it. The
-next target or waypoint address and the next timestamp are then sent in full.
+seen, which includes a context record dropped in that cycle but not one of
+the next cycle. An ignored record in that cycle, such as an ignored
+timestamp record, is not counted, and the overflow packet carries the count
+without it. The next target or waypoint address and the next timestamp are
+then sent in full.
 With ``address_full`` at 1 that address is whole like every other, and the
 recovery adds only its overflow and context packets to what the bit already
 spends.
@@ -660,13 +668,19 @@ credit.
 Merge
 ~~~~~
 
-The arbiter stays on the source that it granted last while that source's
-queue has a word and fewer than ``burst_limit`` consecutive grants have been
-made, unless another head has waited ``age_limit`` cycles or more. Otherwise
-it chooses the highest priority class, then the head that has waited longest,
-then the lowest source number. The merge admits a word only when the output
-buffer has room for every word in the pipeline, so a low ``axis_tready`` backs
-up into the FIFOs and never stalls an SRAM stage.
+A head has aged once it has waited ``age_limit`` cycles. Whenever a head that
+can be granted has aged, the arbiter grants an aged head, chosen by the highest
+priority class, then the longest wait, then the lowest source number. That
+grant ends the burst of the source granted last and is the first of a new
+burst. Otherwise it stays on the source that it granted last while that
+source's queue has a word, up to ``burst_limit`` consecutive grants, even
+against a higher class. The source granted last and its count of grants are
+kept through cycles without a grant, so a source whose queue has run empty goes
+on with its burst when it has a word again. When neither applies, the arbiter
+chooses the highest priority class, then the head that has waited longest, then
+the lowest source number. The merge admits a word only when the output buffer
+has room for every word in the pipeline, so a low ``axis_tready`` backs up into
+the FIFOs and never stalls an SRAM stage.
 
 Configuration words from source 0 are taken by the merge and written to the
 top registers in cycle 2. They take no history position and produce no token.
@@ -725,17 +739,29 @@ first of:
 
 * a word on which every live lane mismatches; the match token precedes that
   word's literal;
-* a data word of another source, or a word that arrives while compression is
-  disabled; the match token precedes its literal;
-* a restart word; the match token precedes the restart token, and the restart
-  is never compared and takes no position;
+* a data word of another source; the match token precedes its literal, or
+  is sent alone when that word opens a match of its own;
+* a word merged with ``compress_enable`` at 0; the match token precedes its
+  literal;
+* a restart word of any source; the match token precedes the restart token,
+  and the restart is never compared and takes no position;
 * ``idle_close`` consecutive cycles in which no word reaches cycle 9; the match
-  token is sent alone;
-* a length of ``max_match`` words; the match token is sent at once.
+  token is formed in the ``idle_close``-th of these cycles and sent alone,
+  and reaches ``axis_tdata`` two cycles later, as the token of a word does;
+* a length of ``max_match`` words; the match token is sent alone, at once.
 
-The token carries the distance and length of the lowest live lane. When the
-lanes close in cycle 9, the words then in cycles 5 to 8 are sent as literals.
-A word that opens lanes but matches on none is a literal.
+The token carries the distance and length of the lowest live lane.
+
+Each word is planned in cycle 5 as a continuation of the open match, as the
+opening word of lanes of its own, or as a literal. The plan of a match ends
+when a data word of another source, a restart word, a word merged with
+``compress_enable`` at 0 or the ``max_match``-th word of the match passes
+cycle 5, and in the cycle after its lanes close in cycle 9. A word that
+reaches cycle 5 after that, the closing word of another source included, is
+compared for lanes of its own and can open a match. When the lanes close in
+cycle 9, the words of the match's source then in cycles 5 to 8 that were
+planned as continuations are sent as literals. A word that opens lanes but
+matches on none is a literal.
 
 Tokens and beats
 ~~~~~~~~~~~~~~~~
@@ -784,10 +810,13 @@ word written is a restart word, and the first bytes after it are a context
 packet with the last context seen, followed by the next record. Records that
 arrive while the write side is in reset are ignored and not counted.
 
-The context packet carries the last-context register as it stands when the
-restart word is written. A context record that arrives while the write side
-is in the clear state of the reset handshake is not encoded, but it still
-writes that register, so the context packet after the restart carries it. A
+The context packet carries the last-context register as it stands after the
+first cycle in which records are taken again. A context record that arrives
+while the write side is in the clear state of the reset handshake is not
+encoded, but it still writes that register. A context record of that first
+cycle writes it too, and is also sent as its own packet, after the restart's
+context packet and with the same value. A context record of a later cycle is
+sent as its own packet and does not reach the restart's context packet. A
 context record that arrives while ``trace_enable`` is 0 leaves the register
 unchanged, and the register stays cleared while ``rst_src_n`` is low.
 
