@@ -79,7 +79,7 @@
       "+test=burst",
       "+test=backpressure",
       "+test=config",
-      "+test=matches",
+      "+test=atom_packets",
       "+test=random +seed=1",
       "+test=address_full",
       "+test=test_mode"

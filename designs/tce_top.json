@@ -104,7 +104,7 @@
       "+test=latency",
       "+test=source_reset",
       "+test=core_reset",
-      "+test=overload",
+      "+test=merge_age",
       "+test=burst",
       "+test=backpressure",
       "+test=config",

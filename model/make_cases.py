@@ -673,12 +673,16 @@ def addresses_overloaded(rng):
 
     # Bursts of full-size targets from an empty FIFO, each two records longer than the one before,
     # then a write that sets or clears the bit and targets of one changed byte. An episode starts
-    # about 18 records into a burst and drops at least the 12 words that the FIFO must drain, so
-    # some writes come while records are dropped.
+    # about 18 records into a burst. The same write also comes after every second record from the
+    # 17th on, so that any episode of three records or more in the burst holds a write.
     records.append(context(OVERLOAD_MARKS["bursts"], gap=120))
     for burst in range(6):
-        records += first_gap(full_targets(20 + 2 * burst, rng, 0x20 * burst), 80)
-        records.append(config(TO_SOURCE, SOURCE_CONTROL, TIMESTAMPS_ON if burst % 2 else WHOLE_TIMESTAMPS_ON))
+        value = TIMESTAMPS_ON if burst % 2 else WHOLE_TIMESTAMPS_ON
+        burst_records = full_targets(20 + 2 * burst, rng, 0x20 * burst)
+        for position in range(len(burst_records) - 1, 15, -2):
+            burst_records.insert(position, config(TO_SOURCE, SOURCE_CONTROL, value))
+        records += first_gap(burst_records, 80)
+        records.append(config(TO_SOURCE, SOURCE_CONTROL, value))
         tail, address = overload_targets(20, rng, address, 1)
         records += tail
     records.append(config(TO_SOURCE, SOURCE_CONTROL, TIMESTAMPS_ON, gap=2))

@@ -5,6 +5,11 @@ design = "designs/tce_source.json"
 # core tree, clk_core. The two are one clock with a fixed phase.
 related_clocks = [["clk_scan", "clk_scan_core"]]
 
+# power from the four-source part of the workload; its later part drives
+# source 0 alone above the drain for the throughput figure
+[power]
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tce_source.sdc"]
@@ -113,7 +118,7 @@ output_ns = [0.0, 1.0]
 [[extra_bench]]
 top = "source_fifo_tb"
 files = ["tb/source_fifo_tb.sv"]
-plusargs = ["+test=resets"]
+plusargs = ["+test=resets", "+test=low_water"]
 
 # the spare stage adds its cells to the routed partition
 [frozen]

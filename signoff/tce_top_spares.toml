@@ -10,6 +10,11 @@ synth = "build/tce_top/synth.v"
 odb = "build/tce_top_spares/swapped.odb"
 gds = "build/tce_top_spares/tce_top.gds"
 
+# power from the four-source part of the workload; its later part drives
+# source 0 alone above the drain for the throughput figure
+[power]
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tce_top.sdc"]

@@ -987,7 +987,7 @@ module tce_top_tb;
     return (time_ps - core_origin_ps) / longint'(core_period_ps);
   endfunction
 
-  function automatic void measure_throughput();
+  function automatic real measure_throughput();
     longint start;
     longint finish;
     int first;
@@ -1013,13 +1013,13 @@ module tce_top_tb;
     end
     if (first < 0 || last <= first || decoder.beat_cycle[last] - decoder.beat_cycle[first] < 500) begin
       fail("workload: no steady window of 500 core cycles or more to measure the throughput");
-      return;
+      return 0.0;
     end
     words = 0;
     for (int beat = first + 1; beat <= last; beat++) words += decoder.beat_words[beat];
     $display("workload: %0d words restored in %0d core cycles, from core cycle %0d", words,
              decoder.beat_cycle[last] - decoder.beat_cycle[first], decoder.beat_cycle[first]);
-    $display("FIGURE compressor_words_per_cycle %.3f", real'(words) / real'(decoder.beat_cycle[last] - decoder.beat_cycle[first]));
+    return real'(words) / real'(decoder.beat_cycle[last] - decoder.beat_cycle[first]);
   endfunction
 
   function automatic void measure_latency();
@@ -1800,6 +1800,252 @@ module tce_top_tb;
     check_address_overload();
   endfunction
 
+  // packets of one source as restored, each as its hex bytes, with the core cycle of its last word
+  function automatic void source_packets(int source, ref string text[$], ref longint cycle[$]);
+    bit [7:0] pending[$];
+    foreach (decoder.words[word]) begin
+      if (decoder.words[word].source != 2'(source)) continue;
+      for (int index = 0; index < 8; index++) begin
+        bit [7:0] value;
+        value = decoder.words[word].data[8 * index +: 8];
+        if (pending.size() == 0 && (value == 8'h00 || packet_length(value) == 0)) continue;
+        pending.push_back(value);
+        if (pending.size() == packet_length(pending[0])) begin
+          string line;
+          line = "";
+          foreach (pending[position]) line = {line, position == 0 ? "" : " ", $sformatf("%02h", pending[position])};
+          text.push_back(line);
+          cycle.push_back(decoder.words[word].cycle);
+          pending.delete();
+        end
+      end
+    end
+  endfunction
+
+  function automatic string context_packet_text(logic [47:0] value);
+    string line;
+    line = "40";
+    for (int index = 0; index < 6; index++) line = {line, $sformatf(" %02h", value[8 * index +: 8])};
+    return line;
+  endfunction
+
+  function automatic longint sent_at(int source, logic [127:0] data);
+    foreach (board.records[source][index]) if (board.records[source][index].data == data) return board.records[source][index].time_ps;
+    return -1;
+  endfunction
+
+  // Atom packets of 16 atoms on source 0, registers at their reset values. First a 1-atom record and
+  // two 16-atom records in consecutive cycles, so that each 16-atom record overflows the open packet
+  // and fills the next one alone, then a 3-atom record followed by a 16-atom record and a long idle
+  // gap, in which the full packet must come out without waiting for another record.
+  localparam logic [47:0] ATOM_CASE_CONTEXT = 48'h5a7e_0000_1616;
+  localparam logic [47:0] ATOM_IDLE_CONTEXT = 48'h5a7e_0000_0316;
+  localparam int ATOM_IDLE_CYCLES = 400;
+
+  task automatic run_atom_packets();
+    stream[0].push_back(record_line(300, atoms_record(1, 16'h0001)));
+    stream[0].push_back(record_line(0, atoms_record(16, 16'haaaa)));
+    stream[0].push_back(record_line(0, atoms_record(16, 16'h5555)));
+    stream[0].push_back(record_line(0, context_record(ATOM_CASE_CONTEXT)));
+    stream[0].push_back(record_line(100, atoms_record(3, 16'h0007)));
+    stream[0].push_back(record_line(0, atoms_record(16, 16'h1234)));
+    stream[0].push_back(record_line(ATOM_IDLE_CYCLES, context_record(ATOM_IDLE_CONTEXT)));
+  endtask
+
+  function automatic void check_atom_cases();
+    string text[$];
+    longint cycle[$];
+    string expected[$];
+    longint idle_end;
+    int held;
+    int first_fault;
+
+    expected = '{context_packet_text('0), "10 01", "1f aa aa", "1f 55 55", context_packet_text(ATOM_CASE_CONTEXT),
+                 "12 07", "1f 34 12", context_packet_text(ATOM_IDLE_CONTEXT)};
+    source_packets(0, text, cycle);
+    first_fault = -1;
+    foreach (expected[index]) begin
+      if (index >= text.size() || text[index] != expected[index]) begin
+        fail($sformatf("atom_packets: packet %0d of source 0 is %s, expected %s", index,
+                       index < text.size() ? text[index] : "missing", expected[index]));
+        first_fault = index;
+        break;
+      end
+    end
+    if (first_fault < 0 && text.size() != expected.size()) begin
+      fail($sformatf("atom_packets: source 0 sends %0d packets, expected %0d", text.size(), expected.size()));
+    end
+
+    // the 16-atom packet after 12 07 is complete, so it must not wait for the next record
+    idle_end = cycle_at(sent_at(0, context_record(ATOM_IDLE_CONTEXT)));
+    held = -1;
+    foreach (text[index]) if (text[index] == "1f 34 12") held = index;
+    if (held < 0 || held == 0 || text[held - 1] != "12 07") begin
+      fail("atom_packets: 12 07 is not followed by 1f 34 12");
+    end else if (cycle[held] >= idle_end) begin
+      fail($sformatf("atom_packets: 1f 34 12 reaches the output in core cycle %0d, with the record that follows %0d idle cycles later (core cycle %0d)",
+                     cycle[held], ATOM_IDLE_CYCLES, idle_end));
+    end else if (first_fault < 0) begin
+      $display("atom_packets: %0d packets of source 0 as expected, 1f 34 12 on the output %0d core cycles before the next record",
+               expected.size(), idle_end - cycle[held]);
+    end
+  endfunction
+
+  // Merge fairness: source 0 sets classes 0 to 3 on sources 0 to 3, age_limit 60 and burst_limit 8
+  // with compress_enable 0, then every source sends a target in every cycle. A saturated source
+  // always has a head waiting, so the gap between two of its words on the output is the wait of a
+  // head. It may exceed age_limit by the aged heads of the other three sources, granted first in
+  // turn, and by the cycle of the grant itself.
+  localparam logic [7:0] MERGE_PRIORITY = 8'he4;
+  localparam int MERGE_AGE_LIMIT = 60;
+  localparam int MERGE_BURST_LIMIT = 8;
+  localparam int MERGE_WAIT_ALLOWANCE = 4;
+  localparam int MERGE_SETTLE_CYCLES = 500;
+  localparam int MERGE_WINDOW_CYCLES = 2500;
+  localparam int MERGE_TARGETS = 3700;
+  longint merge_start_ps;
+
+  function automatic logic [63:0] next_address(logic [63:0] address, int bytes, int step);
+    for (int index = 0; index < bytes; index++) address[8 * index +: 8] = address[8 * index +: 8] + 8'(2 * index + step);
+    return address;
+  endfunction
+
+  task automatic run_merge_age();
+    stream[0].push_back(record_line(20, config_record(1, 0, 0)));
+    stream[0].push_back(record_line(0, config_record(1, 1, 32'(MERGE_PRIORITY))));
+    stream[0].push_back(record_line(0, config_record(1, 2, MERGE_AGE_LIMIT)));
+    stream[0].push_back(record_line(0, config_record(1, 3, MERGE_BURST_LIMIT)));
+    wait_streams_empty();
+    wait_source_cycles(0, 200);
+    for (int index = 0; index < 4; index++) begin
+      logic [63:0] address;
+      address = 64'h6600_0000_0000_0000 | 64'(index << 44);
+      for (int count = 0; count < MERGE_TARGETS; count++) begin
+        address = next_address(address, 3, 1);
+        stream[index].push_back(record_line(0, address_record(2, address)));
+      end
+    end
+    merge_start_ps = now_ps();
+  endtask
+
+  function automatic void check_merge_age();
+    longint first;
+    longint last;
+    longint bound;
+    int grants[4];
+    int longest[4];
+    bit fine;
+    first = cycle_at(merge_start_ps) + MERGE_SETTLE_CYCLES;
+    last = first + MERGE_WINDOW_CYCLES;
+    bound = MERGE_AGE_LIMIT + MERGE_WAIT_ALLOWANCE;
+    fine = 1;
+    for (int source = 0; source < 4; source++) begin
+      longint previous;
+      grants[source] = 0;
+      longest[source] = 0;
+      previous = first;
+      foreach (decoder.words[word]) begin
+        if (decoder.words[word].source != 2'(source) || decoder.words[word].cycle < first || decoder.words[word].cycle >= last) continue;
+        grants[source]++;
+        if (decoder.words[word].cycle - previous > longest[source]) longest[source] = int'(decoder.words[word].cycle - previous);
+        previous = decoder.words[word].cycle;
+      end
+      if (last - previous > longest[source]) longest[source] = int'(last - previous);
+      $display("merge_age: source %0d (class %0d), %0d words in %0d core cycles, longest wait %0d cycles", source,
+               MERGE_PRIORITY[2 * source +: 2], grants[source], MERGE_WINDOW_CYCLES, longest[source]);
+      if (grants[source] == 0) begin
+        fail($sformatf("merge_age: source %0d gets no grant in %0d core cycles with its head waiting", source, MERGE_WINDOW_CYCLES));
+        fine = 0;
+      end else if (longest[source] > bound) begin
+        fail($sformatf("merge_age: a head of source %0d waits %0d core cycles, over age_limit %0d plus %0d",
+                       source, longest[source], MERGE_AGE_LIMIT, MERGE_WAIT_ALLOWANCE));
+        fine = 0;
+      end
+    end
+    if (fine) $display("merge_age passed: every head granted within %0d core cycles", bound);
+  endfunction
+
+  // Source 0 alone, offered more than the drain: a target at every clk_src edge with compress_enable
+  // 0 and axis_tready at 1. Whole addresses (address_full 1, every byte changed) give 9-byte
+  // packets, and with address_full 0 seven changed bytes give 8-byte packets. Words into the
+  // compressor are counted over a window after the FIFO has settled, and the targets dropped over
+  // the whole phase, which includes the episodes at its start and end.
+  localparam int SINGLE_SETTLE_CYCLES = 1500;
+  localparam int SINGLE_WINDOW_CYCLES = 3000;
+  localparam int SINGLE_TARGETS = 5300;
+  localparam int SINGLE_VARIANTS = 2;
+  localparam int SINGLE_BYTES[SINGLE_VARIANTS] = '{9, 8};
+  // dropped share, in percent, around the specification's 21% and 11% at one target a cycle
+  localparam int SINGLE_DROP_LOW[SINGLE_VARIANTS] = '{15, 5};
+  localparam int SINGLE_DROP_HIGH[SINGLE_VARIANTS] = '{30, 20};
+  real    workload_rate;
+  real    single_rate[SINGLE_VARIANTS];
+  int     single_dropped[SINGLE_VARIANTS];
+  int     single_episodes[SINGLE_VARIANTS];
+
+  task automatic run_single_source(int variant);
+    longint start_ps;
+    longint first;
+    int words;
+    logic [63:0] address;
+
+    wait_streams_empty();
+    wait_quiet(300);
+    stream[0].push_back(record_line(0, config_record(0, 0, SINGLE_BYTES[variant] == 9 ? 7 : 3)));
+    stream[0].push_back(record_line(0, config_record(1, 0, 0)));
+    address = 64'h9100_0000_0000_0000 | 64'(variant << 40);
+    for (int count = 0; count < SINGLE_TARGETS; count++) begin
+      address = next_address(address, SINGLE_BYTES[variant] - 1, 1);
+      stream[0].push_back(record_line(count == 0 ? 40 : 0, address_record(2, address)));
+    end
+    wait (stream[0].size() < SINGLE_TARGETS);
+    start_ps = now_ps();
+    wait_streams_empty();
+    wait_quiet(300);
+
+    first = cycle_at(start_ps) + SINGLE_SETTLE_CYCLES;
+    words = 0;
+    foreach (decoder.words[word]) begin
+      if (decoder.words[word].source == 2'd0 && decoder.words[word].cycle >= first &&
+          decoder.words[word].cycle < first + SINGLE_WINDOW_CYCLES) words++;
+    end
+    single_rate[variant] = real'(words) / real'(SINGLE_WINDOW_CYCLES);
+    single_dropped[variant] = 0;
+    single_episodes[variant] = 0;
+    foreach (decoder.events[index]) begin
+      if (decoder.events[index].source == 2'd0 && decoder.events[index].kind == 4'(EVENT_OVERFLOW) &&
+          decoder.events[index].time_ps > start_ps) begin
+        single_dropped[variant] += int'(decoder.events[index].value[15:0]);
+        single_episodes[variant]++;
+      end
+    end
+    $display("single source, %0d-byte targets: %0d words in %0d core cycles from core cycle %0d, %.3f a cycle", SINGLE_BYTES[variant],
+             words, SINGLE_WINDOW_CYCLES, first, single_rate[variant]);
+    $display("single source, %0d-byte targets: %0d of %0d targets dropped (%.1f%%) in %0d episodes, %0d%% to %0d%% allowed",
+             SINGLE_BYTES[variant], single_dropped[variant], SINGLE_TARGETS, 100.0 * real'(single_dropped[variant]) / real'(SINGLE_TARGETS),
+             single_episodes[variant], SINGLE_DROP_LOW[variant], SINGLE_DROP_HIGH[variant]);
+  endtask
+
+  // The throughput figure is the least of the four-source workload and the single-source phases,
+  // because sign-off reads the figure of this run alone.
+  function automatic void check_single_source();
+    real least;
+    least = workload_rate;
+    for (int variant = 0; variant < SINGLE_VARIANTS; variant++) begin
+      if (single_rate[variant] < least) least = single_rate[variant];
+      if (single_rate[variant] < 0.9995) begin
+        fail($sformatf("single source, %0d-byte targets: %.3f words a core cycle into the compressor, below 1.0",
+                       SINGLE_BYTES[variant], single_rate[variant]));
+      end
+      if (100 * single_dropped[variant] < SINGLE_DROP_LOW[variant] * SINGLE_TARGETS ||
+          100 * single_dropped[variant] > SINGLE_DROP_HIGH[variant] * SINGLE_TARGETS) begin
+        fail($sformatf("single source, %0d-byte targets: %0d of %0d targets dropped, outside %0d%% to %0d%%", SINGLE_BYTES[variant],
+                       single_dropped[variant], SINGLE_TARGETS, SINGLE_DROP_LOW[variant], SINGLE_DROP_HIGH[variant]));
+      end
+    end
+    $display("FIGURE compressor_words_per_cycle %.3f", least);
+  endfunction
+
   // run
   initial begin
     int loaded;
@@ -1841,7 +2087,7 @@ module tce_top_tb;
       board.reset_asserted(index, 1, 0);
     end
     load_cases(loaded);
-    if (loaded == 0) begin
+    if (loaded == 0 && !(test_name inside {"atom_packets", "merge_age"})) begin
       $display("ERROR: no record files for %s in %s", case_name(), case_folder);
       $display("BENCH FAIL");
       $finish;
@@ -1890,6 +2136,16 @@ module tce_top_tb;
       "test_mode": run_scan_resets();
       "timestamp_enable": run_timestamp_resets();
       "address_full": run_address_resets();
+      "atom_packets": run_atom_packets();
+      "merge_age": run_merge_age();
+      "workload": begin
+        wait_streams_empty();
+        wait_quiet(600);
+        workload_rate = measure_throughput();
+        // the end of the four-source part, which bounds the activity window for power
+        $display("FIGURE workload_end_ns %0d", now_ps() / 1000);
+        for (int variant = 0; variant < SINGLE_VARIANTS; variant++) run_single_source(variant);
+      end
       default: ;
     endcase
 
@@ -1913,6 +2169,8 @@ module tce_top_tb;
     end
     if (test_name == "timestamp_enable") check_timestamp_enable();
     if (test_name == "address_full") check_address_full();
+    if (test_name == "atom_packets") check_atom_cases();
+    if (test_name == "merge_age") check_merge_age();
 
     for (int index = 0; index < 4; index++) begin
       int seen;
@@ -1932,7 +2190,7 @@ module tce_top_tb;
     end
 
     // these runs offer each source well under one word per core cycle with axis_tready high, so no record may be dropped
-    if (test_name inside {"latency", "config", "matches", "source_reset"}) begin
+    if (test_name inside {"latency", "config", "matches", "source_reset", "atom_packets"}) begin
       for (int index = 0; index < 4; index++) begin
         if (board.dropped_records[index] != 0) begin
           fail($sformatf("source %0d: %0d records dropped in %0d episodes, with the load within the stated rate", index,
@@ -1942,7 +2200,7 @@ module tce_top_tb;
     end
 
     case (test_name)
-      "workload": measure_throughput();
+      "workload": check_single_source();
       "latency": begin
         measure_latency();
         check_lane_series();

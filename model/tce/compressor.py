@@ -138,19 +138,21 @@ class Arbiter:
             registers = self.registers
             age_limit = max(1, registers.age_limit)
             burst_limit = max(1, registers.burst_limit)
-            aged = [i for i in ready if i != current and cycle - head_since[i] >= age_limit]
-            if current in ready and grants < burst_limit and not aged:
+            aged = [i for i in ready if cycle - head_since[i] >= age_limit]
+
+            def rank(i):
+                return (-((registers.priority >> (2 * i)) & 3), head_since[i], i)
+
+            # an aged head wins over a burst and over every class, and starts a new burst
+            if aged:
+                choice = min(aged, key=rank)
+                grants = 1
+            elif current in ready and grants < burst_limit:
                 choice = current
+                grants += 1
             else:
-                candidates = aged or ready
-                if current in candidates and len(candidates) > 1 and grants >= burst_limit:
-                    candidates = [i for i in candidates if i != current]
-
-                def rank(i):
-                    return (-((registers.priority >> (2 * i)) & 3), head_since[i], i)
-
-                choice = min(candidates, key=rank)
-            grants = grants + 1 if choice == current else 1
+                choice = min(ready, key=rank)
+                grants = grants + 1 if choice == current else 1
             current = choice
             word = queues[choice][heads[choice]][1]
             heads[choice] += 1

@@ -84,8 +84,9 @@ class CreditModel:
     for the real clock crossing, so the drop points it gives are approximate.
     """
 
-    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=1):
+    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=1, low_water_bytes=40):
         self.depth = depth
+        self.low_water_bytes = low_water_bytes
         self.pop_rate = pop_rate
         self.sync_cycles = sync_cycles
         self.full_threshold = depth - margin
@@ -133,8 +134,11 @@ class CreditModel:
         fits_queue = 8 * -(-committed // 8) + largest + RECOVERY_BYTES <= self.queue_bytes
         return fits_fifo and fits_queue
 
+    # An episode ends once the free words, the held-back ones included, are back at the low-water
+    # mark, 40 bytes at every depth. A source alone that is offered more than the drain then still
+    # has words in its FIFO when the recovery is written.
     def resume(self, encoder, cycle):
-        return self.credit(encoder) >= self.depth // 2 and len(encoder.queue) <= 8
+        return 8 * self.free_words(encoder) >= self.low_water_bytes
 
 
 class SourceEncoder:

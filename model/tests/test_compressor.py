@@ -175,3 +175,21 @@ def test_decoder_rejects_bad_beats():
         decoder.beat(3 << 22)
     with pytest.raises(DecodeError):
         decode([beat_data(None, Token("literal", 0, word=0x90))])
+
+
+def test_aged_heads_win_over_bursts_and_classes():
+    from tce.compressor import Arbiter
+    from tce.encoder import FifoWord
+    from tce.records import TOP_PRIORITY, TOP_AGE_LIMIT, TOP_BURST_LIMIT
+    age_limit = 60
+    settings = [(TOP_CONTROL, 0), (TOP_PRIORITY, 0xE4), (TOP_AGE_LIMIT, age_limit), (TOP_BURST_LIMIT, 8)]
+    sources = [[FifoWord(0, KIND_CONFIG, config(TO_TOP, register, value).data & MASK64) for register, value in settings]]
+    sources[0] += [FifoWord(1, KIND_DATA, 0x1000 + index) for index in range(600)]
+    sources += [[FifoWord(1, KIND_DATA, (source << 32) + index) for index in range(600)] for source in range(1, 4)]
+    merged = Arbiter(sources, start_cycle=1).merge()
+    window = [word for word in merged if 100 <= word.cycle < 1000]
+    for source in range(4):
+        cycles = [word.cycle for word in window if word.source == source]
+        assert cycles, f"source {source} is never granted"
+        # three other aged heads may be granted first
+        assert max(later - earlier for earlier, later in zip(cycles, cycles[1:])) <= age_limit + 3

@@ -243,3 +243,55 @@ def test_byte_queue_holds_fifo_depth_words(depth):
     assert policy.admit(encoder, target(0x10), largest)
     encoder.queue = deque([(0, None)] * (room // 8 * 8 + 1))
     assert not policy.admit(encoder, target(0x10), largest)
+
+
+def test_sixteen_atoms_after_an_open_packet_send_both_packets():
+    records = [atoms(0x1, 1), atoms(0xAAAA, 16), atoms(0x5555, 16), context(0x5A7E_0000_1616)]
+    encoder, words = one_source(records)
+    assert [packet.data for packet in encoder.packets[1:]] == [
+        bytes([0x10, 0x01]), bytes([0x1F, 0xAA, 0xAA]), bytes([0x1F, 0x55, 0x55]), packets.context_packet(0x5A7E_0000_1616)]
+    assert decode_source(words) == reference_events(records, encoder.log)
+
+
+def test_full_atom_packet_is_not_held_for_the_next_record():
+    encoder = SourceEncoder()
+    encoder.run([atoms(0x7, 3)], tail=0)
+    encoder.step(atoms(0x1234, 16), 1)
+    assert [packet.data for packet in encoder.packets[1:]] == [bytes([0x12, 0x07]), bytes([0x1F, 0x34, 0x12])]
+    assert encoder.cycle_bytes == 5 and not encoder.open_atoms
+
+
+def test_atom_record_writes_at_most_six_bytes_within_its_count():
+    encoder = SourceEncoder()
+    encoder.run([atoms(0x7FFF, 15)], tail=0)
+    counted = encoder.committed_bytes() + encoder._largest(atoms(0xFFFF, 16))
+    encoder.step(atoms(0xFFFF, 16), 1)
+    assert encoder.cycle_bytes == 6 <= counted
+
+
+@pytest.mark.parametrize("depth", [8, 16, 24])
+def test_episodes_end_at_the_low_water_mark(depth):
+    records = []
+    address = 0x9100_0000_0000_0000
+    for _ in range(600):
+        address = sum(((address >> (8 * index)) + 1 & 0xFF) << (8 * index) for index in range(8))
+        records.append(target(address))
+    records.append(context(0x77, gap=100))
+    policy = CreditModel(depth=depth, pop_rate=1066.0 / 1200.0)
+    ends = []
+    resume = policy.resume
+
+    def watched(encoder, cycle):
+        ended = resume(encoder, cycle)
+        if ended:
+            ends.append(policy.free_words(encoder))
+        return ended
+
+    policy.resume = watched
+    encoder, _ = one_source(records, policy)
+    overflows = [value for name, value in encoder.log if name == "overflow"]
+    assert len(overflows) >= 3 and len(ends) == len(overflows)
+    # ended at the mark, while the FIFO still holds words
+    assert all(policy.low_water_bytes <= 8 * free < policy.low_water_bytes + 16 for free in ends)
+    assert sum(overflows) == sum(1 for name, _ in encoder.log if name == "dropped")
+    assert decode_source(encoder.words) == reference_events(records, encoder.log)
