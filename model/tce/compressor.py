@@ -143,9 +143,13 @@ class Arbiter:
             def rank(i):
                 return (-((registers.priority >> (2 * i)) & 3), head_since[i], i)
 
+            # the wait counter of a head saturates at 255 cycles, where class decides
+            def aged_rank(i):
+                return (-min(cycle - head_since[i], 255), -((registers.priority >> (2 * i)) & 3), i)
+
             # an aged head wins over a burst and over every class, and starts a new burst
             if aged:
-                choice = min(aged, key=rank)
+                choice = min(aged, key=aged_rank)
                 grants = 1
             elif current in ready and grants < burst_limit:
                 choice = current

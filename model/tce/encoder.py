@@ -319,11 +319,14 @@ class SourceEncoder:
             self.write_idle += 1
 
         queued = len(self.queue)
-        if self.restart_context:
-            self._send_context()
         # a context record writes the last context whether admitted or dropped, but not while trace_enable is 0
         if record is not None and record.kind == CONTEXT and self.trace_enable:
             self.last_context = record.context
+
+        # the restart's context packet is formed after the register write of the first cycle
+        if self.restart_context:
+            self._send_context()
+
         if self.episode and self.cycle != self.episode_start and self.policy.resume(self, self.cycle):
             if record is not None and self._counted(record):
                 self._count_drop(index, record)

@@ -27,8 +27,11 @@ def reference_events(records, log):
     The stream must end with a non-atom record, because atoms still open at the
     end are never sent.
     """
-    events = [(EV_RESTART, 0), (EV_RESTART, 0), (EV_CONTEXT, 0)]
+    # a context record in the first cycle is already in the restart's context packet
     last_context = 0
+    if records and records[0].gap == 0 and records[0].kind == CONTEXT:
+        last_context = records[0].context
+    events = [(EV_RESTART, 0), (EV_RESTART, 0), (EV_CONTEXT, last_context)]
     seen = -1
     ignored = {value for entry, value in log if entry == "ignored"}
     for entry, value in log:

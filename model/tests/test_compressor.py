@@ -193,3 +193,23 @@ def test_aged_heads_win_over_bursts_and_classes():
         assert cycles, f"source {source} is never granted"
         # three other aged heads may be granted first
         assert max(later - earlier for earlier, later in zip(cycles, cycles[1:])) <= age_limit + 3
+
+
+@pytest.mark.parametrize("age_limit", [1, 2])
+def test_small_age_limit_grants_every_busy_source(age_limit):
+    from tce.compressor import Arbiter
+    from tce.encoder import FifoWord
+    from tce.records import TOP_PRIORITY, TOP_AGE_LIMIT, TOP_BURST_LIMIT
+    settings = [(TOP_PRIORITY, 0xE4), (TOP_AGE_LIMIT, age_limit), (TOP_BURST_LIMIT, 8)]
+    sources = [[FifoWord(0, KIND_CONFIG, config(TO_TOP, register, value).data & MASK64) for register, value in settings]]
+    sources[0] += [FifoWord(1, KIND_DATA, 0x1000 + index) for index in range(400)]
+    sources += [[FifoWord(1, KIND_DATA, (source << 32) + index) for index in range(400)] for source in range(1, 4)]
+    merged = Arbiter(sources, start_cycle=1).merge()
+
+    # every source has a word queued for the whole window
+    window = [word for word in merged if 20 <= word.cycle < 400]
+    assert all(word.kind == KIND_DATA for word in window)
+    for source in range(4):
+        cycles = [word.cycle for word in window if word.source == source]
+        assert len(cycles) >= len(window) // 4 - 1, f"source {source} is granted {len(cycles)} times"
+        assert max(later - earlier for earlier, later in zip(cycles, cycles[1:])) <= 4

@@ -47,7 +47,7 @@ def test_restart_word_then_context_then_records():
     encoder, words = one_source([context(0x42), timestamp(500), target(0x1000)])
     assert words[0].kind == KIND_RESTART
     data = stream_bytes(words)
-    assert data[:7] == packets.context_packet(0)
+    assert data[:7] == packets.context_packet(0x42)
     assert data[7:14] == packets.context_packet(0x42)
     assert data[14] == 0x68 and data[23] == 0x28
 
@@ -216,6 +216,30 @@ def test_context_in_the_reset_clear_state_is_sent_after_the_restart(source):
     encoder, words = one_source(records)
     assert encoder.expected_events()[-2:] == [(EV_CONTEXT, 0x88), (EV_TARGET, 0x20)]
     assert (EV_TARGET, 0x30) not in encoder.expected_events()
+
+
+@pytest.mark.parametrize("source", [True, False])
+def test_context_in_the_first_cycle_after_a_reset_is_in_the_restart_context(source):
+    from tce.records import Reset
+    records = [context(0x5), target(0x10), Reset(gap=20, source=source, ignored=(context(0x88),)),
+               context(0x99), target(0x20)]
+    encoder, words = one_source(records)
+    assert encoder.expected_events()[-3:] == [(EV_CONTEXT, 0x99), (EV_CONTEXT, 0x99), (EV_TARGET, 0x20)]
+
+    # the top's restart for all sources after a core reset is not modelled here
+    events = decode_source(words)
+    restart = len(events) - 1 - events[::-1].index((EV_RESTART, 0))
+    assert events[restart + 1:] == [(EV_CONTEXT, 0x99), (EV_CONTEXT, 0x99), (EV_TARGET, 0x20)]
+
+
+@pytest.mark.parametrize("source", [True, False])
+def test_context_in_the_second_cycle_after_a_reset_is_only_its_own_packet(source):
+    from tce.records import Reset
+    records = [context(0x5), target(0x10), Reset(gap=20, source=source, ignored=(context(0x88),)),
+               context(0x99, gap=1), target(0x20)]
+    encoder, words = one_source(records)
+    assert encoder.expected_events()[-3:] == [(EV_CONTEXT, 0x88), (EV_CONTEXT, 0x99), (EV_TARGET, 0x20)]
+    assert decode_source(words)[-3:] == [(EV_CONTEXT, 0x88), (EV_CONTEXT, 0x99), (EV_TARGET, 0x20)]
 
 
 @pytest.mark.parametrize("source", [True, False])
