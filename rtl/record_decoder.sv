@@ -59,12 +59,17 @@ module record_decoder #(
   localparam logic [ROOM_BITS-1:0] WORD_ROOM_START = ROOM_BITS'(8 * (DEPTH - 1) - 7);
   localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_START = ROOM_BITS'(8 * DEPTH - 7);
 
-  // An episode ends once the credit is back at 40 bytes, at every depth. That
-  // covers the recovery, the two held-back words and a 12-byte record, and
-  // stays within the 41 bytes that depth 8 reaches while a pad word waits
-  // behind the empty margin. A higher mark lets the FIFO run empty before the
-  // first word after the recovery is written.
-  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(40);
+  // An episode ends at the low-water mark of DEPTH / 2 words, or at 40 bytes
+  // while the top reads this FIFO at its full rate. At that rate the FIFO
+  // runs empty before the first word after a recovery unless the episode
+  // ends early, and at a shared rate the lower mark would spend most of the
+  // drain on recovery packets. The full rate frees 0.89 of a word a clk_src
+  // cycle and a half share 0.44, so 6 freed in the last 8 cycles tells them
+  // apart with one cycle of synchronizer jitter at either end of the window.
+  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(8 * (DEPTH / 2));
+  localparam logic [ROOM_BITS-1:0] FAST_LOW_WATER = ROOM_BITS'(40);
+  localparam int RATE_WINDOW = 8;
+  localparam int RATE_COUNT = 6;
 
   // the restart word and its context packet follow every clear
   localparam logic [ROOM_BITS-1:0] WORD_ROOM_CLEAR = WORD_ROOM_START - ROOM_BITS'(15);
@@ -145,6 +150,7 @@ module record_decoder #(
   logic [ROOM_BITS-1:0] word_delta;
   logic [ROOM_BITS-1:0] queue_delta;
   logic low_water;
+  logic full_rate;
   logic episode;
   logic [15:0] drop_count;
   logic flush_outstanding;
@@ -220,7 +226,29 @@ module record_decoder #(
       queue_room <= accept ? queue_room_accept : queue_room_other;
       word_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({freed_words, 3'b000});
       queue_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({stream_word_written, 3'b000});
-      low_water <= (word_room >= LOW_WATER);
+      low_water <= (word_room >= LOW_WATER) | (full_rate & (word_room >= FAST_LOW_WATER));
+    end
+  end
+
+  // read rate
+  logic [RATE_WINDOW-1:0] freed_history;
+  localparam int COUNT_BITS = $clog2(RATE_WINDOW + 1);
+  logic [COUNT_BITS-1:0] freed_count;
+
+  always_comb begin
+    freed_count = '0;
+    for (int i = 0; i < RATE_WINDOW; i++) begin
+      freed_count = freed_count + COUNT_BITS'(freed_history[i]);
+    end
+  end
+
+  assign full_rate = (freed_count >= COUNT_BITS'(RATE_COUNT));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      freed_history <= '0;
+    end else begin
+      freed_history <= {freed_history[RATE_WINDOW-2:0], |freed_words};
     end
   end
 
