@@ -6,15 +6,17 @@ alone, by working concrete cases through it: ordinary operation, limits and
 errors and mode changes, and the budgets. Each fault below was shown by a
 failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
-listed as C1 to C12, of which C8 to C12 are those of release 1.3 (bit [2]
-``address_full`` of the source register ``control``). The last column names
-the testbench test (``+test=``) or sign-off check that covers each row, and
-its result where it has been run. The testbench results of the rows before
-C8 are from the run of commit 7fdb60c, and the layout and sign-off results
-from the run each row names, whose records are in the runs folder. Rows C8
-to C12 are covered by the bench run ``address_full`` and by runs
-metal_address_full (the metal-only change on the partition of release 1.2)
-and release_1_3, whose records give the results.
+listed as C1 to C16, of which C8 to C12 are those of release 1.3 (bit [2]
+``address_full`` of the source register ``control``) and C13 to C16 those of
+release 1.4 (four defects of release 1.3 mended). The last column names the
+testbench test (``+test=``) or sign-off check that covers each row, and its
+result where it has been run. The testbench results of the rows before C8 are
+from the run of commit 7fdb60c, and the layout and sign-off results from the
+run each row names, whose records are in the runs folder. Rows C8 to C12 are
+covered by the bench run ``address_full`` and by run metal_address_full (the
+metal-only change on the partition of release 1.2), whose record gives the
+results. Rows C13 to C16 are covered by bench runs that fail on the RTL of
+release 1.3 and pass on that of release 1.4 (run release_1_4).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ and release_1_3, whose records give the results.
        offset at ``u_source3``'s input registers is measured again and must
        stay within the allowance, with no flat endpoint under 3 ps.
      - metal_address_full: the frozen table with its exception, the offset
-       at ``u_source3``; release_1_3: flat timing in all modes and corners
+       at ``u_source3`` and flat timing in all modes and corners
    * - C12
      - low
      - Left off the chains, the new flop and the gates that feed it are
@@ -328,4 +330,52 @@ and release_1_3, whose records give the results.
        leaf net, through its ``SE`` and ``SI`` in metal, as release 1.1's
        flop went ahead of ``u_source_config.trace_enable_reg``. That chain
        grows by one flop and keeps its domain.
-     - metal_address_full and release_1_3: scan shift through every chain
+     - metal_address_full: scan shift through every chain
+   * - C13
+     - high
+     - An atom record of 16 atoms reaches an open packet that is not empty.
+       The 5-bit sum 16 + 16 wraps to 0, so neither packet is sent and no
+       overflow packet counts them. With fewer atoms open, the 16 new atoms
+       become the open packet and wait for the next record, for ever on an
+       idle cluster.
+     - The sum is 6 bits wide, and the open packet and a full packet of the
+       16 new atoms are both sent in that cycle. Admission counts an atom
+       record at 6 bytes, and the 16 bytes a cycle that the packer takes
+       still cover every record.
+     - ``atom_packets``: every packet of both cases in order, ``1f 34 12``
+       before the next record; fails on release 1.3
+   * - C14
+     - high
+     - At FIFO_DEPTH 8 the low-water mark read 48 bytes, above the 41 bytes
+       of credit that depth 8 reaches while a pad word stays behind the
+       empty margin. After one stalled pop an episode never ended, and every
+       later record was lost without a count.
+     - The mark is FIFO_DEPTH / 2 words in the credit's bytes, 32 at depth 8.
+     - ``low_water``: the partition at depth 8 with the stall on data words
+       2 to 5, every record out or counted; fails on release 1.3
+   * - C15
+     - high
+     - One source alone offered a 9-byte target every cycle at FIFO_DEPTH
+       24. The episode waited for half the depth and empty encoders, which
+       the credit shows about five words late, and the first word after the
+       recovery came seven core cycles later, so the FIFO ran empty in every
+       episode: 0.71 of a word per core cycle, 48% of the targets dropped.
+     - The episode ends at 40 bytes while a word has been freed in 6 of the
+       last 8 ``clk_src`` cycles, and at FIFO_DEPTH / 2 words otherwise. With
+       40 bytes alone, an overloaded source that shares the drain spent it on
+       recovery packets (source 1 of the workload: 831 records dropped in 83
+       episodes, against 343 in 18).
+     - ``workload``: one word per core cycle from source 0 alone, 28.5% and
+       17.0% of the 9-byte and 8-byte targets dropped; fails on release 1.3
+   * - C16
+     - medium
+     - Four saturated sources with priority 0xe4, ``age_limit`` 60 and
+       ``burst_limit`` 8. An aged head only ended the burst, and the class
+       ranking gave the grant to the highest class again, so source 0 had no
+       grant in 2,500 cycles and its configuration words waited behind its
+       data.
+     - Once a head has aged, only aged heads compete, by wait, then class,
+       then number, and the grant starts a new burst. Ranked by class first,
+       an ``age_limit`` of 1 or 2 would still starve the lower classes.
+     - ``merge_age``: every source granted within ``age_limit`` and the
+       pipeline; fails on release 1.3

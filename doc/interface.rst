@@ -440,7 +440,7 @@ Where requests meet
    * - heads of the four source queues at the merge
      - a head that has waited ``age_limit`` cycles or more has aged. An aged
        head wins over every head that has not aged, and among aged heads the
-       highest priority class wins, then the longest wait, then the lowest
+       longest wait wins, then the highest priority class, then the lowest
        source number. That grant ends the burst of the source granted last and
        is the first of a new burst. Without an aged head, the source granted
        last keeps the grant while its queue has a word, up to ``burst_limit``

@@ -382,9 +382,10 @@ even when it would fit. These are the data records that arrive while
 ``timestamp_enable`` is 0, and the configuration records addressed to the
 top. An ignored timestamp record starts no episode and is not counted in
 one. The
-episode ends one cycle after the FIFO credit has reached the low-water mark
-(FIFO_DEPTH / 2 words) with no more than 8 bytes in the encoders and the byte
-queue, because both tests are registered. In that cycle a record that
+episode ends one cycle after the FIFO credit has reached the low-water mark of
+FIFO_DEPTH / 2 words (8 x FIFO_DEPTH / 2 bytes in the credit's units), or 40
+bytes while a word has been freed in at least 6 of the last 8 ``clk_src``
+cycles, because the test is registered. In that cycle a record that
 admission would test is dropped and counted too, and the encoders send the
 overflow packet with the count and a context packet with the last context
 seen, which includes a context record dropped in that cycle but not one of
@@ -406,6 +407,22 @@ The low-water mark gives the hysteresis. A source that stays overloaded sends
 one overflow packet per episode, followed by a run of admitted records that
 lasts until the credit is spent again, rather than an overflow packet, a full
 address and a full timestamp ahead of every single record.
+
+The lower mark applies while the top drains this FIFO at its full rate, one
+word per core cycle, which frees 0.89 of a word per ``clk_src`` cycle, against
+0.44 at half of the core cycles. Allowing one cycle of synchronizer jitter at
+each end, a window of 8 cycles sees at least 6 freed words at the full rate
+and at most 5 at half, and no shorter window separates the two. At the full
+rate the credit sees the reads about five words late, and the first word
+after a recovery is written about seven core cycles after the episode ends,
+so an episode that waited for half the depth would let the FIFO run empty in
+each episode (0.75 of a word per core cycle from a source alone). The 40
+bytes cover the 10 bytes of the recovery, the two held-back words and a
+12-byte record, so the first record after a recovery fits, and they lie
+below the 41 bytes that a depth of 8 reaches while a pad word stays behind
+the empty margin. At a shared rate the FIFO does not run empty, and the
+higher mark keeps the runs of admitted records long. At FIFO_DEPTH 10 or less
+the first mark is 40 bytes or lower, so the second changes nothing there.
 
 Asynchronous FIFO
 -----------------
@@ -574,8 +591,13 @@ At 1 each takes 9 bytes. One target every cycle then asks for 10,800 MB/s,
 1.27 words a core cycle, and the source begins to drop above
 947.6 M targets/s, 0.79 of a target per ``clk_src`` cycle. At one target every
 cycle at least 1 - 8,528 / 10,800 = 21% of the targets are dropped, and more
-once the overflow and context packets of each episode are counted. The number
-dropped for a given stream is measured in the bench run ``address_full``.
+once the 10 bytes of recovery packets of each episode are counted. A source
+alone keeps one word per core cycle into the compressor under such an
+overload, as given under drop and recovery. In the bench run ``workload``
+(run release_1_4) a source alone offered a 9-byte target every cycle drops
+28.5% of them, in 344 episodes over 5,300 targets, and offered an 8-byte
+target every cycle (``address_full`` 0, N = 7, at least 1 - 8,528 / 9,600 =
+11% dropped) it drops 17.0%, in 225 episodes.
 
 Admission counts every target at 12 bytes at either value, so at the bit's
 9 bytes a target is counted 3 bytes above its real size for five cycles. At
@@ -669,10 +691,14 @@ Merge
 ~~~~~
 
 A head has aged once it has waited ``age_limit`` cycles. Whenever a head that
-can be granted has aged, the arbiter grants an aged head, chosen by the highest
-priority class, then the longest wait, then the lowest source number. That
+can be granted has aged, the arbiter grants an aged head, chosen by the longest
+wait, then the highest priority class, then the lowest source number. That
 grant ends the burst of the source granted last and is the first of a new
-burst. Otherwise it stays on the source that it granted last while that
+burst. Aged heads rank by their wait first so that every head is granted
+within about ``age_limit`` cycles, or within three grants of the others when
+``age_limit`` is below 3 and all four sources are busy. Ranked by class
+first, the higher classes would take every grant at an ``age_limit`` of 1 or
+2. Otherwise it stays on the source that it granted last while that
 source's queue has a word, up to ``burst_limit`` consecutive grants, even
 against a higher class. The source granted last and its count of grants are
 kept through cycles without a grant, so a source whose queue has run empty goes
@@ -1013,7 +1039,9 @@ clear has its scan mux, so the derivation counts the cells that are then
 placed. The side is the square root of that area divided by 0.62, rounded up
 to whole sites (0.054 um) in width and whole rows (0.27 um) in height. The
 rounding leaves the share at most 0.3 points below 62% (61.71% for the
-partition's 69.444 x 69.660 um core).
+partition's 69.444 x 69.660 um core). The outline was derived so at RTL
+freeze and is kept since, 1,286 sites by 258 rows, so a later netlist takes
+its own share of it: the RTL of release 1.4 takes 62.5% after the scan swap.
 
 The utilization check holds the placed partition (the last database before
 the clock tree, with its scan chains and lockup latches) within 62% and the
@@ -1388,9 +1416,10 @@ the top's own logic, about 97,500 in all with 12 SRAMs, as routed.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at FIFO_DEPTH 24, as last changed in commit 7fdb60c. A
-later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, and is then made as an ECO with the frozen outlines kept.
+The RTL is frozen at FIFO_DEPTH 24. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and is made as an ECO or in
+a new run of both levels, with the frozen outlines kept. Release 1.4 is such a
+run, on the RTL of release 1.3 with four defects mended.
 
 .. list-table::
    :header-rows: 1
