@@ -17,6 +17,9 @@ RECOVERY_BYTES = 10
 HELD_BACK_WORDS = 2
 CYCLE_BYTES = 16
 PAD_WORD_IDLE = 16
+FAST_LOW_WATER_BYTES = 40
+RATE_WINDOW = 8
+RATE_COUNT = 6
 
 LARGEST = {ATOMS: 3, TARGET: 9, WAYPOINT: 9, CONTEXT: 7, TIMESTAMP: 9}
 
@@ -84,9 +87,12 @@ class CreditModel:
     for the real clock crossing, so the drop points it gives are approximate.
     """
 
-    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=1, low_water_bytes=40):
+    def __init__(self, depth=16, pop_rate=1066.0 / 1200.0, sync_cycles=3, margin=1, low_water_bytes=None,
+                 fast_low_water_bytes=FAST_LOW_WATER_BYTES):
+        assert sync_cycles >= 2, "the rate window takes each freed word a cycle before the credit does"
         self.depth = depth
-        self.low_water_bytes = low_water_bytes
+        self.low_water_bytes = 8 * (depth // 2) if low_water_bytes is None else low_water_bytes
+        self.fast_low_water_bytes = fast_low_water_bytes
         self.pop_rate = pop_rate
         self.sync_cycles = sync_cycles
         self.full_threshold = depth - margin
@@ -101,6 +107,7 @@ class CreditModel:
         self.popped = 0
         self.popped_history = deque([0] * self.sync_cycles)
         self.pop_credit = 0.0
+        self.freed = deque([False] * RATE_WINDOW, maxlen=RATE_WINDOW)
 
     def occupancy_seen(self):
         return self.written - self.popped_history[0]
@@ -109,13 +116,24 @@ class CreditModel:
         if written is not None:
             self.entries.append(cycle)
             self.written += 1
-        self.pop_credit = min(1.0, self.pop_credit + self.pop_rate)
+
+        # an empty FIFO banks at most one pop
+        self.pop_credit += self.pop_rate
         if self.entries and cycle - self.entries[0] >= self.sync_cycles and self.pop_credit >= 1.0:
             self.entries.popleft()
             self.popped += 1
             self.pop_credit -= 1.0
+        self.pop_credit = min(1.0, self.pop_credit)
+
         self.popped_history.append(self.popped)
         self.popped_history.popleft()
+
+        # The partition shifts a freed word into its rate window one cycle before its credit counts
+        # the word, so the window takes it from the next stage of the delay line.
+        self.freed.append(self.popped_history[1] > self.popped_history[0])
+
+    def full_rate(self):
+        return sum(self.freed) >= RATE_COUNT
 
     # a partial word counts as a whole word in both tests
     def free_words(self, encoder):
@@ -134,11 +152,12 @@ class CreditModel:
         fits_queue = 8 * -(-committed // 8) + largest + RECOVERY_BYTES <= self.queue_bytes
         return fits_fifo and fits_queue
 
-    # An episode ends once the free words, the held-back ones included, are back at the low-water
-    # mark, 40 bytes at every depth. A source alone that is offered more than the drain then still
-    # has words in its FIFO when the recovery is written.
+    # The free words include the two held back, as the partition's credit does.
     def resume(self, encoder, cycle):
-        return 8 * self.free_words(encoder) >= self.low_water_bytes
+        credit = 8 * self.free_words(encoder)
+        if credit >= self.low_water_bytes:
+            return True
+        return self.full_rate() and credit >= self.fast_low_water_bytes
 
 
 class SourceEncoder:

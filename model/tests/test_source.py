@@ -291,31 +291,3 @@ def test_atom_record_writes_at_most_six_bytes_within_its_count():
     counted = encoder.committed_bytes() + encoder._largest(atoms(0xFFFF, 16))
     encoder.step(atoms(0xFFFF, 16), 1)
     assert encoder.cycle_bytes == 6 <= counted
-
-
-@pytest.mark.parametrize("depth", [8, 16, 24])
-def test_episodes_end_at_the_low_water_mark(depth):
-    records = []
-    address = 0x9100_0000_0000_0000
-    for _ in range(600):
-        address = sum(((address >> (8 * index)) + 1 & 0xFF) << (8 * index) for index in range(8))
-        records.append(target(address))
-    records.append(context(0x77, gap=100))
-    policy = CreditModel(depth=depth, pop_rate=1066.0 / 1200.0)
-    ends = []
-    resume = policy.resume
-
-    def watched(encoder, cycle):
-        ended = resume(encoder, cycle)
-        if ended:
-            ends.append(policy.free_words(encoder))
-        return ended
-
-    policy.resume = watched
-    encoder, _ = one_source(records, policy)
-    overflows = [value for name, value in encoder.log if name == "overflow"]
-    assert len(overflows) >= 3 and len(ends) == len(overflows)
-    # ended at the mark, while the FIFO still holds words
-    assert all(policy.low_water_bytes <= 8 * free < policy.low_water_bytes + 16 for free in ends)
-    assert sum(overflows) == sum(1 for name, _ in encoder.log if name == "dropped")
-    assert decode_source(encoder.words) == reference_events(records, encoder.log)

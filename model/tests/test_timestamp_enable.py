@@ -249,9 +249,10 @@ def test_case_writes_control_with_a_timestamp_in_the_next_cycle():
     assert found == {0, TRACE_ENABLE, TIMESTAMP_ENABLE, TRACE_ENABLE | TIMESTAMP_ENABLE}
 
 
+# Source 1 shares the drain with three busy sources here, so it is read at about half the core rate.
 def test_case_overload_ignores_timestamps_in_episodes():
     records = case_streams()[1]
-    encoder = SourceEncoder(CreditModel(24, 1066 / 1200))
+    encoder = SourceEncoder(CreditModel(24, 0.5))
     resumes = []
     recover = encoder._recover
 
