@@ -361,6 +361,29 @@ XCHECK_OUT ?= build/xcheck
 xcheck:
 	$(PYTHON) tests/xcheck/xcheck.py --out $(XCHECK_OUT) $(if $(XCHECK_FILES),--netlist --files $(XCHECK_FILES))
 
+# partition at FIFO_DEPTH 8, which no sign-off bench reaches
+# LOW_WATER_RTL_DIR names another folder of the same RTL files, such as a release's.
+LOW_WATER_RTL_DIR ?= rtl
+LOW_WATER_OUT ?= build/checks/low_water
+
+.PHONY: check-low-water
+check-low-water:
+	rm -rf $(LOW_WATER_OUT)
+	mkdir -p $(LOW_WATER_OUT)
+	status=0; \
+	timeout 900 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module source_low_water_tb --Mdir $(LOW_WATER_OUT) -o bench \
+	  $(patsubst rtl/%,$(LOW_WATER_RTL_DIR)/%,$(call design_files,tce_source)) tb/source_low_water_tb.sv \
+	  > $(LOW_WATER_OUT)/build.log 2>&1 || { tail -20 $(LOW_WATER_OUT)/build.log; status=1; }; \
+	if test $$status = 0; then \
+	  timeout 600 $(LOW_WATER_OUT)/bench +verilator+seed+1 > $(LOW_WATER_OUT)/run.log 2>&1 || status=1; \
+	  grep -E '^(low_water|BENCH)' $(LOW_WATER_OUT)/run.log; \
+	  grep -qx 'BENCH PASS' $(LOW_WATER_OUT)/run.log || status=1; \
+	fi; \
+	if test $$status = 0; then echo "PASS check-low-water ($(LOW_WATER_RTL_DIR))"; \
+	else echo "FAIL check-low-water ($(LOW_WATER_RTL_DIR)), logs in $(LOW_WATER_OUT)"; fi; \
+	exit $$status
+
 # whole sign-off from a clean checkout
 # The partition's views are written again from its final database before the
 # top is built, since their rule goes by the date of that database only.
@@ -654,7 +677,7 @@ $(SPARES_TOP_BUILD)/tce_top.gds: $(SPARES_TOP_BUILD)/swapped.odb $(SPARES_BUILD)
 signoff-spares:
 	$(MAKE) THREADS=$(THREADS) spares-partition
 	$(MAKE) THREADS=$(THREADS) spares-top-gds
-	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck)
+	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck check-low-water)
 
 signoff-source-spares:
 	$(call signoff_run,tce_source_spares)

@@ -351,8 +351,8 @@ release 1.3 and pass on that of release 1.4 (run release_1_4).
        empty margin. After one stalled pop an episode never ended, and every
        later record was lost without a count.
      - The mark is FIFO_DEPTH / 2 words in the credit's bytes, 32 at depth 8.
-     - ``low_water``: the partition at depth 8 with the stall on data words
-       2 to 5, every record out or counted; fails on release 1.3
+     - ``make check-low-water``: the partition at depth 8 with the stall on
+       data words 2 to 5, every record out or counted; fails on release 1.3
    * - C15
      - high
      - One source alone offered a 9-byte target every cycle at FIFO_DEPTH

@@ -34,9 +34,12 @@ The low-water mark at FIFO_DEPTH 8
 words above the specified mark. At depth 8 that is 48 bytes, above the 41
 bytes that depth 8 reaches while a pad word stays behind the empty margin, and
 no pad word follows a pad word, so after one stalled pop the episode never
-ended. The mark is now 8 x DEPTH / 2 bytes. The bench run ``low_water``
-drives the partition at depth 8 (``source_fifo_tb``) with the one-cycle stall
-on each of data words 2 to 5.
+ended. The mark is now 8 x DEPTH / 2 bytes. The bench
+``source_low_water_tb`` (``make check-low-water``, in CI and in ``make
+signoff``) drives the partition at depth 8 with the one-cycle stall on each of
+data words 2 to 5. It runs outside sign-off, whose mutants and gate runs
+build the extra bench on the synthesized netlist at the default depth, which
+has no depth parameter.
 
 .. code-block:: text
 
@@ -187,7 +190,7 @@ The top's arbiter gained four flops and about 40 cells.
 The sign-off configurations take at most 12 bench runs, so the top's list
 runs ``merge_age`` in place of ``overload`` and the partition's runs
 ``atom_packets`` in place of ``matches``; both runs stay in the other level's
-list. ``low_water`` is in the partition's extra bench. The workload run now
+list. The workload run now
 lasts 13 us, so power is taken from its four-source part (``[power] to_ns``
 at the figure ``workload_end_ns``).
 

@@ -117,4 +117,4 @@ output_ns = [0.0, 1.0]
 [[extra_bench]]
 top = "source_fifo_tb"
 files = ["tb/source_fifo_tb.sv"]
-plusargs = ["+test=resets", "+test=low_water"]
+plusargs = ["+test=resets"]

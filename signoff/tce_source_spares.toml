@@ -118,7 +118,7 @@ output_ns = [0.0, 1.0]
 [[extra_bench]]
 top = "source_fifo_tb"
 files = ["tb/source_fifo_tb.sv"]
-plusargs = ["+test=resets", "+test=low_water"]
+plusargs = ["+test=resets"]
 
 # the spare stage adds its cells to the routed partition
 [frozen]

@@ -42,6 +42,9 @@ for config in [root / "signoff" / "tce_source.toml", root / "signoff" / "tce_top
 for level in ("tce_source", "tce_top"):
     run(f"configuration {level}_spares", ["signoff", "validate", f"signoff/{level}_spares.toml"])
 
+# the partition at FIFO_DEPTH 8, which the top does not instantiate
+run("bench low_water (partition at FIFO_DEPTH 8)", ["make", "check-low-water"])
+
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
 # on its netlist
