@@ -75,6 +75,14 @@ properties = {
         "top": "fifo_clear",
         "engine": "abc pdr",
     },
+    "fifo_freed": {
+        "read": "read_slang --top async_fifo -G DEPTH=24 rtl/tce_sync.sv rtl/tce_clock_gate.sv rtl/async_fifo.sv",
+        "extra": "",
+        "expose": "",
+        "harness": "fifo_freed.sv",
+        "top": "fifo_freed",
+        "engine": "abc pdr",
+    },
     "source_ports": {
         "read": "read_slang --top tce_source --blackboxed-module async_fifo " + " ".join(source_files),
         "extra": "expose -evert t:async_fifo",
@@ -91,7 +99,7 @@ properties = {
                   "u_record_decoder.queue_room u_record_decoder.queue_delta u_record_decoder.restart_pending "
                   "u_packet_formatter.first_valid u_packet_formatter.first_reserved u_packet_formatter.second_valid "
                   "u_packet_formatter.second_reserved u_branch_encoder.open_count u_record_decoder.episode "
-                  "u_record_decoder.queue_low",
+                  "u_record_decoder.word_room u_record_decoder.word_delta u_record_decoder.low_water direct_valid",
         "harness": "queue_bound.sv",
         "top": "queue_bound",
         "engine": "smtbmc yices",
@@ -125,7 +133,8 @@ needs = {
     "byte_packer": ["fifo_clear", "source_ports"],
     "formatter": ["fifo_clear", "byte_packer_stream"],
     "decoder": ["fifo_clear", "source_ports", "byte_packer_empty"],
-    "QUEUE_BOUND": ["queue_bound"],
+    # the queue bound assumes the FIFO's freed count
+    "QUEUE_BOUND": ["queue_bound", "fifo_freed"],
 }
 
 

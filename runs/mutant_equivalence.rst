@@ -358,3 +358,48 @@ is zero-delay. The proof covers survivor 97 only. The draw was made outside
 the sign-off configuration, and sign-off's own proof of the mutant, which
 cuts out instances, ends with ``Networks are not equivalent``, so sign-off
 still lists it as a survivor.
+
+Release 1.4
+-----------
+
+Sign-off's draw on the RTL of release 1.4 leaves the same three survivors of
+the top (18, 27, 95, at the same lines). The proofs were run again with
+``make check-mutant-equivalence`` at commit 75e4ca2 and two harnesses had to
+change:
+
+- ``formatter_miter.sv`` left ``u_source_config.address_full`` free in each
+  copy, so the copies could disagree on it and one address went out with 9
+  bytes against 8 at step 16. It is now one input shared by both copies, and
+  the atom port takes the 3-bit length and 48-bit packet of release 1.4
+  (Yosys had padded the old widths, so lengths 5 and 6 were never
+  presented).
+- ``queue_bound.sv`` asserted the removed ``queue_low`` register. It now
+  counts the words written to the FIFO since its clear and not yet freed,
+  assumes that no more words are freed than are outstanding (the new
+  property ``fifo_freed``), and asserts the balance of ``word_room``, the
+  stage bytes and the outstanding words, from which the byte queue's room
+  stays 8 bytes above the word room.
+
+.. code-block:: text
+
+   PASS lemma byte_packer_stream: smtbmc yices, induction of 6 steps, 135.6 s
+   PASS property fifo_clear: abc pdr, unbounded, 0.5 s
+   FAIL property fifo_freed: assert (freed_words <= outstanding); (fifo_freed.sv:65) fails at step 50, trace prove/engine_0/trace.vcd
+   PASS property queue_bound: smtbmc yices, induction of 16 steps, 151.2 s
+   PASS property source_ports: abc pdr, unbounded, 1.3 s
+   UNDECIDED top_18: smtbmc yices, induction of 6 steps, 123.5 s; it assumes fifo_freed, which is not proven
+   PASS top_27: smtbmc yices, induction of 12 steps, 4.5 s
+   PASS top_95: smtbmc yices, induction of 6 steps, 158.4 s
+
+Survivors 27 and 95 are proven equivalent. Survivor 18 is undecided, because
+``fifo_freed`` fails. Its counterexample, with the two clocks free, starts a
+reset of one FIFO side while the acknowledge of the previous reset handshake
+is still high. The new request completes on that stale acknowledge, one side
+leaves its clear before the other has seen the request, the read side then
+pops a word written before the clear, and the write side counts it as freed
+with nothing outstanding, which raises the credit by 8 bytes a word. It was
+found with resets of either side back to back and during an unfinished
+power-up handshake. Whether it can happen at the real clock ratio has not
+been checked, and no bench run covers back-to-back resets. The decoder
+harness of release 1.1 (``--tree``) still names ``queue_low`` and is not run
+on release 1.4.

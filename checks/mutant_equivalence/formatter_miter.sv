@@ -9,8 +9,9 @@ module formatter_miter (
   input logic [63:0]  command_value,
   input logic [4:0]   command_reserved,
   input logic [47:0]  last_context,
-  input logic [1:0]   atom_length,
-  input logic [23:0]  atom_packet
+  input logic [2:0]   atom_length,
+  input logic [47:0]  atom_packet,
+  input logic         address_full
 );
 
   // source clock, one half cycle per step
@@ -25,9 +26,10 @@ module formatter_miter (
   end
 
   // inputs are launched at the rising edge
-  reg [152:0] last_inputs;
-  wire [152:0] inputs = {rst_src_n, clear, command_valid, command_restart, command_recovery, command_flush_atoms,
-                         command_type, command_value, command_reserved, last_context, atom_length, atom_packet};
+  reg [178:0] last_inputs;
+  wire [178:0] inputs = {rst_src_n, clear, command_valid, command_restart, command_recovery, command_flush_atoms,
+                         command_type, command_value, command_reserved, last_context, atom_length, atom_packet,
+                         address_full};
 
   always @($global_clock) begin
     last_inputs <= inputs;
@@ -81,6 +83,7 @@ module formatter_miter (
     .\u_record_decoder.last_context (last_context),
     .\u_branch_encoder.atom_length (atom_length),
     .\u_branch_encoder.atom_packet (atom_packet),
+    .\u_source_config.address_full (address_full),
     .\u_byte_packer.stream_valid (gold_stream_valid),
     .\u_byte_packer.stream_fill (gold_stream_fill),
     .\u_byte_packer.stream_count (gold_stream_count),
@@ -112,6 +115,7 @@ module formatter_miter (
     .\u_record_decoder.last_context (last_context),
     .\u_branch_encoder.atom_length (atom_length),
     .\u_branch_encoder.atom_packet (atom_packet),
+    .\u_source_config.address_full (address_full),
     .\u_byte_packer.stream_valid (gate_stream_valid),
     .\u_byte_packer.stream_fill (gate_stream_fill),
     .\u_byte_packer.stream_count (gate_stream_count),

@@ -62,7 +62,11 @@ module queue_bound (
   logic [4:0] format_refund;
   logic [4:0] open_count;
   logic episode;
-  logic queue_low;
+  logic [7:0] word_room;
+  logic [7:0] word_delta;
+  logic low_water;
+  logic direct_valid;
+  logic write_valid;
 
   tce_source u_source (
     .clk_src(clk), .rst_src_n(rst_src_n), .clk_scan(1'b0), .test_mode(1'b0), .scan_en(1'b0),
@@ -92,8 +96,31 @@ module queue_bound (
     .format_refund(format_refund),
     .\u_branch_encoder.open_count (open_count),
     .\u_record_decoder.episode (episode),
-    .\u_record_decoder.queue_low (queue_low)
+    .\u_record_decoder.word_room (word_room),
+    .\u_record_decoder.word_delta (word_delta),
+    .\u_record_decoder.low_water (low_water),
+    .direct_valid(direct_valid),
+    .\u_async_fifo.write_valid (write_valid)
   );
+
+  // Words written to the FIFO since its clear and not yet reported freed.
+  // The FIFO is assumed to report no more than these (fifo_freed), and the
+  // proof shows that the writer never exceeds its capacity.
+  reg [5:0] outstanding;
+
+  always @(posedge clk) begin
+    if (write_clear) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 6'(write_valid) - freed_words;
+    end
+  end
+
+  always @* begin
+    if (edges != 2'd0) begin
+      assume (freed_words <= outstanding);
+    end
+  end
 
   logic [4:0] read_index;
   logic [4:0] filled_index;
@@ -123,6 +150,13 @@ module queue_bound (
                     + 10'(pack_refund) + 10'd8 * (10'(used) + 10'(window_steps)) + 10'(offset)
                     + (restart_pending ? 10'd7 : 10'd0);
 
+  // The word room holds the same bytes, and also the words waiting in the
+  // FIFO and the bypass word, so it is never above the queue room less 8.
+  logic [9:0] word_held_bytes;
+
+  assign word_held_bytes = held_bytes - 10'(queue_room) - 10'(queue_delta) + 10'(word_room) + 10'(word_delta)
+                         + (direct_valid ? 10'd8 : 10'd0) + 10'd8 * 10'(outstanding);
+
   // the byte queue never wraps onto an unread word
   always @* begin
     if (edges == 2'd3) begin
@@ -130,7 +164,12 @@ module queue_bound (
       assert (held_bytes == 10'd185);
       assert (open_count <= 5'd16);
       assert (queue_room >= (episode ? 8'd7 : 8'd10));
-      assert (!queue_low || queue_room >= 8'd165);
+      assert (word_held_bytes == 10'd177);
+      assert (outstanding <= 6'd23);
+      assert (word_room >= (episode ? 8'd13 : 8'd16));
+      if (episode && low_water) begin
+        assert (word_room >= 8'd32);
+      end
       assert ($onehot(filled_slot) && $onehot(read_slot));
       assert (window_steps != 2'd3);
       if (!stream_valid || stream_fill) begin
