@@ -399,7 +399,24 @@ leaves its clear before the other has seen the request, the read side then
 pops a word written before the clear, and the write side counts it as freed
 with nothing outstanding, which raises the credit by 8 bytes a word. It was
 found with resets of either side back to back and during an unfinished
-power-up handshake. Whether it can happen at the real clock ratio has not
-been checked, and no bench run covers back-to-back resets. The decoder
-harness of release 1.1 (``--tree``) still names ``queue_low`` and is not run
-on release 1.4.
+power-up handshake.
+
+A simulation of the partition at the real clocks (1,200 and 1,066 MHz, a
+record every cycle and a pop every core cycle) then drove resets of either
+side back to back (pulses of 1 to 6 cycles, gaps of 0 to 20 core cycles in
+quarter steps, 8 phases), resets during the power-up handshake, the same with
+synchronizer captures near an edge missed at random, and random sequences:
+about 232,000 runs in a harness outside the repository, with a shadow copy
+of the FIFO. None delivered a word from before a clear, lost or repeated a
+word, or let the credit exceed the free entries. The stale acknowledge needs
+a reset with no edge of its own clock inside it, or one clock stopped for
+about 12 edges of the other. ``tce_reset_sync`` holds every internal reset
+for at least two edges of its clock, and at this clock ratio the acknowledge
+falls at least 0.62 ns before the other side can sample it twice. With
+``clk_core`` at 400 MHz the write side did leave its clear on a stale
+acknowledge, with no error at the ports. So ``fifo_freed`` fails on
+behaviour that its free-clock harness allows and the partition does not,
+and top_18 stays undecided until the harness models the reset synchronizers
+and the clock ratio. No bench run of the project covers back-to-back resets.
+The decoder harness of release 1.1 (``--tree``) still names ``queue_low`` and
+is not run on release 1.4.
