@@ -612,6 +612,23 @@ spares_source_settings = SPARES_ROUTING_LAYERS=M2-M6 SPARES_STRIP_DOMAIN=clk_cor
 spares_top_settings = SPARES_ROUTING_LAYERS=M2-M7 SPARES_STRIP_DOMAIN= SPARES_PITCH="41.2 46.0" \
   SPARES_STRIP_PITCH=1 SPARES_LEAST_CELLS=200 SPARES_VT=LVT SPARES_REACH=70
 
+# spares_attempts: the stage's command and its log. A run that stops on a pin
+# without access point (DRT-1231) is repeated with that pin's net routed
+# again, up to five more times.
+define spares_attempts
+	rm -f $(2)
+	pins=""; status=1; \
+	for attempt in 1 2 3 4 5 6; do \
+	  env SPARES_REROUTE_PINS="$$pins" $(1) >> $(2) 2>&1 && { status=0; break; }; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | tail -1 | tr -d '\\'); \
+	  case " $$pins " in *" $$pin "*) pin="";; esac; \
+	  test -n "$$pin" || break; \
+	  echo "spares: $$pin has no access point, its net is routed again"; \
+	  pins="$$pins $$pin"; \
+	done; \
+	test $$status = 0 || { tail -20 $(2); exit 1; }
+endef
+
 .PHONY: spares-partition spares-views spares-top-gds signoff-spares signoff-source-spares signoff-top-spares \
   signoff-scripts-spares spares-pictures spares-route-changes
 
@@ -620,9 +637,8 @@ $(SPARES_BUILD)/eco.hash: $(SPARES_PARTITION_START) FORCE
 	$(call stamp,$(FLOW_VT) $(spares_source_settings),$(SPARES_PARTITION_START) $(SPARES_STAGE) $(SDC))
 
 $(SPARES_BUILD)/eco.odb: $(SPARES_BUILD)/eco.hash
-	rm -f $(SPARES_BUILD)/spares.log
-	env SPARES_START=$(SPARES_PARTITION_START) SPARES_OUT=$@ $(spares_source_settings) \
-	  $(call timed,spares) $(OPENROAD) flow/spares.tcl > $(SPARES_BUILD)/spares.log 2>&1 || { tail -20 $(SPARES_BUILD)/spares.log; exit 1; }
+	$(call spares_attempts,SPARES_START=$(SPARES_PARTITION_START) SPARES_OUT=$@ $(spares_source_settings) \
+	  $(call timed,spares) $(OPENROAD) flow/spares.tcl,$(SPARES_BUILD)/spares.log)
 	grep -E '^spares:|DRT-0199' $(SPARES_BUILD)/spares.log
 endif
 
@@ -656,12 +672,10 @@ $(SPARES_TOP_BUILD)/swapped.hash: $(SPARES_TOP_START) $(SPARES_VIEWS)/tce_source
 
 $(SPARES_TOP_BUILD)/swapped.odb: $(SPARES_TOP_BUILD)/swapped.hash
 	cmp -s build/tce_source/views/tce_source.lef $(SPARES_VIEWS)/tce_source.lef || { echo "spares: the partition abstract differs from the one without spares"; exit 1; }
-	rm -f $(SPARES_TOP_BUILD)/spares.log
-	env LEVEL=tce_top BUILD=$(SPARES_TOP_BUILD) FLOW_VT="LVT RVT" SDC=constraints/tce_top.sdc SIGNOFF_MODE=func \
+	$(call spares_attempts,LEVEL=tce_top BUILD=$(SPARES_TOP_BUILD) FLOW_VT="LVT RVT" SDC=constraints/tce_top.sdc SIGNOFF_MODE=func \
 	  MACRO_LEFS="$(spares_top_macros)" MACRO_LIBS_SS="$(spares_top_libs_ss)" MACRO_LIBS_FF="$(spares_top_libs_ff)" \
 	  SPARES_START=$(SPARES_TOP_START) SPARES_OUT="$@ $(@D)/swapped.def $(@D)/swapped.v" $(spares_top_settings) \
-	  /usr/bin/time -f 'elapsed %e s' -a -o $(SPARES_TOP_BUILD)/spares.log $(OPENROAD) flow/spares.tcl \
-	  >> $(SPARES_TOP_BUILD)/spares.log 2>&1 || { tail -20 $(SPARES_TOP_BUILD)/spares.log; exit 1; }
+	  /usr/bin/time -f 'elapsed %e s' -a -o $(SPARES_TOP_BUILD)/spares.log $(OPENROAD) flow/spares.tcl,$(SPARES_TOP_BUILD)/spares.log)
 	grep -E '^spares:|DRT-0199' $(SPARES_TOP_BUILD)/spares.log
 
 spares-top-gds: $(SPARES_TOP_BUILD)/tce_top.gds

@@ -289,6 +289,28 @@ dict for {group place} $groups {
 
 # wiring of the tie nets only
 puts "spares: [llength $tie_nets] tie nets to route"
+
+# nets routed again
+# On the routed database read back, the detailed router can stop with
+# DRT-1231 on a pin that the stage did not touch, one that its old wiring
+# leaves without an access point. make then runs the stage again with those
+# pins listed, and their nets lose their wires and are routed within their
+# old guides.
+if {[info exists ::env(SPARES_REROUTE_PINS)]} {
+  foreach pin_name $::env(SPARES_REROUTE_PINS) {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "spares: no instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "spares: [$net getName] routed again, for $pin_name"
+  }
+}
 global_route -end_incremental -congestion_report_file $build/spares_congestion.rpt
 
 # The clock root nets' double spacing is taken off while routing, as in the
