@@ -620,7 +620,7 @@ define spares_attempts
 	pins=""; status=1; \
 	for attempt in 1 2 3 4 5 6; do \
 	  env SPARES_REROUTE_PINS="$$pins" $(1) >> $(2) 2>&1 && { status=0; break; }; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | tail -1 | tr -d '\\'); \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | tail -1); \
 	  case " $$pins " in *" $$pin "*) pin="";; esac; \
 	  test -n "$$pin" || break; \
 	  echo "spares: $$pin has no access point, its net is routed again"; \

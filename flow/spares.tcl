@@ -297,7 +297,12 @@ puts "spares: [llength $tie_nets] tie nets to route"
 # pins listed, and their nets lose their wires and are routed within their
 # old guides.
 if {[info exists ::env(SPARES_REROUTE_PINS)]} {
-  foreach pin_name $::env(SPARES_REROUTE_PINS) {
+  # names keep the backslashes of escaped brackets, so the list is split on
+  # spaces and never read as a Tcl list
+  foreach pin_name [split $::env(SPARES_REROUTE_PINS) " "] {
+    if {$pin_name eq ""} {
+      continue
+    }
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
