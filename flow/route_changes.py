@@ -36,8 +36,11 @@ def read_nets(path):
                 text = [stripped]
             elif name is not None:
                 text.append(stripped)
+            # A net whose non-default rule a stage takes off and puts back is
+            # written with TAPER on the segments that it did not route again.
+            # The keyword changes no shape, so it is not counted.
             if stripped.endswith(";") and name is not None:
-                nets[name] = " ".join(text)
+                nets[name] = " ".join(text).replace(" TAPER ", " ")
                 name = None
     if not inside:
         print(f"ERROR {path}: no NETS section")
