@@ -13,13 +13,15 @@ Deliverables
 ------------
 
 ``make handoff`` gathers the views of both levels into
-``build/handoff/tce_source`` and ``build/handoff/tce_top``. It builds nothing
-of the flow and stops when an input is missing. The parasitics are those of
-a whole sign-off run when its output folder is named (``make handoff
-HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source
-HANDOFF_TOP_SIGNOFF=build/signoff/tce_top``), one file for each corner.
-Without a sign-off run, the flow's own extraction is delivered, a single file
-from the kit's one rule set.
+``build/handoff/tce_source`` and ``build/handoff/tce_top``. By default it
+takes the hierarchy with spare cells, ``build/tce_source_spares`` and
+``build/tce_top_spares``, which is the release. It builds nothing of the flow
+and stops when an input is missing. The parasitics are those of a whole
+sign-off run when its output folder is named (``make handoff
+HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source_spares
+HANDOFF_TOP_SIGNOFF=build/signoff/tce_top_spares``), one file for each
+corner. Without a sign-off run, the flow's own extraction is delivered, a
+single file from the kit's one rule set.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +33,15 @@ from the kit's one rule set.
    * - ``tce_source.gds``
      - partition
      - layout with fill
-     - ``make LEVEL=tce_source gds``
+     - ``make spares-partition``
    * - ``tce_source.lef``
      - partition
      - abstract, pins on M5 and supply pins on the M6 straps
-     - ``make top-views``
+     - ``make spares-views``
    * - ``tce_source_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - partition
      - timing views, source clock ideal and ``clk_core`` propagated
-     - ``make top-views``
+     - ``make spares-views``
    * - ``tce_source.v``
      - partition
      - routed netlist without fill and taps, ports as buses
@@ -47,15 +49,19 @@ from the kit's one rule set.
    * - ``tce_source_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - partition
      - parasitics of the routed partition
-     - ``make signoff-source`` (``tce_source.spef`` from ``make LEVEL=tce_source finish``)
+     - ``make signoff-source-spares`` (``tce_source.spef`` from ``make spares-partition``)
    * - ``tce_source_MODE_CORNER.sdc``
      - partition
      - plain constraints, one file for each mode and corner
      - ``make handoff``
+   * - ``tce_source_spares.csv``
+     - partition
+     - inventory of the spare cells
+     - ``make spares-partition``
    * - ``tce_top.gds``
      - top
      - layout with fill, the partitions' layout merged in
-     - ``make LEVEL=tce_top top-gds``
+     - ``make spares-top-gds``
    * - ``tce_top.lef``
      - top
      - abstract written from the filled database
@@ -71,11 +77,15 @@ from the kit's one rule set.
    * - ``tce_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - top
      - parasitics of the routed top, partitions and RAMs as cells
-     - ``make signoff-top`` (``tce_top.spef`` extracted by ``make handoff``)
+     - ``make signoff-top-spares`` (``tce_top.spef`` extracted by ``make handoff``)
    * - ``tce_top_MODE_CORNER.sdc``
      - top
      - plain constraints, one file for each mode and corner
      - ``make handoff``
+   * - ``tce_top_spares.csv``
+     - top
+     - inventory of the spare cells
+     - ``make spares-top-gds``
 
 Each timing view is written at one corner in its own OpenROAD session, from a
 copy of the level's SDC in the functional mode without ``set_driving_cell``,
@@ -96,8 +106,9 @@ the committed file references, the late arrival in a ``-max`` delay and the
 early arrival in a ``-min`` delay, taken at that corner with the delivered
 parasitics, so the file differs by corner. The header of each file lists the
 reference registers and their arrivals. Adding the mean arrival instead
-would be off by half the early-to-late spread (up to 24.9 ps on the
-partition's ``scan_out_src``).
+would be off by half the early-to-late spread, up to 27.2 ps on the top's
+ports in the scan modes at SS and 23.7 ps on the partition's (run
+release_1_4).
 
 Sign-off reads the kit's clock gates (``ICG*``) without the condition on
 their falling ``CLK`` to ``GCLK`` arc. With the stock Liberty and
@@ -118,8 +129,12 @@ slack, within 0.05 ps. The partition's view carries no check on its reset
 pins, and in the scan modes none on its source-side pins, because it is
 written in the functional mode (section Timing). The check lists those
 endpoints at the top (8 in the functional mode, 548 in scan shift and 552 in
-scan capture) without failing on them, since the partition's own sign-off
-and the flat check time them.
+scan capture in run release_1_4) without failing on them, since the
+partition's own sign-off and the flat check time them. It also compares
+each level's spare cells with its inventory and counts the tied clock pins
+of the spare flops apart (section Release 1.4). On the hand-off of run
+release_1_4 it passes 96 of 96 checks, and each of its 12 altered copies
+(``make check-handoff-bad``) fails at its item.
 
 Instantiation
 -------------
@@ -162,7 +177,7 @@ four partitions' ``clk_core`` pins. The tree balances each partition pin
 against the partition's own core latency as its timing views give it, so the
 read sides of the FIFOs are clocked with the top's flops.
 
-Insertion and skew were measured by the flat clock check in run release_1_0,
+Insertion and skew were measured by the flat clock check in run release_1_4,
 across the top and the four partition netlists with their parasitics, from
 each clock's top pin to every flop at the slow corner with the late derate.
 
@@ -175,19 +190,19 @@ each clock's top pin to every flop at the slow corner with the late derate.
      - Skew (ps)
      - Target (ps)
    * - ``clk_src0`` to ``clk_src2``
-     - 282.5
+     - 273.3
      - 350
-     - 61.6
+     - 47.7
      - 80
    * - ``clk_src3``
-     - 282.7
+     - 273.6
      - 350
-     - 61.6
+     - 47.7
      - 80
    * - ``clk_core``
-     - 371.8
+     - 355.6
      - 595
-     - 40.7
+     - 56.2
      - 100
 
 Arrivals to balance to
@@ -204,7 +219,7 @@ constraints refer every port in the scan modes. Each figure runs from the
 block's clock pin and lies midway between the early and late arrival with 5%
 on-chip variation. The first five rows were printed by ``make
 report-port-clock`` from the whole sign-off of both levels in run
-release_1_0, and the ``clk_scan`` row is the top's sign-off reference of the
+release_1_4, and the ``clk_scan`` row is the top's sign-off reference of the
 same run.
 
 .. list-table::
@@ -220,51 +235,51 @@ same run.
    * - ``axis_tdata``, ``axis_tvalid``, ``axis_tready``
      - ``clk_core``
      - the 207 AXI port registers
-     - 322.6
-     - 238.5
+     - 320.0
+     - 237.4
      - 190.7
-     - release_1_0
+     - release_1_4
    * - ``trace0_valid``, ``trace0_data``
      - ``clk_src0``
      - the 129 trace input registers of ``u_source0``
-     - 244.5
-     - 182.6
-     - 147.6
-     - release_1_0
+     - 248.5
+     - 187.5
+     - 153.0
+     - release_1_4
    * - ``trace1_valid``, ``trace1_data``
      - ``clk_src1``
      - the 129 trace input registers of ``u_source1``
-     - 244.5
-     - 182.6
-     - 147.6
-     - release_1_0
+     - 248.5
+     - 187.5
+     - 153.0
+     - release_1_4
    * - ``trace2_valid``, ``trace2_data``
      - ``clk_src2``
      - the 129 trace input registers of ``u_source2``
-     - 244.5
-     - 182.6
-     - 147.6
-     - release_1_0
+     - 248.5
+     - 187.5
+     - 153.0
+     - release_1_4
    * - ``trace3_valid``, ``trace3_data``
      - ``clk_src3``
      - the 129 trace input registers of ``u_source3``
-     - 244.7
-     - 182.9
-     - 147.8
-     - release_1_0
+     - 248.7
+     - 187.7
+     - 153.2
+     - release_1_4
    * - ``scan_in_*``, ``scan_out_*``, and every timed port in the scan modes
      - ``clk_scan``
      - the top's registers
-     - 376.7
-     - 276.9
-     - 220.4
-     - release_1_0
+     - 373.3
+     - 272.4
+     - 215.9
+     - release_1_4
 
 A trace row is the top's delay from the ``clk_src<i>`` pin to the partition
 pin plus the partition's own mean arrival, which is the same in every copy
 and is measured in the partition alone with its clock pin driven as its
 constraints state. The parts, and the spread of each group of port
-registers, come from the same report (run release_1_0).
+registers, come from the same report (run release_1_4).
 
 .. list-table::
    :header-rows: 1
@@ -274,22 +289,22 @@ registers, come from the same report (run release_1_0).
      - TT (ps)
      - FF (ps)
    * - ``clk_core`` at the AXI port registers, spread
-     - 7.4
-     - 5.8
-     - 6.5
+     - 12.1
+     - 9.8
+     - 8.5
    * - ``clk_src<i>`` from the top pin to the partition pin
-     - 10.0 to 10.2
-     - 6.9 to 7.2
-     - 5.0 to 5.2
+     - 8.9 to 9.1
+     - 6.2 to 6.4
+     - 4.5 to 4.7
    * - ``clk_src`` at the partition's trace input registers, mean from the
        partition pin
-     - 234.5
-     - 175.7
-     - 142.6
+     - 239.6
+     - 181.3
+     - 148.5
    * - ``clk_src`` at the partition's trace input registers, spread
-     - 14.8
-     - 11.8
-     - 10.5
+     - 13.9
+     - 12.0
+     - 11.2
 
 References of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +315,7 @@ to that mean. No register of the top is on a source clock, so the top's
 trace budgets count from the ``clk_src<i>`` pin, and the partition's views
 carry its source tree as ideal. The means below are those that
 ``at_mean_arrival`` works from, as the sign-off of both levels reported them
-in run release_1_0. The top's ``clk_scan`` reference is the
+in run release_1_4. The top's ``clk_scan`` reference is the
 ``clk_scan`` row under Arrivals to balance to.
 
 .. list-table::
@@ -316,10 +331,10 @@ in run release_1_0. The top's ``clk_scan`` reference is the
    * - ``tce_top``
      - ``clk_core``
      - func
-     - 327.8
-     - 241.3
-     - 192.6
-     - release_1_0
+     - 309.5
+     - 228.0
+     - 182.1
+     - release_1_4
    * - ``tce_top``
      - ``clk_src0`` to ``clk_src3``
      - func
@@ -330,31 +345,31 @@ in run release_1_0. The top's ``clk_scan`` reference is the
    * - ``tce_source``
      - ``clk_src``
      - func
-     - 227.0
-     - 167.9
-     - 134.8
-     - release_1_0
+     - 230.5
+     - 171.3
+     - 138.2
+     - release_1_4
    * - ``tce_source``
      - ``clk_core``
      - func
-     - 133.5
-     - 99.4
-     - 80.0
-     - release_1_0
+     - 123.5
+     - 92.0
+     - 74.4
+     - release_1_4
    * - ``tce_source``
      - ``clk_scan``
      - scan_shift, scan_capture
-     - 264.4
-     - 194.9
-     - 155.9
-     - release_1_0
+     - 264.6
+     - 196.1
+     - 157.6
+     - release_1_4
    * - ``tce_source``
      - ``clk_scan_core``
      - scan_shift, scan_capture
-     - 133.5
-     - 99.4
-     - 80.0
-     - release_1_0
+     - 123.5
+     - 92.0
+     - 74.4
+     - release_1_4
 
 Port budgets
 ------------
@@ -510,9 +525,10 @@ Chains
 ~~~~~~
 
 The chains below were traced and shifted by the scan shift simulation of
-run release_1_0 on the netlists of that run. An
+run release_1_4 on the netlists of that run, spare cells included. An
 inverted output gives the complement of the shifted bit. Every chain is
-clocked by ``clk_scan`` in the scan modes.
+clocked by ``clk_scan`` in the scan modes. The spare flops are on no chain
+(section Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -526,27 +542,27 @@ clocked by ``clk_scan`` in the scan modes.
    * - ``scan_in_core[0]``, ``scan_out_core[0]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,135
+     - 1,136
      - 0
-     - inverted
+     - true
    * - ``scan_in_core[1]``, ``scan_out_core[1]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,149
+     - 1,136
      - 0
-     - inverted
+     - true
    * - ``scan_in_core[2]``, ``scan_out_core[2]``
-     - top, ``clk_core``
-     - the core mux and tree
-     - 1,119
-     - 0
-     - inverted
-   * - ``scan_in_core[3]``, ``scan_out_core[3]``
      - top, ``clk_core``
      - the core mux and tree
      - 1,134
      - 0
      - true
+   * - ``scan_in_core[3]``, ``scan_out_core[3]``
+     - top, ``clk_core``
+     - the core mux and tree
+     - 1,135
+     - 0
+     - inverted
    * - ``scan_in_core[4 + i]``, ``scan_out_core[4 + i]``
      - partition i, ``clk_core``
      - the core mux and tree, to the partition's ``clk_core`` pin
@@ -556,32 +572,32 @@ clocked by ``clk_scan`` in the scan modes.
    * - ``scan_in_src<i>[0]``, ``scan_out_src<i>[0]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,199
-     - 19
+     - 1,237
+     - 21
      - inverted
    * - ``scan_in_src<i>[1]``, ``scan_out_src<i>[1]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,162
+     - 1,180
      - 16
      - true
    * - ``scan_in_src<i>[2]``, ``scan_out_src<i>[2]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,192
+     - 1,147
      - 19
-     - true
+     - inverted
    * - ``scan_in_src<i>[3]``, ``scan_out_src<i>[3]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,137
+     - 1,186
      - 17
-     - inverted
+     - true
    * - all 24 chains
      -
      -
-     - 23,829
-     - 292
+     - 24,073
+     - 300
      -
 
 Inside a partition a chain gets a lockup latch wherever it passes from one
@@ -625,15 +641,16 @@ The feed points that sign-off holds at the supply are listed in
 and ``make LEVEL=tce_top top-feed-points`` copies it after the outline or the
 RAM placement changes. The SoC's bump map must match it.
 
-Sign-off computes power at the TT corner from the testbench's sustained
-workload, which carries one word per core cycle into the compressor with the
-sources at 1,200 MHz. The activity comes from a simulation without cell
-delays, so glitch power is left out. The top's figure counts each partition
+Sign-off computes power at the TT corner from the four-source part of the
+testbench's sustained workload (its first 2,531 ns), which carries one word
+per core cycle into the compressor with the sources at 1,200 MHz. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The top's figure counts each partition
 at the figure of the partition's own run, and adds an assumed 4 mW for each
 ``fakeram_256x64`` and 3 mW for each ``fakeregfile_128x64`` to the power that
 their Liberty states. The RAM models are typical only and abstract, so every
-figure that includes them is an estimate. The figures are from run
-release_1_0.
+figure that includes them is an estimate. The functional figures are from
+run release_1_4.
 
 .. list-table::
    :header-rows: 1
@@ -644,24 +661,24 @@ release_1_0.
      - Run
    * - func, workload
      - ``tce_top`` whole, with the four partitions and the 12 RAMs
-     - 91.10 (estimate)
-     - release_1_0
+     - 100.85 (estimate)
+     - release_1_4
    * - func, workload
      - the top's own cells
-     - 10.24
-     - release_1_0
+     - 11.42
+     - release_1_4
    * - func, workload
      - the 12 RAMs, of which 44.00 assumed
-     - 62.60 (estimate)
-     - release_1_0
+     - 68.21 (estimate)
+     - release_1_4
    * - func, workload
      - the four partitions
-     - 18.27
-     - release_1_0, as counted at the top
+     - 21.21
+     - release_1_4, as counted at the top
    * - func, workload
      - ``tce_source``, each copy
-     - 4.567
-     - release_1_0
+     - 5.303
+     - release_1_4
    * - scan_shift, 200 MHz
      - ``tce_top`` whole, with the four partitions and the 12 RAMs
      - 41.43 (estimate)
@@ -723,9 +740,10 @@ release_1_0.
      - 2.668 (estimate)
      - mode_power
 
-The scan-mode and idle figures are computed by ``make check-mode-power`` on
-the flat design of run release_1_0 at TT, with the partition netlist linked
-four times into the top and each level's TT parasitics. They rest on a
+The scan-mode and idle figures are release 1.0's. They were computed by
+``make check-mode-power`` on the flat design of run release_1_0 at TT, with
+the partition netlist linked four times into the top and each level's TT
+parasitics, and have not been computed for release 1.4. They rest on a
 vectorless activity, so every one is an estimate. In both scan modes every
 register toggles in half of the ``clk_scan`` cycles. In shift ``scan_en``
 opens every clock gate, and in capture the gates follow their enables. The
@@ -747,7 +765,7 @@ from the bumps down to its cells and RAM pins, and each partition 0.75% (5.25
 mV) from its M6 pins down (Batuque-TCE specification, section Power). The
 top's check counts each partition as a load at the power of its own run. The
 figures below are the drops that sign-off read on the workload's power in
-run release_1_0, and the margin left to each level. The
+run release_1_4, and the margin left to each level. The
 top's figures include the RAMs' power and are estimates. The last row adds
 the worst drops of the two levels, which lie at different places, so it
 bounds the drop at any cell of a partition.
@@ -764,25 +782,25 @@ bounds the drop at any cell of a partition.
      - Run
    * - ``tce_source``
      - 0.75%
-     - 0.31% (2.20 mV)
-     - 0.36% (2.52 mV)
-     - 0.44%
-     - 0.39%
-     - release_1_0
+     - 0.43% (3.03 mV)
+     - 0.38% (2.65 mV)
+     - 0.32%
+     - 0.37%
+     - release_1_4
    * - ``tce_top``
      - 2.25%
-     - 1.41% (9.88 mV, estimate)
-     - 1.16% (8.12 mV, estimate)
-     - 0.84%
-     - 1.09%
-     - release_1_0
+     - 1.49% (10.43 mV, estimate)
+     - 1.34% (9.38 mV, estimate)
+     - 0.76%
+     - 0.91%
+     - release_1_4
    * - both levels added
      - 3%
-     - 1.73% (estimate)
-     - 1.52% (estimate)
-     - 1.27%
-     - 1.48%
-     - release_1_0
+     - 1.92% (estimate)
+     - 1.72% (estimate)
+     - 1.08%
+     - 1.28%
+     - release_1_4
 
 Outline and pins
 ----------------
@@ -890,7 +908,7 @@ Routing layers
 The partition's abstract obstructs M1 to M6 over its whole area, so the top
 routes nothing below M7 across a partition. Sign-off checks both limits on
 the routed databases: no net of the partition above M6, and no signal of
-the top above M7 (run release_1_0). The SoC reaches the
+the top above M7 (run release_1_4). The SoC reaches the
 block only at its pins and at the bumps on the M9 straps.
 
 Timing
@@ -904,8 +922,9 @@ gives the worst slack (WNS) and the total negative slack (TNS) in ps. TNS is
 Partition
 ~~~~~~~~~
 
-The partition alone, from the whole sign-off of run release_1_0. These
-figures rest on no abstract and no RAM model.
+The partition alone, from the whole sign-off of run release_1_4
+(``tce_source_spares``). These figures rest on no abstract and no RAM
+model.
 
 .. list-table::
    :header-rows: 1
@@ -916,43 +935,43 @@ figures rest on no abstract and no RAM model.
      - Hold WNS / TNS
    * - func
      - SS
-     - +59.7 / 0
-     - +30.9 / 0
+     - +38.0 / 0
+     - +30.4 / 0
    * - func
      - TT
-     - +160.6 / 0
-     - +16.6 / 0
+     - +158.7 / 0
+     - +16.3 / 0
    * - func
      - FF
-     - +218.6 / 0
-     - +9.0 / 0
+     - +210.8 / 0
+     - +5.9 / 0
    * - scan_shift
      - SS
-     - +2,186.2 / 0
-     - +30.9 / 0
+     - +2,180.9 / 0
+     - +30.4 / 0
    * - scan_shift
      - TT
-     - +2,234.4 / 0
-     - +16.6 / 0
+     - +2,229.2 / 0
+     - +16.3 / 0
    * - scan_shift
      - FF
-     - +2,259.4 / 0
-     - +7.3 / 0
+     - +2,254.8 / 0
+     - +2.0 / 0
    * - scan_capture
      - SS
-     - +2,186.2 / 0
-     - +30.9 / 0
+     - +2,180.9 / 0
+     - +30.4 / 0
    * - scan_capture
      - TT
-     - +2,234.4 / 0
-     - +16.6 / 0
+     - +2,229.2 / 0
+     - +16.3 / 0
    * - scan_capture
      - FF
-     - +2,259.4 / 0
-     - +4.3 / 0
+     - +2,254.8 / 0
+     - +2.1 / 0
 
 The hold buffers of the partition's final database, as counted by the
-hold-buffer check of run release_1_0:
+hold-buffer check of run release_1_4 without the spare cells:
 
 .. list-table::
    :header-rows: 1
@@ -962,25 +981,23 @@ hold-buffer check of run release_1_0:
      - Cell area (um2)
      - Share
      - Limit
-   * - 1,115
-     - 81.3
-     - 3,303.7
-     - 2.46%
+   * - 1,108
+     - 80.8
+     - 3,339.7
+     - 2.42%
      - under 8%
 
 Top
 ~~~
 
-The top's own sign-off in run release_1_0 times the four partitions as their
-timing views and the RAMs on their typical-only views, with a 10% derate on
-the RAM cells in place of 5%. The flat check times the top's
-netlist with the four partition netlists, each copy with the parasitics of
-its own sign-off run, and its figures stand beside the top's. The flat
-figures at SS are from run release_1_0, and those at TT and FF from run
-flat_all_corners, which ran the same check on the databases of release_1_0
-with setup and hold at every corner. The top's
-figures rest on the partition's abstract and the RAM views, and the flat
-figures on the RAM views, so every figure in this table is an estimate.
+The top's own sign-off in run release_1_4 (``tce_top_spares``) times the
+four partitions as their timing views and the RAMs on their typical-only
+views, with a 10% derate on the RAM cells in place of 5%. The flat check
+times the top's netlist with the four partition netlists, each copy with the
+parasitics of its own sign-off run, and its figures, from the same run at
+every corner, stand beside the top's. The top's figures rest on the
+partition's abstract and the RAM views, and the flat figures on the RAM
+views, so every figure in this table is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -993,58 +1010,58 @@ figures on the RAM views, so every figure in this table is an estimate.
      - Hold WNS / TNS, flat
    * - func
      - SS
-     - +5.0 / 0
-     - +16.9 / 0
-     - +5.0 / 0
-     - +16.9 / 0
+     - +7.4 / 0
+     - +18.5 / 0
+     - +7.4 / 0
+     - +18.5 / 0
    * - func
      - TT
-     - +158.1 / 0
-     - +11.0 / 0
-     - +158.4 / 0
-     - +11.0 / 0
+     - +143.9 / 0
+     - +12.5 / 0
+     - +145.8 / 0
+     - +12.5 / 0
    * - func
      - FF
-     - +215.6 / 0
-     - +3.2 / 0
-     - +215.2 / 0
-     - +3.2 / 0
+     - +209.9 / 0
+     - +6.4 / 0
+     - +209.9 / 0
+     - +5.9 / 0
    * - scan_shift
      - SS
-     - +3,427.1 / 0
-     - +16.9 / 0
-     - +2,218.4 / 0
-     - +21.3 / 0
+     - +3,419.0 / 0
+     - +18.5 / 0
+     - +2,219.9 / 0
+     - +26.1 / 0
    * - scan_shift
      - TT
-     - +3,548.4 / 0
-     - +11.0 / 0
-     - +2,254.8 / 0
-     - +12.0 / 0
+     - +3,548.8 / 0
+     - +12.5 / 0
+     - +2,253.2 / 0
+     - +12.9 / 0
    * - scan_shift
      - FF
-     - +3,611.1 / 0
-     - +3.2 / 0
-     - +2,273.2 / 0
-     - +8.1 / 0
+     - +3,616.0 / 0
+     - +6.4 / 0
+     - +2,269.9 / 0
+     - +5.9 / 0
    * - scan_capture
      - SS
-     - +2,886.0 / 0
-     - +16.9 / 0
-     - +2,188.0 / 0
-     - +16.9 / 0
+     - +2,866.4 / 0
+     - +18.5 / 0
+     - +2,182.8 / 0
+     - +18.5 / 0
    * - scan_capture
      - TT
-     - +3,198.7 / 0
-     - +11.0 / 0
-     - +2,233.0 / 0
-     - +11.0 / 0
+     - +3,139.0 / 0
+     - +12.5 / 0
+     - +2,227.8 / 0
+     - +12.5 / 0
    * - scan_capture
      - FF
-     - +3,341.8 / 0
-     - +3.2 / 0
-     - +2,256.9 / 0
-     - +3.2 / 0
+     - +3,294.6 / 0
+     - +6.4 / 0
+     - +2,252.3 / 0
+     - +5.9 / 0
 
 The partition's timing views are written in the functional mode only. In
 scan_shift and scan_capture the top's sign-off therefore does not time the
@@ -1058,23 +1075,27 @@ check. For the source-side boundary in the scan modes the check of record is
 the flat timing check (``checks/flat_timing.tcl``, run by ``make
 check-flat-timing``), whose scan-mode figures are the flat columns above.
 
-The top counts the source-side ports from the mean ``clk_scan`` arrival over
-its own registers, which comes up to 19.7 ps before the arrival at a
-partition's input registers. In the scan modes the partition therefore takes
-its source-side inputs (the trace inputs, ``scan_in_src`` and ``rst_src_n``)
-with a hold allowance of 20 ps, an input delay of -20 ps in its constraints,
-so that its own hold repair covers the boundary (Batuque-TCE specification,
-section Port budgets). The functional mode has no such allowance. The
-thinnest flat figure, hold at FF in scan capture and in the functional mode,
-is then +3.2 ps on a path of the top, from
-``u_candidates.written_row[3]_reg`` to the RAM
-``u_buckets.g_way[1].u_ram.u_ram``. Every source-side input has more than
-6.2 ps of hold slack at SS and FF (run release_1_0), and the flat check finds no endpoint under 3 ps in any
-mode or corner. The flat check uses one extraction for SS, TT and FF and
-computes no crosstalk delay.
+In the scan modes the partition takes its source-side inputs (the trace
+inputs, ``scan_in_src`` and ``rst_src_n``) with a hold allowance of 20 ps,
+an input delay of -20 ps in its constraints, so that its own hold repair
+covers the boundary (Batuque-TCE specification, section Port budgets). The
+functional mode has no such allowance. The flat check counts the source-side
+ports from the mean ``clk_scan`` arrival over all registers, and the arrival
+at the input registers of ``u_source3`` comes later than that mean by up to
+18.4 ps in scan shift and 20.7 ps in scan capture (SS, run release_1_4). In
+scan capture at SS the offset is thus 0.7 ps beyond the allowance, and that
+boundary rests on the flat check alone.
+
+The thinnest flat figure is hold at FF, +5.9 ps in every mode, on a path of
+each partition from ``u_branch_encoder.held_packet[14]_reg`` to
+``u_branch_encoder.atom_packet[14]_reg``, and the flat check finds no
+endpoint under 3 ps in any mode or corner. The reports of run release_1_4
+give no separate hold figure for the source-side inputs, so all that is
+known of them is that none is under 3 ps. The flat check uses one
+extraction for SS, TT and FF and computes no crosstalk delay.
 
 The hold buffers of the top's final database, as counted by the hold-buffer
-check of run release_1_0:
+check of run release_1_4 without the spare cells:
 
 .. list-table::
    :header-rows: 1
@@ -1084,170 +1105,163 @@ check of run release_1_0:
      - Cell area (um2)
      - Share
      - Limit
-   * - 876
-     - 63.9
-     - 3,221.7
-     - 1.98%
+   * - 997
+     - 72.7
+     - 3,259.8
+     - 2.23%
      - under 8%
 
 Release 1.1
 -----------
 
-Release 1.1 adds bit [1] ``timestamp_enable`` to the source register
-``control`` (interface manual, section Source registers). It was made as a
-functional ECO on the routed partition of release 1.0, so the top's
-database, the partition's outline, pins, placement and clock tree, and every
-port are unchanged. The partition gains six gates and one scan flop
-(``u_source_config.timestamp_enable_reg``), and its LEF abstract equals
-release 1.0's. Its Liberty views differ from release 1.0's in the last
-digits of some arcs and pin capacitances, because the router moved some
-wires next to the new cells.
-
-Software that wrote 1 to ``control`` to turn tracing on must write 3 from
-release 1.1, or the source stops sending timestamps. A write of ``control``
-sets both bits, and bit [1] was ignored in release 1.0.
-
-The new flop sits in chain ``scan_in_src<i>[1]`` of each partition, just
-ahead of ``u_source_config.trace_enable_reg`` and on the same clock net. That
-chain holds 1,163 flops and 16 lockup latches in release 1.1, one flop more
-than in the table under Test, and its output is inverted instead of true.
-The scan shift simulation of run release_1_1 shifted all 24 chains of the
-changed hierarchy (23,833 flops).
-
-``make handoff`` writes the views of release 1.1 from
-``build/tce_source_eco`` (the changed partition) and ``build/tce_top_eco``
-(the top's database of release 1.0 with the changed partition's layout
-merged into its GDS). The views of release 1.0 are written with
-``HANDOFF_SOURCE_BUILD=build/tce_source HANDOFF_TOP_GDS=build/tce_top/tce_top.gds``.
+Release 1.1 added bit [1] ``timestamp_enable`` to the source register
+``control`` (interface manual, section Source registers), made as a
+functional ECO on the routed partition of release 1.0. Software that wrote 1
+to ``control`` to turn tracing on must write 3 from release 1.1 on, or the
+source sends no timestamps. In release 1.4 the bit is plain RTL, synthesized
+and laid out with the rest of the partition, so the notes on the ECO, its
+build folders and its one added flop no longer apply.
 
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells to both levels, so that a later logic fix can be
-made in the metal and via layers alone (specification, section Spare cells).
-They were placed on the routed databases of release 1.1 with every release
-cell locked, and only their tie nets were routed, so the function, the ports,
-the pins, the outlines, the placement of every release cell and the clock
-trees' cells and sinks are those of release 1.1. The partition's LEF abstract is unchanged.
-The base layers change where the spares and the new fill stand, so the GDS of
-both levels must be taken again.
-
-Each spare is named ``spare_gNN_ROLE``, for example ``spare_g04_nand2_0`` or
-``spare_g04_flop``, and each group's ties are ``spare_gNN_tie_lo`` and
-``spare_gNN_tie_hi`` with the tie net ``spare_gNN_lo``. The hand-off holds an
-inventory of each level's spares (``tce_source_spares.csv`` and
-``tce_top_spares.csv``) with every spare's cell, location, group, clock domain
-(for the flops), tied inputs and open outputs. The netlists of the hand-off
-contain the spares. They drive nothing, so the timing views and the SDC are
-unaffected.
-
-The spare flops are outside the scan chains, with ``CLK``, ``SE``, ``SI`` and
-``D`` tied low, so the chains of release 1.1 are unchanged. A fix that uses a
-spare flop joins its clock to a leaf net of its domain, which is a change of
-the clock tree, and either stitches it into a chain, which changes that
-chain's length, or leaves it outside the chains and untested by scan.
-
-Since their clocks are tied, the spare flops' ``CLK`` pins show in a static
-timing tool's check of the constraints as unclocked register pins: 11 at
-each level, so 55 in the SoC's view of the block (11 in the top and 11 in
-each of the four partitions). Each is driven by its group's ``TIELOx1``.
-``make check-handoff`` counts these apart and fails on any other unclocked
-pin.
-
-The spare stage's router moved some wires next to the new cells and tie
-nets: 54 nets in the partition and 82 at the top, besides the 11 new tie
-nets of each, among them the local wiring of 6 clock nets in the partition
-and 3 leaf nets of the core tree at the top (run spares_insertion). The
-clock cells, their places and their sinks are unchanged, and the timing of
-release 1.2 is in run release_1_2.
+Release 1.2 added spare cells to both levels, placed on the routed databases
+of release 1.1 with every release cell locked, so that a later logic fix can
+be made in the metal and via layers alone (specification, section Spare
+cells). Release 1.4 carries the same spares again, placed the same way on its
+own routed databases (section Release 1.4).
 
 Release 1.3
 -----------
 
-Release 1.3 adds bit [2] ``address_full`` to the source register
-``control``, with which every target and waypoint address is sent whole
-(interface manual, section Source registers). It was made as a metal-only
-ECO on the routed partition of release 1.2: four of its spare cells carry the
-change, and only metal and via layers differ from release 1.2. Every cell,
-its place and the fill are those of release 1.2, so the partition's base
-layers are unchanged, and the top's database is release 1.2's. Both GDS files
-must be taken again, since the partition's metal changed and the top's GDS
-holds the partition's.
+Release 1.3 added bit [2] ``address_full`` to ``control``, with which every
+target and waypoint address is sent whole. It was a metal-only ECO on the
+partition of release 1.2, carried by four of its spare cells. Software that
+wants whole addresses writes ``control`` with bit [2] set, for example 7 with
+tracing and timestamps on, and writes of 1 and 3 leave the bit at 0. In
+release 1.4 the bit is plain RTL and every spare is unused. The notes of
+release 1.3 on its used spares, the inventory's ``used_by`` column, the
+spare flop joined to a clock leaf and the views read back from DEF (supply
+pins listed first in the LEF, ``VDD`` and ``VSS`` as Liberty pins) no longer
+apply.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new run of both levels from the RTL of release 1.3 with
+four defects mended (run rtl_defects). The mends change three functions
+seen at the ports (Batuque-TCE specification, sections Packet format, Drop
+and recovery and Merge). Software writes no new register, and the registers
+and their reset values are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare
-     - Cell
-     - Place (um)
-     - Carries
-   * - ``spare_g05_flop``
-     - ``SDFHx1``
-     - 34.07, 59.94
-     - ``address_full`` itself
-   * - ``spare_g02_oai21``
-     - ``OAI21x1``
-     - 12.26, 60.21
-     - the register's next state: the value written, and the reset
-   * - ``spare_g05_aoi21``
-     - ``AOI21x1``
-     - 36.02, 60.21
-     - the register's next state: the written value or the held one
-   * - ``spare_g08_nand2_0``
-     - ``NAND2x1``
-     - 59.51, 59.13
-     - the full-address input of the address encoder
+   * - Function
+     - Release 1.3
+     - Release 1.4
+   * - atom record of 16 atoms while an atom packet is open
+     - with 16 atoms open, both packets are lost and not counted; with fewer,
+       the new atoms wait for the next record
+     - the open packet and a packet of the 16 new atoms are both sent in
+       that cycle
+   * - end of a drop episode
+     - at two words of credit above FIFO_DEPTH / 2, with at most 8 bytes in
+       the encoders and byte queue, so the FIFO runs empty in every episode
+       (a source alone with 9-byte targets: 0.707 of a word per core cycle)
+     - at FIFO_DEPTH / 2 words of credit, or at 40 bytes while a word was
+       freed in at least 6 of the last 8 ``clk_src`` cycles (a source alone:
+       1.000 word per core cycle)
+   * - merge with an aged head
+     - an aged head only ends the burst, so the highest class can keep a
+       lower one without a grant
+     - only aged heads compete, by wait, then class, then source number, and
+       every busy source is granted within about ``age_limit`` cycles
 
-The inventory of the hand-off (``tce_source_spares.csv``) gains a column
-``used_by`` that names, for each used spare, the register or register input
-whose logic it carries. The other 183 cells of the partition's spare groups
-stay tied as in release 1.2, and ``flow/spares_near.py`` no longer offers the
-used ones.
+Both levels were synthesized and laid out again with the frozen outlines,
+the same pins in the same order and the same floorplan scripts, so the
+outlines and pins under Outline and pins still hold. Every cell, place, wire
+and clock tree is new, so every view of both levels and both GDS files must
+be taken again. The scan stage stitched new chains, 24 in all with 24,073
+flops and 300 lockup latches, the longest with 1,237 flops (section Chains).
 
-The register is clocked like the control register's other flops, from an
-ungated ``clk_src`` leaf (``clknet_leaf_28_source_clock_regs``), and holds its
-value between writes through its own feedback in the two spare gates. That
-leaf clocks none of the trace input registers, whose ``clk_scan`` arrival
-sets the partition's hold allowance, so the offset measured at ``u_source3``
-is not moved by the join. The leaf net's wiring was routed again. To keep
-the kit's corner spacing beside the new wiring, the router also moved 7 held
-nets, among them 3 segments of the gated leaf
-``clknet_3_5__leaf_u_byte_packer.g_slot[23].slot_clock``, so two clock nets
-changed their wiring, with no clock cell, place or sink changed (run
-metal_address_full).
+Each level carries 11 groups of 15 LVT spares (two ``INVx2``, ``BUFx2``,
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and a scan flop
+``SDFHx1``) with a ``TIELOx1`` and a ``TIEHIx1``, 187 cells and 21.65 um2 a
+level. The spare stage placed them on the routed databases of release 1.4
+with every release cell locked and routed their tie nets, moving some wires
+beside them (193 nets in the partition and 63 at the top, by sign-off's
+count). In the partition groups 0 to 8 serve ``clk_src`` and groups 9 and 10
+``clk_core``, and every group of the top serves ``clk_core``. Each spare is
+named ``spare_gNN_ROLE``, for example ``spare_g04_nand2_0`` or
+``spare_g04_flop``, and each group's ties are ``spare_gNN_tie_lo`` and
+``spare_gNN_tie_hi`` with the tie net ``spare_gNN_lo``. The inventories of the hand-off
+(``tce_source_spares.csv`` and ``tce_top_spares.csv``) give every spare's
+cell, location, group, clock domain (for the flops), tied inputs and open
+outputs. No spare is used. The netlists contain the spares, which drive
+nothing, so the timing views and the SDC are unaffected.
 
-The flop is stitched into chain ``scan_in_src<i>[1]`` of each partition,
-just ahead of ``u_packet_formatter.second_reserved[0]_reg`` on the same leaf,
-so no lockup latch is needed. That chain holds 1,164 flops and 16 lockup
-latches in release 1.3, one flop more than in release 1.2, and its output is
-true instead of inverted. The other chains are unchanged. With one spare flop
-clocked, a static timing tool's check of the constraints shows 10 tied spare
-clock pins in each partition, so 51 in the SoC's view of the block.
+The spare flops are on no chain, with ``CLK``, ``SE``, ``SI`` and ``D`` tied
+low. A static timing tool's check of the constraints therefore shows their
+``CLK`` pins as unclocked register pins, 11 at each level, so 55 in the SoC's
+view of the block, each driven by its group's ``TIELOx1``. A fix that uses a
+spare flop joins its clock to a leaf net of its domain, which changes the
+clock tree, and either stitches it into a chain, which changes that chain's
+length, or leaves it outside the chains and untested by scan.
 
-Software that wants whole addresses writes ``control`` with bit [2] set, for
-example 7 with tracing and timestamps on. Writes of 1 and 3 leave the bit at
-0, so software written for release 1.2 behaves as before.
+The thinnest slacks of release 1.4, from the tables under Timing:
 
-The partition's LEF abstract holds the same pins, shapes and obstructions as
-release 1.2's. Its file lists the supply pins first, because the metal-only
-database is read back from DEF, and for the same reason the Liberty views
-list ``VDD`` and ``VSS`` as pins with no capacitance. The views' clock arcs
-read up to about 3 ps earlier than release 1.2's, from the flow's extraction
-of the clock roots once read from DEF (run metal_address_full), while
-sign-off reads the partition's and the top's slack exactly as in release
-1.2. ``make handoff`` writes the views of release
-1.3 from ``build/tce_source_metal`` and ``build/tce_top_metal``; those of
-release 1.2 are written with ``HANDOFF_SOURCE_BUILD=build/tce_source_spares
-HANDOFF_TOP_BUILD=build/tce_top_spares``.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Mode and corner
+     - Path
+   * - partition setup
+     - +38.0 ps
+     - func, SS
+     - ``u_record_decoder.record[3]_reg`` to the clock gate
+       ``u_record_decoder.u_command_gate``
+   * - partition hold
+     - +2.0 ps
+     - scan_shift, FF
+     - ``trace_data[11]`` to ``u_record_decoder.record[11]_reg``, with the
+       20 ps allowance
+   * - top and flat setup
+     - +7.4 ps
+     - func, SS
+     - ``u_config.source_priority[6]_reg`` to ``u_merge.merge_index[5]_reg``
+   * - top hold
+     - +6.4 ps
+     - every mode, FF
+     - ``u_history.route_distance[42]_reg`` to ``u_history.compare_use[3]_reg``
+   * - flat hold
+     - +5.9 ps
+     - every mode, FF
+     - ``u_branch_encoder.held_packet[14]_reg`` to
+       ``u_branch_encoder.atom_packet[14]_reg`` in each partition
+
+``make handoff`` writes release 1.4 from its default builds, the hierarchy
+with spares (``build/tce_source_spares`` and ``build/tce_top_spares``,
+signed off as ``tce_source_spares`` and ``tce_top_spares``), with the
+parasitics of that sign-off when its folders are named (section
+Deliverables). The same layouts without spares (``build/tce_source`` and
+``build/tce_top``, signed off as ``tce_source`` and ``tce_top``) also pass
+sign-off but are not the release. ``make handoff`` no longer writes the
+views of releases 1.0 to 1.3.
 
 Open items
 ----------
 
-Both levels pass their whole sign-off and the release bars in each release
-(runs release_1_0, release_1_1 and release_1_2), and ``signoff/pending`` is
-empty. What sign-off and the project's own checks
-leave open is listed in the README (section Closed and open). For
-integration these are the figures that rest on the RAMs' typical-only views
-or on the partition's abstract, the flat checks' single extraction without
-crosstalk, and the power of the scan modes and at idle, which rests on a
-vectorless activity.
+Both levels pass their whole sign-off and the release bars in release 1.4
+(run release_1_4). ``signoff/pending`` holds two items: the placed
+utilization of the partition, 62.54% against 62% and the floorplan's
+rounding (61.71% to 62.29%) in the frozen outline, and the proof of the
+top's mutant survivor 18, which is undecided. What else sign-off and the
+project's own checks leave open is listed in the README (section Closed and
+open). For integration these are the figures that rest on the RAMs'
+typical-only views or on the partition's abstract, the flat checks' single
+extraction without crosstalk, and the power of the scan modes and at idle,
+which is release 1.0's and rests on a vectorless activity.

@@ -1354,11 +1354,14 @@ not its source side. The trace inputs, ``rst_src_n`` and the source scan
 ports are timed on ``clk_scan`` only by the flat timing check, which is the
 check of record for that boundary in ``scan_shift`` and ``scan_capture``.
 The top counts these ports from the mean ``clk_scan`` arrival over its
-registers, which comes up to 20 ps before the arrival at a partition's
-input registers, and flat hold reads a few ps worse than the partition
-alone. The partition therefore takes its source-side inputs with a hold
-allowance of 20 ps in the scan modes (an input delay of -20 ps), so that its
-own hold repair covers the boundary.
+registers, which came up to 20 ps before the arrival at a partition's
+input registers when the allowance was set (19.8 ps in release 1.1), and
+flat hold reads a few ps worse than the partition alone. The partition
+therefore takes its source-side inputs with a hold allowance of 20 ps in the
+scan modes (an input delay of -20 ps), so that its own hold repair covers
+the boundary. In release 1.4 the offset at ``u_source3`` reads 20.7 ps in
+scan capture at SS, so the flat check alone covers the last 0.7 ps; it finds
+no endpoint under 3 ps.
 
 Sizes
 -----
@@ -1541,8 +1544,8 @@ a group within the reach below.
 
 The reach is the Manhattan distance from a logic cell's centre to the centre
 of the nearest group. The stage stops if any logic cell is farther. The
-top's farthest cells are port buffers at the die's east and west edges, 66 um
-from a group. In the
+top's farthest cells are port buffers at the die's east and west edges, 64 um
+from a group in release 1.4. In the
 top the groups lie in the north strip of queues and merge, in the central
 column and in the south output strip, and never in the channels, in a RAM
 halo or between the banks, where no logic is and no row is cut. The top's
@@ -1560,8 +1563,8 @@ The spare flop's ``CLK``, ``SE``, ``SI`` and ``D`` are tied low like the
 other inputs, and its ``QN`` is open. The flop is on no clock net and on no
 scan chain. A clock pin on a leaf net now would add a load to a signed-off
 tree, move the skew and the ``clk_scan`` offset at ``u_source3``'s input
-registers, which is within 0.2 ps of its 20 ps allowance in release 1.1,
-and spend clock power for a cell that may never be used. A fix that uses
+registers, which stands 0.7 ps over its 20 ps allowance in release 1.4
+(20.7 ps in scan capture at SS), and spend clock power for a cell that may never be used. A fix that uses
 the flop joins its ``CLK`` to the nearest leaf net of its domain, which is
 then a change of the clock tree, listed as an exception of that release's
 frozen table, and either stitches the flop into the chain ahead of a flop on

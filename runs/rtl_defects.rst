@@ -125,6 +125,43 @@ The bench requires the dropped shares to lie within 15% to 30% (9-byte) and
 5% to 20% (8-byte) around the specification's 21% and 11% and the recovery
 packets. The 9-byte share sits near the top of its band.
 
+The overload of the bench run ``address_full`` sends 240 targets at one a
+``clk_src`` cycle from source 1 in each of four bursts, while the other
+sources carry their own traffic. Its counts on release 1.4 (run
+release_1_4), against the specification (section Sustained target
+streams):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets of source 1
+     - Bytes each
+     - Specification, a source alone
+     - Dropped
+   * - 1 or 2 changed bytes, ``address_full`` 0
+     - 2 or 3
+     - no drop
+     - 0 of 240
+   * - 1 or 2 changed bytes, ``address_full`` 1
+     - 9
+     - at least 21%, 28.5% in the workload run
+     - 68 of 240 (28.3%)
+   * - 7 changed bytes, ``address_full`` 0
+     - 8
+     - at least 11%, 17.0% in the workload run
+     - 71 of 240 (29.6%)
+   * - 7 changed bytes, ``address_full`` 1
+     - 9
+     - at least 21%, 28.5% in the workload run
+     - 99 of 240 (41.3%)
+
+The first two rows agree with the figures of a source alone. In the last
+two, source 3 sends its own records at the same time and the merge shares
+the drain between them, so source 1 gets less than one word per core cycle
+and drops more; the specification's figures are those of a source alone.
+The run requires the drops to be counted and the decoder to stay in step,
+and holds no band on their number.
+
 Merge aging
 -----------
 

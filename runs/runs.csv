@@ -64,3 +64,6 @@ spares_insertion,tce_top+tce_source,e2f1f05,spare cells on the routed release_1_
 mutant_equivalence_eco,tce_source,0b6012c,formal equivalence of survivor 97 of the seed-2 draw on the release 1.1 partition (PASS by 12-step induction; two bad patches fail),,,,,,,,mutant_equivalence.rst
 release_1_2,tce_top+tce_source,79d60d5,clean make signoff of releases 1.0 and 1.1 and the release 1.2 spares (six configurations SIGNOFF PASS; release bars pass on both release 1.2 ones; hand-off 96 of 96; 11 of 11 altered hand-offs fail; 13223 s),3.9,0,3.1,,0,3326.2,98415,release_1_2.rst
 metal_address_full,tce_source,f7f96da,metal-only ECO of address_full on the routed release_1_2 partition (3 spare gates and 1 spare flop; 15 own nets and 7 moved held nets rerouted; 0 cells added/removed/resized/moved; base layers kept; SIGNOFF PASS 28; the top unchanged with the new views SIGNOFF PASS 30; development run),59.8,0,4.5,,0,3326.2,,metal_address_full.rst
+rtl_defects,tce_source+tce_top,5ef130a,bench on the mended RTL (atom_packets low_water merge_age and the single-source part of workload fail on release 1.3 and pass; one source alone 0.707 to 1.000 words per core cycle; recovery rules compared),,,,,,,,rtl_defects.rst
+release_1_4_spares_stop,tce_source,5ef130a,make signoff from an empty build folder: both levels to GDS in 114 min then the partition's spare stage stopped on DRT-1231 (a pin without access point),38.0,0,2.0,0,,3339.7,19485,release_1_4.rst
+release_1_4,tce_source+tce_top,100791b,new run of both levels with spares (four configurations SIGNOFF PASS; release bars pass on both configurations with spares; own checks 39 of 40 with placed utilization 62.54% open; hand-off 96 of 96 and 12 of 12 altered copies fail),7.4,0,2.0,0,0,3361.3,98534,release_1_4.rst
