@@ -384,6 +384,25 @@ check-low-water:
 	else echo "FAIL check-low-water ($(LOW_WATER_RTL_DIR)), logs in $(LOW_WATER_OUT)"; fi; \
 	exit $$status
 
+# partition netlist against another commit's
+# The partition is synthesized from the files of NETLIST_BASE in a tree of
+# their own, and the two netlists must be the same byte for byte. A change
+# that passes keeps the layout of that commit.
+NETLIST_BASE ?= 9d81b95
+NETLIST_SAME_OUT ?= build/checks/netlist_same
+
+.PHONY: check-netlist-same
+check-netlist-same:
+	$(MAKE) synth LEVEL=tce_source
+	rm -rf $(NETLIST_SAME_OUT)
+	mkdir -p $(NETLIST_SAME_OUT)/tree
+	git archive $(NETLIST_BASE) | tar -x -C $(NETLIST_SAME_OUT)/tree
+	$(MAKE) -C $(NETLIST_SAME_OUT)/tree synth LEVEL=tce_source > $(NETLIST_SAME_OUT)/synth.log 2>&1 || { tail -20 $(NETLIST_SAME_OUT)/synth.log; exit 1; }
+	sha256sum build/tce_source/synth.v $(NETLIST_SAME_OUT)/tree/build/tce_source/synth.v
+	if cmp -s build/tce_source/synth.v $(NETLIST_SAME_OUT)/tree/build/tce_source/synth.v; then \
+	  echo "PASS check-netlist-same (tce_source, $(NETLIST_BASE))"; \
+	else echo "FAIL check-netlist-same (tce_source, $(NETLIST_BASE)): the netlists differ"; exit 1; fi
+
 # whole sign-off from a clean checkout
 # The partition's views are written again from its final database before the
 # top is built, since their rule goes by the date of that database only.

@@ -382,10 +382,11 @@ even when it would fit. These are the data records that arrive while
 ``timestamp_enable`` is 0, and the configuration records addressed to the
 top. An ignored timestamp record starts no episode and is not counted in
 one. The
-episode ends one cycle after the FIFO credit has reached the low-water mark of
-FIFO_DEPTH / 2 words (8 x FIFO_DEPTH / 2 bytes in the credit's units), or 40
-bytes while a word has been freed in at least 6 of the last 8 ``clk_src``
-cycles, because the test is registered. In that cycle a record that
+episode ends one cycle after the FIFO credit has reached the low-water mark,
+because the test is registered. The mark is FIFO_DEPTH / 2 words (8 x
+FIFO_DEPTH / 2 bytes in the credit's units) but never less than 40 bytes, and
+it is 40 bytes while a word has been freed in at least 6 of the last 8
+``clk_src`` cycles. In that cycle a record that
 admission would test is dropped and counted too, and the encoders send the
 overflow packet with the count and a context packet with the last context
 seen, which includes a context record dropped in that cycle but not one of
@@ -408,21 +409,28 @@ one overflow packet per episode, followed by a run of admitted records that
 lasts until the credit is spent again, rather than an overflow packet, a full
 address and a full timestamp ahead of every single record.
 
-The lower mark applies while the top drains this FIFO at its full rate, one
-word per core cycle, which frees 0.89 of a word per ``clk_src`` cycle, against
-0.44 at half of the core cycles. Allowing one cycle of synchronizer jitter at
-each end, a window of 8 cycles sees at least 6 freed words at the full rate
-and at most 5 at half, and no shorter window separates the two. At the full
-rate the credit sees the reads about five words late, and the first word
-after a recovery is written about seven core cycles after the episode ends,
-so an episode that waited for half the depth would let the FIFO run empty in
-each episode (0.75 of a word per core cycle from a source alone). The 40
-bytes cover the 10 bytes of the recovery, the two held-back words and a
-12-byte record, so the first record after a recovery fits, and they lie
-below the 41 bytes that a depth of 8 reaches while a pad word stays behind
-the empty margin. At a shared rate the FIFO does not run empty, and the
-higher mark keeps the runs of admitted records long. At FIFO_DEPTH 10 or less
-the first mark is 40 bytes or lower, so the second changes nothing there.
+No mark lies below 40 bytes. The recovery takes 10 bytes of credit in the
+cycle in which the episode ends, and a record is admitted only with the two
+held-back words (16 bytes) to spare, so a 12-byte record needs 38 bytes at
+the end of the episode (a context record 36, a configuration record to the
+top 34). With less, the first record after a recovery starts the next
+episode unless a word is freed in between, and a source read at a share of
+the drain spends its share on overflow and context packets. The mark must
+also stay at or below the 41 bytes that a depth of 8 reaches while a pad word
+stays behind the empty margin, or that episode never ends. At FIFO_DEPTH 10
+or less the mark is therefore 40 bytes at every read rate.
+
+The 40-byte mark at deeper FIFOs applies while the top drains this FIFO at
+its full rate, one word per core cycle, which frees 0.89 of a word per
+``clk_src`` cycle, against 0.44 at half of the core cycles. Allowing one
+cycle of synchronizer jitter at each end, a window of 8 cycles sees at least
+6 freed words at the full rate and at most 5 at half, and no shorter window
+separates the two. At the full rate the credit sees the reads about five
+words late, and the first word after a recovery is written about seven core
+cycles after the episode ends, so an episode that waited for half the depth
+would let the FIFO run empty in each episode (0.75 of a word per core cycle
+from a source alone). At a shared rate the FIFO does not run empty, and the
+higher mark keeps the runs of admitted records long.
 
 Asynchronous FIFO
 -----------------

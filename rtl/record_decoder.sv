@@ -60,14 +60,16 @@ module record_decoder #(
   localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_START = ROOM_BITS'(8 * DEPTH - 7);
 
   // An episode ends at the low-water mark of DEPTH / 2 words, or at 40 bytes
-  // while the top reads this FIFO at its full rate. At that rate the FIFO
-  // runs empty before the first word after a recovery unless the episode
-  // ends early, and at a shared rate the lower mark would spend most of the
-  // drain on recovery packets. The full rate frees 0.89 of a word a clk_src
-  // cycle and a half share 0.44, so 6 freed in the last 8 cycles tells them
-  // apart with one cycle of synchronizer jitter at either end of the window.
-  localparam logic [ROOM_BITS-1:0] LOW_WATER = ROOM_BITS'(8 * (DEPTH / 2));
+  // while the top reads this FIFO at its full rate. Neither mark is below 40
+  // bytes, which cover the recovery, the held-back words and a 12-byte
+  // record. At the full rate the FIFO runs empty before the first word after
+  // a recovery unless the episode ends early, and at a shared rate a mark
+  // that low would spend most of the drain on recovery packets. The full rate
+  // frees 0.89 of a word a clk_src cycle and a half share 0.44, so 6 freed in
+  // the last 8 cycles tells them apart with one cycle of synchronizer jitter
+  // at either end of the window.
   localparam logic [ROOM_BITS-1:0] FAST_LOW_WATER = ROOM_BITS'(40);
+  localparam logic [ROOM_BITS-1:0] LOW_WATER = (8 * (DEPTH / 2) > 40) ? ROOM_BITS'(8 * (DEPTH / 2)) : FAST_LOW_WATER;
   localparam int RATE_WINDOW = 8;
   localparam int RATE_COUNT = 6;
 

@@ -1,13 +1,14 @@
 // The top instantiates the partition at its default FIFO_DEPTH only, so a
 // depth-8 partition is driven here alone, through the drop episode that
-// follows a one-cycle stall of its read side.
+// follows a one-cycle stall of its read side and through a sustained overload
+// of targets while the read side pops at a shared rate.
 `timescale 1ps / 1ps
 
 module source_low_water_tb;
 
   localparam real SOURCE_PERIOD_PS = 833.333;
   localparam real CORE_PERIOD_PS = 938.086;
-  localparam longint WATCHDOG_PS = 8_000_000;
+  localparam longint WATCHDOG_PS = 20_000_000;
 
   localparam int DEPTH = 8;
   localparam int IDLE_CYCLES = 200;
@@ -16,6 +17,9 @@ module source_low_water_tb;
   localparam int LATER_SPACING = 60;
   localparam int STALL_FIRST = 2;
   localparam int STALL_LAST = 5;
+  localparam int TARGET_RECORDS = 3000;
+  localparam int TARGET_IDLE_CYCLES = 100;
+  localparam int DRAIN_CYCLES = 400;
 
   logic         clk_src;
   logic         clk_core;
@@ -78,15 +82,19 @@ module source_low_water_tb;
   bit          stalled;
   int          data_words;
   int          stall_word;
+  int          pop_period;
+  int          core_cycle;
 
   function automatic logic [127:0] context_record(logic [47:0] value);
     return {16'd0, value, 60'd0, 4'd4};
   endfunction
 
-  // read side: every word taken, except for one stall at the chosen data word
+  // Every word is taken, or one pop in every pop_period core cycles, except
+  // for one stall at the chosen data word. A stall_word of 0 stalls none.
   always @(negedge clk_core) begin
     if (taking) begin
-      fifo_pop <= 1;
+      fifo_pop <= core_cycle % pop_period == 0;
+      core_cycle++;
       if (!stalled && fifo_valid === 1'b1 && fifo_kind == 2'd0 && data_words == stall_word - 1) begin
         fifo_pop <= 0;
         stalled = 1;
@@ -136,6 +144,7 @@ module source_low_water_tb;
     taking = 0;
     stalled = 0;
     stall_word = word;
+    pop_period = 1;
 
     // source reset before each pass
     repeat (100) @(posedge clk_src);
@@ -226,6 +235,140 @@ module source_low_water_tb;
              sent.size(), dropped, overflow_at.size());
   endtask
 
+  function automatic logic [63:0] target_address(int index);
+    return {8'(index), 24'd0, 32'(index)};
+  endfunction
+
+  // A target at every clk_src edge, each with a new top byte and so a 9-byte
+  // packet, overloads a drain of one pop in every period core cycles. Every
+  // recovery must be followed by an admitted target before the next overflow
+  // packet. The last episode has no next one and is not judged.
+  task automatic target_pass(int period);
+    logic [63:0] addresses[$];
+    logic [63:0] previous;
+    int position;
+    int record;
+    int admitted;
+    int dropped;
+    int episodes;
+    int empty_episodes;
+    int run;
+    string pass;
+
+    pass = $sformatf("low_water, a target every cycle, a pop in every %0d core cycles", period);
+    taking = 0;
+    stall_word = 0;
+    pop_period = period;
+    core_cycle = 0;
+
+    // both resets before the pass
+    repeat (100) @(posedge clk_src);
+    @(negedge clk_src);
+    rst_src_n = 0;
+    rst_core_n = 0;
+    repeat (8) @(posedge clk_core);
+    rst_core_n = 1;
+    @(negedge clk_src);
+    rst_src_n = 1;
+    taking = 1;
+    repeat (TARGET_IDLE_CYCLES) @(posedge clk_src);
+
+    // records
+    for (int index = 0; index < TARGET_RECORDS; index++) begin
+      @(posedge clk_src);
+      trace_valid <= 1;
+      trace_data <= {target_address(index), 60'd0, 4'd2};
+      addresses.push_back(target_address(index));
+    end
+    @(posedge clk_src);
+    trace_valid <= 0;
+    repeat (DRAIN_CYCLES) @(posedge clk_src);
+
+    // the context packet of the restart
+    position = 0;
+    while (position < stream.size() && stream[position] == 8'h00) position++;
+    if (position + 7 > stream.size() || stream[position] != 8'h40) begin
+      fail($sformatf("%s: the stream after the reset does not start with the context packet of the restart", pass));
+      return;
+    end
+    position += 7;
+
+    // target packets in order, each overflow packet with its context packet
+    previous = '0;
+    record = 0;
+    admitted = 0;
+    dropped = 0;
+    episodes = 0;
+    empty_episodes = 0;
+    run = 0;
+    while (position < stream.size()) begin
+      bit [7:0] header;
+      header = stream[position];
+      if (header == 8'h00) begin
+        position++;
+      end else if (header[7:4] == 4'h2 && header[3:0] <= 8 && position + 1 + header[3:0] <= stream.size()) begin
+        logic [63:0] address;
+        address = previous;
+        for (int index = 0; index < header[3:0]; index++) address[8 * index +: 8] = stream[position + 1 + index];
+        previous = address;
+        if (record >= addresses.size() || address != addresses[record]) begin
+          fail($sformatf("%s: target %h where record %0d (target %h) is due", pass, address, record,
+                         record < addresses.size() ? addresses[record] : 64'd0));
+          return;
+        end
+        record++;
+        admitted++;
+        run++;
+        position += 1 + header[3:0];
+      end else if (header == 8'h70 && position + 10 <= stream.size()) begin
+        int count;
+        logic [47:0] context_value;
+        count = int'({stream[position + 2], stream[position + 1]});
+        for (int index = 0; index < 6; index++) context_value[8 * index +: 8] = stream[position + 4 + index];
+        if (stream[position + 3] != 8'h40 || context_value != '0) begin
+          fail($sformatf("%s: overflow packet %0d is not followed by the context packet of the last context seen", pass,
+                         episodes));
+          return;
+        end
+
+        // A saturated count gives only a lower bound, and 3,000 records
+        // cannot reach it, so it fails here as an accounting error.
+        if (count == 65535) begin
+          fail($sformatf("%s: overflow packet %0d carries a saturated count", pass, episodes));
+          return;
+        end
+        if (episodes > 0 && run == 0) empty_episodes++;
+        episodes++;
+        run = 0;
+        record += count;
+        dropped += count;
+        if (record > addresses.size()) begin
+          fail($sformatf("%s: overflow packet %0d counts %0d records, %0d more than were sent", pass, episodes - 1,
+                         count, record - addresses.size()));
+          return;
+        end
+        position += 10;
+      end else begin
+        fail($sformatf("%s: unexpected byte %02h at byte %0d of the stream after the reset", pass, header, position));
+        return;
+      end
+    end
+
+    $display("%s: depth %0d, %0d targets, %0d admitted, %0d dropped in %0d episodes, %0d followed by no record", pass,
+             DEPTH, addresses.size(), admitted, dropped, episodes, empty_episodes);
+    if (episodes < 2) begin
+      fail($sformatf("%s: %0d episodes, so no recovery was judged", pass, episodes));
+    end
+    if (empty_episodes > 0) begin
+      fail($sformatf("%s: %0d of %0d recoveries are followed by the next overflow packet with no admitted target", pass,
+                     empty_episodes, episodes - 1));
+    end
+    if (record != addresses.size()) begin
+      fail($sformatf("%s: %0d of %0d records accounted for (%0d admitted, %0d dropped and counted), the rest lost", pass,
+                     record, addresses.size(), admitted, dropped));
+    end
+  endtask
+
   initial begin
     errors = 0;
     rst_src_n = 0;
@@ -236,12 +379,16 @@ module source_low_water_tb;
     taking = 0;
     stalled = 0;
     data_words = 0;
+    pop_period = 1;
+    core_cycle = 0;
 
     repeat (8) @(posedge clk_core);
     rst_core_n = 1;
     @(negedge clk_src);
     rst_src_n = 1;
     for (int word = STALL_FIRST; word <= STALL_LAST; word++) stall_pass(word);
+    target_pass(2);
+    target_pass(4);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

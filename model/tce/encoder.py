@@ -91,7 +91,9 @@ class CreditModel:
                  fast_low_water_bytes=FAST_LOW_WATER_BYTES):
         assert sync_cycles >= 2, "the rate window takes each freed word a cycle before the credit does"
         self.depth = depth
-        self.low_water_bytes = 8 * (depth // 2) if low_water_bytes is None else low_water_bytes
+        if low_water_bytes is None:
+            low_water_bytes = max(8 * (depth // 2), fast_low_water_bytes)
+        self.low_water_bytes = low_water_bytes
         self.fast_low_water_bytes = fast_low_water_bytes
         self.pop_rate = pop_rate
         self.sync_cycles = sync_cycles

@@ -55,11 +55,25 @@ def test_full_read_ends_at_40_bytes(depth):
     assert all(40 <= credit < 48 for credit in ends), ends
 
 
-# At depth 8 the half-depth mark is 32 bytes, below the fast mark, so it decides at any read rate.
-@pytest.mark.parametrize("pop_rate", [FULL_RATE / 4, FULL_RATE], ids=["slow", "full"])
-def test_depth_8_ends_at_32_bytes(pop_rate):
+# At depth 8 half the depth is 32 bytes, below the floor of 40, so the floor decides at any read rate.
+@pytest.mark.parametrize("pop_rate", [FULL_RATE / 4, FULL_RATE / 2, FULL_RATE], ids=["quarter", "half", "full"])
+def test_depth_8_ends_at_40_bytes(pop_rate):
     ends = episode_ends(8, pop_rate)
-    assert all(32 <= credit < 40 for credit in ends), ends
+    assert all(40 <= credit < 48 for credit in ends), ends
+
+
+# every recovery but the last is followed by an admitted record before the next overflow packet
+@pytest.mark.parametrize("depth", [8, 10, 16, 24])
+@pytest.mark.parametrize("pop_rate", [FULL_RATE / 4, FULL_RATE / 2, FULL_RATE], ids=["quarter", "half", "full"])
+def test_record_after_every_recovery(depth, pop_rate):
+    encoder, _ = one_source(overloaded_targets(), CreditModel(depth=depth, pop_rate=pop_rate))
+    runs = []
+    for name, _ in encoder.log:
+        if name == "overflow":
+            runs.append(0)
+        elif name == "admitted" and runs:
+            runs[-1] += 1
+    assert len(runs) >= 3 and all(count > 0 for count in runs[:-1]), runs
 
 
 # A pop rate of 0.75 frees exactly 6 words in every 8 cycles and 0.625 exactly 5.
