@@ -6,9 +6,10 @@ alone, by working concrete cases through it: ordinary operation, limits and
 errors and mode changes, and the budgets. Each fault below was shown by a
 failing case and fixed in the plan, and the specification carries the fix.
 Changes made later to the architecture were reviewed the same way and are
-listed as C1 to C16, of which C8 to C12 are those of release 1.3 (bit [2]
-``address_full`` of the source register ``control``) and C13 to C16 those of
-release 1.4 (four defects of release 1.3 mended). The last column names the
+listed as C1 to C19, of which C8 to C12 are those of release 1.3 (bit [2]
+``address_full`` of the source register ``control``), C13 to C16 those of
+release 1.4 (four defects of release 1.3 mended) and C17 to C19 those of
+release 1.5 (the low-water mark at FIFO_DEPTH 8). The last column names the
 testbench test (``+test=``) or sign-off check that covers each row, and its
 result where it has been run. The testbench results of the rows before C8 are
 from the run of commit 7fdb60c, and the layout and sign-off results from the
@@ -16,7 +17,9 @@ run each row names, whose records are in the runs folder. Rows C8 to C12 are
 covered by the bench run ``address_full`` and by run metal_address_full (the
 metal-only change on the partition of release 1.2), whose record gives the
 results. Rows C13 to C16 are covered by bench runs that fail on the RTL of
-release 1.3 and pass on that of release 1.4 (run release_1_4).
+release 1.3 and pass on that of release 1.4 (run release_1_4). Rows C17 to
+C19 come from run low_water_floor, whose probe bench lies outside the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +353,8 @@ release 1.3 and pass on that of release 1.4 (run release_1_4).
        of credit that depth 8 reaches while a pad word stays behind the
        empty margin. After one stalled pop an episode never ended, and every
        later record was lost without a count.
-     - The mark is FIFO_DEPTH / 2 words in the credit's bytes, 32 at depth 8.
+     - The mark is FIFO_DEPTH / 2 words in the credit's bytes, but never
+       below 40 bytes (C17).
      - ``make check-low-water``: the partition at depth 8 with the stall on
        data words 2 to 5, every record out or counted; fails on release 1.3
    * - C15
@@ -379,3 +383,41 @@ release 1.3 and pass on that of release 1.4 (run release_1_4).
        an ``age_limit`` of 1 or 2 would still starve the lower classes.
      - ``merge_age``: every source granted within ``age_limit`` and the
        pipeline; fails on release 1.3
+   * - C17
+     - high
+     - At FIFO_DEPTH 8 the mark of half the depth is 32 bytes. The recovery
+       leaves 22, below the 28 that a target needs, so with a 9-byte target
+       at every ``clk_src`` edge and one pop in 2 core cycles 85 of 166
+       recoveries were followed by the next overflow packet with no record
+       (106 at one pop in 4).
+     - No mark is below 40 bytes, which cover the recovery, the held-back
+       words and a 12-byte record and lie below the 41 bytes of C14. Only
+       depth 8 changes, and at depth 8 each episode admits one record.
+     - ``make check-low-water``: every recovery followed by a target at
+       one pop in 2 and in 4; fails on release 1.4
+   * - C18
+     - high
+     - A fill (7 bytes) or a pad word (8 bytes) written in the cycle before
+       an episode ends, or in a free cycle between the recovery and the
+       first record, takes the room that record needs. At depth 8, context
+       records with an idle cycle after every third, one pop in 2 and a
+       flush time of 12 cycles: 43 to 73 of about 150 recoveries with no
+       record, each after a fill. Seen at depths 8 and 10 with flush times
+       other than the reset value of 8, and in no case at depth 24, where
+       the first record after a recovery had at least 21 bytes to spare.
+     - None in this release. No mark covers it at depth 8 (38 bytes and a
+       pad word exceed 41), and holding fills and pads back around a
+       recovery changes the partition's netlist at every depth, which needs
+       a new run of both levels.
+     - probe benches only; open
+   * - C19
+     - medium
+     - The full-rate window counts freed words, and none is freed while the
+       FIFO is empty. A source alone above the drain at depth 16 had its
+       40-byte mark in 22 of 1,219 episode cycles, and at depth 12 at no
+       episode end, so its episodes waited for half the depth.
+     - None in this release. The specification states the condition. At
+       the release depth of 24 the episodes of a source alone end at 40 to
+       50 bytes.
+     - ``workload`` at depth 24 (1.000 word per core cycle); probe bench
+       at the other depths; open

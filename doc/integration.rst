@@ -1243,7 +1243,7 @@ The thinnest slacks of release 1.4, from the tables under Timing:
      - ``u_branch_encoder.held_packet[14]_reg`` to
        ``u_branch_encoder.atom_packet[14]_reg`` in each partition
 
-``make handoff`` writes release 1.4 from its default builds, the hierarchy
+``make handoff`` writes the release from its default builds, the hierarchy
 with spares (``build/tce_source_spares`` and ``build/tce_top_spares``,
 signed off as ``tce_source_spares`` and ``tce_top_spares``), with the
 parasitics of that sign-off when its folders are named (section
@@ -1252,11 +1252,22 @@ Deliverables). The same layouts without spares (``build/tce_source`` and
 sign-off but are not the release. ``make handoff`` no longer writes the
 views of releases 1.0 to 1.3.
 
+Release 1.5
+-----------
+
+Release 1.5 changes the end of a drop episode at FIFO_DEPTH 8 only: the
+low-water mark is never below 40 bytes (Batuque-TCE specification, section
+Drop and recovery). At the delivered depth of 24 the mark is 96 bytes as
+before, and the partition's netlist is the same byte for byte as that of
+release 1.4 (run low_water_floor). The layouts, views and figures of release
+1.4 therefore stand, signed off again at the commit of release 1.5 (run
+release_1_5), and nothing that the SoC sees of the block changes.
+
 Open items
 ----------
 
-Both levels pass their whole sign-off and the release bars in release 1.4
-(run release_1_4). ``signoff/pending`` holds two items: the placed
+Both levels pass their whole sign-off and the release bars in release 1.5
+(runs release_1_4 and release_1_5). ``signoff/pending`` holds two items: the placed
 utilization of the partition, 62.54% against 62% and the floorplan's
 rounding (61.71% to 62.29%) in the frozen outline, and the proof of the
 top's mutant survivor 18, which is undecided. What else sign-off and the

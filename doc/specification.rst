@@ -407,30 +407,37 @@ gives the context packet after an overflow packet and after a restart word.
 The low-water mark gives the hysteresis. A source that stays overloaded sends
 one overflow packet per episode, followed by a run of admitted records that
 lasts until the credit is spent again, rather than an overflow packet, a full
-address and a full timestamp ahead of every single record.
+address and a full timestamp ahead of every single record. At FIFO_DEPTH 8
+the run is a single 12-byte record unless words are freed before the next
+one, because the credit at the mark leaves room for one.
 
 No mark lies below 40 bytes. The recovery takes 10 bytes of credit in the
 cycle in which the episode ends, and a record is admitted only with the two
-held-back words (16 bytes) to spare, so a 12-byte record needs 38 bytes at
-the end of the episode (a context record 36, a configuration record to the
-top 34). With less, the first record after a recovery starts the next
-episode unless a word is freed in between, and a source read at a share of
-the drain spends its share on overflow and context packets. The mark must
-also stay at or below the 41 bytes that a depth of 8 reaches while a pad word
-stays behind the empty margin, or that episode never ends. At FIFO_DEPTH 10
-or less the mark is therefore 40 bytes at every read rate.
+held-back words (16 bytes) to spare, so a 12-byte record needs 38 bytes at the
+end of the episode (a context record 36, a configuration record to the top
+34). With less, the first record after a recovery starts the next episode
+unless a word is freed in between, and a source read at a share of the drain
+spends its share on overflow and context packets. A fill or a pad word takes
+its bytes from the same credit, and one that is written in the cycle before
+the episode ends, or between the recovery and the first record, can still
+leave that record without room. The mark must also stay at or below the 41
+bytes that a depth of 8 reaches while a pad word stays behind the empty
+margin, or that episode never ends. At FIFO_DEPTH 10 or less the mark is
+therefore 40 bytes at every read rate.
 
-The 40-byte mark at deeper FIFOs applies while the top drains this FIFO at
-its full rate, one word per core cycle, which frees 0.89 of a word per
-``clk_src`` cycle, against 0.44 at half of the core cycles. Allowing one
-cycle of synchronizer jitter at each end, a window of 8 cycles sees at least
-6 freed words at the full rate and at most 5 at half, and no shorter window
-separates the two. At the full rate the credit sees the reads about five
-words late, and the first word after a recovery is written about seven core
-cycles after the episode ends, so an episode that waited for half the depth
-would let the FIFO run empty in each episode (0.75 of a word per core cycle
-from a source alone). At a shared rate the FIFO does not run empty, and the
-higher mark keeps the runs of admitted records long.
+The 40-byte mark at deeper FIFOs applies while the top drains this FIFO at its
+full rate, one word per core cycle, which frees 0.89 of a word per ``clk_src``
+cycle, against 0.44 at half of the core cycles. Allowing one cycle of
+synchronizer jitter at each end, a window of 8 cycles sees at least 6 freed
+words at the full rate and at most 5 at half, and no shorter window separates
+the two. No word is freed while the FIFO is empty, so the window sees the full
+rate only while the FIFO holds words, and an episode that starts with the FIFO
+run dry waits for the mark of half the depth. At the full rate the credit sees
+the reads about five words late, and the first word after a recovery is
+written about seven core cycles after the episode ends, so an episode that
+waited for half the depth would let the FIFO run empty in each episode (0.75
+of a word per core cycle from a source alone). At a shared rate the higher
+mark keeps the runs of admitted records long.
 
 Asynchronous FIFO
 -----------------

@@ -67,3 +67,5 @@ metal_address_full,tce_source,f7f96da,metal-only ECO of address_full on the rout
 rtl_defects,tce_source+tce_top,5ef130a,bench on the mended RTL (atom_packets low_water merge_age and the single-source part of workload fail on release 1.3 and pass; one source alone 0.707 to 1.000 words per core cycle; recovery rules compared),,,,,,,,rtl_defects.rst
 release_1_4_spares_stop,tce_source,5ef130a,make signoff from an empty build folder: both levels to GDS in 114 min then the partition's spare stage stopped on DRT-1231 (a pin without access point),38.0,0,2.0,0,,3339.7,19485,release_1_4.rst
 release_1_4,tce_source+tce_top,100791b,new run of both levels with spares (four configurations SIGNOFF PASS; release bars pass on both configurations with spares; own checks 39 of 40 with placed utilization 62.54% open; hand-off 96 of 96 and 12 of 12 altered copies fail),7.4,0,2.0,0,0,3361.3,98534,release_1_4.rst
+low_water_floor,tce_source,f2ee4b2,bench and model on the low-water floor at FIFO_DEPTH 8 (check-low-water's two shared-rate passes fail on release 1.4 with 85 and 106 of 166 recoveries followed by no record and pass; partition netlist at FIFO_DEPTH 24 the same byte for byte; review found the fill case at depths 8 and 10 open),,,,,,,,low_water_floor.rst
+release_1_5,tce_source+tce_top,f2ee4b2,sign-off of the release 1.4 layout at the release 1.5 RTL (four configurations SIGNOFF PASS with unchanged figures; release bars on both configurations with spares; own checks 39 of 40 with placed utilization 62.54% open; hand-off 96 of 96),7.4,0,2.0,0,0,3361.3,98534,release_1_5.rst
