@@ -73,6 +73,14 @@ module record_decoder #(
   localparam int RATE_WINDOW = 8;
   localparam int RATE_COUNT = 6;
 
+  // A fill or pad word issued in the 15 cycles after a recovery, before the
+  // first record is admitted, must leave room for that record, or at depth 8
+  // the record that a source still sends opens the next episode. The window
+  // is bounded so that a fill or pad word that this credit cannot cover still
+  // goes out while the source is idle.
+  localparam logic [ROOM_BITS-1:0] RECORD_RESERVE = ROOM_BITS'(12);
+  localparam logic [3:0] RESERVE_CYCLES = 4'd15;
+
   // the restart word and its context packet follow every clear
   localparam logic [ROOM_BITS-1:0] WORD_ROOM_CLEAR = WORD_ROOM_START - ROOM_BITS'(15);
   localparam logic [ROOM_BITS-1:0] QUEUE_ROOM_CLEAR = QUEUE_ROOM_START - ROOM_BITS'(7);
@@ -167,6 +175,8 @@ module record_decoder #(
   logic inject_flush;
   logic inject_pad;
   logic pad_pending;
+  logic [3:0] reserve_count;
+  logic reserve;
 
   assign fits = (word_room >= ROOM_BITS'(record_words) + WORD_HOLD)
               & (is_config | (queue_room >= ROOM_BITS'(record_bytes) + QUEUE_HOLD));
@@ -177,11 +187,15 @@ module record_decoder #(
   assign slot_free = ~clear & ~(candidate & ~episode) & ~resume & ~restart_now;
   assign pad_pending = direct_valid & (direct_kind == KIND_PAD);
 
+  assign reserve = (reserve_count != '0);
+
   assign inject_flush = slot_free & flush_due & ~flush_outstanding
                       & (word_room >= ROOM_BITS'(FILL_BYTES) + WORD_HOLD)
+                      & (~reserve | (word_room >= ROOM_BITS'(FILL_BYTES) + WORD_HOLD + RECORD_RESERVE))
                       & (queue_room >= ROOM_BITS'(FILL_BYTES) + QUEUE_HOLD);
   assign inject_pad = slot_free & ~inject_flush & pad_due & ~pad_pending
-                    & (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD);
+                    & (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD)
+                    & (~reserve | (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD + RECORD_RESERVE));
 
   // The room taken by an accepted record and by everything else are summed
   // in parallel, and accept picks one, to keep the compare out of the adder.
@@ -228,7 +242,21 @@ module record_decoder #(
       queue_room <= accept ? queue_room_accept : queue_room_other;
       word_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({freed_words, 3'b000});
       queue_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({stream_word_written, 3'b000});
-      low_water <= (word_room >= LOW_WATER) | (full_rate & (word_room >= FAST_LOW_WATER));
+      // the registered test misses this cycle's fill or pad word, so such a
+      // cycle cannot end the episode
+      low_water <= ((word_room >= LOW_WATER) | (full_rate & (word_room >= FAST_LOW_WATER)))
+                   & ~inject_flush & ~inject_pad;
+    end
+  end
+
+  // room kept for the first record after a recovery
+  always_ff @(posedge clk) begin
+    if (clear | accept) begin
+      reserve_count <= '0;
+    end else if (resume) begin
+      reserve_count <= RESERVE_CYCLES;
+    end else if (reserve) begin
+      reserve_count <= reserve_count - 1'b1;
     end
   end
 
