@@ -9,7 +9,8 @@ Changes made later to the architecture were reviewed the same way and are
 listed as C1 to C19, of which C8 to C12 are those of release 1.3 (bit [2]
 ``address_full`` of the source register ``control``), C13 to C16 those of
 release 1.4 (four defects of release 1.3 mended) and C17 to C19 those of
-release 1.5 (the low-water mark at FIFO_DEPTH 8). The last column names the
+release 1.5 (the low-water mark at FIFO_DEPTH 8), of which release 1.6
+mends C18. The last column names the
 testbench test (``+test=``) or sign-off check that covers each row, and its
 result where it has been run. The testbench results of the rows before C8 are
 from the run of commit 7fdb60c, and the layout and sign-off results from the
@@ -19,7 +20,8 @@ metal-only change on the partition of release 1.2), whose record gives the
 results. Rows C13 to C16 are covered by bench runs that fail on the RTL of
 release 1.3 and pass on that of release 1.4 (run release_1_4). Rows C17 to
 C19 come from run low_water_floor, whose probe bench lies outside the
-repository.
+repository. The passes that cover the fix of C18 fail on the RTL of release
+1.5 and pass on that of release 1.6 (run fill_reserve).
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +407,17 @@ repository.
        record, each after a fill. Seen at depths 8 and 10 with flush times
        other than the reset value of 8, and in no case at depth 24, where
        the first record after a recovery had at least 21 bytes to spare.
-     - None in this release. No mark covers it at depth 8 (38 bytes and a
-       pad word exceed 41), and holding fills and pads back around a
-       recovery changes the partition's netlist at every depth, which needs
-       a new run of both levels.
-     - probe benches only; open
+     - A cycle that issues a fill or a pad word cannot end an episode. In
+       the 15 cycles after a recovery, until a record is admitted, a fill or
+       a pad word is issued only if the credit keeps room for a 12-byte
+       record beyond it and the held-back words. The window is bounded so
+       that the fill of an idle source still goes out. The change reaches
+       every depth, so both levels were laid out again.
+     - ``make check-low-water``: context records at 3 of 4 edges with a
+       flush time of 12 at one pop in 4 and in 2, and a target every cycle
+       at the full rate with a flush time of 12, each at 8 clock phases;
+       fails on release 1.5. Its sweep of 9,600 stop points after which the
+       source stays idle fails when the window never ends.
    * - C19
      - medium
      - The full-rate window counts freed words, and none is freed while the

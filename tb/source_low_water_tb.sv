@@ -1,14 +1,15 @@
 // The top instantiates the partition at its default FIFO_DEPTH only, so a
 // depth-8 partition is driven here alone, through the drop episode that
-// follows a one-cycle stall of its read side and through a sustained overload
-// of targets while the read side pops at a shared rate.
+// follows a one-cycle stall of its read side and through sustained overloads
+// of targets and of context records while the read side pops at a shared or
+// at the full rate.
 `timescale 1ps / 1ps
 
 module source_low_water_tb;
 
   localparam real SOURCE_PERIOD_PS = 833.333;
   localparam real CORE_PERIOD_PS = 938.086;
-  localparam longint WATCHDOG_PS = 20_000_000;
+  localparam longint WATCHDOG_PS = 20_000_000_000;
 
   localparam int DEPTH = 8;
   localparam int IDLE_CYCLES = 200;
@@ -20,6 +21,14 @@ module source_low_water_tb;
   localparam int TARGET_RECORDS = 3000;
   localparam int TARGET_IDLE_CYCLES = 100;
   localparam int DRAIN_CYCLES = 400;
+  localparam int PHASES = 8;
+  localparam int CONTEXT_RECORDS = 1500;
+  localparam int FLUSH_IDLE = 12;
+  localparam int CONFIG_CYCLES = 20;
+  localparam int STOP_FIRST = 1;
+  localparam int STOP_LAST = 200;
+  localparam int STOP_IDLE_CYCLES = 300;
+  localparam int FAILS_LISTED = 8;
 
   logic         clk_src;
   logic         clk_core;
@@ -84,6 +93,8 @@ module source_low_water_tb;
   int          stall_word;
   int          pop_period;
   int          core_cycle;
+  realtime     core_rise;
+  bit          recovery_last;
 
   function automatic logic [127:0] context_record(logic [47:0] value);
     return {16'd0, value, 60'd0, 4'd4};
@@ -100,6 +111,16 @@ module source_low_water_tb;
         stalled = 1;
       end
     end
+  end
+
+  always @(posedge clk_core) core_rise = $realtime;
+
+  // The last admission event, a record admitted or an episode ended, is taken
+  // from the decoder, because a recovery whose packets never reach the top
+  // cannot be seen in the stream.
+  always @(negedge clk_src) begin
+    if (dut.u_record_decoder.accept === 1'b1) recovery_last = 0;
+    if (dut.u_record_decoder.resume === 1'b1) recovery_last = 1;
   end
 
   // packet bytes since the last restart word
@@ -235,6 +256,41 @@ module source_low_water_tb;
              sent.size(), dropped, overflow_at.size());
   endtask
 
+  // Phase n places the reset at the first clk_src falling edge that lies
+  // n eighths of a clk_core period, within 2 ps, after a rising core edge.
+  // The whole pass is then set by that offset alone, whatever ran before it.
+  // A negative phase keeps the next falling edge.
+  task automatic reset_both(int phase);
+    realtime offset;
+    if (phase < 0) @(negedge clk_src);
+    else begin
+      do begin
+        @(negedge clk_src);
+        offset = $realtime - core_rise - phase * CORE_PERIOD_PS / PHASES;
+      end while (offset < 0.0 || offset >= 2.0);
+    end
+    rst_src_n = 0;
+    rst_core_n = 0;
+    repeat (8) @(posedge clk_core);
+    rst_core_n = 1;
+    @(negedge clk_src);
+    rst_src_n = 1;
+    taking = 1;
+  endtask
+
+  function automatic logic [127:0] source_write(logic [3:0] address, logic [31:0] value);
+    return {64'd0, value, 16'd0, address, 8'd0, 4'd6};
+  endfunction
+
+  task automatic write_flush_idle(int cycles);
+    @(posedge clk_src);
+    trace_valid <= 1;
+    trace_data <= source_write(4'd1, 32'(cycles));
+    @(posedge clk_src);
+    trace_valid <= 0;
+    repeat (CONFIG_CYCLES) @(posedge clk_src);
+  endtask
+
   function automatic logic [63:0] target_address(int index);
     return {8'(index), 24'd0, 32'(index)};
   endfunction
@@ -243,7 +299,7 @@ module source_low_water_tb;
   // packet, overloads a drain of one pop in every period core cycles. Every
   // recovery must be followed by an admitted target before the next overflow
   // packet. The last episode has no next one and is not judged.
-  task automatic target_pass(int period);
+  task automatic target_pass(int period, int phase = -1, int flush_idle = 0);
     logic [63:0] addresses[$];
     logic [63:0] previous;
     int position;
@@ -256,6 +312,8 @@ module source_low_water_tb;
     string pass;
 
     pass = $sformatf("low_water, a target every cycle, a pop in every %0d core cycles", period);
+    if (flush_idle > 0) pass = $sformatf("%s, flush_idle %0d", pass, flush_idle);
+    if (phase >= 0) pass = $sformatf("%s, phase %0d", pass, phase);
     taking = 0;
     stall_word = 0;
     pop_period = period;
@@ -263,15 +321,9 @@ module source_low_water_tb;
 
     // both resets before the pass
     repeat (100) @(posedge clk_src);
-    @(negedge clk_src);
-    rst_src_n = 0;
-    rst_core_n = 0;
-    repeat (8) @(posedge clk_core);
-    rst_core_n = 1;
-    @(negedge clk_src);
-    rst_src_n = 1;
-    taking = 1;
+    reset_both(phase);
     repeat (TARGET_IDLE_CYCLES) @(posedge clk_src);
+    if (flush_idle > 0) write_flush_idle(flush_idle);
 
     // records
     for (int index = 0; index < TARGET_RECORDS; index++) begin
@@ -369,6 +421,319 @@ module source_low_water_tb;
     end
   endtask
 
+  function automatic logic [47:0] context_value(int index);
+    return {16'hc500 ^ 16'(index), 32'(index + 1)};
+  endfunction
+
+  // Context records at three of every four clk_src edges, each with a new
+  // value, overload a drain of one pop in every period core cycles. A
+  // flush_idle of 12 lets a fill fall between a recovery and the next record,
+  // which must still be admitted before the next overflow packet. The last
+  // episode has no next one and is not judged.
+  task automatic context_pass(int period, int phase);
+    logic [47:0] contexts[$];
+    logic [47:0] value;
+    int position;
+    int record;
+    int admitted;
+    int dropped;
+    int episodes;
+    int empty_episodes;
+    int run;
+    string pass;
+
+    pass = $sformatf("low_water, context records at 3 of 4 edges, a pop in every %0d core cycles, phase %0d", period,
+                     phase);
+    taking = 0;
+    stall_word = 0;
+    pop_period = period;
+    core_cycle = 0;
+
+    // both resets before the pass
+    repeat (100) @(posedge clk_src);
+    reset_both(phase);
+    repeat (TARGET_IDLE_CYCLES) @(posedge clk_src);
+
+    write_flush_idle(FLUSH_IDLE);
+
+    // records
+    for (int cycle = 0; contexts.size() < CONTEXT_RECORDS; cycle++) begin
+      @(posedge clk_src);
+      if (cycle % 4 == 3) begin
+        trace_valid <= 0;
+      end else begin
+        trace_valid <= 1;
+        trace_data <= context_record(context_value(contexts.size()));
+        contexts.push_back(context_value(contexts.size()));
+      end
+    end
+    @(posedge clk_src);
+    trace_valid <= 0;
+    repeat (DRAIN_CYCLES) @(posedge clk_src);
+
+    // the context packet of the restart
+    position = 0;
+    while (position < stream.size() && stream[position] == 8'h00) position++;
+    if (position + 7 > stream.size() || stream[position] != 8'h40) begin
+      fail($sformatf("%s: the stream after the reset does not start with the context packet of the restart", pass));
+      return;
+    end
+    for (int index = 0; index < 6; index++) value[8 * index +: 8] = stream[position + 1 + index];
+    if (value != '0) begin
+      fail($sformatf("%s: the context packet of the restart carries %h, not the cleared context", pass, value));
+      return;
+    end
+    position += 7;
+
+    // context packets in order, each overflow packet with its context packet
+    record = 0;
+    admitted = 0;
+    dropped = 0;
+    episodes = 0;
+    empty_episodes = 0;
+    run = 0;
+    while (position < stream.size()) begin
+      bit [7:0] header;
+      header = stream[position];
+      if (header == 8'h00) begin
+        position++;
+      end else if (header == 8'h40 && position + 7 <= stream.size()) begin
+        for (int index = 0; index < 6; index++) value[8 * index +: 8] = stream[position + 1 + index];
+        if (record >= contexts.size() || value != contexts[record]) begin
+          fail($sformatf("%s: context packet %h where record %0d (context %h) is due", pass, value, record,
+                         record < contexts.size() ? contexts[record] : 48'd0));
+          return;
+        end
+        record++;
+        admitted++;
+        run++;
+        position += 7;
+      end else if (header == 8'h70 && position + 10 <= stream.size()) begin
+        int count;
+        count = int'({stream[position + 2], stream[position + 1]});
+        if (count == 65535) begin
+          fail($sformatf("%s: overflow packet %0d carries a saturated count", pass, episodes));
+          return;
+        end
+        if (record + count > contexts.size()) begin
+          fail($sformatf("%s: overflow packet %0d counts %0d records, %0d more than were sent", pass, episodes, count,
+                         record + count - contexts.size()));
+          return;
+        end
+        if (episodes > 0 && run == 0) empty_episodes++;
+        episodes++;
+        run = 0;
+        record += count;
+        dropped += count;
+
+        // the last record that the count covers
+        for (int index = 0; index < 6; index++) value[8 * index +: 8] = stream[position + 4 + index];
+        if (stream[position + 3] != 8'h40 || value != (record > 0 ? contexts[record - 1] : 48'd0)) begin
+          fail($sformatf("%s: overflow packet %0d of %0d records is not followed by the last context seen (%h)", pass,
+                         episodes - 1, count, record > 0 ? contexts[record - 1] : 48'd0));
+          return;
+        end
+        position += 10;
+      end else begin
+        fail($sformatf("%s: unexpected byte %02h at byte %0d of the stream after the reset", pass, header, position));
+        return;
+      end
+    end
+
+    $display("%s: depth %0d, %0d contexts, %0d admitted, %0d dropped in %0d episodes, %0d followed by no record", pass,
+             DEPTH, contexts.size(), admitted, dropped, episodes, empty_episodes);
+    if (episodes < 2) begin
+      fail($sformatf("%s: %0d episodes, so no recovery was judged", pass, episodes));
+    end
+    if (empty_episodes > 0) begin
+      fail($sformatf("%s: %0d of %0d recoveries are followed by the next overflow packet with no admitted record", pass,
+                     empty_episodes, episodes - 1));
+    end
+    if (record != contexts.size()) begin
+      fail($sformatf("%s: %0d of %0d records accounted for (%0d admitted, %0d dropped and counted), the rest lost", pass,
+                     record, contexts.size(), admitted, dropped));
+    end
+  endtask
+
+  typedef enum int {TARGETS, CONTEXTS, MIXED} record_mix_e;
+
+  function automatic string mix_label(record_mix_e mix);
+    case (mix)
+      TARGETS: return "targets";
+      CONTEXTS: return "context records";
+      default: return "targets and context records";
+    endcase
+  endfunction
+
+  // Records at every clk_src edge overload a drain at the full rate up to the
+  // stop point, and the source then stays idle while the top keeps popping.
+  // Every record must be accounted for within STOP_IDLE_CYCLES, with nothing
+  // sent after the last one to push its bytes out. The episode ends some 20
+  // cycles after the last record, once the 7 words of the FIFO are read
+  // (0.89 of a word a cycle) and the credit has made its round trip. The
+  // recovery bytes enter the byte window 5 edges later and the fill is issued
+  // flush_idle cycles after that, past the 15-cycle window at a flush_idle
+  // of 12. It is written 6 edges on, the pad word 18 edges after it, and the
+  // top reads both within about 5 cycles, some 70 cycles in all.
+  task automatic stop_pass(record_mix_e mix, int records, int phase, int flush_idle, output bit recovered,
+                           output string problem);
+    logic [63:0] values[$];
+    bit          is_context[$];
+    logic [63:0] previous;
+    logic [47:0] value;
+    logic [47:0] last_context;
+    int position;
+    int record;
+
+    problem = "";
+    taking = 0;
+    stall_word = 0;
+    pop_period = 1;
+    core_cycle = 0;
+
+    // both resets before the pass
+    repeat (20) @(posedge clk_src);
+    reset_both(phase);
+    repeat (TARGET_IDLE_CYCLES) @(posedge clk_src);
+    if (flush_idle > 0) write_flush_idle(flush_idle);
+    recovery_last = 0;
+
+    // records, then idle
+    for (int index = 0; index < records; index++) begin
+      bit context_type;
+      context_type = (mix == CONTEXTS) || (mix == MIXED && index % 2 == 1);
+      @(posedge clk_src);
+      trace_valid <= 1;
+      if (context_type) begin
+        trace_data <= context_record(context_value(index));
+        values.push_back(64'(context_value(index)));
+      end else begin
+        trace_data <= {target_address(index), 60'd0, 4'd2};
+        values.push_back(target_address(index));
+      end
+      is_context.push_back(context_type);
+    end
+    @(posedge clk_src);
+    trace_valid <= 0;
+    repeat (STOP_IDLE_CYCLES) @(posedge clk_src);
+    recovered = recovery_last;
+
+    // the context packet of the restart
+    position = 0;
+    while (position < stream.size() && stream[position] == 8'h00) position++;
+    if (position + 7 > stream.size() || stream[position] != 8'h40) begin
+      problem = "the stream after the reset does not start with the context packet of the restart";
+      return;
+    end
+    position += 7;
+
+    // admitted packets in order, each overflow packet with its context packet
+    previous = '0;
+    record = 0;
+    while (position < stream.size()) begin
+      bit [7:0] header;
+      header = stream[position];
+      if (header == 8'h00) begin
+        position++;
+      end else if (header[7:4] == 4'h2 && header[3:0] <= 8 && position + 1 + header[3:0] <= stream.size()) begin
+        logic [63:0] address;
+        address = previous;
+        for (int index = 0; index < header[3:0]; index++) address[8 * index +: 8] = stream[position + 1 + index];
+        previous = address;
+        if (record >= values.size() || is_context[record] || address != values[record]) begin
+          problem = $sformatf("target %h where record %0d is due", address, record);
+          return;
+        end
+        record++;
+        position += 1 + header[3:0];
+      end else if (header == 8'h40 && position + 7 <= stream.size()) begin
+        for (int index = 0; index < 6; index++) value[8 * index +: 8] = stream[position + 1 + index];
+        if (record >= values.size() || !is_context[record] || value != values[record][47:0]) begin
+          problem = $sformatf("context packet %h where record %0d is due", value, record);
+          return;
+        end
+        record++;
+        position += 7;
+      end else if (header == 8'h70 && position + 10 <= stream.size()) begin
+        int count;
+        count = int'({stream[position + 2], stream[position + 1]});
+        if (record + count > values.size()) begin
+          problem = $sformatf("an overflow packet counts %0d records, %0d more than were sent", count,
+                              record + count - values.size());
+          return;
+        end
+        record += count;
+        last_context = '0;
+        for (int index = 0; index < record; index++) if (is_context[index]) last_context = values[index][47:0];
+        for (int index = 0; index < 6; index++) value[8 * index +: 8] = stream[position + 4 + index];
+        if (stream[position + 3] != 8'h40 || value != last_context) begin
+          problem = $sformatf("an overflow packet of %0d records is not followed by the last context seen (%h)", count,
+                              last_context);
+          return;
+        end
+        position += 10;
+      end else if (header[7:4] == 4'h2 || header == 8'h40 || header == 8'h70) begin
+        problem = $sformatf("the stream stops inside a packet at byte %0d, %0d of %0d records accounted for", position,
+                            record, values.size());
+        return;
+      end else begin
+        problem = $sformatf("unexpected byte %02h at byte %0d of the stream after the reset", header, position);
+        return;
+      end
+    end
+    if (record != values.size()) begin
+      problem = $sformatf("%0d of %0d records accounted for", record, values.size());
+    end
+  endtask
+
+  // The window after a recovery holds back both the fill and the pad word
+  // only when the source goes idle with 7 bytes in the partial word and a
+  // word behind the empty margin (34 bytes of credit). Few stop points leave
+  // that state, and which ones depends on the record mix, the clock phase and
+  // flush_idle, so every stop point in the range is run for each. At the
+  // reset flush_idle the partial word is padded while the episode lasts, so
+  // the state is not reached there, but those stop points still check that
+  // every byte comes out.
+  task automatic stop_sweep();
+    record_mix_e mix;
+    int flush_settings[2];
+    int runs;
+    int recoveries;
+    int passes;
+    bit recovered;
+    string problem;
+    string pass;
+
+    flush_settings = '{0, FLUSH_IDLE};
+    runs = 0;
+    recoveries = 0;
+    passes = 0;
+    mix = mix.first();
+    do begin
+      foreach (flush_settings[setting]) begin
+        for (int phase = 0; phase < PHASES; phase++) begin
+          for (int records = STOP_FIRST; records <= STOP_LAST; records++) begin
+            stop_pass(mix, records, phase, flush_settings[setting], recovered, problem);
+            runs++;
+            recoveries += recovered;
+            if (problem == "") begin
+              passes++;
+            end else if (runs - passes <= FAILS_LISTED) begin
+              pass = $sformatf("low_water, idle after %0d %s", records, mix_label(mix));
+              if (flush_settings[setting] > 0) pass = $sformatf("%s, flush_idle %0d", pass, flush_settings[setting]);
+              fail($sformatf("%s, phase %0d: %s after %0d idle cycles", pass, phase, problem, STOP_IDLE_CYCLES));
+            end
+          end
+        end
+      end
+      mix = mix.next();
+    end while (mix != mix.first());
+
+    $display("low_water, idle after %0d to %0d targets, context records or both, flush_idle at reset and %0d, %0d phases: %0d stop points, %0d idle from a recovery, %0d passed",
+             STOP_FIRST, STOP_LAST, FLUSH_IDLE, PHASES, runs, recoveries, passes);
+    if (passes < runs) fail($sformatf("low_water, %0d of %0d stop points leave records unaccounted for", runs - passes, runs));
+  endtask
+
   initial begin
     errors = 0;
     rst_src_n = 0;
@@ -389,6 +754,17 @@ module source_low_water_tb;
     for (int word = STALL_FIRST; word <= STALL_LAST; word++) stall_pass(word);
     target_pass(2);
     target_pass(4);
+    for (int phase = 0; phase < PHASES; phase++) target_pass(1, phase);
+
+    // At the full rate and the reset flush_idle the FIFO runs empty in every
+    // episode and the fill always goes out two words below the mark, so the
+    // full rate is run again at a flush_idle of 12, which makes the fill due
+    // as the credit reaches the mark.
+    for (int phase = 0; phase < PHASES; phase++) target_pass(1, phase, FLUSH_IDLE);
+
+    for (int phase = 0; phase < PHASES; phase++) context_pass(4, phase);
+    for (int phase = 0; phase < PHASES; phase++) context_pass(2, phase);
+    stop_sweep();
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
