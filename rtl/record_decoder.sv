@@ -160,6 +160,7 @@ module record_decoder #(
   logic [ROOM_BITS-1:0] word_delta;
   logic [ROOM_BITS-1:0] queue_delta;
   logic low_water;
+  logic at_mark;
   logic full_rate;
   logic episode;
   logic [15:0] drop_count;
@@ -188,12 +189,15 @@ module record_decoder #(
   assign pad_pending = direct_valid & (direct_kind == KIND_PAD);
 
   assign reserve = (reserve_count != '0);
+  assign at_mark = (word_room >= LOW_WATER) | (full_rate & (word_room >= FAST_LOW_WATER));
 
-  assign inject_flush = slot_free & flush_due & ~flush_outstanding
+  // An episode at its mark ends before a fill or pad word can take the room
+  // that the test has seen, since the test is registered.
+  assign inject_flush = slot_free & flush_due & ~flush_outstanding & ~(episode & at_mark)
                       & (word_room >= ROOM_BITS'(FILL_BYTES) + WORD_HOLD)
                       & (~reserve | (word_room >= ROOM_BITS'(FILL_BYTES) + WORD_HOLD + RECORD_RESERVE))
                       & (queue_room >= ROOM_BITS'(FILL_BYTES) + QUEUE_HOLD);
-  assign inject_pad = slot_free & ~inject_flush & pad_due & ~pad_pending
+  assign inject_pad = slot_free & ~inject_flush & pad_due & ~pad_pending & ~(episode & at_mark)
                     & (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD)
                     & (~reserve | (word_room >= ROOM_BITS'(WORD_BYTES) + WORD_HOLD + RECORD_RESERVE));
 
@@ -242,10 +246,7 @@ module record_decoder #(
       queue_room <= accept ? queue_room_accept : queue_room_other;
       word_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({freed_words, 3'b000});
       queue_delta <= ROOM_BITS'(format_refund) + ROOM_BITS'(pack_refund) + ROOM_BITS'({stream_word_written, 3'b000});
-      // the registered test misses this cycle's fill or pad word, so such a
-      // cycle cannot end the episode
-      low_water <= ((word_room >= LOW_WATER) | (full_rate & (word_room >= FAST_LOW_WATER)))
-                   & ~inject_flush & ~inject_pad;
+      low_water <= at_mark;
     end
   end
 
@@ -261,24 +262,29 @@ module record_decoder #(
   end
 
   // read rate
+  // The flag is registered from the window's next contents, to keep the
+  // count out of the path through the fill to the credit.
   logic [RATE_WINDOW-1:0] freed_history;
+  logic [RATE_WINDOW-1:0] freed_history_next;
   localparam int COUNT_BITS = $clog2(RATE_WINDOW + 1);
   logic [COUNT_BITS-1:0] freed_count;
+
+  assign freed_history_next = {freed_history[RATE_WINDOW-2:0], |freed_words};
 
   always_comb begin
     freed_count = '0;
     for (int i = 0; i < RATE_WINDOW; i++) begin
-      freed_count = freed_count + COUNT_BITS'(freed_history[i]);
+      freed_count = freed_count + COUNT_BITS'(freed_history_next[i]);
     end
   end
-
-  assign full_rate = (freed_count >= COUNT_BITS'(RATE_COUNT));
 
   always_ff @(posedge clk) begin
     if (clear) begin
       freed_history <= '0;
+      full_rate <= 1'b0;
     end else begin
-      freed_history <= {freed_history[RATE_WINDOW-2:0], |freed_words};
+      freed_history <= freed_history_next;
+      full_rate <= (freed_count >= COUNT_BITS'(RATE_COUNT));
     end
   end
 
