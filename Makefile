@@ -388,7 +388,7 @@ check-low-water:
 # The partition is synthesized from the files of NETLIST_BASE in a tree of
 # their own, and the two netlists must be the same byte for byte. A change
 # that passes keeps the layout of that commit.
-NETLIST_BASE ?= 199157c
+NETLIST_BASE ?= 5003153
 NETLIST_SAME_OUT ?= build/checks/netlist_same
 
 .PHONY: check-netlist-same

@@ -407,12 +407,13 @@ repository. The passes that cover the fix of C18 fail on the RTL of release
        record, each after a fill. Seen at depths 8 and 10 with flush times
        other than the reset value of 8, and in no case at depth 24, where
        the first record after a recovery had at least 21 bytes to spare.
-     - A cycle that issues a fill or a pad word cannot end an episode. In
-       the 15 cycles after a recovery, until a record is admitted, a fill or
-       a pad word is issued only if the credit keeps room for a 12-byte
-       record beyond it and the held-back words. The window is bounded so
-       that the fill of an idle source still goes out. The change reaches
-       every depth, so both levels were laid out again.
+     - No fill or pad word is issued in an episode cycle whose credit is at
+       the mark, so the episode ends first. In the 15 cycles after a
+       recovery, until a record is admitted, a fill or a pad word is issued
+       only if the credit keeps room for a 12-byte record beyond it and the
+       held-back words. The window is bounded so that the fill of an idle
+       source still goes out. The change reaches every depth, so both
+       levels were laid out again.
      - ``make check-low-water``: context records at 3 of 4 edges with a
        flush time of 12 at one pop in 4 and in 2, and a target every cycle
        at the full rate with a flush time of 12, each at 8 clock phases;

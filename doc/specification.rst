@@ -283,8 +283,9 @@ every ``clk_src`` edge at which no byte enters. Once it has reached
 ``flush_idle``, the fill is issued in the first admission cycle that admits no
 record, starts or ends no episode and issues no restart word, and in which
 the FIFO credit and the byte queue have room for 7 bytes beyond what is held
-back. In the window after a recovery the credit must also keep room for a
-12-byte record, as given under Drop and recovery. A cycle whose record is ignored (a reserved type, an ignored timestamp
+back. It also waits while an episode's credit is at its low-water mark, and
+in the window after a recovery until the credit keeps room for a 12-byte
+record, as given under Drop and recovery. A cycle whose record is ignored (a reserved type, an ignored timestamp
 record, or a data record while ``trace_enable`` is 0) admits no record, so
 the fill can be issued in it, and such a record neither advances nor restarts
 the idle count, which goes by the bytes that enter the byte window alone. The fill travels behind every record admitted before it and pads
@@ -383,9 +384,10 @@ even when it would fit. These are the data records that arrive while
 ``timestamp_enable`` is 0, and the configuration records addressed to the
 top. An ignored timestamp record starts no episode and is not counted in
 one. The
-episode ends one cycle after a cycle in which the FIFO credit was at or above
-the low-water mark and no fill or pad word was issued, because the test is
-registered and would not see that word's bytes. The mark is FIFO_DEPTH / 2 words (8 x
+episode ends one cycle after the FIFO credit has reached the low-water mark,
+because the test is registered. No fill or pad word is issued in an episode
+cycle whose credit is at or above the mark, so the credit is still at or
+above it when the episode ends. The mark is FIFO_DEPTH / 2 words (8 x
 FIFO_DEPTH / 2 bytes in the credit's units) but never less than 40 bytes, and
 it is 40 bytes while a word has been freed in at least 6 of the last 8
 ``clk_src`` cycles. In that cycle a record that
@@ -420,16 +422,14 @@ end of the episode (a context record 36, a configuration record to the top
 34). With less, the first record after a recovery starts the next episode
 unless a word is freed in between, and a source read at a share of the drain
 spends its share on overflow and context packets. A fill or a pad word takes
-its bytes from the same credit. None is issued in the cycle that ends an
-episode, and the end test ignores a cycle that issues one. In the 15 cycles
-after a recovery, until a record is admitted, a fill or a pad word is issued
-only if the credit keeps room for a 12-byte record beyond it and the two
-held-back words (35 bytes for a fill, 36 for a pad word), so a record that
-arrives in that window is admitted. The window is bounded because at
-FIFO_DEPTH 8 the credit of an idle source can stay at 34 bytes, with a word
-behind the empty margin and 7 bytes in the partial word, and the fill must
-still go out. The mark must also stay at or below the 41
-bytes that a depth of 8 reaches while a pad word stays behind the empty
+its bytes from the same credit. In the 15 cycles after a recovery, until a
+record is admitted, a fill or a pad word is issued only if the credit keeps
+room for a 12-byte record beyond it and the two held-back words (35 bytes
+for a fill, 36 for a pad word), so a record that arrives in that window is
+admitted. The window is bounded because at FIFO_DEPTH 8 the credit of an
+idle source can stay at 34 bytes, with a word behind the empty margin and 7
+bytes in the partial word, and the fill must still go out. The mark must
+also stay at or below the 41 bytes that a depth of 8 reaches while a pad word stays behind the empty
 margin, or that episode never ends. At FIFO_DEPTH 10 or less the mark is
 therefore 40 bytes at every read rate.
 
@@ -469,9 +469,10 @@ not a pad word. The pad word is requested at admission in the cycle after the
 it is written at the 18th edge after the last write. A word written at the
 seventh edge after its record is thus followed by its pad word at the 25th.
 The request waits while admission admits a record, starts or ends an
-episode, or issues a fill or a restart word, and while the FIFO credit has no
-word beyond the two held back, or in the window after a recovery no room for a
-12-byte record beyond those three words. It is repeated in every later cycle until a
+episode, or issues a fill or a restart word, while the FIFO credit has no
+word beyond the two held back, while an episode's credit is at its mark, and
+in the window after a recovery while the credit has no room for a 12-byte
+record beyond those three words. It is repeated in every later cycle until a
 word is written, and any word written first restarts the count.
 
 The read side drives ``fifo_valid``, ``fifo_kind`` and ``fifo_data`` from a head
