@@ -68,7 +68,8 @@ proc driver_of {name} {
   error "eco: the net at $name has no driving cell"
 }
 
-# next drive strength of the same function and flavor
+# next drive strength of the same function and flavor, or the same cell in
+# LVT once the RVT sizes run out
 proc stronger {master_name} {
   if {![regexp {^(\w+?)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master_name -> function size fast suffix]} {
     error "eco: $master_name has no drive strength in its name"
@@ -83,6 +84,12 @@ proc stronger {master_name} {
           set best_size $other
         }
       }
+    }
+  }
+  if {$best eq "" && $suffix eq "_ASAP7_75t_R"} {
+    set lvt [regsub {_R$} $master_name _L]
+    if {[[ord::get_db] findMaster $lvt] ne "NULL"} {
+      set best $lvt
     }
   }
   if {$best eq ""} {
