@@ -228,14 +228,23 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # for this step, further down.
 ifneq ($(BUILD),$(SPARES_BUILD))
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl $(SDC))
+	$(call stamp,$(FLOW_VT) $(SIGNOFF_MODE),$< flow/setup.tcl flow/eco_find.tcl flow/eco.tcl flow/eco_hold_find.tcl flow/eco_hold.tcl $(SDC))
 
+# The resized database then gets delay cells on the input paths whose hold
+# is thin in any mode (flow/eco_hold_find.tcl), and their wires.
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	rm -f $(BUILD)/eco_find.log $(BUILD)/eco.log
+	rm -f $(BUILD)/eco_find.log $(BUILD)/eco.log $(BUILD)/eco_hold*.log $(BUILD)/eco_hold.txt $(BUILD)/eco_sized.odb
 	$(call timed,eco_find) $(OPENROAD) flow/eco_find.tcl > $(BUILD)/eco_find.log 2>&1 || { tail -20 $(BUILD)/eco_find.log; exit 1; }
 	grep -E '^eco:' $(BUILD)/eco_find.log
 	$(call timed,eco) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	grep -E '^eco:|DRT-0199' $(BUILD)/eco.log
+	mv $(BUILD)/eco.odb $(BUILD)/eco_sized.odb
+	for mode in scan_shift scan_capture func; do \
+	  SIGNOFF_MODE=$$mode $(call timed,eco_hold_$$mode) $(OPENROAD) flow/eco_hold_find.tcl > $(BUILD)/eco_hold_$$mode.log 2>&1 || { tail -20 $(BUILD)/eco_hold_$$mode.log; exit 1; }; \
+	  grep -E '^eco:' $(BUILD)/eco_hold_$$mode.log; \
+	done
+	$(call timed,eco_hold) $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold.log 2>&1 || { tail -20 $(BUILD)/eco_hold.log; exit 1; }
+	grep -E '^eco:|DRT-0199' $(BUILD)/eco_hold.log
 endif
 
 # fill and final views
