@@ -393,6 +393,28 @@ check-low-water:
 	else echo "FAIL check-low-water ($(LOW_WATER_RTL_DIR)), logs in $(LOW_WATER_OUT)"; fi; \
 	exit $$status
 
+# partition alone at FIFO_DEPTH 24, episodes that end as the full-rate flag falls
+FULL_RATE_RTL_DIR ?= rtl
+FULL_RATE_OUT ?= build/checks/full_rate
+
+.PHONY: check-full-rate
+check-full-rate:
+	rm -rf $(FULL_RATE_OUT)
+	mkdir -p $(FULL_RATE_OUT)
+	status=0; \
+	timeout 900 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module source_full_rate_tb --Mdir $(FULL_RATE_OUT) -o bench \
+	  $(patsubst rtl/%,$(FULL_RATE_RTL_DIR)/%,$(call design_files,tce_source)) tb/source_full_rate_tb.sv \
+	  > $(FULL_RATE_OUT)/build.log 2>&1 || { tail -20 $(FULL_RATE_OUT)/build.log; status=1; }; \
+	if test $$status = 0; then \
+	  timeout 600 $(FULL_RATE_OUT)/bench +verilator+seed+1 > $(FULL_RATE_OUT)/run.log 2>&1 || status=1; \
+	  grep -E '^(full_rate|BENCH)' $(FULL_RATE_OUT)/run.log | tail -12; \
+	  grep -qx 'BENCH PASS' $(FULL_RATE_OUT)/run.log || status=1; \
+	fi; \
+	if test $$status = 0; then echo "PASS check-full-rate ($(FULL_RATE_RTL_DIR))"; \
+	else echo "FAIL check-full-rate ($(FULL_RATE_RTL_DIR)), logs in $(FULL_RATE_OUT)"; fi; \
+	exit $$status
+
 # partition netlist against another commit's
 # The partition is synthesized from the files of NETLIST_BASE in a tree of
 # their own, and the two netlists must be the same byte for byte. A change
@@ -719,7 +741,7 @@ $(SPARES_TOP_BUILD)/tce_top.gds: $(SPARES_TOP_BUILD)/swapped.odb $(SPARES_BUILD)
 signoff-spares:
 	$(MAKE) THREADS=$(THREADS) spares-partition
 	$(MAKE) THREADS=$(THREADS) spares-top-gds
-	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck check-low-water)
+	$(call signoff_chain,source-spares,tce_source_spares,top-spares,tce_top_spares,signoff-scripts-spares xcheck check-low-water check-full-rate)
 
 signoff-source-spares:
 	$(call signoff_run,tce_source_spares)

@@ -44,6 +44,7 @@ for level in ("tce_source", "tce_top"):
 
 # the partition at FIFO_DEPTH 8, which the top does not instantiate
 run("bench low_water (partition at FIFO_DEPTH 8)", ["make", "check-low-water"])
+run("bench full_rate (partition at FIFO_DEPTH 24)", ["make", "check-full-rate"])
 
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
