@@ -99,6 +99,34 @@ overflow packet of the last recovery never reaches the top. The full-rate
 passes at the reset flush time pass on release 1.5 as well and are kept as
 a regression of the full-rate mark. The bench takes about 25 s.
 
+The partition's sign-off then left one mutant of ``record_decoder`` alive
+(survivor 107, control): ``slot_free`` without its ``~resume`` term. Since
+a fill or pad word is also held back in an episode cycle at the mark, that
+mutant differs only when the full-rate flag falls in the very cycle that
+ends an episode, with the credit between 40 bytes and half the depth and a
+fill due. ``make check-full-rate`` (``tb/source_full_rate_tb.sv``) drives
+the partition alone at FIFO_DEPTH 24 with a 9-byte target at every edge,
+``flush_idle`` at 1 and pops that stop for 2 of every 11, 14, 17, 26 or 29
+core cycles, at 8 phases, checks the stream as the passes above do, and
+fails unless some episodes end as the flag falls with a fill due:
+
+.. code-block:: text
+
+   commit 5003153
+   full_rate, 40 passes: 1358 episodes ended as the rate fell, 345 of them with a fill due
+   BENCH PASS
+
+   survivor 107
+   full_rate, 40 passes: 1325 episodes ended as the rate fell, 170 of them with a fill due
+   BENCH FAIL 35 errors
+
+In the mutant the fill goes out with the recovery, and the packer pads the
+partial word where the recovery's context packet should continue, so the
+overflow packet is followed by a cut context packet. The bench reads the
+decoder's ``at_mark`` to count those episode ends, so it does not build on
+release 1.5. It is not in sign-off's bench list, which holds 12 runs of the
+top's testbench, so sign-off still counts survivor 107 as not caught.
+
 Netlist
 -------
 
