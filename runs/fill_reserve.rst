@@ -127,6 +127,22 @@ decoder's ``at_mark`` to count those episode ends, so it does not build on
 release 1.5. It is not in sign-off's bench list, which holds 12 runs of the
 top's testbench, so sign-off still counts survivor 107 as not caught.
 
+The top's sign-off of run release_1_6 left a second mutant of the same
+rule alive (top survivor 26): the pad word's ``~(episode & at_mark)`` with
+``episode`` stuck at 0, so a pad word can go out in an episode cycle at the
+mark. It differs when the pad word falls due (16 edges without a write) in
+the very cycle in which the credit reaches 40 bytes, which needs an episode
+without fills. ``make check-low-water`` therefore also runs context records
+at 3 of 4 edges with ``flush_idle`` at 40 and a pop in every 8th and every
+11th core cycle, at 8 phases each. They pass on 5003153 and fail on the
+mutant in 14 of the 16 passes (1 to 11 recoveries followed by no record):
+the pad word takes 8 of the 40 bytes, the recovery 10, and the next context
+record, which needs 26, opens the next episode. A sweep of the same passes
+at ``flush_idle`` 255 and pops every 2 core cycles or slower ended about 30
+of 80 passes inside an overflow packet on 5003153 too, which a 400-cycle
+drain may not cover with fills that wait 255 cycles; this was not examined
+further and no pass of the bench runs it.
+
 Netlist
 -------
 

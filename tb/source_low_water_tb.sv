@@ -24,6 +24,7 @@ module source_low_water_tb;
   localparam int PHASES = 8;
   localparam int CONTEXT_RECORDS = 1500;
   localparam int FLUSH_IDLE = 12;
+  localparam int PAD_FLUSH_IDLE = 40;
   localparam int CONFIG_CYCLES = 20;
   localparam int STOP_FIRST = 1;
   localparam int STOP_LAST = 200;
@@ -426,11 +427,11 @@ module source_low_water_tb;
   endfunction
 
   // Context records at three of every four clk_src edges, each with a new
-  // value, overload a drain of one pop in every period core cycles. A
-  // flush_idle of 12 lets a fill fall between a recovery and the next record,
-  // which must still be admitted before the next overflow packet. The last
-  // episode has no next one and is not judged.
-  task automatic context_pass(int period, int phase);
+  // value, overload a drain of one pop in every period core cycles. The
+  // default flush_idle of 12 lets a fill fall between a recovery and the next
+  // record, which must still be admitted before the next overflow packet. The
+  // last episode has no next one and is not judged.
+  task automatic context_pass(int period, int phase, int flush_idle = FLUSH_IDLE);
     logic [47:0] contexts[$];
     logic [47:0] value;
     int position;
@@ -442,8 +443,9 @@ module source_low_water_tb;
     int run;
     string pass;
 
-    pass = $sformatf("low_water, context records at 3 of 4 edges, a pop in every %0d core cycles, phase %0d", period,
-                     phase);
+    pass = $sformatf("low_water, context records at 3 of 4 edges, a pop in every %0d core cycles", period);
+    if (flush_idle != FLUSH_IDLE) pass = $sformatf("%s, flush_idle %0d", pass, flush_idle);
+    pass = $sformatf("%s, phase %0d", pass, phase);
     taking = 0;
     stall_word = 0;
     pop_period = period;
@@ -454,7 +456,7 @@ module source_low_water_tb;
     reset_both(phase);
     repeat (TARGET_IDLE_CYCLES) @(posedge clk_src);
 
-    write_flush_idle(FLUSH_IDLE);
+    write_flush_idle(flush_idle);
 
     // records
     for (int cycle = 0; contexts.size() < CONTEXT_RECORDS; cycle++) begin
@@ -764,6 +766,14 @@ module source_low_water_tb;
 
     for (int phase = 0; phase < PHASES; phase++) context_pass(4, phase);
     for (int phase = 0; phase < PHASES; phase++) context_pass(2, phase);
+
+    // A flush_idle of 40 keeps the fill out of the episode, so the pad word
+    // falls due 16 edges after the last write. At a pop in every 8 or 11 core
+    // cycles that edge often meets the cycle in which the credit reaches the
+    // mark, and a pad word issued there would leave the recovery too little
+    // room for the next context record.
+    for (int phase = 0; phase < PHASES; phase++) context_pass(8, phase, PAD_FLUSH_IDLE);
+    for (int phase = 0; phase < PHASES; phase++) context_pass(11, phase, PAD_FLUSH_IDLE);
     stop_sweep();
 
     if (errors == 0) $display("BENCH PASS");
