@@ -619,8 +619,8 @@ cycle at least 1 - 8,528 / 10,800 = 21% of the targets are dropped, and more
 once the 10 bytes of recovery packets of each episode are counted. A source
 alone keeps one word per core cycle into the compressor under such an
 overload, as given under drop and recovery. In the bench run ``workload``
-(run release_1_4) a source alone offered a 9-byte target every cycle drops
-28.5% of them, in 344 episodes over 5,300 targets, and offered an 8-byte
+(run release_1_6) a source alone offered a 9-byte target every cycle drops
+28.6% of them, in 343 episodes over 5,300 targets, and offered an 8-byte
 target every cycle (``address_full`` 0, N = 7, at least 1 - 8,528 / 9,600 =
 11% dropped) it drops 17.0%, in 225 episodes.
 
@@ -1066,7 +1066,7 @@ to whole sites (0.054 um) in width and whole rows (0.27 um) in height. The
 rounding leaves the share at most 0.3 points below 62% (61.71% for the
 partition's 69.444 x 69.660 um core). The outline was derived so at RTL
 freeze and is kept since, 1,286 sites by 258 rows, so a later netlist takes
-its own share of it: the RTL of release 1.4 takes 62.5% after the scan swap.
+its own share of it: the RTL of release 1.6 takes 62.7% after the scan swap.
 
 The utilization check holds the placed partition (the last database before
 the clock tree, with its scan chains and lockup latches) within 62% and the
@@ -1384,8 +1384,8 @@ input registers when the allowance was set (19.8 ps in release 1.1), and
 flat hold reads a few ps worse than the partition alone. The partition
 therefore takes its source-side inputs with a hold allowance of 20 ps in the
 scan modes (an input delay of -20 ps), so that its own hold repair covers
-the boundary. In release 1.4 the offset at ``u_source3`` reads 20.7 ps in
-scan capture at SS, so the flat check alone covers the last 0.7 ps; it finds
+the boundary. In release 1.6 the offset at ``u_source3`` reads 29.8 ps in
+scan capture at SS, so the flat check alone covers the last 9.8 ps; it finds
 no endpoint under 3 ps.
 
 Sizes
@@ -1570,7 +1570,7 @@ a group within the reach below.
 The reach is the Manhattan distance from a logic cell's centre to the centre
 of the nearest group. The stage stops if any logic cell is farther. The
 top's farthest cells are port buffers at the die's east and west edges, 64 um
-from a group in release 1.4. In the
+from a group in release 1.6. In the
 top the groups lie in the north strip of queues and merge, in the central
 column and in the south output strip, and never in the channels, in a RAM
 halo or between the banks, where no logic is and no row is cut. The top's
@@ -1588,8 +1588,8 @@ The spare flop's ``CLK``, ``SE``, ``SI`` and ``D`` are tied low like the
 other inputs, and its ``QN`` is open. The flop is on no clock net and on no
 scan chain. A clock pin on a leaf net now would add a load to a signed-off
 tree, move the skew and the ``clk_scan`` offset at ``u_source3``'s input
-registers, which stands 0.7 ps over its 20 ps allowance in release 1.4
-(20.7 ps in scan capture at SS), and spend clock power for a cell that may never be used. A fix that uses
+registers, which stands 9.8 ps over its 20 ps allowance in release 1.6
+(29.8 ps in scan capture at SS), and spend clock power for a cell that may never be used. A fix that uses
 the flop joins its ``CLK`` to the nearest leaf net of its domain, which is
 then a change of the clock tree, listed as an exception of that release's
 frozen table, and either stitches the flop into the chain ahead of a flop on
