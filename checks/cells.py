@@ -8,7 +8,7 @@ import odb
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 PHYSICAL_MASTER = re.compile(r"(TAPCELL|FILLER|DECAP)")
 DELAY_MASTER = re.compile(r"(HB\d|DLY)")
-HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
+HOLD_NAME = re.compile(r"(^|[./])(hold|eco_hold_)\d+$")
 CLOCK_NAME = re.compile(r"(^|[./])(clkbuf_|clkload\d|clkinv_|delaybuf_)")
 REPAIR_NAME = re.compile(r"(^|[./])(input|output|load_slew|wire|place|rebuffer|split)\d+$")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
