@@ -106,9 +106,9 @@ the committed file references, the late arrival in a ``-max`` delay and the
 early arrival in a ``-min`` delay, taken at that corner with the delivered
 parasitics, so the file differs by corner. The header of each file lists the
 reference registers and their arrivals. Adding the mean arrival instead
-would be off by half the early-to-late spread, up to 27.2 ps on the top's
-ports in the scan modes at SS and 23.7 ps on the partition's (run
-release_1_4).
+would be off by half the early-to-late spread, up to 27.1 ps on the top's
+ports in the scan modes at SS and 23.4 ps on the partition's (run
+release_1_6).
 
 Sign-off reads the kit's clock gates (``ICG*``) without the condition on
 their falling ``CLK`` to ``GCLK`` arc. With the stock Liberty and
@@ -129,11 +129,11 @@ slack, within 0.05 ps. The partition's view carries no check on its reset
 pins, and in the scan modes none on its source-side pins, because it is
 written in the functional mode (section Timing). The check lists those
 endpoints at the top (8 in the functional mode, 548 in scan shift and 552 in
-scan capture in run release_1_4) without failing on them, since the
+scan capture in run release_1_6) without failing on them, since the
 partition's own sign-off and the flat check time them. It also compares
 each level's spare cells with its inventory and counts the tied clock pins
 of the spare flops apart (section Release 1.4). On the hand-off of run
-release_1_4 it passes 96 of 96 checks, and each of its 12 altered copies
+release_1_6 it passes 96 of 96 checks, and each of its 12 altered copies
 (``make check-handoff-bad``) fails at its item.
 
 Instantiation
@@ -177,7 +177,7 @@ four partitions' ``clk_core`` pins. The tree balances each partition pin
 against the partition's own core latency as its timing views give it, so the
 read sides of the FIFOs are clocked with the top's flops.
 
-Insertion and skew were measured by the flat clock check in run release_1_4,
+Insertion and skew were measured by the flat clock check in run release_1_6,
 across the top and the four partition netlists with their parasitics, from
 each clock's top pin to every flop at the slow corner with the late derate.
 
@@ -190,19 +190,19 @@ each clock's top pin to every flop at the slow corner with the late derate.
      - Skew (ps)
      - Target (ps)
    * - ``clk_src0`` to ``clk_src2``
-     - 273.3
+     - 276.1
      - 350
-     - 47.7
+     - 55.9
      - 80
    * - ``clk_src3``
-     - 273.6
+     - 276.4
      - 350
-     - 47.7
+     - 55.9
      - 80
    * - ``clk_core``
-     - 355.6
+     - 354.4
      - 595
-     - 56.2
+     - 54.3
      - 100
 
 Arrivals to balance to
@@ -219,8 +219,8 @@ constraints refer every port in the scan modes. Each figure runs from the
 block's clock pin and lies midway between the early and late arrival with 5%
 on-chip variation. The first five rows were printed by ``make
 report-port-clock`` from the whole sign-off of both levels in run
-release_1_4, and the ``clk_scan`` row is the top's sign-off reference of the
-same run.
+release_1_6, and the ``clk_scan`` row is the top's sign-off reference of
+the same run.
 
 .. list-table::
    :header-rows: 1
@@ -235,51 +235,51 @@ same run.
    * - ``axis_tdata``, ``axis_tvalid``, ``axis_tready``
      - ``clk_core``
      - the 207 AXI port registers
-     - 320.0
-     - 237.4
-     - 190.7
-     - release_1_4
+     - 318.8
+     - 236.7
+     - 190.1
+     - release_1_6
    * - ``trace0_valid``, ``trace0_data``
      - ``clk_src0``
      - the 129 trace input registers of ``u_source0``
-     - 248.5
-     - 187.5
-     - 153.0
-     - release_1_4
+     - 253.3
+     - 191.3
+     - 156.2
+     - release_1_6
    * - ``trace1_valid``, ``trace1_data``
      - ``clk_src1``
      - the 129 trace input registers of ``u_source1``
-     - 248.5
-     - 187.5
-     - 153.0
-     - release_1_4
+     - 253.3
+     - 191.3
+     - 156.2
+     - release_1_6
    * - ``trace2_valid``, ``trace2_data``
      - ``clk_src2``
      - the 129 trace input registers of ``u_source2``
-     - 248.5
-     - 187.5
-     - 153.0
-     - release_1_4
+     - 253.3
+     - 191.3
+     - 156.2
+     - release_1_6
    * - ``trace3_valid``, ``trace3_data``
      - ``clk_src3``
      - the 129 trace input registers of ``u_source3``
-     - 248.7
-     - 187.7
-     - 153.2
-     - release_1_4
+     - 253.5
+     - 191.5
+     - 156.4
+     - release_1_6
    * - ``scan_in_*``, ``scan_out_*``, and every timed port in the scan modes
      - ``clk_scan``
      - the top's registers
-     - 373.3
-     - 272.4
-     - 215.9
-     - release_1_4
+     - 369.5
+     - 269.8
+     - 213.9
+     - release_1_6
 
 A trace row is the top's delay from the ``clk_src<i>`` pin to the partition
 pin plus the partition's own mean arrival, which is the same in every copy
 and is measured in the partition alone with its clock pin driven as its
 constraints state. The parts, and the spread of each group of port
-registers, come from the same report (run release_1_4).
+registers, come from the same report (run release_1_6).
 
 .. list-table::
    :header-rows: 1
@@ -289,22 +289,22 @@ registers, come from the same report (run release_1_4).
      - TT (ps)
      - FF (ps)
    * - ``clk_core`` at the AXI port registers, spread
-     - 12.1
-     - 9.8
-     - 8.5
+     - 8.3
+     - 7.1
+     - 6.4
    * - ``clk_src<i>`` from the top pin to the partition pin
-     - 8.9 to 9.1
-     - 6.2 to 6.4
-     - 4.5 to 4.7
+     - 9.6 to 9.8
+     - 6.7 to 6.9
+     - 4.8 to 5.0
    * - ``clk_src`` at the partition's trace input registers, mean from the
        partition pin
-     - 239.6
-     - 181.3
-     - 148.5
+     - 243.7
+     - 184.6
+     - 151.4
    * - ``clk_src`` at the partition's trace input registers, spread
-     - 13.9
-     - 12.0
-     - 11.2
+     - 14.6
+     - 13.4
+     - 13.5
 
 References of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +315,7 @@ to that mean. No register of the top is on a source clock, so the top's
 trace budgets count from the ``clk_src<i>`` pin, and the partition's views
 carry its source tree as ideal. The means below are those that
 ``at_mean_arrival`` works from, as the sign-off of both levels reported them
-in run release_1_4. The top's ``clk_scan`` reference is the
+in run release_1_6. The top's ``clk_scan`` reference is the
 ``clk_scan`` row under Arrivals to balance to.
 
 .. list-table::
@@ -331,10 +331,10 @@ in run release_1_4. The top's ``clk_scan`` reference is the
    * - ``tce_top``
      - ``clk_core``
      - func
-     - 309.5
-     - 228.0
-     - 182.1
-     - release_1_4
+     - 309.2
+     - 227.8
+     - 182.0
+     - release_1_6
    * - ``tce_top``
      - ``clk_src0`` to ``clk_src3``
      - func
@@ -345,31 +345,31 @@ in run release_1_4. The top's ``clk_scan`` reference is the
    * - ``tce_source``
      - ``clk_src``
      - func
-     - 230.5
-     - 171.3
-     - 138.2
-     - release_1_4
+     - 225.6
+     - 167.2
+     - 134.6
+     - release_1_6
    * - ``tce_source``
      - ``clk_core``
      - func
-     - 123.5
-     - 92.0
-     - 74.4
-     - release_1_4
+     - 130.1
+     - 97.0
+     - 78.5
+     - release_1_6
    * - ``tce_source``
      - ``clk_scan``
      - scan_shift, scan_capture
-     - 264.6
-     - 196.1
-     - 157.6
-     - release_1_4
+     - 260.9
+     - 192.8
+     - 154.6
+     - release_1_6
    * - ``tce_source``
      - ``clk_scan_core``
      - scan_shift, scan_capture
-     - 123.5
-     - 92.0
-     - 74.4
-     - release_1_4
+     - 130.1
+     - 97.0
+     - 78.5
+     - release_1_6
 
 Port budgets
 ------------
@@ -525,7 +525,7 @@ Chains
 ~~~~~~
 
 The chains below were traced and shifted by the scan shift simulation of
-run release_1_4 on the netlists of that run, spare cells included. An
+run release_1_6 on the netlists of that run, spare cells included. An
 inverted output gives the complement of the shifted bit. Every chain is
 clocked by ``clk_scan`` in the scan modes. The spare flops are on no chain
 (section Release 1.4).
@@ -548,15 +548,15 @@ clocked by ``clk_scan`` in the scan modes. The spare flops are on no chain
    * - ``scan_in_core[1]``, ``scan_out_core[1]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,136
+     - 1,189
      - 0
-     - true
+     - inverted
    * - ``scan_in_core[2]``, ``scan_out_core[2]``
      - top, ``clk_core``
      - the core mux and tree
-     - 1,134
+     - 1,081
      - 0
-     - true
+     - inverted
    * - ``scan_in_core[3]``, ``scan_out_core[3]``
      - top, ``clk_core``
      - the core mux and tree
@@ -572,32 +572,32 @@ clocked by ``clk_scan`` in the scan modes. The spare flops are on no chain
    * - ``scan_in_src<i>[0]``, ``scan_out_src<i>[0]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,237
-     - 21
+     - 1,197
+     - 20
      - inverted
    * - ``scan_in_src<i>[1]``, ``scan_out_src<i>[1]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,180
-     - 16
+     - 1,240
+     - 17
      - true
    * - ``scan_in_src<i>[2]``, ``scan_out_src<i>[2]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,147
-     - 19
-     - inverted
+     - 1,130
+     - 18
+     - true
    * - ``scan_in_src<i>[3]``, ``scan_out_src<i>[3]``
      - partition i, ``clk_src<i>``
      - the partition's ``clk_scan`` pin and source mux
-     - 1,186
+     - 1,187
      - 17
-     - true
+     - inverted
    * - all 24 chains
      -
      -
-     - 24,073
-     - 300
+     - 24,089
+     - 296
      -
 
 Inside a partition a chain gets a lockup latch wherever it passes from one
@@ -642,7 +642,7 @@ and ``make LEVEL=tce_top top-feed-points`` copies it after the outline or the
 RAM placement changes. The SoC's bump map must match it.
 
 Sign-off computes power at the TT corner from the four-source part of the
-testbench's sustained workload (its first 2,531 ns), which carries one word
+testbench's sustained workload (its first 2,503 ns), which carries one word
 per core cycle into the compressor with the sources at 1,200 MHz. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. The top's figure counts each partition
@@ -650,7 +650,7 @@ at the figure of the partition's own run, and adds an assumed 4 mW for each
 ``fakeram_256x64`` and 3 mW for each ``fakeregfile_128x64`` to the power that
 their Liberty states. The RAM models are typical only and abstract, so every
 figure that includes them is an estimate. The functional figures are from
-run release_1_4.
+run release_1_6.
 
 .. list-table::
    :header-rows: 1
@@ -661,24 +661,24 @@ run release_1_4.
      - Run
    * - func, workload
      - ``tce_top`` whole, with the four partitions and the 12 RAMs
-     - 100.85 (estimate)
-     - release_1_4
+     - 101.85 (estimate)
+     - release_1_6
    * - func, workload
      - the top's own cells
-     - 11.42
-     - release_1_4
+     - 11.49
+     - release_1_6
    * - func, workload
      - the 12 RAMs, of which 44.00 assumed
-     - 68.21 (estimate)
-     - release_1_4
+     - 68.46 (estimate)
+     - release_1_6
    * - func, workload
      - the four partitions
-     - 21.21
-     - release_1_4, as counted at the top
+     - 21.90
+     - release_1_6, as counted at the top
    * - func, workload
      - ``tce_source``, each copy
-     - 5.303
-     - release_1_4
+     - 5.476
+     - release_1_6
    * - scan_shift, 200 MHz
      - ``tce_top`` whole, with the four partitions and the 12 RAMs
      - 41.43 (estimate)
@@ -743,7 +743,7 @@ run release_1_4.
 The scan-mode and idle figures are release 1.0's. They were computed by
 ``make check-mode-power`` on the flat design of run release_1_0 at TT, with
 the partition netlist linked four times into the top and each level's TT
-parasitics, and have not been computed for release 1.4. They rest on a
+parasitics, and have not been computed for release 1.6. They rest on a
 vectorless activity, so every one is an estimate. In both scan modes every
 register toggles in half of the ``clk_scan`` cycles. In shift ``scan_en``
 opens every clock gate, and in capture the gates follow their enables. The
@@ -765,7 +765,7 @@ from the bumps down to its cells and RAM pins, and each partition 0.75% (5.25
 mV) from its M6 pins down (Batuque-TCE specification, section Power). The
 top's check counts each partition as a load at the power of its own run. The
 figures below are the drops that sign-off read on the workload's power in
-run release_1_4, and the margin left to each level. The
+run release_1_6, and the margin left to each level. The
 top's figures include the RAMs' power and are estimates. The last row adds
 the worst drops of the two levels, which lie at different places, so it
 bounds the drop at any cell of a partition.
@@ -782,25 +782,25 @@ bounds the drop at any cell of a partition.
      - Run
    * - ``tce_source``
      - 0.75%
-     - 0.43% (3.03 mV)
-     - 0.38% (2.65 mV)
-     - 0.32%
-     - 0.37%
-     - release_1_4
+     - 0.29% (2.00 mV)
+     - 0.31% (2.16 mV)
+     - 0.46%
+     - 0.44%
+     - release_1_6
    * - ``tce_top``
      - 2.25%
-     - 1.49% (10.43 mV, estimate)
-     - 1.34% (9.38 mV, estimate)
-     - 0.76%
-     - 0.91%
-     - release_1_4
+     - 1.50% (10.50 mV, estimate)
+     - 1.35% (9.44 mV, estimate)
+     - 0.75%
+     - 0.90%
+     - release_1_6
    * - both levels added
      - 3%
-     - 1.92% (estimate)
-     - 1.72% (estimate)
-     - 1.08%
-     - 1.28%
-     - release_1_4
+     - 1.79% (estimate)
+     - 1.66% (estimate)
+     - 1.21%
+     - 1.34%
+     - release_1_6
 
 Outline and pins
 ----------------
@@ -908,7 +908,7 @@ Routing layers
 The partition's abstract obstructs M1 to M6 over its whole area, so the top
 routes nothing below M7 across a partition. Sign-off checks both limits on
 the routed databases: no net of the partition above M6, and no signal of
-the top above M7 (run release_1_4). The SoC reaches the
+the top above M7 (run release_1_6). The SoC reaches the
 block only at its pins and at the bumps on the M9 straps.
 
 Timing
@@ -922,7 +922,7 @@ gives the worst slack (WNS) and the total negative slack (TNS) in ps. TNS is
 Partition
 ~~~~~~~~~
 
-The partition alone, from the whole sign-off of run release_1_4
+The partition alone, from the whole sign-off of run release_1_6
 (``tce_source_spares``). These figures rest on no abstract and no RAM
 model.
 
@@ -935,43 +935,44 @@ model.
      - Hold WNS / TNS
    * - func
      - SS
-     - +38.0 / 0
-     - +30.4 / 0
+     - +12.5 / 0
+     - +29.2 / 0
    * - func
      - TT
-     - +158.7 / 0
-     - +16.3 / 0
+     - +166.4 / 0
+     - +15.0 / 0
    * - func
      - FF
-     - +210.8 / 0
-     - +5.9 / 0
+     - +205.7 / 0
+     - +7.6 / 0
    * - scan_shift
      - SS
-     - +2,180.9 / 0
-     - +30.4 / 0
+     - +2,183.9 / 0
+     - +29.2 / 0
    * - scan_shift
      - TT
-     - +2,229.2 / 0
-     - +16.3 / 0
+     - +2,227.6 / 0
+     - +15.0 / 0
    * - scan_shift
      - FF
-     - +2,254.8 / 0
-     - +2.0 / 0
+     - +2,250.4 / 0
+     - +7.6 / 0
    * - scan_capture
      - SS
-     - +2,180.9 / 0
-     - +30.4 / 0
+     - +2,183.9 / 0
+     - +29.2 / 0
    * - scan_capture
      - TT
-     - +2,229.2 / 0
-     - +16.3 / 0
+     - +2,227.6 / 0
+     - +15.0 / 0
    * - scan_capture
      - FF
-     - +2,254.8 / 0
-     - +2.1 / 0
+     - +2,250.4 / 0
+     - +7.6 / 0
 
 The hold buffers of the partition's final database, as counted by the
-hold-buffer check of run release_1_4 without the spare cells:
+hold-buffer check of run release_1_6 without the spare cells, the 50 delay
+cells of the eco stage among them:
 
 .. list-table::
    :header-rows: 1
@@ -981,16 +982,16 @@ hold-buffer check of run release_1_4 without the spare cells:
      - Cell area (um2)
      - Share
      - Limit
-   * - 1,108
-     - 80.8
-     - 3,339.7
-     - 2.42%
+   * - 1,338
+     - 97.5
+     - 3,363.7
+     - 2.90%
      - under 8%
 
 Top
 ~~~
 
-The top's own sign-off in run release_1_4 (``tce_top_spares``) times the
+The top's own sign-off in run release_1_6 (``tce_top_spares``) times the
 four partitions as their timing views and the RAMs on their typical-only
 views, with a 10% derate on the RAM cells in place of 5%. The flat check
 times the top's netlist with the four partition netlists, each copy with the
@@ -1010,58 +1011,58 @@ views, so every figure in this table is an estimate.
      - Hold WNS / TNS, flat
    * - func
      - SS
-     - +7.4 / 0
-     - +18.5 / 0
-     - +7.4 / 0
-     - +18.5 / 0
+     - +7.5 / 0
+     - +25.5 / 0
+     - +7.5 / 0
+     - +25.5 / 0
    * - func
      - TT
-     - +143.9 / 0
-     - +12.5 / 0
-     - +145.8 / 0
-     - +12.5 / 0
+     - +156.7 / 0
+     - +13.9 / 0
+     - +156.7 / 0
+     - +13.9 / 0
    * - func
      - FF
-     - +209.9 / 0
-     - +6.4 / 0
-     - +209.9 / 0
-     - +5.9 / 0
+     - +214.4 / 0
+     - +6.6 / 0
+     - +214.3 / 0
+     - +6.6 / 0
    * - scan_shift
      - SS
-     - +3,419.0 / 0
-     - +18.5 / 0
-     - +2,219.9 / 0
-     - +26.1 / 0
+     - +3,433.1 / 0
+     - +25.5 / 0
+     - +2,214.6 / 0
+     - +25.5 / 0
    * - scan_shift
      - TT
-     - +3,548.8 / 0
-     - +12.5 / 0
-     - +2,253.2 / 0
-     - +12.9 / 0
+     - +3,556.3 / 0
+     - +13.9 / 0
+     - +2,252.1 / 0
+     - +13.9 / 0
    * - scan_shift
      - FF
-     - +3,616.0 / 0
-     - +6.4 / 0
-     - +2,269.9 / 0
-     - +5.9 / 0
+     - +3,620.5 / 0
+     - +6.6 / 0
+     - +2,271.0 / 0
+     - +7.0 / 0
    * - scan_capture
      - SS
-     - +2,866.4 / 0
-     - +18.5 / 0
-     - +2,182.8 / 0
-     - +18.5 / 0
+     - +2,877.6 / 0
+     - +25.5 / 0
+     - +2,185.8 / 0
+     - +25.5 / 0
    * - scan_capture
      - TT
-     - +3,139.0 / 0
-     - +12.5 / 0
-     - +2,227.8 / 0
-     - +12.5 / 0
+     - +3,167.7 / 0
+     - +13.9 / 0
+     - +2,226.2 / 0
+     - +13.9 / 0
    * - scan_capture
      - FF
-     - +3,294.6 / 0
-     - +6.4 / 0
-     - +2,252.3 / 0
-     - +5.9 / 0
+     - +3,326.2 / 0
+     - +6.6 / 0
+     - +2,248.0 / 0
+     - +6.6 / 0
 
 The partition's timing views are written in the functional mode only. In
 scan_shift and scan_capture the top's sign-off therefore does not time the
@@ -1082,20 +1083,20 @@ covers the boundary (Batuque-TCE specification, section Port budgets). The
 functional mode has no such allowance. The flat check counts the source-side
 ports from the mean ``clk_scan`` arrival over all registers, and the arrival
 at the input registers of ``u_source3`` comes later than that mean by up to
-18.4 ps in scan shift and 20.7 ps in scan capture (SS, run release_1_4). In
-scan capture at SS the offset is thus 0.7 ps beyond the allowance, and that
-boundary rests on the flat check alone.
+24.9 ps in scan shift and 29.8 ps in scan capture (SS, run release_1_6). The
+offset is thus 4.9 ps beyond the allowance in scan shift and 9.8 ps in scan
+capture, and that boundary rests on the flat check alone.
 
-The thinnest flat figure is hold at FF, +5.9 ps in every mode, on a path of
-each partition from ``u_branch_encoder.held_packet[14]_reg`` to
-``u_branch_encoder.atom_packet[14]_reg``, and the flat check finds no
-endpoint under 3 ps in any mode or corner. The reports of run release_1_4
-give no separate hold figure for the source-side inputs, so all that is
-known of them is that none is under 3 ps. The flat check uses one
-extraction for SS, TT and FF and computes no crosstalk delay.
+The thinnest flat figure is hold at FF, +6.6 ps in func and scan_capture,
+on a path of the top from ``u_candidates.bank_address[38]_reg`` to the
+history RAM ``u_history.g_bank[4].u_ram.u_ram``, and +7.0 ps in scan_shift.
+The flat check finds no endpoint under 3 ps in any mode or corner. The
+reports of run release_1_6 give no separate hold figure for the source-side
+inputs, so all that is known of them is that none is under 3 ps. The flat
+check uses one extraction for SS, TT and FF and computes no crosstalk delay.
 
 The hold buffers of the top's final database, as counted by the hold-buffer
-check of run release_1_4 without the spare cells:
+check of run release_1_6 without the spare cells:
 
 .. list-table::
    :header-rows: 1
@@ -1105,10 +1106,10 @@ check of run release_1_4 without the spare cells:
      - Cell area (um2)
      - Share
      - Limit
-   * - 997
-     - 72.7
-     - 3,259.8
-     - 2.23%
+   * - 973
+     - 70.9
+     - 3,280.3
+     - 2.16%
      - under 8%
 
 Release 1.1
@@ -1191,8 +1192,8 @@ Each level carries 11 groups of 15 LVT spares (two ``INVx2``, ``BUFx2``,
 ``SDFHx1``) with a ``TIELOx1`` and a ``TIEHIx1``, 187 cells and 21.65 um2 a
 level. The spare stage placed them on the routed databases of release 1.4
 with every release cell locked and routed their tie nets, moving some wires
-beside them (193 nets in the partition and 63 at the top, by sign-off's
-count). In the partition groups 0 to 8 serve ``clk_src`` and groups 9 and 10
+beside them (193 nets in the partition and 63 at the top in release 1.4, and
+57 and 71 in release 1.6, by sign-off's count). In the partition groups 0 to 8 serve ``clk_src`` and groups 9 and 10
 ``clk_core``, and every group of the top serves ``clk_core``. Each spare is
 named ``spare_gNN_ROLE``, for example ``spare_g04_nand2_0`` or
 ``spare_g04_flop``, and each group's ties are ``spare_gNN_tie_lo`` and
@@ -1255,24 +1256,79 @@ views of releases 1.0 to 1.3.
 Release 1.5
 -----------
 
-Release 1.5 changes the end of a drop episode at FIFO_DEPTH 8 only: the
-low-water mark is never below 40 bytes (Batuque-TCE specification, section
-Drop and recovery). At the delivered depth of 24 the mark is 96 bytes as
-before, and the partition's netlist is the same byte for byte as that of
-release 1.4 (run low_water_floor). The layouts, views and figures of release
-1.4 therefore stand, signed off again at the commit of release 1.5 (run
-release_1_5), and nothing that the SoC sees of the block changes.
+Release 1.5 changed the end of a drop episode at FIFO_DEPTH 8 only: the
+low-water mark is never below 40 bytes. At the delivered depth of 24 the
+partition's netlist stayed the same byte for byte, so release 1.5 kept the
+layouts and views of release 1.4 (runs low_water_floor and release_1_5).
+
+Release 1.6
+-----------
+
+Release 1.6 keeps a fill or a pad word from taking the room of the first
+record after a drop episode (Batuque-TCE specification, sections Partial
+words, Drop and recovery and Asynchronous FIFO). No fill or pad word is
+issued in an episode cycle whose credit has reached the low-water mark,
+and in the 15 cycles after a recovery, until a record is admitted, one is
+issued only if the credit keeps room for a 12-byte record. Software writes
+no new register, and the registers and their reset values are those of
+release 1.4. At the delivered depth of 24 the change shows only when an
+episode ends at the 40-byte mark of the full read rate, where a fill can
+now wait up to 15 cycles; the stream's packets and their order follow the
+same rules as before (run fill_reserve).
+
+The partition's netlist changed, so both levels were synthesized and laid
+out again with the frozen outlines, the same pins in the same order and the
+same floorplan scripts (run release_1_6). The outlines and pins under
+Outline and pins still hold, and every other view of both levels and both
+GDS files must be taken again. The partition's eco stage puts a delay cell
+(``eco_hold_N``, ``BUFx2_ASAP7_75t_R``) in front of each input register
+whose hold from its port is within 8 ps in any mode, 50 in this layout.
+The scan stage stitched new chains, 24 in all with 24,089 flops and 296
+lockup latches, the longest with 1,240 flops (section Chains). The spares
+are the same 11 groups a level as in release 1.4, placed by the same stage
+on the new routed databases.
+
+The thinnest slacks of release 1.6, from the tables under Timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Mode and corner
+     - Path
+   * - partition setup
+     - +12.5 ps
+     - func, SS
+     - ``u_byte_packer.read_slot[0]_reg`` to the enable of the clock gate
+       ``u_async_fifo.g_entry[14].u_entry_gate``
+   * - partition hold
+     - +7.6 ps
+     - every mode, FF
+     - ``u_packet_formatter.stream_bytes[99]_reg`` to the lockup latch
+       ``scan_lockup_scan_in_src_3_5``
+   * - top and flat setup
+     - +7.5 ps
+     - func, SS
+     - ``g_queue[3].u_queue.count[0]_reg`` to ``u_merge.config_bubble_reg``
+   * - top and flat hold
+     - +6.6 ps
+     - func and scan capture, FF
+     - ``u_candidates.bank_address[38]_reg`` to the address of
+       ``u_history.g_bank[4].u_ram.u_ram``
 
 Open items
 ----------
 
-Both levels pass their whole sign-off and the release bars in release 1.5
-(runs release_1_4 and release_1_5). ``signoff/pending`` holds two items: the placed
-utilization of the partition, 62.54% against 62% and the floorplan's
+Both levels pass their whole sign-off and the release bars in release 1.6
+(run release_1_6). ``signoff/pending`` holds two items: the placed
+utilization of the partition, 62.73% against 62% and the floorplan's
 rounding (61.71% to 62.29%) in the frozen outline, and the proof of the
 top's mutant survivor 18, which is undecided. What else sign-off and the
 project's own checks leave open is listed in the README (section Closed and
 open). For integration these are the figures that rest on the RAMs'
 typical-only views or on the partition's abstract, the flat checks' single
-extraction without crosstalk, and the power of the scan modes and at idle,
-which is release 1.0's and rests on a vectorless activity.
+extraction without crosstalk, the ``clk_scan`` offset at ``u_source3``'s
+input registers beyond the partition's allowance (section Timing), and the
+power of the scan modes and at idle, which is release 1.0's and rests on a
+vectorless activity.

@@ -115,7 +115,7 @@ access point.
      - 62.73% (open)
    * - hold-buffer share, partition and top
      - 2.42%, 2.23%
-     - 2.79%, 2.16%
+     - 2.90%, 2.16%
    * - ``clk_scan`` at ``u_source3``'s input registers after the top's mean
      - +20.7 ps
      - +29.8 ps (scan capture, SS)
@@ -129,7 +129,11 @@ access point.
      - 30 of 30, 28 of 30
      - 29 of 30, 27 of 30
 
-The own checks pass 39 of 40: the placed utilization of the partition is
+The hold-buffer check counted only the repair's ``holdN`` cells and the
+kit's delay cells, not the eco stage's ``eco_hold_N`` cells, and gave the
+partition 2.79% in the run; it now counts them too (commit 7cef440), and run
+again on the same databases it gives 1,338 buffers and 2.90%. The own
+checks pass 39 of 40: the placed utilization of the partition is
 62.73% (``signoff/pending``). The four-state simulation gave 0 cycles of
 3,000 with an unknown control output, and ``make check-low-water`` passed
 with the bench of commit 5cc5974. At commit 7a7ea8c, in the same clone,
