@@ -17,6 +17,8 @@ threads:
    make handoff HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source_spares HANDOFF_TOP_SIGNOFF=build/signoff/tce_top_spares THREADS=4
    make check-handoff-bad HANDOFF_SOURCE_SIGNOFF=build/signoff/tce_source_spares HANDOFF_TOP_SIGNOFF=build/signoff/tce_top_spares THREADS=4
    make spares-route-changes
+   make report-port-clock SIGNOFF_OUT_TOP=build/signoff/tce_top_spares SIGNOFF_OUT_SOURCE=build/signoff/tce_source_spares PORT_CLOCK_PARTITION_VIEWS=build/tce_source_spares/views
+   make check-hold-share CHECK_DATABASES="build/tce_source_spares/final.odb build/tce_top_spares/swapped.odb"   at commit 7cef440
 
 The first start, at the RTL of 199157c, was stopped when the review of run
 fill_reserve found that its end rule cost records; the build folder was
