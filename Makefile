@@ -415,6 +415,15 @@ check-full-rate:
 	else echo "FAIL check-full-rate ($(FULL_RATE_RTL_DIR)), logs in $(FULL_RATE_OUT)"; fi; \
 	exit $$status
 
+# top bench runs on faults that once passed every CI test, each applied as a patch
+# (tests/cases/mutants) to a copy of the RTL; each must fail at its named check,
+# and the same runs must pass on the unpatched RTL
+BENCH_MUTANTS_OUT ?= build/checks/bench_mutants
+
+.PHONY: check-bench-mutants
+check-bench-mutants:
+	timeout 1800 $(PYTHON) tests/bench_mutants.py --out $(BENCH_MUTANTS_OUT)
+
 # partition netlist against another commit's
 # The partition is synthesized from the files of NETLIST_BASE in a tree of
 # their own, and the two netlists must be the same byte for byte. A change

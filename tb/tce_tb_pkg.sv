@@ -32,6 +32,7 @@ package tce_tb_pkg;
     bit [63:0] data;
     bit [1:0]  source;
     bit        literal;
+    bit [10:0] distance;
     bit [3:0]  pads;
     int        beat;
     longint    cycle;
@@ -222,7 +223,7 @@ package tce_tb_pkg;
           fault($sformatf("match of distance %0d and length %0d with %0d words of history", distance, length, history_count));
         end else begin
           for (int index = 0; index < length; index++) begin
-            append(int'(data[2:1]), history[(history_next + HISTORY_WORDS - distance) % HISTORY_WORDS], 0);
+            append(int'(data[2:1]), history[(history_next + HISTORY_WORDS - distance) % HISTORY_WORDS], 0, 11'(distance));
           end
         end
         match_in_beat[data[2:1]] = 1;
@@ -260,7 +261,8 @@ package tce_tb_pkg;
       beat_cycle.push_back(cycle);
     endfunction
 
-    function void append(int source, bit [63:0] word, bit literal);
+    // distance: the match token's, for a copied word; 0 for a literal
+    function void append(int source, bit [63:0] word, bit literal, bit [10:0] distance = '0);
       restored_word entry;
       int serial;
       history[history_next] = word;
@@ -271,6 +273,7 @@ package tce_tb_pkg;
       entry.data = word;
       entry.source = 2'(source);
       entry.literal = literal;
+      entry.distance = distance;
       entry.pads = 4'd0;
       entry.beat = beat_words.size();
       entry.cycle = now_cycle;

@@ -1891,6 +1891,77 @@ module tce_top_tb;
     end
   endfunction
 
+  // Bucket forwarding: after the matches case, source 0 sets max_match to 1 and source 2 sends
+  // targets at two addresses in turn, each an 8-byte packet (7 low bytes changed) that fills one
+  // word. They come in bursts of 12 at every clk_src edge, so the words of a burst reach the merge
+  // back to back, with 16 idle cycles between bursts, so that the FIFO never fills (a continuous
+  // series drops records after about 22). Every word from the third repeats the word two
+  // positions before it, so that word's entry is the newest in its bucket, in way 0. Within a
+  // burst the bucket read misses it, as it misses the updates of the two words merged just ahead,
+  // and the top forwards the row written two cycles before. With max_match 1 each such word opens
+  // a match of its own, and its token carries the distance of lane 0: 2. The two words fall in
+  // different buckets (buckets 90 and 121), since in one bucket the newer write's row would
+  // already hold the older entry. The series starts after a target with all 8 address bytes and a
+  // fill, so that its packets are word aligned. The compression figure counts the words and beats
+  // of the matches case alone, before the series.
+  localparam int FORWARD_SOURCE = 2;
+  localparam int FORWARD_TARGETS = 96;
+  localparam int FORWARD_BURST = 12;
+  localparam int FORWARD_BURST_GAP = 16;
+  localparam logic [63:0] FORWARD_ADDRESS[2] = '{64'h3c11_2233_4455_6677, 64'h3c98_7a6b_5c4d_3e2f};
+  longint forward_start_ps;
+  int     case_words;
+  int     case_beats;
+
+  task automatic run_forward_series();
+    wait_streams_empty();
+    wait_quiet(300);
+    stream[0].push_back(record_line(0, config_record(1, 4, 1)));
+    wait_streams_empty();
+    wait_quiet(100);
+    forward_start_ps = now_ps();
+    case_words = decoder.words.size();
+    case_beats = decoder.beat_words.size();
+    stream[FORWARD_SOURCE].push_back(record_line(0, address_record(2, FORWARD_ADDRESS[0])));
+    for (int count = 0; count < FORWARD_TARGETS; count++) begin
+      stream[FORWARD_SOURCE].push_back(record_line(count == 0 ? 40 : (count % FORWARD_BURST == 0 ? FORWARD_BURST_GAP : 0),
+                                                   address_record(2, FORWARD_ADDRESS[(count + 1) % 2])));
+    end
+    wait_streams_empty();
+    wait_quiet(100);
+    stream[0].push_back(record_line(0, config_record(1, 4, MAX_MATCH_RESET)));
+  endtask
+
+  function automatic void check_forward_series();
+    int targets;
+    int copied;
+    targets = 0;
+    copied = 0;
+    foreach (decoder.events[index]) begin
+      restored_word word;
+      if (decoder.events[index].source != 2'(FORWARD_SOURCE) || decoder.events[index].kind != 4'(EVENT_TARGET) ||
+          decoder.events[index].time_ps < forward_start_ps) continue;
+      targets++;
+      // the first target has all 8 address bytes and is not in the series
+      if (targets == 1) continue;
+      if (decoder.events[index].first_word != decoder.events[index].last_word) begin
+        fail($sformatf("forward: target %0d of the series spans words %0d to %0d, not one word", targets - 1,
+                       decoder.events[index].first_word, decoder.events[index].last_word));
+        break;
+      end
+      if (targets < 4) continue;
+      word = decoder.words[decoder.events[index].first_word];
+      if (word.literal || word.distance != 11'd2) begin
+        fail($sformatf("forward: the word of target %0d of the series, %016h at core cycle %0d, is %s, not copied from 2 words back",
+                       targets - 1, word.data, word.cycle, word.literal ? "a literal" : $sformatf("copied from %0d words back", word.distance)));
+      end else begin
+        copied++;
+      end
+    end
+    $display("forward: %0d of %0d words of the series copied from 2 words back, with max_match 1", copied, FORWARD_TARGETS - 2);
+    if (targets != FORWARD_TARGETS + 1) fail($sformatf("forward: %0d targets of source %0d decoded, not %0d", targets, FORWARD_SOURCE, FORWARD_TARGETS + 1));
+  endfunction
+
   // Merge fairness: source 0 sets classes 0 to 3 on sources 0 to 3, age_limit 60 and burst_limit 8
   // with compress_enable 0, then every source sends a target in every cycle. A saturated source
   // always has a head waiting, so the gap between two of its words on the output is the wait of a
@@ -1926,7 +1997,87 @@ module tce_top_tb;
       end
     end
     merge_start_ps = now_ps();
+    run_merge_classes();
   endtask
+
+  // Class order: with no aged head and no burst, the higher class wins. Each pass keeps two sources
+  // saturated with 8-byte targets (a word at every clk_src edge, more than the merge takes), with
+  // burst_limit 1 so that no grant stays on its source, and compress_enable 0. The source of the
+  // higher class then has a head at every grant, and the other source is granted only once its
+  // head has aged, so its words are at least age_limit core cycles apart on the output. The passes
+  // set one class against the other in each bit: 2 against 1, 3 against 2 and 1 against 0, and
+  // source 0 writes the registers before it takes part.
+  localparam int CLASS_PASSES = 3;
+  localparam int CLASS_HIGH[CLASS_PASSES] = '{1, 3, 0};
+  localparam int CLASS_LOW[CLASS_PASSES] = '{2, 0, 3};
+  localparam logic [7:0] CLASS_PRIORITY[CLASS_PASSES] = '{8'h18, 8'hc2, 8'h01};
+  localparam int CLASS_AGE_LIMIT = 64;
+  localparam int CLASS_TARGETS = 1500;
+  localparam int CLASS_SETTLE_CYCLES = 300;
+  localparam int CLASS_WINDOW_CYCLES = 1000;
+  longint class_start_ps[CLASS_PASSES];
+
+  task automatic run_merge_classes();
+    wait_streams_empty();
+    wait_quiet(300);
+    for (int pass = 0; pass < CLASS_PASSES; pass++) begin
+      stream[0].push_back(record_line(0, config_record(1, 1, 32'(CLASS_PRIORITY[pass]))));
+      stream[0].push_back(record_line(0, config_record(1, 2, CLASS_AGE_LIMIT)));
+      stream[0].push_back(record_line(0, config_record(1, 3, 1)));
+      wait_streams_empty();
+      wait_quiet(100);
+      for (int side = 0; side < 2; side++) begin
+        int index;
+        logic [63:0] address;
+        index = side == 0 ? CLASS_HIGH[pass] : CLASS_LOW[pass];
+        address = 64'h5500_0000_0000_0000 | 64'(pass << 8) | 64'(side << 4);
+        for (int count = 0; count < CLASS_TARGETS; count++) begin
+          address = next_address(address, 7, 1);
+          stream[index].push_back(record_line(0, address_record(2, address)));
+        end
+      end
+      class_start_ps[pass] = now_ps();
+      wait_streams_empty();
+      wait_quiet(300);
+    end
+  endtask
+
+  function automatic void check_merge_classes();
+    for (int pass = 0; pass < CLASS_PASSES; pass++) begin
+      longint first;
+      longint last;
+      int words[2];
+      int shortest;
+      longint previous;
+      first = cycle_at(class_start_ps[pass]) + CLASS_SETTLE_CYCLES;
+      last = first + CLASS_WINDOW_CYCLES;
+      words = '{0, 0};
+      shortest = CLASS_WINDOW_CYCLES;
+      previous = -1;
+      foreach (decoder.words[word]) begin
+        if (decoder.words[word].cycle < first || decoder.words[word].cycle >= last) continue;
+        if (decoder.words[word].source == 2'(CLASS_HIGH[pass])) words[0]++;
+        if (decoder.words[word].source != 2'(CLASS_LOW[pass])) continue;
+        words[1]++;
+        if (previous >= 0 && decoder.words[word].cycle - previous < shortest) shortest = int'(decoder.words[word].cycle - previous);
+        previous = decoder.words[word].cycle;
+      end
+      $display("merge_class: pass %0d, source %0d (class %0d) %0d words, source %0d (class %0d) %0d words, shortest gap %0d, in %0d core cycles",
+               pass, CLASS_HIGH[pass], CLASS_PRIORITY[pass][2 * CLASS_HIGH[pass] +: 2], words[0], CLASS_LOW[pass],
+               CLASS_PRIORITY[pass][2 * CLASS_LOW[pass] +: 2], words[1], shortest, CLASS_WINDOW_CYCLES);
+      if (words[0] + words[1] < CLASS_WINDOW_CYCLES - 2) begin
+        fail($sformatf("merge_class: pass %0d, %0d and %0d words in %0d core cycles, so a source was not saturated",
+                       pass, words[0], words[1], CLASS_WINDOW_CYCLES));
+      end else if (words[1] < 2) begin
+        fail($sformatf("merge_class: pass %0d, source %0d has %0d words in %0d core cycles, though its head ages every %0d",
+                       pass, CLASS_LOW[pass], words[1], CLASS_WINDOW_CYCLES, CLASS_AGE_LIMIT));
+      end else if (shortest < CLASS_AGE_LIMIT) begin
+        fail($sformatf("merge_class: pass %0d, source %0d of class %0d is granted %0d core cycles after its last grant, before its head has aged, against source %0d of class %0d",
+                       pass, CLASS_LOW[pass], CLASS_PRIORITY[pass][2 * CLASS_LOW[pass] +: 2], shortest,
+                       CLASS_HIGH[pass], CLASS_PRIORITY[pass][2 * CLASS_HIGH[pass] +: 2]));
+      end
+    end
+  endfunction
 
   function automatic void check_merge_age();
     longint first;
@@ -2138,6 +2289,7 @@ module tce_top_tb;
       "address_full": run_address_resets();
       "atom_packets": run_atom_packets();
       "merge_age": run_merge_age();
+      "matches": run_forward_series();
       "workload": begin
         wait_streams_empty();
         wait_quiet(600);
@@ -2170,7 +2322,11 @@ module tce_top_tb;
     if (test_name == "timestamp_enable") check_timestamp_enable();
     if (test_name == "address_full") check_address_full();
     if (test_name == "atom_packets") check_atom_cases();
-    if (test_name == "merge_age") check_merge_age();
+    if (test_name == "matches") check_forward_series();
+    if (test_name == "merge_age") begin
+      check_merge_age();
+      check_merge_classes();
+    end
 
     for (int index = 0; index < 4; index++) begin
       int seen;
@@ -2227,7 +2383,7 @@ module tce_top_tb;
         if (copied[1] < copied[0]) begin
           fail($sformatf("matches: source 1 replays source 0 but copies %0d words against %0d", copied[1], copied[0]));
         end
-        else $display("FIGURE compression_ratio %.3f", real'(decoder.words.size()) / real'(decoder.beat_words.size()));
+        else $display("FIGURE compression_ratio %.3f", real'(case_words) / real'(case_beats));
       end
       default: ;
     endcase

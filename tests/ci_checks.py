@@ -46,6 +46,10 @@ for level in ("tce_source", "tce_top"):
 run("bench low_water (partition at FIFO_DEPTH 8)", ["make", "check-low-water"])
 run("bench full_rate (partition at FIFO_DEPTH 24)", ["make", "check-full-rate"])
 
+# the top bench on faults that once passed every CI test, with the unpatched
+# runs as control; three builds side by side, two threads each
+jobs.append(start("bench on faults (make check-bench-mutants)", [["make", "check-bench-mutants", f"PYTHON={sys.executable}"]]))
+
 # flow through placement of the partition, with its placed and floorplan
 # checks and the early sign-off of its placed database; the top is held early
 # on its netlist
