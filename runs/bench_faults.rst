@@ -145,6 +145,41 @@ lock,design,bench,mutants,coverage -j 4``):
 The twelve runs of the top take about 6.3 s together; ``merge_age`` went
 from 0.4 to 0.8 s.
 
+Sign-off of the release hierarchy with the new bench
+----------------------------------------------------
+
+The bench is read by sign-off's bench, gatesim, coverage and mutants items,
+so the release hierarchy was built and signed off again, at commit 3c61c98
+in a clean clone with an empty build folder, on 8 threads:
+
+.. code-block:: text
+
+   make signoff THREADS=8      22:59 to 02:23, 3 h 24 min 30 s (status 2: own checks 39 of 40)
+   signoff run signoff/tce_source_spares.toml --release -j 4 --out build/signoff_release/tce_source_spares      02:11 to 02:30
+   signoff run signoff/tce_top_spares.toml --release -j 8 --out build/signoff_release/tce_top_spares            02:25 to 02:48
+
+The partition's detailed routing took 84 minutes of it, with CI and the
+fault builds running beside it at first. All four configurations give
+SIGNOFF PASS (``tce_source`` 27, ``tce_top`` 29, ``tce_source_spares`` 28,
+``tce_top_spares`` 30). ``make signoff`` rewrote every row of
+``runs/signoff.csv`` with the value that release 1.6 recorded, so the
+clone's copy was unchanged, and every own check gave release 1.6's figure:
+placed utilization 62.73% (the one miss, ``signoff/pending``), hold-buffer
+shares 2.90% and 2.16%, flat setup +7.5 ps and hold +6.6 ps, both levels'
+scan chains, and 0 unknown cycles in the four-state simulation. On both top
+configurations bench passes 20 of 20 items and gatesim 24 of 24, so the new
+checks hold on the synthesized and final netlists from random starts. The
+mutant counts are release 1.6's: top 27 of 30 and 19 of 20 (survivors 18,
+26, 28 and 95), partition 29 of 30 and 19 of 20 by its own bench
+(survivor 107).
+
+The release bars pass on both configurations with spares:
+``tce_source_spares`` 29 checks (02:11 to 02:30, beside the tops' sign-off)
+and ``tce_top_spares`` 31 (02:25 to 02:48). ``make handoff`` was not run
+again: the hand-off views are written from the same databases, whose
+figures are release 1.6's, and run release_1_6 holds their check (96 of 96,
+12 of 12 altered copies failing).
+
 Not done
 --------
 

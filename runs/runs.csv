@@ -72,3 +72,4 @@ release_1_5,tce_source+tce_top,f2ee4b2,sign-off of the release 1.4 layout at the
 fill_reserve,tce_source,5003153,bench and review of the fill reserve after a recovery (check-low-water context and full-rate passes fail on release 1.5 with 2 to 36 recoveries followed by no record in 10 passes and pass; the idle sweep fails on a window without end; probe of 40320 runs at depths 8 to 24 with no recovery left without a record in the window and 0.35% more records admitted),,,,,,2669.8,17634,fill_reserve.rst
 release_1_6,tce_source+tce_top,5cc5974,new run of both levels from an empty build folder with the fill reserve (four configurations SIGNOFF PASS; release bars pass on both configurations with spares; own checks 39 of 40 with placed utilization 62.73% open; hand-off 96 of 96 and 12 of 12 altered copies fail; the top electrical ECO takes LVT after the largest RVT size and the partition ECO adds 50 hold delay cells on input paths),7.5,0,6.6,0,0,3385.4,99738,release_1_6.rst
 bench_faults,tce_top,3c61c98,bench checks of class order with no aged head and of the older bucket forward (merge_age's class passes fail with the low-bit class rank and the matches forward series with the written index never registered; make check-bench-mutants 4 of 4 and fails on a comment-only patch; function items of both levels pass with mutants 27 of 30 and 29 of 30 as before),,,,,,,,bench_faults.rst
+bench_faults_signoff,tce_source+tce_top,3c61c98,make signoff of the release hierarchy from an empty build folder with the new bench (four configurations SIGNOFF PASS with every runs/signoff.csv row as release 1.6; release bars pass on both configurations with spares; own checks 39 of 40 with placed utilization 62.73% open; top gatesim 24 of 24 on both configurations),7.5,0,6.6,0,0,3385.4,99738,bench_faults.rst
