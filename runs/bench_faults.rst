@@ -106,8 +106,8 @@ check-bench-mutants``, Verilator, seed 1):
 With ``top_merge_rank`` passes 1 and 2 pass, as they should: the fault keeps
 3 above 2 and 1 above 0. With ``top_written_index`` the first two checked
 words are literals and the rest of each burst is copied from 4 words back;
-the 14 that pass are the first words of bursts, whose two-back word was
-merged more than two cycles before.
+the 14 that pass are the first two words of each later burst, whose
+two-back words were merged more than two cycles before.
 
 ``make check-bench-mutants`` (``tests/bench_mutants.py``) copies ``rtl/``
 for each patch in ``tests/cases/mutants`` (``top_merge_rank.patch``,
@@ -154,7 +154,7 @@ in a clean clone with an empty build folder, on 8 threads:
 
 .. code-block:: text
 
-   make signoff THREADS=8      22:59 to 02:23, 3 h 24 min 30 s (status 2: own checks 39 of 40)
+   make signoff THREADS=8      22:59 to 02:23, 3 h 24 min 30 s (status 2: the placed utilization fails)
    signoff run signoff/tce_source_spares.toml --release -j 4 --out build/signoff_release/tce_source_spares      02:11 to 02:30
    signoff run signoff/tce_top_spares.toml --release -j 8 --out build/signoff_release/tce_top_spares            02:25 to 02:48
 
@@ -176,9 +176,12 @@ mutant counts are release 1.6's: top 27 of 30 and 19 of 20 (survivors 18,
 The release bars pass on both configurations with spares:
 ``tce_source_spares`` 29 checks (02:11 to 02:30, beside the tops' sign-off)
 and ``tce_top_spares`` 31 (02:25 to 02:48). ``make handoff`` was not run
-again: the hand-off views are written from the same databases, whose
-figures are release 1.6's, and run release_1_6 holds their check (96 of 96,
-12 of 12 altered copies failing).
+again: the databases rebuilt here give every sign-off figure of release
+1.6, and run release_1_6 holds the check of the views written from its own
+databases (96 of 96, 12 of 12 altered copies failing). The views of the two
+builds were not compared byte for byte, and ``make report-port-clock`` was
+not run, so the clk_scan offset at ``u_source3`` (+29.8 ps) is release
+1.6's figure.
 
 Not done
 --------
